@@ -1,0 +1,37 @@
+# Record decoder engine: RTL to GDS for rdec_lane and rdec_top
+
+PYTHON ?= python3
+SIGNOFF_CORES ?= 8
+
+.PHONY: all cases model-test lint bench ci-checks signoff signoff-lane signoff-top handoff model
+
+all: handoff
+
+-include flow/lane.mk
+-include flow/top.mk
+
+# Reference model and generated test cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# RTL lint
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module rdec_top $(RTL_FILES) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v build/lint/kit_cells.v
+
+# Bench on the RTL, through the sign-off command
+bench:
+	signoff run signoff/rdec_top.toml --only design,bench --out build/signoff/bench -j 4
+
+# Sign-off of both levels, the lane first
+signoff-lane: lane-final
+	signoff run signoff/rdec_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/rdec_lane
+
+signoff-top: top-final signoff-lane
+	signoff run signoff/rdec_top.toml -j $(SIGNOFF_CORES) --out build/signoff/rdec_top
+
+signoff: signoff-lane signoff-top

@@ -1,0 +1,367 @@
+Record decoder engine: plan
+===========================
+
+The record decoder engine turns container blocks of schema-encoded records into
+rows of fixed 64-bit slots in the reader's field order. It sits on a
+data-center streaming offload card, one engine per host link. Blocks and
+configuration frames arrive on a 256-bit AXI4-Stream at the west edge. The top
+checks each block's header and sync marker and hands the whole block to one of
+eight identical decode lanes. A lane lands the block in one of its two bank
+SRAMs, walks the writer-order fields with the resolution program of the block's
+schema, and scatters the values into a row buffer. The top packs the finished
+slots of all lanes onto a 512-bit AXI4-Stream at the east edge, tagged with
+block sequence and record index.
+
+The engine is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). Each lane is a hardened partition (``rdec_lane``), placed eight times in
+the top (``rdec_top``). The ports, frame formats, register maps and the outcome
+of every conflict are defined in *Record decoder engine: interface*. This
+document covers the architecture, the budgets, the floorplan and the clocking.
+
+Function
+--------
+
+Host software compiles a writer schema against a reader schema into a
+resolution program: one 32-bit word per writer field, giving the field's type,
+whether it is a nullable union, whether the reader skips it, and the reader
+slot and type that receive it. The program, a default value for every reader
+slot and the sync marker are sent as configuration frames on the input stream.
+Four schemas can be resident at once (slots 0 to 3), and one of them is active.
+Each block frame binds to the active slot when it opens.
+
+Blocks may interleave on the input stream by ``s_axis_tid``, up to eight open
+at once. The ingress decodes the block header (record count and byte size),
+forwards the header and record bytes to the bound lane, and checks the 16-byte
+sync marker itself. When the frame ends, it sends the lane a block end beat with
+the header figures and the check result, and only then does the lane parse.
+Any framing or header error travels in that beat, so the lane emits one output
+beat with the error flag and no rows.
+
+A lane resolves one field per cycle. For each record it walks the writer fields
+in order: zigzag varints, floats and doubles, booleans, nullable unions (the
+branch index and the value in the same cycle), and strings and bytes, which are
+passed on as an offset and a length into the block. Skipped fields are parsed
+and dropped. Values are promoted to the reader's type (int to long, float or
+double; long to float or double; float to double; string and bytes both ways)
+and written into their reader slot. Slots that no writer field fills take the
+slot's default. Finished rows drain one slot a cycle to the top, which packs
+them back to back into 512-bit beats.
+
+A block that fails a check ends with an error flag on its last output beat. The
+engine never hangs on bad input: every block frame, however malformed, produces
+exactly one last beat.
+
+Throughput
+----------
+
+A lane parses one numeric field a cycle, so at the stated average of four bytes
+a field it takes 4 bytes a cycle, and eight lanes take 32 bytes a cycle. This
+is the full rate of the input stream.
+
+The two banks of a lane alternate by block: one lands while the other is
+parsed. A lane lands one 64-bit word a cycle into a single-port bank, so a
+32-byte beat takes 4 cycles. Each lane has two landing slots and the top holds
+two credits per lane. The credit loop (dispatch register, lane input register,
+four word writes, credit register, top credit register, counter) is at most 8
+cycles, so one lane can land 8 bytes a cycle. The input therefore reaches 32
+bytes a cycle only when at least four block frames are interleaved beat by beat,
+which is how the host DMA serves its channels. A stream of one frame at a time
+runs at 8 bytes a cycle.
+
+On the output side each lane sends one slot a cycle over a 64-bit row link, and
+the top sends one 512-bit beat (eight slots) a cycle. Rows are packed without
+padding and without header words, so the output keeps pace with eight lanes.
+
+The throughput figure ``input_bytes_per_cycle`` is measured by the workload run
+of the bench. It counts block-frame bytes accepted on the input over a window
+that opens when the first beat of the 17th block frame is accepted (all eight
+lanes have then received two blocks each, so the pipeline is full) and closes
+when the first beat of the last block frame is accepted. The window excludes
+the first blocks, which see idle lanes, and the drain after the last input
+beat, which no input can fill. The target is 4 bytes a cycle per lane, 32 at
+eight lanes. The same run gives the switching activity for power.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - ``rdec_ingress``
+     - Input register and skid at the west pins; state for eight open frames;
+       header decode, marker check, configuration decode, slot valid bits
+   * - top
+     - ``rdec_dispatch``
+     - Round-robin binding of blocks to lanes with a free bank; bank busy bits;
+       credits; the broadcast link registers at the centre crossing
+   * - top
+     - ``rdec_merge``
+     - Row-link FIFOs, block tags, packing of slots into 512-bit beats,
+       round-robin per beat, output register and skid at the east pins
+   * - top
+     - ``rdec_tap``
+     - IEEE 1149.1 TAP with the MODE, BIST_CTRL and BIST_STATUS registers
+   * - top
+     - ``rdec_test_sync``
+     - Synchronizers between ``tck`` and ``clk`` for the modes, BIST start and done
+   * - top
+     - ``rdec_reset_sync``
+     - ``rst_n`` synchronizer with asynchronous assertion
+   * - lane
+     - ``rdec_land``
+     - Two landing slots; writes beats into the bank named by the top; credits;
+       block state per bank and the parse order
+   * - lane
+     - ``rdec_fetch``
+     - Reads the parsing bank ahead of the parser; 24-byte window
+   * - lane
+     - ``rdec_parse``
+     - The next-field loop: window byte select, continuation scan and length
+       add in one cycle
+   * - lane
+     - ``rdec_resolve``
+     - Type promotions, pipelined
+   * - lane
+     - ``rdec_rows``
+     - Scatter into the row buffers, default and null fill, drain onto the row link
+   * - lane
+     - ``rdec_program``
+     - Program store and default table writes from configuration beats
+   * - lane
+     - ``rdec_mbist``
+     - March C- on the lane's six macros
+
+Memories
+--------
+
+Each lane holds six single-port SRAMs from the kit, 48 in the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Per lane
+   * - Block banks 0 and 1
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2
+   * - Program store, 4 schemas x 64 fields x 32 bits
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+   * - Default table, 4 schemas x 64 slots x 64 bits
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+   * - Row buffers 0 and 1
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2
+
+A bank of 256 words holds 2048 bytes, which is why the header and records of a
+block are limited to 2048 bytes. The sync marker is checked in the ingress and
+never landed. Every macro sits behind a wrapper (``ram_256x64``,
+``ram_256x32``) with the BIST multiplexer and, in ``test_mode``, a bypass
+register that captures the functional address, enables and data (folded into
+the data width) and drives the read data, so scan reaches the logic on both
+sides of the macro. The macros have typical-only Liberty (clock to output
+218 ps, setup and hold 50 ps), so their timing carries a 10% derate and every
+figure that rests on them is an estimate.
+
+Clocks and resets
+-----------------
+
+The core clock ``clk`` runs at 1.0 GHz in functional and BIST modes and at
+100 MHz in scan shift. The TAP clock ``tck`` runs at 50 MHz and is asynchronous
+to ``clk``. All crossings go through two-flop synchronizers in
+``rdec_test_sync``: the MODE bits and the BIST start toggle into ``clk``, and
+each lane's BIST done into ``tck``. The lane mask and the BIST status are held
+stable while the synchronized control crosses, so they are sampled as
+qualified data.
+
+``rst_n`` asserts asynchronously through two ``DFFASRHQNx1`` flops and
+releases synchronously. The core uses synchronous reset behind that
+synchronizer, because ASAP7 scan flops have no asynchronous reset, and a
+registered reset tree carries it to the top units and the lanes. Both stream
+handshakes are gated by the synchronizer's output directly, so they close at the
+reset edge. The minimum reset length of 8 cycles covers the synchronizer (2),
+the reset tree (2) and the lane's input register, with margin. ``trst_n``
+resets the TAP asynchronously and needs one ``tck`` period.
+
+While ``bist_mode`` is set the functional logic of the top and the lanes is held
+in reset, so no half-landed block survives a BIST run, and the schema slots
+become invalid. A block that arrives before the next configuration therefore
+ends with the invalid-slot error instead of decoding with a cleared program.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``bist_mode`` = 0
+     - ``clk`` 1.0 ns, ``tck`` 20 ns
+   * - ``shift``
+     - ``test_mode`` = 1, ``bist_mode`` = 0
+     - ``clk`` 10 ns, ``tck`` 20 ns
+   * - ``bist``
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``bist_mode`` = 1
+     - ``clk`` 1.0 ns, ``tck`` 20 ns
+
+In ``shift`` the scan enable is left free, so one mode times the shift paths,
+the capture cycle (``test_mode`` high and ``scan_en`` low, where the macro bypass
+registers feed the logic) and the ``scan_en`` net itself, all at 10 ns and for
+hold.
+
+Full scan uses ``SDFHx1`` flops, which have only a QN output, so chains invert
+at every stage. Each lane has four chains stitched in placement order; the top
+has as many as keep every chain within 3% of the others. Lockup latches
+(``DLLx1``) sit where a chain leaves a lane and where it crosses between clock
+branches. The registers that hold ``test_mode`` and ``bist_mode`` (the
+synchronizers in the top and the static registers at each lane's boundary),
+the reset synchronizer and the TAP are kept off the chains, so the modes stay
+constant through shift and capture. In ``test_mode`` the reset synchronizer is
+bypassed, so the tester drives reset from ``rst_n``. Clock gates are ``ICGx1``
+with ``scan_en`` on their test enable.
+
+Each lane's BIST controller runs March C- (10N: 2,560 accesses a macro) on all
+six macros in parallel at speed and records the first failing macro and
+address. The TAP starts the controllers through BIST_CTRL and reads their
+status through BIST_STATUS.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane's six macros take 3,862 um2 (five of 702 um2 and one of 351 um2). The
+lane's standard cells are estimated at 24,000, about 2,900 um2 at an average of
+0.12 um2 a cell. At the starting utilization of 52% (cells and macros over the
+core, the definition used by the flow and the sign-off), the core needs
+13,000 um2, which at 2.5:1 gives about 182 x 73 um.
+
+The macros stand in one row along a long edge, in three pairs. The kit macros
+have all their pins on the west edge in M4, so each pair is mirrored and both
+pin edges face a shared channel. The row buffers are nearest the port edge,
+then the default table and program store, then the banks. The macro row is 42 um
+deep, which leaves a 31 um band of logic along the other long edge and a region
+at the port edge. The ports are on the short edge that faces the spine, in M4.
+Lane signals use M1 to M5. The grid uses M1 rails, M5 straps (which also meet
+the macros' M4 supply pins) and M6 straps, and the lane's supply pins are on M6.
+
+Top
+~~~
+
+The top places two columns of four lanes. The west column is placed R0 and the
+east column MY, so every lane's port edge faces the vertical spine between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Pieces
+     - Size (um)
+   * - Width
+     - west ring 12, lane 182, spine 12, lane 182, east strip 24
+     - 412
+   * - Height
+     - south ring 12, four lanes of 73, three row channels of 12
+     - 340
+
+The spine, the row channels and the ring channels are at most 12 um wide. The
+east strip holds ``rdec_merge`` and the output register; at about 5,300 flops
+and 1,100 wires, the merge does not fit a channel between lanes. The input pins
+sit on the west edge around the middle row channel, with the ingress in the west
+ring beside them. The broadcast bus runs east along the middle row channel to
+the centre crossing, where the dispatch registers it, and up and down the spine.
+Row links leave the lanes at the spine and run east through the row channels
+and the south ring to the merge, and the output pins are spread along the east
+edge. JTAG and scan pins are on the south edge and the clock pin is at the
+southwest corner. Top signals use M2 to M7, and M7 may cross the lanes. M8 and
+M9 carry only power.
+
+Power grid and IR drop
+----------------------
+
+The static drop limit is 3% of the supply on each rail at 1.25 times the higher
+of two loads: full-rate decode on all lanes, or BIST on all 48 macros at once
+(each active ``256x64`` counted at 3 mW and each ``256x32`` at 2 mW). Since the
+sign-off measures the drop at the workload's own power, the limit at that power
+is 3% / 1.25 = 2.4%. The drops of the two levels add, so the budget is shared:
+0.6% in the lane and 1.8% in the top.
+
+The BIST load is 48 macros (40 at 3 mW and 8 at 2 mW, 136 mW) plus the logic
+that runs the march. It is compared with the decode load measured by the
+sign-off's power check, and the drop is scaled to the higher of the two.
+
+Bumps on M9 sit on a 50 um grid for each rail, VSS offset by half a pitch. The
+top grid runs M8 and M9 meshes down to M7 straps, which join the lanes' M6
+supply pins.
+
+Clock tree
+----------
+
+The core clock enters at the southwest corner. A trunk runs in the south ring
+channel to the spine, up the spine to the centre crossing, and from there an
+H-tree serves the eight lane clock pins, at the middle of each lane's spine
+edge. The top's register groups (west ingress, centre dispatch, east merge)
+hang off branches whose delay matches the H-tree branch plus the lane's
+pin-to-register latency, so skew across all partitions stays under 100 ps and
+insertion under 600 ps (about 470 ps is expected at SS).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Core setup
+     - 1.0 ns at SS with 5% OCV, 30 ps setup and 10 ps hold uncertainty; hold at FF too
+   * - Placed timing gate
+     - Worst setup slack at SS after placement, with scan, clock gates, OCV and
+       uncertainty, no worse than -50 ps
+   * - West ports
+     - 400 ps outside delay each way
+   * - East ports
+     - 500 ps outside delay each way
+   * - JTAG and scan ports
+     - 40% of their clock's period outside
+   * - Lane boundary
+     - Every lane port is registered inside the lane; the top registers the other side within one cycle
+   * - Credit loop
+     - 8 cycles at most from a credit spent to the same credit usable again
+   * - IR drop
+     - 2.4% at the measured load: lane 0.6%, top 1.8%
+   * - Vt
+     - SLVT under 25% of cells at each level; RVT first
+   * - Cells
+     - lane about 24,000, top about 15,000 of its own, counted as placed cells
+       (no fill, tap or decap); ``LANES`` set from the first placed lane and top
+       to come nearest 207,000
+   * - Scan chains
+     - Lengths within 3% of each other
+
+Verification
+------------
+
+A Python reference model (``model/rdec_model.py``) decodes the same frames as
+the RTL and gives the exact output beats of each block. The generator
+``model/gen_cases.py`` writes the bench's test cases under ``tests/cases``. The
+self-checking top-level bench replays them and matches every output beat with
+the model's, by block sequence number, since blocks from different lanes may
+leave in any order. The lane is tested where it stands, through the top's bench.
+Sign-off is the ``signoff`` command, configured for ``rdec_lane`` and
+``rdec_top`` in ``signoff/``; the lane runs first.
