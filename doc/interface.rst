@@ -436,7 +436,11 @@ mask bit is set, if ``bist_mode`` is set; otherwise the start is ignored. A
 lane's status field holds bit 0 done, bit 1 fail, bits 4:2 failing macro and
 bits 12:5 failing address. The field reads zero until that lane's done has
 passed the synchronizer into the ``tck`` domain, and keeps its value until the
-next start, ``rst_n`` or ``trst_n``. Macros are numbered 0 bank 0, 1 bank 1,
+next start, ``rst_n`` or ``trst_n``. After ``trst_n`` a lane's field reads zero
+until a new run on that lane is done. A TMS reset (five ``tck`` with ``tms``
+high) selects IDCODE but leaves MODE and BIST_CTRL as they were. Instruction,
+MODE and BIST_CTRL update on the falling edge of ``tck`` in Update-IR and
+Update-DR. Macros are numbered 0 bank 0, 1 bank 1,
 2 program store, 3 default table, 4 row buffer 0, 5 row buffer 1. The first
 failing read is reported; where macros fail in the same cycle, the lowest
 number wins.
@@ -603,5 +607,6 @@ Ordering where requests meet
      - A beat is transferred only in a cycle where the port is ready outside
        reset; frames open at the reset are lost without output.
    * - ``trst_n`` or a TAP update against the core
-     - The core sees ``test_mode``, ``bist_mode`` and BIST start two to three
-       ``clk`` cycles after the ``tck`` edge, through synchronizers.
+     - The core sees ``test_mode`` and ``bist_mode`` two to three ``clk``
+       cycles after the falling ``tck`` edge of Update-DR, and a lane's
+       ``bist_start`` three to four cycles after it, through synchronizers.
