@@ -329,6 +329,14 @@ field that writes the same slot as an earlier one replaces its value.
 Parse errors
 ~~~~~~~~~~~~
 
+A union branch index is a single byte, ``0x00`` for branch 0 and ``0x02`` for
+branch 1. Other varints may carry redundant continuation bytes (``80 80 00`` is
+a valid zero) within the length limits above. No byte at or past ``H + S`` is
+read: a varint that is still continuing at that byte, or a fixed-width value or
+string data that reaches past it, gives flag 1. A negative length is flag 0 even
+if its data would also run past the end. Skipped fields are checked like any
+other. A field whose reader slot is not below ``R`` writes nothing.
+
 The lane stops at the first error in a block. Rows that were complete before
 the error are output, the row in progress is dropped, and the block's last
 beat carries the flag.
