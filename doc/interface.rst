@@ -409,7 +409,9 @@ The core's frames and outputs are not affected unless ``bist_mode`` was set.
 
 While ``bist_mode`` is set, the functional logic of the top and the lanes is held
 in reset, so both streams are idle (``s_axis_tready`` and ``m_axis_tvalid``
-low).
+low). They are idle from the eighth ``clk`` edge after the Update-DR that sets
+``bist_mode`` at the latest (synchronizer, reset tree and port register), and a
+frame open at that moment is lost as in a reset.
 
 Test access port
 ----------------

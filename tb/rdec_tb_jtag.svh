@@ -1,0 +1,162 @@
+// JTAG access and BIST control
+
+localparam logic [3:0] IR_IDCODE = 4'b0001;
+localparam logic [3:0] IR_MODE = 4'b0010;
+localparam logic [3:0] IR_BIST_CTRL = 4'b0011;
+localparam logic [3:0] IR_BIST_STATUS = 4'b0100;
+localparam logic [3:0] IR_BYPASS = 4'b1111;
+localparam logic [31:0] IDCODE = 32'h1DEC0001;
+// Twice a March C- run of 10 x 256 accesses, so that a BIST that should not run has surely ended
+localparam int BIST_CYCLES = 6000;
+
+// One TCK period: tms and tdi change on the falling edge, tdo is read on the rising edge
+task automatic tap_step(input logic mode_select, input logic data_in, output logic data_out);
+  @(negedge tck);
+  tms = mode_select;
+  tdi = data_in;
+  @(posedge tck);
+  data_out = tdo;
+endtask
+
+// Test-Logic-Reset by tms, then Run-Test/Idle
+task automatic tap_reset();
+  logic unused;
+  repeat (5)
+    tap_step(1'b1, 1'b0, unused);
+  tap_step(1'b0, 1'b0, unused);
+endtask
+
+// Asynchronous TAP reset for exactly one TCK period
+task automatic tap_reset_pulse();
+  trst_n = 1'b0;
+  #(2.0 * TCK_HALF_NS);
+  trst_n = 1'b1;
+endtask
+
+// Instruction scan from Run-Test/Idle back to Run-Test/Idle
+task automatic tap_instruction(input logic [3:0] code);
+  logic [3:0] captured;
+  logic unused;
+
+  tap_step(1'b1, 1'b0, unused);
+  tap_step(1'b1, 1'b0, unused);
+  tap_step(1'b0, 1'b0, unused);
+  tap_step(1'b0, 1'b0, unused);
+  for (int i = 0; i < 4; i++)
+    tap_step(i == 3, code[i], captured[i]);
+  tap_step(1'b1, 1'b0, unused);
+  tap_step(1'b0, 1'b0, unused);
+  if (captured != 4'b0001)
+    fail($sformatf("instruction register captured %04b, expected 0001", captured));
+endtask
+
+// Data scan from Run-Test/Idle. It returns on the falling edge of Update-DR, where the register
+// updates, so that a caller can time events from that edge; the next rising edge enters Run-Test/Idle.
+task automatic tap_data(input int length, input logic [127:0] value_in, output logic [127:0] value_out);
+  logic unused;
+
+  value_out = '0;
+  tap_step(1'b1, 1'b0, unused);
+  tap_step(1'b0, 1'b0, unused);
+  tap_step(1'b0, 1'b0, unused);
+  for (int i = 0; i < length; i++)
+    tap_step(i == length - 1, value_in[i], value_out[i]);
+  tap_step(1'b1, 1'b0, unused);
+  @(negedge tck);
+  tms = 1'b0;
+endtask
+
+task automatic tap_check(input logic [3:0] code, input int length, input logic [127:0] value_in,
+                         input logic [127:0] expected, input string what);
+  logic [127:0] captured;
+  tap_instruction(code);
+  tap_data(length, value_in, captured);
+  if (captured != expected)
+    fail($sformatf("%s captured %0h, expected %0h", what, captured, expected));
+endtask
+
+// Identification and bypass, starting from Test-Logic-Reset
+task automatic check_idcode_and_bypass();
+  logic [127:0] captured;
+  logic [7:0] pattern;
+
+  tap_reset();
+  tap_data(32, '0, captured);
+  if (captured[31:0] != IDCODE)
+    fail($sformatf("IDCODE after Test-Logic-Reset %08h, expected %08h", captured[31:0], IDCODE));
+  tap_check(IR_IDCODE, 32, '0, 128'(IDCODE), "IDCODE");
+
+  pattern = 8'b1011_0011;
+  tap_check(IR_BYPASS, 8, 128'(pattern), 128'({pattern[6:0], 1'b0}), "BYPASS");
+  tap_check(4'b0111, 8, 128'(pattern), 128'({pattern[6:0], 1'b0}), "unlisted instruction (BYPASS)");
+endtask
+
+// MODE write; the scan captures the value that it replaces
+task automatic write_mode(input logic [1:0] value, input logic [1:0] previous);
+  tap_check(IR_MODE, 2, 128'(value), 128'(previous), "MODE");
+endtask
+
+// Enter BIST mode and expect both streams idle once bist_mode has crossed into clk
+task automatic enter_bist(input logic [1:0] previous);
+  write_mode(2'b10, previous);
+  stream_exempt = 1'b1;
+  check_mode = CHECK_OFF;
+  repeat (SYNC_CYCLES)
+    @(posedge clk);
+  #(period_ns / 10.0);
+  driver_stop = 1'b1;
+  bist_quiet = 1'b1;
+endtask
+
+task automatic leave_bist();
+  write_mode(2'b00, 2'b10);
+  bist_quiet = 1'b0;
+  wait (!driver_busy);
+  clear_frames();
+  stream_exempt = 1'b0;
+endtask
+
+task automatic start_bist();
+  logic [127:0] unused;
+  tap_instruction(IR_BIST_CTRL);
+  tap_data(9, 128'h1FF, unused);
+endtask
+
+// Poll BIST_STATUS until every lane is done, and fail on any failing lane
+task automatic wait_bist_done();
+  logic [127:0] status;
+  logic [15:0] field;
+  logic all_done;
+
+  tap_instruction(IR_BIST_STATUS);
+  for (int poll = 0; poll < 8; poll++) begin
+    tap_data(128, '0, status);
+    all_done = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      field = status[16*lane +: 16];
+      if (field[0] && field[1])
+        fail($sformatf("BIST lane %0d fails at macro %0d address %0d", lane, field[4:2], field[12:5]));
+      all_done &= field[0];
+    end
+    if (all_done) begin
+      $display("BIST done on %0d lanes, status %032h", LANES, status);
+      return;
+    end
+  end
+  fail($sformatf("BIST not done after 8 status reads, status %032h", status));
+endtask
+
+task automatic run_bist();
+  start_bist();
+  wait_bist_done();
+endtask
+
+// Wait for the input stream to come back after a reset or BIST
+task automatic wait_ready(input string after);
+  for (int i = 0; i < 32; i++) begin
+    @(posedge clk);
+    if (s_axis_tready)
+      return;
+  end
+  fail($sformatf("s_axis_tready still low 32 cycles after %s", after));
+endtask

@@ -1,0 +1,361 @@
+`timescale 1ns/1ps
+
+// Record decoder engine, top-level testbench
+module rdec_top_tb;
+
+localparam int LANES = 8;
+localparam int RESET_CYCLES = 8;
+localparam int SYNC_CYCLES = 8;
+localparam int WINDOW_FIRST_FRAME = 17;
+localparam int RESET_POINTS = 6;
+localparam int TAP_PULSES = 4;
+localparam int WATCHDOG_CYCLES = 1000000;
+
+// TCK is 6 ps a period slower than 50 MHz, so that its edges sweep across every phase of clk
+localparam real TCK_HALF_NS = 10.003;
+
+string       test_name;
+int          seed;
+int          failures = 0;
+real         period_ns = 1.0;
+logic        monitors_on = 1'b0;
+int unsigned cycle = 0;
+
+// Ports
+logic         clk = 1'b0;
+logic         rst_n = 1'b0;
+logic         s_axis_tvalid = 1'b0;
+wire          s_axis_tready;
+logic [255:0] s_axis_tdata = '0;
+logic [31:0]  s_axis_tkeep = '0;
+logic         s_axis_tlast = 1'b0;
+logic [2:0]   s_axis_tid = '0;
+logic         s_axis_tuser = 1'b0;
+wire          m_axis_tvalid;
+logic         m_axis_tready = 1'b1;
+wire  [511:0] m_axis_tdata;
+wire  [63:0]  m_axis_tkeep;
+wire          m_axis_tlast;
+wire  [55:0]  m_axis_tuser;
+logic         tck = 1'b0;
+logic         tms = 1'b1;
+logic         tdi = 1'b0;
+wire          tdo;
+logic         trst_n = 1'b0;
+
+rdec_top dut (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .s_axis_tvalid (s_axis_tvalid),
+  .s_axis_tready (s_axis_tready),
+  .s_axis_tdata  (s_axis_tdata),
+  .s_axis_tkeep  (s_axis_tkeep),
+  .s_axis_tlast  (s_axis_tlast),
+  .s_axis_tid    (s_axis_tid),
+  .s_axis_tuser  (s_axis_tuser),
+  .m_axis_tvalid (m_axis_tvalid),
+  .m_axis_tready (m_axis_tready),
+  .m_axis_tdata  (m_axis_tdata),
+  .m_axis_tkeep  (m_axis_tkeep),
+  .m_axis_tlast  (m_axis_tlast),
+  .m_axis_tuser  (m_axis_tuser),
+  .tck           (tck),
+  .tms           (tms),
+  .tdi           (tdi),
+  .tdo           (tdo),
+  .trst_n        (trst_n),
+  .scan_en       (1'b0),
+  .scan_in       ('0),
+  .scan_out      ()
+);
+
+`include "tb/rdec_tb_stream.svh"
+`include "tb/rdec_tb_jtag.svh"
+
+// Clocks
+initial begin
+  void'($value$plusargs("period_ns=%f", period_ns));
+  forever #(period_ns / 2.0) clk = ~clk;
+end
+
+initial begin
+  #7.3;
+  forever #(TCK_HALF_NS) tck = ~tck;
+end
+
+always @(posedge clk)
+  cycle <= cycle + 1;
+
+initial begin
+  @(posedge clk);
+  #(WATCHDOG_CYCLES * period_ns);
+  fail($sformatf("watchdog: no verdict after %0d cycles", WATCHDOG_CYCLES));
+end
+
+// Power-on reset of both domains
+task automatic power_on();
+  fork
+    begin
+      repeat (2)
+        @(negedge tck);
+      #2.0;
+      trst_n = 1'b1;
+    end
+  join_none
+  repeat (2)
+    @(posedge clk);
+  monitors_on = 1'b1;
+  repeat (RESET_CYCLES)
+    @(posedge clk);
+  #(period_ns / 4.0);
+  rst_n = 1'b1;
+  wait (trst_n);
+endtask
+
+// Core reset of exactly the minimum length, starting now. The next case's first beat is
+// presented together with the rising rst_n, so that it meets the first cycle after reset.
+task automatic core_reset_now(input string next_case, input check_mode_e mode);
+  realtime asserted;
+
+  asserted = $realtime;
+  rst_n = 1'b0;
+  driver_stop = 1'b1;
+  check_mode = CHECK_OFF;
+  #(period_ns / 4.0);
+  if (s_axis_tready || m_axis_tvalid)
+    fail($sformatf("s_axis_tready %b m_axis_tvalid %b after rst_n fell", s_axis_tready, m_axis_tvalid));
+  wait (!driver_busy);
+  clear_frames();
+  if (next_case != "")
+    load_case(next_case);
+  #(asserted + RESET_CYCLES * period_ns - $realtime);
+  rst_n = 1'b1;
+  if (next_case != "")
+    start_stream(1'b1, mode);
+endtask
+
+task automatic core_reset(input string next_case, input check_mode_e mode);
+  @(posedge clk);
+  #(period_ns / 4.0);
+  core_reset_now(next_case, mode);
+endtask
+
+// Plain replay of one case
+task automatic run_replay(input string name);
+  load_case(name);
+  start_stream(1'b0, CHECK_FULL);
+  finish_stream();
+endtask
+
+// TAP registers, BIST idle and in mid-traffic
+task automatic run_bist_test();
+  int unsigned started;
+
+  check_idcode_and_bypass();
+
+  // test_mode is no functional mode, so the core is reset after it
+  write_mode(2'b01, 2'b00);
+  write_mode(2'b00, 2'b01);
+  core_reset("", CHECK_OFF);
+
+  // Start without bist_mode
+  start_bist();
+  started = cycle;
+  tap_check(IR_BIST_CTRL, 9, 128'h0FF, 128'h0FF, "BIST_CTRL");
+  while (cycle - started < BIST_CYCLES)
+    @(posedge clk);
+  if (!s_axis_tready || m_axis_tvalid)
+    fail("streams not idle and ready after a BIST start without bist_mode");
+  tap_check(IR_BIST_STATUS, 128, '0, '0, "BIST_STATUS after a start without bist_mode");
+
+  // BIST on an idle engine
+  enter_bist(2'b00);
+  run_bist();
+  leave_bist();
+  wait_ready("leaving BIST");
+
+  // BIST entered in mid-traffic; the first block after it finds its slot invalid
+  load_case("reset_pre");
+  start_stream(1'b0, CHECK_PREFIX);
+  repeat (1 + random_below(in_cycles))
+    @(posedge clk);
+  $display("entering BIST at cycle %0d", cycle);
+  enter_bist(2'b00);
+  run_bist();
+  leave_bist();
+  load_case("post");
+  start_stream(1'b0, CHECK_FULL);
+  finish_stream();
+endtask
+
+// Core reset at a random point of reset_pre: any cycle, an input beat's cycle or an output beat's cycle
+task automatic reset_at_point(input int kind, input int delay);
+  repeat (delay)
+    @(posedge clk);
+  for (int tries = 0; tries < 2048; tries++) begin
+    @(posedge clk);
+    #(period_ns / 4.0);
+    if (kind == 0 || (kind == 1 && s_axis_tvalid && s_axis_tready) || (kind == 2 && m_axis_tvalid && m_axis_tready))
+      break;
+  end
+  $display("core reset at cycle %0d: s_axis valid %b ready %b, m_axis valid %b ready %b", cycle,
+           s_axis_tvalid, s_axis_tready, m_axis_tvalid, m_axis_tready);
+  core_reset_now("post", CHECK_FULL);
+endtask
+
+task automatic run_reset_core();
+  stall_percent = 10;
+  stall_max = 4;
+  for (int point = 0; point < RESET_POINTS; point++) begin
+    core_reset("reset_pre", CHECK_PREFIX);
+    reset_at_point(point % 3, random_below(in_cycles));
+    finish_stream();
+  end
+endtask
+
+// TAP resets during traffic, then against a BIST start at each clk offset from its TCK edge
+task automatic tap_pulses_during(input int cycles);
+  for (int pulse = 0; pulse < TAP_PULSES; pulse++) begin
+    repeat (1 + random_below(cycles / TAP_PULSES))
+      @(posedge clk);
+    @(negedge tck);
+    #(1.0 + random_below(4));
+    tap_reset_pulse();
+  end
+endtask
+
+task automatic run_reset_tap();
+  int unsigned started;
+
+  tap_reset();
+  tap_check(IR_BIST_CTRL, 9, 128'h0A5, 128'h000, "BIST_CTRL");
+  core_reset("post", CHECK_FULL);
+  fork
+    finish_stream();
+    tap_pulses_during(in_cycles);
+  join
+  tap_check(IR_BIST_CTRL, 9, '0, '0, "BIST_CTRL after trst_n");
+
+  for (int offset = 0; offset <= 5; offset++) begin
+    enter_bist(2'b00);
+    start_bist();
+    started = cycle;
+    repeat (offset)
+      @(posedge clk);
+    #(period_ns / 4.0);
+    $display("trst_n %0d clk cycles after the BIST start", offset);
+    bist_quiet = 1'b0;
+    tap_reset_pulse();
+    wait_ready("trst_n");
+    tap_check(IR_MODE, 2, '0, '0, "MODE after trst_n");
+    while (cycle - started < BIST_CYCLES)
+      @(posedge clk);
+    tap_check(IR_BIST_STATUS, 128, '0, '0, "BIST_STATUS after trst_n");
+    core_reset("post", CHECK_FULL);
+    finish_stream();
+  end
+endtask
+
+// Both resets together from a random state of traffic and TAP
+task automatic tap_activity_loop();
+  logic [127:0] mask;
+  forever begin
+    mask = 128'(random_below(256));
+    tap_check(IR_BIST_CTRL, 9, mask, '0, "BIST_CTRL");
+    tap_check(IR_BIST_CTRL, 9, '0, mask, "BIST_CTRL");
+    check_idcode_and_bypass();
+  end
+endtask
+
+task automatic run_reset_both();
+  logic [127:0] captured;
+
+  tap_reset();
+  core_reset("reset_pre", CHECK_PREFIX);
+  fork
+    begin : tap_activity
+      tap_activity_loop();
+    end
+  join_none
+  repeat (1 + random_below(in_cycles))
+    @(posedge clk);
+  disable tap_activity;
+  tms = 1'b0;
+  @(posedge clk);
+  #(period_ns / 4.0);
+  $display("rst_n and trst_n at cycle %0d", cycle);
+  fork
+    tap_reset_pulse();
+    core_reset_now("post", CHECK_FULL);
+  join
+  finish_stream();
+
+  tap_data(32, '0, captured);
+  if (captured[31:0] != IDCODE)
+    fail($sformatf("IDCODE after trst_n %08h", captured[31:0]));
+  tap_check(IR_BIST_CTRL, 9, '0, '0, "BIST_CTRL after trst_n");
+  enter_bist(2'b00);
+  run_bist();
+  leave_bist();
+  wait_ready("leaving BIST");
+endtask
+
+// Figures
+task automatic report_figures();
+  if (test_name == "workload") begin
+    if (block_frames < WINDOW_FIRST_FRAME + 1 || window_end <= window_start)
+      fail($sformatf("workload has %0d block frames, too few for the throughput window", block_frames));
+    $display("throughput window: %0d block bytes in %0d cycles", window_bytes, window_end - window_start);
+    $display("FIGURE input_bytes_per_cycle %.3f", real'(window_bytes) / real'(window_end - window_start));
+  end
+  if (test_name == "single") begin
+    $display("whole run: %0d block bytes in %0d cycles", block_bytes, last_accept - first_accept + 1);
+    $display("FIGURE single_frame_bytes_per_cycle %.3f", real'(block_bytes) / real'(last_accept - first_accept + 1));
+  end
+  $display("FIGURE cycles %0d", cycle);
+endtask
+
+initial begin
+  if (!$value$plusargs("test=%s", test_name))
+    test_name = "";
+  if (!$value$plusargs("seed=%d", seed))
+    seed = 1;
+  void'($urandom(seed));
+  power_on();
+
+  case (test_name)
+    "workload", "single", "config", "small", "limits", "errors":
+      run_replay(test_name);
+    "rows": begin
+      stall_percent = 30;
+      stall_max = 8;
+      run_replay("rows");
+    end
+    "random": begin
+      gap_percent = 10 + random_below(40);
+      gap_max = 1 + random_below(12);
+      stall_percent = 10 + random_below(40);
+      stall_max = 1 + random_below(16);
+      $display("seed %0d: input gaps %0d%% up to %0d, output stalls %0d%% up to %0d", seed, gap_percent,
+               gap_max, stall_percent, stall_max);
+      run_replay("random");
+    end
+    "bist":
+      run_bist_test();
+    "reset_core":
+      run_reset_core();
+    "reset_tap":
+      run_reset_tap();
+    "reset_both":
+      run_reset_both();
+    default:
+      fail($sformatf("unknown +test=%s", test_name));
+  endcase
+
+  report_figures();
+  if (failures == 0)
+    $display("BENCH PASS");
+  $finish;
+end
+
+endmodule
