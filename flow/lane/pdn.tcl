@@ -1,0 +1,46 @@
+# Lane power grid: M1 rails, M5 and M6 straps, supply pins on M6
+
+set lane_input 2_scan
+source flow/lane/setup.tcl
+set block [ord::get_db_block]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The M6 straps become the lane's supply pins, where the top's M7 straps land. M5 straps cross
+# the macros and meet their M4 supply rails; M5 to M6 vias need no cut pitch (V5 spacing 33 nm
+# in the deck, 34 nm in the LEF).
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Macros, in their two orientations
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.5 1.0 1.5 1.0} \
+    -cells {fakeram_256x64 fakeram7_256x32}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# Report
+set report [open $lane_build/reports/2_pdn.rpt w]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set pins 0
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            incr pins [llength [$bpin getBoxes]]
+        }
+    }
+    set check [expr {[catch {check_power_grid -net $name} message] ? "fails: $message" : "passes"}]
+    puts $report "$name: [llength [$net getITerms]] supply pins of instances, $pins pin shapes, check_power_grid $check"
+}
+close $report
+
+write_db $lane_build/2_pdn.odb

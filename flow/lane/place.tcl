@@ -1,0 +1,174 @@
+# Lane placement: global placement, scan chains, repair, detailed placement, placed timing
+
+set lane_input 2_pdn
+source flow/lane/setup.tcl
+set block [ord::get_db_block]
+read_sdc flow/sdc/rdec_lane_flow.sdc
+
+# Routing layers, for the placer's congestion model and the estimate at the end
+# Lane signals stay on M2 to M5 (M1 for pins only), the clock on M4 and M5.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# Macro channels
+# Nothing can cross a macro sideways: M2 and M4 are blocked over it and M5, the lane's top signal
+# layer, runs north and south. So the cells on each macro's pins (the wrapper's BIST select, read
+# select and bypass register) are held in the channel that the pins face, and other logic may
+# share it.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^(u_[a-z0-9]+)[./]u_macro$} [$inst getName] -> unit]} {
+        dict set macros $unit $inst
+    }
+}
+set channels {}
+foreach {west east} {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
+    set west_box [[dict get $macros $west] getBBox]
+    set east_box [[dict get $macros $east] getBBox]
+    set region [odb::dbRegion_create $block channel_$west]
+    $region setRegionType INCLUSIVE
+    set box [list [$west_box xMax] [$west_box yMin] [$east_box xMin] \
+        [expr {[$west_box yMax] + [ord::microns_to_dbu 6.0]}]]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region channel_$west]
+    lappend channels $group $box
+
+    set members {}
+    foreach unit [list $west $east] {
+        set macro [dict get $macros $unit]
+        foreach inst [$block getInsts] {
+            if {[string match $unit.* [$inst getName]] && $inst ne $macro} {
+                dict set members $inst 1
+            }
+        }
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"
+                || [[$iterm getMTerm] getName] eq "clk" || [llength [$net getITerms]] > 8} continue
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {![[$inst getMaster] isBlock]} {
+                    dict set members $inst 1
+                }
+            }
+        }
+    }
+    set count 0
+    foreach inst [dict keys $members] {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "channel of $west and $east: $count cells"
+}
+
+# Global placement
+# The fanout limit makes repair build trees, not chains, for scan_en and the other wide nets.
+# 0.60 leaves the logic near the ports and the macro channels; the free area is about a
+# third full.
+set_max_fanout 24 [current_design]
+global_placement -timing_driven -routability_driven -density 0.60
+
+# Scan chains
+# Four chains in placement order, equal to one flop. The flops are cut into four bands by
+# height; each chain runs west along the lower half of its band and back east along the upper
+# half, so that it starts and ends at the port edge. SDFH has only QN, so every stage inverts.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+set flops [lsort -integer -index 2 $flops]
+set count [llength $flops]
+set chains [open $lane_build/reports/3_scan_chains.txt w]
+for {set chain 0} {$chain < 4} {incr chain} {
+    set band [lrange $flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set order [concat \
+        [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
+        [lsort -integer -index 1 [lrange $band $half end]]]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+    }
+    foreach item $order {
+        set inst [lindex $item 0]
+        set serial [$inst findITerm SI]
+        $serial disconnect
+        $serial connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_scan"]
+            $output connect $net
+        }
+        puts $chains "$chain [$inst getName]"
+    }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    $scan_out disconnect
+    $scan_out connect $net
+    puts "scan chain $chain: [llength $order] flops"
+}
+close $chains
+
+# The chains replace the scan tie and the RTL's ties on scan_out
+set tie_net [$block findNet scan_tie_low]
+if {[llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [$block findInst scan_tie]
+    odb::dbNet_destroy $tie_net
+}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        set net [[lindex [$inst getITerms] 0] getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+# Tie cells, one for each load
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+
+# Electrical repair and legal placement
+# The legalizer keeps other cells out of a channel, so the repair buffers that the placer left
+# in one join its group.
+estimate_parasitics -placement
+repair_design
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach {group box} $channels {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            $group addInst $inst
+        }
+    }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $lane_build/3_place.odb
+
+# Placed timing at SS, functional mode, with OCV and uncertainty
+estimate_parasitics -placement
+set report $lane_build/reports/3_place_timing.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $report
+report_checks -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 \
+    -format end -digits 1 > $lane_build/reports/3_place_endpoints.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Congestion estimate by global routing; the routes are not kept
+global_route -allow_congestion -congestion_report_file $lane_build/reports/3_place_congestion.rpt
+report_wire_length -net * -global_route -summary

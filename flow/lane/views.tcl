@@ -1,0 +1,18 @@
+# Lane views for the top: the timing model of one corner (LANE_CORNER), a session each, and the
+# abstract with the slow corner
+# With several corners loaded, every model would get the slow clock to output. The SDC leaves out
+# the driving cell here, which write_timing_model would add to every arc.
+
+set corner $::env(LANE_CORNER)
+set lane_corners [list $corner]
+set lane_input $::env(LANE_STAGE)
+source flow/lane/setup.tcl
+set ::lane_timing_views 1
+read_sdc flow/sdc/rdec_lane_func.sdc
+estimate_parasitics -placement
+
+file mkdir $lane_build/views
+write_timing_model -library_name rdec_lane_$corner -cell_name rdec_lane $lane_build/views/rdec_lane_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $lane_build/views/rdec_lane.lef
+}

@@ -1,0 +1,91 @@
+# Engine top constraints in ps and fF; a mode's file sets clk_period and the held test controls first
+
+# Core clock
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# TAP clock
+set tck_period 20000
+create_clock -name tck -period $tck_period [get_ports tck]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The kit's SRAMs have only a typical view. They sit inside the lanes, so only flat timing loads them.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32}]
+if {[llength $typical_only]} {
+    set_timing_derate -early -cell_delay 0.90 $typical_only
+    set_timing_derate -late -cell_delay 1.10 $typical_only
+}
+
+# Test controls
+# test_mode and bist_mode are not ports here: u_test_sync makes them from the TAP's MODE register through off-scan
+# synchronizers, so each mode holds them at the synchronizer's flops. Both flops of a synchronizer are held (the
+# first feeds only the second), and their only output, QN, carries the inverse.
+set_case_analysis [expr {!$test_mode}] [get_pins u_test_sync.u_sync_test_mode.*/QN]
+set_case_analysis [expr {!$bist_mode}] [get_pins u_test_sync.u_sync_bist_mode.*/QN]
+
+if {$scan_en ne "free"} {
+    # scan_en is held only where the mode fixes it; shift leaves it free so that shift, capture and the enable
+    # net are all timed
+    set_case_analysis $scan_en [get_ports scan_en]
+}
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set tap [at_mean_arrival tck]
+
+# Input stream, west edge
+set stream_inputs [get_ports s_axis_* -filter "direction == input"]
+set_input_delay {*}$core -max 400 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set_output_delay {*}$core -max 400 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# Output stream, east edge
+set stream_outputs [get_ports m_axis_* -filter "direction == output"]
+set_input_delay {*}$core -max 500 [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$core -max 500 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# JTAG, south edge
+set jtag_inputs [get_ports {tms tdi trst_n}]
+set_input_delay {*}$tap -max [expr {0.4 * $tck_period}] $jtag_inputs
+set_input_delay {*}$tap -min 0 $jtag_inputs
+set_output_delay {*}$tap -max [expr {0.4 * $tck_period}] [get_ports tdo]
+set_output_delay {*}$tap -min 0 [get_ports tdo]
+
+# Scan, south edge
+set scan_budget [expr {0.4 * $clk_period}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -max $scan_budget $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+
+# Core reset
+# In shift, test_mode passes rst_n straight to the core, so the tester drives it like a scan input. Elsewhere it
+# asserts asynchronously at u_reset_sync and is released through it, so it keeps only a bound and no hold check.
+set_input_delay {*}$core -max $scan_budget [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+if {!$test_mode} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}
+
+# Clock crossings
+# tck and clk are asynchronous. Every path between them ends at a two-flop synchronizer, or carries held data (BIST
+# mask, BIST status) that is read only after a synchronized qualifier. Each is bounded to one core period, so the
+# synchronizers keep their cycles for resolution, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

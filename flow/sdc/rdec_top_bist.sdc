@@ -1,0 +1,6 @@
+# Engine top, memory BIST
+set clk_period 1000
+set test_mode 0
+set bist_mode 1
+set scan_en 0
+source flow/sdc/rdec_top.sdc

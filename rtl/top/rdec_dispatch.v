@@ -1,0 +1,339 @@
+// Lane binding, landing credits and the broadcast link registers at the centre crossing.
+// The binding for the next block frame is chosen a cycle ahead, round-robin over the lanes
+// that have a free bank and fewer than two blocks not yet out of the merge. A bank stays busy
+// from the block's first beat until the lane's done for it. Every beat sent takes a credit of
+// each lane it goes to, and the lane's credit pulse gives it back.
+module rdec_dispatch #(
+    parameter LANES = 8
+) (
+    input                  clk,
+    input                  rst_n,
+    input                  scan_en,
+
+    output reg             next_valid,
+    output reg [2:0]       next_lane,
+    output reg             next_bank,
+    input                  take_next,
+    input      [1:0]       bind_slot,
+    output reg [3:0]       slot_held,
+
+    output     [LANES-1:0] has_credit,
+    input                  send,
+    input      [LANES-1:0] send_lanes,
+    input      [1:0]       send_kind,
+    input                  send_bank,
+    input      [255:0]     send_data,
+    input      [15:0]      send_sequence,
+
+    output     [LANES-1:0] in_valid,
+    output     [1:0]       in_kind,
+    output                 in_bank,
+    output     [255:0]     in_data,
+    input      [LANES-1:0] out_credit,
+    input      [LANES-1:0] out_done,
+    input      [LANES-1:0] out_done_bank,
+
+    output     [LANES-1:0] end_sent,
+    output     [15:0]      end_sequence,
+    input      [LANES-1:0] block_output
+);
+
+    localparam [1:0] KIND_END = 2'd1;
+    localparam [1:0] KIND_CONFIG = 2'd3;
+
+    // Blocks bound to a lane and not yet out of the merge. The merge sizes its slot columns
+    // and tags for the entries of two blocks a lane.
+    localparam [2:0] PENDING_LIMIT = 3'd2;
+
+    integer lane;
+    integer bank;
+
+    reg  [LANES-1:0]   credit_return_q;
+    reg  [LANES-1:0]   done_q;
+    reg  [LANES-1:0]   done_bank_q;
+    reg  [LANES-1:0]   block_output_q;
+    reg  [2*LANES-1:0] credit_count_q;
+    reg  [2*LANES-1:0] busy_q;
+    reg  [4*LANES-1:0] bank_slot_q;
+    reg  [3*LANES-1:0] pending_q;
+    reg  [2:0]         pointer_q;
+    reg  [LANES-1:0]   link_valid_q;
+    reg  [1:0]         link_kind_q;
+    reg                link_bank_q;
+    reg  [63:0]        link_low_q;
+    reg  [191:0]       link_high_q;
+    reg  [15:0]        link_sequence_q;
+    reg  [2*LANES-1:0] clear;
+    reg  [2*LANES-1:0] bound;
+    reg  [LANES-1:0]   free_now;
+    reg  [LANES-1:0]   free_bound;
+    reg  [LANES-1:0]   prefer_now;
+    reg  [LANES-1:0]   prefer_bound;
+    reg  [3:0]         pick_now;
+    reg  [3:0]         pick_bound;
+    reg  [2:0]         pending_lane;
+    wire [LANES-1:0]   spend;
+    wire               low_clk;
+    wire               high_clk;
+    wire               sequence_clk;
+
+    // Lowest lane above the pointer that is free, else the lowest free lane
+    function [3:0] pick;
+        input [LANES-1:0] free;
+        input [2:0]       pointer;
+        integer           index;
+        begin
+            pick = 4'd0;
+            for (index = LANES - 1; index >= 0; index = index - 1) begin
+                if (free[index]) begin
+                    pick = {1'b1, index[2:0]};
+                end
+            end
+            for (index = LANES - 1; index >= 0; index = index - 1) begin
+                if (free[index] && index > pointer) begin
+                    pick = {1'b1, index[2:0]};
+                end
+            end
+        end
+    endfunction
+
+    // Lane port registers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_return_q <= {LANES{1'b0}};
+            done_q <= {LANES{1'b0}};
+            block_output_q <= {LANES{1'b0}};
+        end
+        else begin
+            credit_return_q <= out_credit;
+            done_q <= out_done;
+            block_output_q <= block_output;
+        end
+    end
+
+    always @(posedge clk) begin
+        done_bank_q <= out_done_bank;
+    end
+
+    // Credits
+    assign spend = send_lanes & {LANES{send}};
+
+    genvar credit;
+    generate
+        for (credit = 0; credit < LANES; credit = credit + 1) begin : g_credit
+            assign has_credit[credit] = (credit_count_q[2*credit +: 2] != 2'd0) | credit_return_q[credit];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_count_q <= {LANES{2'd2}};
+        end
+        else begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                credit_count_q[2*lane +: 2] <= credit_count_q[2*lane +: 2] - {1'b0, spend[lane]} + {1'b0, credit_return_q[lane]};
+            end
+        end
+    end
+
+    // Next binding, for a cycle with and without a take
+    always @(*) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            for (bank = 0; bank < 2; bank = bank + 1) begin
+                clear[2*lane+bank] = done_q[lane] & (done_bank_q[lane] == bank[0]);
+                bound[2*lane+bank] = next_valid & (next_lane == lane[2:0]) & (next_bank == bank[0]);
+            end
+        end
+
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            pending_lane = pending_q[3*lane +: 3];
+            free_now[lane] = ~(busy_q[2*lane] & busy_q[2*lane+1]) & (pending_lane != PENDING_LIMIT);
+            prefer_now[lane] = busy_q[2*lane];
+            if (next_lane == lane[2:0]) begin
+                free_bound[lane] = ~(busy_q[2*lane] | bound[2*lane]) | ~(busy_q[2*lane+1] | bound[2*lane+1]);
+                free_bound[lane] = free_bound[lane] & (pending_lane < PENDING_LIMIT - 3'd1);
+                prefer_bound[lane] = busy_q[2*lane] | bound[2*lane];
+            end
+            else begin
+                free_bound[lane] = free_now[lane];
+                prefer_bound[lane] = prefer_now[lane];
+            end
+        end
+
+        pick_now = pick(free_now, pointer_q);
+        pick_bound = pick(free_bound, next_lane);
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            next_valid <= 1'b0;
+            next_lane <= 3'd0;
+            next_bank <= 1'b0;
+            pointer_q <= LANES[2:0] - 3'd1;
+        end
+        else if (take_next) begin
+            next_valid <= pick_bound[3];
+            next_lane <= pick_bound[2:0];
+            next_bank <= prefer_bound[pick_bound[2:0]];
+            pointer_q <= next_lane;
+        end
+        else begin
+            next_valid <= pick_now[3];
+            next_lane <= pick_now[2:0];
+            next_bank <= prefer_now[pick_now[2:0]];
+        end
+    end
+
+    // Busy banks and blocks in flight
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            busy_q <= {2*LANES{1'b0}};
+            pending_q <= {3*LANES{1'b0}};
+        end
+        else begin
+            busy_q <= (busy_q & ~clear) | (bound & {2*LANES{take_next}});
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                pending_q[3*lane +: 3] <= pending_q[3*lane +: 3] + {2'b00, take_next & (next_lane == lane[2:0])} - {2'b00, block_output_q[lane]};
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (bank = 0; bank < 2 * LANES; bank = bank + 1) begin
+            if (take_next && bound[bank]) begin
+                bank_slot_q[2*bank +: 2] <= bind_slot;
+            end
+        end
+    end
+
+    // Slots that a loading frame must wait for
+    always @(*) begin
+        slot_held = 4'd0;
+        for (bank = 0; bank < 2 * LANES; bank = bank + 1) begin
+            if (busy_q[bank]) begin
+                slot_held[bank_slot_q[2*bank +: 2]] = 1'b1;
+            end
+        end
+    end
+
+    // Broadcast link registers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_valid_q <= {LANES{1'b0}};
+            link_kind_q <= 2'd0;
+            link_bank_q <= 1'b0;
+        end
+        else begin
+            link_valid_q <= spend;
+            if (send) begin
+                link_kind_q <= send_kind;
+                link_bank_q <= send_bank;
+            end
+        end
+    end
+
+    // An end beat changes only the low word, so the rest of the bus holds still
+    rdec_clock_gate u_gate_link_low (
+        .clk       (clk),
+        .enable    (send),
+        .scan_en   (scan_en),
+        .gated_clk (low_clk)
+    );
+
+    rdec_clock_gate u_gate_link_high (
+        .clk       (clk),
+        .enable    (send & (send_kind != KIND_END)),
+        .scan_en   (scan_en),
+        .gated_clk (high_clk)
+    );
+
+    rdec_clock_gate u_gate_link_sequence (
+        .clk       (clk),
+        .enable    (send & (send_kind == KIND_END)),
+        .scan_en   (scan_en),
+        .gated_clk (sequence_clk)
+    );
+
+    always @(posedge low_clk) begin
+        link_low_q <= send_data[63:0];
+    end
+
+    always @(posedge high_clk) begin
+        link_high_q <= send_data[255:64];
+    end
+
+    always @(posedge sequence_clk) begin
+        link_sequence_q <= send_sequence;
+    end
+
+    assign in_valid = link_valid_q;
+    assign in_kind = link_kind_q;
+    assign in_bank = link_bank_q;
+    assign in_data = {link_high_q, link_low_q};
+    assign end_sent = link_valid_q & {LANES{link_kind_q == KIND_END}};
+    assign end_sequence = link_sequence_q;
+
+    // Credit loop check. A credit spent on a beat that lands behind another one is timed from
+    // the return of the credit ahead of it, because the lane drains its two landing slots in
+    // turn. A credit still away seven cycles after that cannot be spent again within the
+    // eight-cycle loop. Configuration data beats are not timed, since a beat of eight program
+    // words takes eight cycles to land.
+    reg [LANES-1:0]   away_first_q;
+    reg [LANES-1:0]   away_second_q;
+    reg [LANES-1:0]   timed_first_q;
+    reg [LANES-1:0]   timed_second_q;
+    reg [4*LANES-1:0] age_first_q;
+    reg [LANES-1:0]   away_first;
+    reg [LANES-1:0]   away_second;
+    reg [LANES-1:0]   timed_first;
+    reg [LANES-1:0]   timed_second;
+    reg [4*LANES-1:0] age_first;
+
+    always @(*) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            away_first[lane] = away_first_q[lane];
+            away_second[lane] = away_second_q[lane];
+            timed_first[lane] = timed_first_q[lane];
+            timed_second[lane] = timed_second_q[lane];
+            age_first[4*lane +: 4] = age_first_q[4*lane +: 4] + 4'd1;
+            if (credit_return_q[lane]) begin
+                away_first[lane] = away_second_q[lane];
+                timed_first[lane] = timed_second_q[lane];
+                age_first[4*lane +: 4] = 4'd0;
+                away_second[lane] = 1'b0;
+            end
+            if (spend[lane] && !away_first[lane]) begin
+                away_first[lane] = 1'b1;
+                timed_first[lane] = send_kind != KIND_CONFIG;
+                age_first[4*lane +: 4] = 4'd0;
+            end
+            else if (spend[lane]) begin
+                away_second[lane] = 1'b1;
+                timed_second[lane] = send_kind != KIND_CONFIG;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            away_first_q <= {LANES{1'b0}};
+            away_second_q <= {LANES{1'b0}};
+        end
+        else begin
+            away_first_q <= away_first;
+            away_second_q <= away_second;
+        end
+        timed_first_q <= timed_first;
+        timed_second_q <= timed_second;
+        age_first_q <= age_first;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                assert (!(away_first_q[lane] && timed_first_q[lane] && age_first_q[4*lane +: 4] >= 4'd7 && !credit_return_q[lane]));
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,541 @@
+// Output stream back end. Each lane's row link is written into eight slot columns, one for each
+// slot position of an output beat, so a beat is read out of the column heads without a shift.
+// A beat is complete when it holds eight slots and the next entry has arrived, or when the
+// block end arrives; it then waits in the lane's beat queue. One lane with a complete beat is
+// granted each cycle, round-robin, and its beat is read into the output register and skid at
+// the east pins in the next cycle. The read frees the beat's entries, and they go back to the
+// lane as credits, one a cycle.
+module rdec_merge #(
+    parameter LANES = 8
+) (
+    input                 clk,
+    input                 rst_n,
+    input                 scan_en,
+    input                 port_enable,
+
+    input  [LANES-1:0]    lane_valid,
+    input  [LANES-1:0]    lane_end,
+    input  [LANES*64-1:0] lane_data,
+    input  [LANES-1:0]    lane_null,
+    input  [LANES-1:0]    lane_row_start,
+    output [LANES-1:0]    lane_credit,
+
+    input  [LANES-1:0]    end_sent,
+    input  [15:0]         end_sequence,
+    output [LANES-1:0]    block_output,
+
+    output                m_valid,
+    input                 m_ready,
+    output [511:0]        m_data,
+    output [63:0]         m_keep,
+    output                m_last,
+    output [55:0]         m_user
+);
+
+    // A lane has at most twelve entries here, its credits, from at most two blocks, because
+    // dispatch binds no third block to the lane until the older one has left the merge. Slot
+    // position 0 then holds up to three entries (a full beat and the next beat of one block,
+    // and the first beat of the other), positions 1 to 4 up to two, and positions 5 to 7 one.
+    localparam SLOTS = 14;
+
+    // Slot entry, {row start, null, data}
+    localparam WORD = 66;
+
+    // Beat queue entry, {flags, last, slots}
+    localparam BEAT_INFO = 13;
+
+    localparam BEAT = 577;
+
+    integer index;
+    integer lane;
+
+    // Slot columns within a lane's slot store
+    function integer column_base;
+        input integer column;
+        begin
+            column_base = (column == 0) ? 0 : ((column <= 4) ? 2 * column + 1 : column + 6);
+        end
+    endfunction
+
+    function integer column_of;
+        input integer entry;
+        begin
+            column_of = (entry < 3) ? 0 : ((entry < 11) ? (entry - 1) / 2 : entry - 6);
+        end
+    endfunction
+
+    function [1:0] column_depth;
+        input integer column;
+        begin
+            column_depth = (column == 0) ? 2'd3 : ((column <= 4) ? 2'd2 : 2'd1);
+        end
+    endfunction
+
+    // Granted beat
+    reg                beat_valid_q;
+    reg  [LANES-1:0]   beat_lanes_q;
+    reg  [3:0]         beat_slots_q;
+    reg                beat_last_q;
+    reg  [7:0]         beat_flags_q;
+    wire               beat_push;
+    wire               beat_free;
+
+    // Beat that left its lane last cycle
+    reg                popped_valid_q;
+    reg  [LANES-1:0]   popped_lanes_q;
+    reg  [7:0]         popped_starts_q;
+    reg                popped_last_q;
+    reg  [15:0]        popped_rows;
+    reg  [3:0]         popped_count;
+    wire [15:0]        rows_next;
+
+    // Per-lane state seen by the shared logic
+    wire [LANES*SLOTS*WORD-1:0]  store;
+    wire [LANES*SLOTS-1:0]       head;
+
+    wire [LANES-1:0]             lane_ready;
+    wire [LANES*BEAT_INFO-1:0]   lane_beat;
+    wire [16*LANES-1:0]          lane_tag;
+    wire [16*LANES-1:0]          lane_rows;
+
+    // Lane slot columns and beat queues
+
+    genvar lane_index;
+    genvar column_index;
+    genvar entry_index;
+    generate
+        for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin : g_lane
+            reg  [3:0]             fill_q;
+            wire [3*BEAT_INFO-1:0] beats;
+            reg  [1:0]             beat_write_q;
+            reg  [1:0]             beat_read_q;
+            reg  [1:0]             beat_count_q;
+            reg  [3:0]             owed_q;
+            reg                    credit_q;
+            reg                    tag_write_q;
+            reg                    tag_read_q;
+            wire [31:0]            tags;
+            reg  [15:0]            rows_q;
+            wire                   rows_clk;
+            wire                   slot_write;
+            wire                   end_write;
+            wire                   full_beat;
+            wire [2:0]             column;
+            wire                   beat_write;
+            wire [BEAT_INFO-1:0]   beat_info;
+            wire                   pop;
+            wire [3:0]             owed;
+            wire [7:0]             column_pop;
+
+            assign slot_write = lane_valid[lane_index] & ~lane_end[lane_index];
+            assign end_write = lane_valid[lane_index] & lane_end[lane_index];
+
+            // A ninth slot closes the beat before it as a full beat that is not the last
+            assign full_beat = fill_q == 4'd8;
+            assign column = full_beat ? 3'd0 : fill_q[2:0];
+            assign beat_write = end_write | (slot_write & full_beat);
+            assign beat_info = {end_write ? lane_data[64*lane_index +: 8] : 8'd0, end_write, fill_q};
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    fill_q <= 4'd0;
+                end
+                else if (end_write) begin
+                    fill_q <= 4'd0;
+                end
+                else if (slot_write) begin
+                    fill_q <= full_beat ? 4'd1 : fill_q + 4'd1;
+                end
+            end
+
+            // Slot entries
+            for (column_index = 0; column_index < 8; column_index = column_index + 1) begin : g_column
+                localparam [1:0] DEPTH = column_depth(column_index);
+                localparam [1:0] LAST = column_depth(column_index) - 2'd1;
+
+                reg  [1:0] write_q;
+                reg  [1:0] read_q;
+                reg  [1:0] count_q;
+                wire       write;
+
+                assign write = slot_write & (column == column_index);
+                assign column_pop[column_index] = pop & (column_index < beat_slots_q);
+
+                for (entry_index = 0; entry_index < column_depth(column_index); entry_index = entry_index + 1) begin : g_entry
+                    wire            entry_clk;
+                    reg  [WORD-1:0] entry_q;
+
+                    rdec_clock_gate u_gate_entry (
+                        .clk       (clk),
+                        .enable    (write & (write_q == entry_index)),
+                        .scan_en   (scan_en),
+                        .gated_clk (entry_clk)
+                    );
+
+                    always @(posedge entry_clk) begin
+                        entry_q <= {lane_row_start[lane_index], lane_null[lane_index], lane_data[64*lane_index +: 64]};
+                    end
+
+                    assign store[(lane_index*SLOTS + column_base(column_index) + entry_index)*WORD +: WORD] = entry_q;
+                    assign head[lane_index*SLOTS + column_base(column_index) + entry_index] = read_q == entry_index;
+                end
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        write_q <= 2'd0;
+                        read_q <= 2'd0;
+                        count_q <= 2'd0;
+                    end
+                    else begin
+                        if (write) begin
+                            write_q <= (write_q == LAST) ? 2'd0 : write_q + 2'd1;
+                        end
+                        if (column_pop[column_index]) begin
+                            read_q <= (read_q == LAST) ? 2'd0 : read_q + 2'd1;
+                        end
+                        count_q <= count_q + {1'b0, write} - {1'b0, column_pop[column_index]};
+                    end
+                end
+
+                // Column limit of the two-block bound
+                always @(posedge clk) begin
+                    if (rst_n) begin
+                        assert (!(write && count_q == DEPTH && !column_pop[column_index]));
+                    end
+                end
+            end
+
+            // Complete beats
+            for (entry_index = 0; entry_index < 3; entry_index = entry_index + 1) begin : g_beat
+                wire                 beat_clk;
+                reg  [BEAT_INFO-1:0] info_q;
+
+                rdec_clock_gate u_gate_beat (
+                    .clk       (clk),
+                    .enable    (beat_write & (beat_write_q == entry_index)),
+                    .scan_en   (scan_en),
+                    .gated_clk (beat_clk)
+                );
+
+                always @(posedge beat_clk) begin
+                    info_q <= beat_info;
+                end
+
+                assign beats[BEAT_INFO*entry_index +: BEAT_INFO] = info_q;
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    beat_write_q <= 2'd0;
+                    beat_read_q <= 2'd0;
+                    beat_count_q <= 2'd0;
+                end
+                else begin
+                    if (beat_write) begin
+                        beat_write_q <= (beat_write_q == 2'd2) ? 2'd0 : beat_write_q + 2'd1;
+                    end
+                    if (pop) begin
+                        beat_read_q <= (beat_read_q == 2'd2) ? 2'd0 : beat_read_q + 2'd1;
+                    end
+                    beat_count_q <= beat_count_q + {1'b0, beat_write} - {1'b0, pop};
+                end
+            end
+
+            // Credits owed to the lane, one pulse a cycle, the first in the cycle after the read
+            assign pop = beat_push & beat_lanes_q[lane_index];
+            assign owed = owed_q + (pop ? beat_slots_q + {3'd0, beat_last_q} : 4'd0);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    owed_q <= 4'd0;
+                    credit_q <= 1'b0;
+                end
+                else begin
+                    owed_q <= owed - {3'd0, owed != 4'd0};
+                    credit_q <= owed != 4'd0;
+                end
+            end
+
+            // Block tags in block end order
+            for (entry_index = 0; entry_index < 2; entry_index = entry_index + 1) begin : g_tag
+                wire        tag_clk;
+                reg  [15:0] sequence_q;
+
+                rdec_clock_gate u_gate_tag (
+                    .clk       (clk),
+                    .enable    (end_sent[lane_index] & (tag_write_q == entry_index)),
+                    .scan_en   (scan_en),
+                    .gated_clk (tag_clk)
+                );
+
+                always @(posedge tag_clk) begin
+                    sequence_q <= end_sequence;
+                end
+
+                assign tags[16*entry_index +: 16] = sequence_q;
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    tag_write_q <= 1'b0;
+                    tag_read_q <= 1'b0;
+                end
+                else begin
+                    if (end_sent[lane_index]) begin
+                        tag_write_q <= ~tag_write_q;
+                    end
+                    if (pop && beat_last_q) begin
+                        tag_read_q <= ~tag_read_q;
+                    end
+                end
+            end
+
+            // Rows output so far in the current block
+            rdec_clock_gate u_gate_rows (
+                .clk       (clk),
+                .enable    ((popped_valid_q & popped_lanes_q[lane_index]) | ~rst_n),
+                .scan_en   (scan_en),
+                .gated_clk (rows_clk)
+            );
+
+            always @(posedge rows_clk) begin
+                if (!rst_n) begin
+                    rows_q <= 16'd0;
+                end
+                else begin
+                    rows_q <= rows_next;
+                end
+            end
+
+            assign lane_credit[lane_index] = credit_q;
+            // A beat completed by this cycle's entry can be granted at once
+            assign lane_ready[lane_index] = (beat_count_q != 2'd0) | beat_write;
+            assign lane_beat[BEAT_INFO*lane_index +: BEAT_INFO] = (beat_count_q != 2'd0) ? beats[BEAT_INFO*beat_read_q +: BEAT_INFO] : beat_info;
+            assign lane_tag[16*lane_index +: 16] = tags[16*tag_read_q +: 16];
+            assign lane_rows[16*lane_index +: 16] = rows_q;
+
+            // Beat queue limit
+            always @(posedge clk) begin
+                if (rst_n) begin
+                    assert (!(beat_write && beat_count_q == 2'd3 && !pop));
+                end
+            end
+        end
+    endgenerate
+
+    // Round-robin grant
+
+    reg  [2:0]           pointer_q;
+    reg  [LANES-1:0]     eligible;
+    reg  [3:0]           grant;
+    reg  [LANES-1:0]     grant_lanes;
+    reg                  skid_valid_q;
+    wire [BEAT_INFO-1:0] grant_beat;
+
+    // The lane being read out is not granted again until its queue has moved on
+    always @(*) begin
+        eligible = lane_ready & ~beat_lanes_q;
+        grant = 4'd0;
+        for (lane = LANES - 1; lane >= 0; lane = lane - 1) begin
+            if (eligible[lane]) begin
+                grant = {1'b1, lane[2:0]};
+            end
+        end
+        for (lane = LANES - 1; lane >= 0; lane = lane - 1) begin
+            if (eligible[lane] && lane > pointer_q) begin
+                grant = {1'b1, lane[2:0]};
+            end
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            grant_lanes[lane] = grant[3] & (grant[2:0] == lane[2:0]);
+        end
+    end
+
+    assign grant_beat = lane_beat[BEAT_INFO*grant[2:0] +: BEAT_INFO];
+    assign beat_push = beat_valid_q & ~skid_valid_q;
+    assign beat_free = ~beat_valid_q | beat_push;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid_q <= 1'b0;
+            beat_lanes_q <= {LANES{1'b0}};
+            pointer_q <= LANES[2:0] - 3'd1;
+        end
+        else if (beat_free) begin
+            beat_valid_q <= grant[3];
+            beat_lanes_q <= grant_lanes;
+            if (grant[3]) begin
+                pointer_q <= grant[2:0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (beat_free) begin
+            beat_slots_q <= grant_beat[3:0];
+            beat_last_q <= grant_beat[4];
+            beat_flags_q <= grant_beat[12:5];
+        end
+    end
+
+    // Beat read-out
+
+    reg  [15:0]       beat_tag;
+    reg  [15:0]       beat_rows;
+    reg  [7:0]        slot_valid;
+    reg  [8*WORD-1:0] columns;
+    reg  [7:0]        beat_starts;
+    wire [15:0]       beat_record;
+    wire [BEAT-1:0]   beat;
+
+    always @(*) begin
+        beat_tag = 16'd0;
+        beat_rows = 16'd0;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            beat_tag = beat_tag | ({16{beat_lanes_q[lane]}} & lane_tag[16*lane +: 16]);
+            beat_rows = beat_rows | ({16{beat_lanes_q[lane]}} & lane_rows[16*lane +: 16]);
+        end
+    end
+
+    // Head entries of the granted lane's slot columns, zero past the beat's last slot
+    always @(*) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            slot_valid[index] = index[3:0] < beat_slots_q;
+        end
+        columns = {8*WORD{1'b0}};
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            for (index = 0; index < SLOTS; index = index + 1) begin
+                columns[WORD*column_of(index) +: WORD] = columns[WORD*column_of(index) +: WORD] | ({WORD{beat_lanes_q[lane] & head[lane*SLOTS + index] & slot_valid[column_of(index)]}} & store[(lane*SLOTS + index)*WORD +: WORD]);
+            end
+        end
+        for (index = 0; index < 8; index = index + 1) begin
+            beat_starts[index] = columns[WORD*index + 65];
+        end
+    end
+
+    // A beat that starts inside a row carries the index of that row
+    assign beat_record = (slot_valid[0] & ~beat_starts[0]) ? beat_rows - 16'd1 : beat_rows;
+
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin : g_slot
+            assign beat[64*slot_index +: 64] = columns[WORD*slot_index +: 64];
+            assign beat[552 + slot_index] = columns[WORD*slot_index + 64];
+            assign beat[544 + slot_index] = beat_starts[slot_index];
+        end
+    endgenerate
+
+    assign beat[543:512] = {beat_record, beat_tag};
+    assign beat[567:560] = beat_last_q ? beat_flags_q : 8'd0;
+    assign beat[575:568] = slot_valid;
+    assign beat[576] = beat_last_q;
+
+    // Blocks out of the merge, for the dispatch count
+    assign block_output = beat_lanes_q & {LANES{beat_push & beat_last_q}};
+
+    // Row count update, shared by the lanes
+    always @(*) begin
+        popped_rows = 16'd0;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            popped_rows = popped_rows | ({16{popped_lanes_q[lane]}} & lane_rows[16*lane +: 16]);
+        end
+        popped_count = 4'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            popped_count = popped_count + {3'd0, popped_starts_q[index]};
+        end
+    end
+
+    assign rows_next = popped_last_q ? 16'd0 : popped_rows + {12'd0, popped_count};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            popped_valid_q <= 1'b0;
+        end
+        else begin
+            popped_valid_q <= beat_push;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (beat_push) begin
+            popped_lanes_q <= beat_lanes_q;
+            popped_starts_q <= beat_starts;
+            popped_last_q <= beat_last_q;
+        end
+    end
+
+    // Output register and skid
+
+    reg              out_valid_q;
+    reg  [BEAT-10:0] out_beat_q;
+    reg  [BEAT-1:0]  skid_beat_q;
+    reg              out_last_q;
+    reg  [7:0]       out_mask_q;
+    wire             out_take;
+    wire             out_free;
+    wire             out_load;
+    wire             skid_load;
+    wire [BEAT-1:0]  out_next;
+    wire             out_clk;
+    wire             skid_clk;
+
+    assign out_take = out_valid_q & m_ready & port_enable;
+    assign out_free = ~out_valid_q | out_take;
+    assign out_load = out_free & (skid_valid_q | beat_push);
+    assign skid_load = ~out_free & beat_push;
+    assign out_next = skid_valid_q ? skid_beat_q : beat;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid_q <= 1'b0;
+            skid_valid_q <= 1'b0;
+            out_last_q <= 1'b0;
+            out_mask_q <= 8'd0;
+        end
+        else begin
+            if (out_free) begin
+                out_valid_q <= skid_valid_q | beat_push;
+            end
+            skid_valid_q <= skid_valid_q ? ~out_free : skid_load;
+            if (out_load) begin
+                out_last_q <= out_next[BEAT-1];
+                out_mask_q <= out_next[BEAT-2 -: 8];
+            end
+        end
+    end
+
+    rdec_clock_gate u_gate_output (
+        .clk       (clk),
+        .enable    (out_load),
+        .scan_en   (scan_en),
+        .gated_clk (out_clk)
+    );
+
+    rdec_clock_gate u_gate_skid (
+        .clk       (clk),
+        .enable    (skid_load),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge out_clk) begin
+        out_beat_q <= out_next[BEAT-10:0];
+    end
+
+    always @(posedge skid_clk) begin
+        skid_beat_q <= beat;
+    end
+
+    assign m_valid = out_valid_q;
+    assign m_data = out_beat_q[511:0];
+    assign m_user = out_beat_q[567:512];
+    assign m_last = out_last_q;
+
+    genvar keep_index;
+    generate
+        for (keep_index = 0; keep_index < 8; keep_index = keep_index + 1) begin : g_keep
+            assign m_keep[8*keep_index +: 8] = {8{out_mask_q[keep_index]}};
+        end
+    endgenerate
+
+endmodule
