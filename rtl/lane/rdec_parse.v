@@ -65,6 +65,7 @@ module rdec_parse (
     reg          ending_q;
     reg          jumped_q;
     reg  [11:0]  pos_q;
+    reg  [6:0]   group_up_q;
     reg  [11:0]  block_end_q;
     reg  [15:0]  records_q;
     reg  [1:0]   schema_q;
@@ -290,7 +291,6 @@ module rdec_parse (
     wire [5:0]   null_next;
     reg  [5:0]   next;
     wire         far;
-    wire [6:0]   group_up;
     wire [11:0]  pos_next;
 
     assign offset = pos_q[4:0];
@@ -317,8 +317,7 @@ module rdec_parse (
     end
 
     assign far = is_string && !null_branch && !string_near;
-    assign group_up = pos_q[11:5] + 7'd1;
-    assign pos_next = {next[5] ? group_up : pos_q[11:5], next[4:0]};
+    assign pos_next = {next[5] ? group_up_q : pos_q[11:5], next[4:0]};
 
     // Block control
     always @(posedge clk) begin
@@ -366,15 +365,22 @@ module rdec_parse (
         end
     end
 
+    // group_up_q holds pos_q[11:5] + 1, so a step into the next 32 bytes needs no
+    // increment in the loop.
     always @(posedge clk) begin
         if (take) begin
             pos_q <= {7'd0, start_header};
+            group_up_q <= 7'd1;
         end
         else if (state_q == WAIT && jump_q && feedback_tag_q == tag_q) begin
             pos_q <= jump_pos_q;
+            group_up_q <= jump_pos_q[11:5] + 7'd1;
         end
         else if (fire && !far) begin
             pos_q <= pos_next;
+            if (next[5]) begin
+                group_up_q <= group_up_q + 7'd1;
+            end
         end
     end
 
