@@ -99,7 +99,10 @@ module rdec_rows (
     assign drain_slots = slot_counts[7*drain_schema +: 7];
     assign drain_last = {1'b0, slot_q} == drain_slots - 7'd1;
     assign end_due = end_pending_q && drained_q == end_mark_q;
-    assign credit_ok = credits_q != 4'd0;
+
+    // A returned credit is spent in the cycle it is registered. Waiting for it to reach
+    // credits_q adds a cycle to the row-link loop, which the twelve credits do not cover.
+    assign credit_ok = credits_q != 4'd0 || credit_q;
     assign issue_slot = !end_due && full_q[drain_q] && credit_ok && !default_busy;
     assign issue_end = end_due && credit_ok;
     assign slot_written = written_q[drain_q][slot_q];

@@ -579,11 +579,60 @@ module rdec_ingress #(
         end
     end
 
+    // Link queue
+    // An end beat takes the link from the issue stage, whose beat then waits in the queue
+    // entry instead of stopping the input. A beat that holds only marker bytes sends nothing,
+    // and the queue uses its cycle, so such a block's end beat costs no input cycle. The queue
+    // sends ahead of the issue stage, and an end beat waits while the queue holds a beat for
+    // its lane, so a lane still gets the block's data beats before its end beat.
+    reg              queue_valid_q;
+    reg  [255:0]     queue_data_q;
+    reg              queue_all_q;
+    reg  [1:0]       queue_kind_q;
+    reg  [LANES-1:0] queue_lanes_q;
+    reg              queue_bank_q;
+    wire             queue_clk;
+    wire             queue_credit;
+    wire             queue_send;
+    wire             queue_load;
+    wire             issue_direct;
+
     // The end beat goes first when its lane has a credit
     assign issue_credit = issue_all_q ? (&has_credit) : (|(issue_lanes_q & has_credit));
-    assign issue_advance = issue_valid_q & ~marker_stall & (~issue_bus_q | (~end_send & issue_credit));
-    assign issue_send = issue_advance & issue_bus_q;
+    assign queue_credit = queue_all_q ? (&has_credit) : (|(queue_lanes_q & has_credit));
+    assign queue_send = queue_valid_q & ~end_send & queue_credit;
+    assign issue_direct = ~queue_valid_q & ~end_send & issue_credit;
+    assign issue_advance = issue_valid_q & ~marker_stall & (~issue_bus_q | ~queue_valid_q | queue_send);
+    assign issue_send = issue_advance & issue_bus_q & issue_direct;
+    assign queue_load = issue_advance & issue_bus_q & ~issue_direct;
     assign issue_free = ~issue_valid_q | issue_advance;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queue_valid_q <= 1'b0;
+        end
+        else if (queue_load) begin
+            queue_valid_q <= 1'b1;
+        end
+        else if (queue_send) begin
+            queue_valid_q <= 1'b0;
+        end
+    end
+
+    rdec_clock_gate u_gate_queue (
+        .clk       (clk),
+        .enable    (queue_load),
+        .scan_en   (scan_en),
+        .gated_clk (queue_clk)
+    );
+
+    always @(posedge queue_clk) begin
+        queue_data_q <= issue_data_q;
+        queue_all_q <= issue_all_q;
+        queue_kind_q <= issue_kind_q;
+        queue_lanes_q <= issue_lanes_q;
+        queue_bank_q <= issue_bank_q;
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -628,6 +677,7 @@ module rdec_ingress #(
     wire             end_clk;
     wire             end_load;
     wire [LANES-1:0] compare_lanes;
+    wire [255:0]     link_data;
 
     assign marker_stall = compare_valid_q & compare_last_q & end_valid_q & ~end_send;
 
@@ -721,15 +771,16 @@ module rdec_ingress #(
         end_word_q <= {end_flags, 6'd0, compare_slot_q, 4'd0, size, 11'd0, 2'd0, compare_length_q, compare_count_q};
     end
 
-    assign end_send = end_valid_q & (|(end_lanes_q & has_credit));
+    assign end_send = end_valid_q & (|(end_lanes_q & has_credit)) & ~(queue_valid_q & (|(queue_lanes_q & end_lanes_q)));
 
     // Broadcast link requests
 
-    assign send = end_send | issue_send;
-    assign send_lanes = end_send ? end_lanes_q : issue_lanes_q;
-    assign send_kind = end_send ? KIND_END : issue_kind_q;
-    assign send_bank = end_send ? end_bank_q : issue_bank_q;
-    assign send_data = {issue_data_q[255:64], end_send ? end_word_q : issue_data_q[63:0]};
+    assign link_data = queue_valid_q ? queue_data_q : issue_data_q;
+    assign send = end_send | queue_send | issue_send;
+    assign send_lanes = end_send ? end_lanes_q : (queue_valid_q ? queue_lanes_q : issue_lanes_q);
+    assign send_kind = end_send ? KIND_END : (queue_valid_q ? queue_kind_q : issue_kind_q);
+    assign send_bank = end_send ? end_bank_q : (queue_valid_q ? queue_bank_q : issue_bank_q);
+    assign send_data = {link_data[255:64], end_send ? end_word_q : link_data[63:0]};
     assign send_sequence = end_sequence_q;
 
 endmodule
