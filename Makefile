@@ -7,8 +7,9 @@ SIGNOFF_CORES ?= 8
 
 all: handoff
 
--include flow/lane.mk
--include flow/top.mk
+include flow/lane.mk
+include flow/top.mk
+include flow/check.mk
 
 # Reference model and generated test cases
 cases:
@@ -20,8 +21,11 @@ model-test:
 # RTL lint
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module rdec_top $(RTL_FILES) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v build/lint/kit_cells.v
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-TIMESCALEMOD --top-module rdec_top rtl/lint.vlt $(RTL_FILES) \
+		tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v -v $(KIT_SEQ_MODEL)
 
 # Bench on the RTL, through the sign-off command
 bench:

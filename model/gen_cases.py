@@ -228,6 +228,18 @@ def errors_schema():
     return Schema(fields, 6)
 
 
+def text_schema():
+    fields = [
+        Field(INT, 0, source=int_source(1, 2)),
+        Field(STRING, 1, source=string_source(0, 5)),
+        Field(BYTES, 2, nullable=True, null_branch=1, null_rate=0.2, source=string_source(1, 4)),
+        Field(STRING, 3, BYTES, nullable=True, null_rate=0.2, source=string_source(0, 3)),
+        Field(BYTES, 0, skip=True, source=string_source(0, 4)),
+        Field(BOOLEAN, 4),
+    ]
+    return Schema(fields, 5)
+
+
 def wide_schema():
     rng = random.Random(64)
     writers = [INT, LONG, FLOAT, DOUBLE, BOOLEAN, STRING, BYTES, NULL]
@@ -320,6 +332,37 @@ def promotion_schema():
               source=cycle_source([encode(value) for value in long_float])),
     ]
     return Schema(fields, 26, defaults=random_defaults(random.Random(26), 26))
+
+
+# Integers that land on each rounding position of a long to float or double: the guard bit
+# alone (a tie, kept even) and the guard bit with the highest bit below it, for every leading
+# one from bit 62 down to the lowest that still rounds. top_guard is the guard bit's position
+# for a leading one at bit 63.
+def rounding_values(top_guard):
+    values = []
+    for leading in range(1, top_guard + 1):
+        top = 63 - leading
+        guard = top_guard - leading
+        sign = -1 if leading % 2 else 1
+        values.append(sign * (1 << top | 1 << guard))
+        if guard:
+            values.append(-sign * (1 << top | 1 << guard | 1 << (guard - 1)))
+    return values
+
+
+def rounding_schema():
+    to_single = rounding_values(39)
+    to_double = rounding_values(10)
+    fields = [
+        Field(LONG, 0, FLOAT, source=cycle_source([encode(value) for value in to_single])),
+        Field(LONG, 1, DOUBLE, source=cycle_source([encode(value) for value in to_double])),
+    ]
+    return Schema(fields, 2), len(to_single)
+
+
+def short_rows_schema():
+    fields = [Field(INT, slot, source=int_source(1, 2)) for slot in range(5)]
+    return Schema(fields, 5)
 
 
 def defaults_schema():
@@ -759,7 +802,36 @@ def config_case():
                  load_frame(first, 3, marker=OTHER_MARKER)])
     case.serial(blocks(first, 2, 100, 600, OTHER_MARKER))
     case.serial([load_frame(third, 1, active=True)] + blocks(third, 2, 100, 600, OTHER_MARKER))
+    held_slot_rounds(case)
     return case
+
+
+# Two schemas of one byte a field, so that a lane parses far slower than it lands
+def slow_schema(variant):
+    if variant == 0:
+        return Schema([Field(BOOLEAN, slot) for slot in range(16)], 16)
+    fields = [Field(INT if index % 2 else BOOLEAN, 15 - index, source=int_source(1)) for index in range(16)]
+    return Schema(fields, 16)
+
+
+# A slow block binds to bank 0 of a lane, seven empty blocks take the other lanes, and the
+# next block binds to bank 1 of the same lane. The loading frame that follows must wait for
+# that second block, which is still parsed after the first one is done. Each round moves the
+# pair one lane on, and the rounds run once for slot 3 and once for slot 0.
+def held_slot_rounds(case):
+    rng = case.rng
+    marker = case.decoder.marker
+    schemas = [slow_schema(0), slow_schema(1)]
+    for slot in (3, 0):
+        for number in range(9):
+            schema = schemas[number % 2]
+            case.serial([load_frame(schema, slot, active=True)])
+            if number == 8:
+                continue
+            first = block_frame([schema.record(rng) for _ in range(12)], marker)
+            second = block_frame([schema.record(rng) for _ in range(25)], marker)
+            empty = [block_frame([], marker) for _ in range(7)]
+            case.serial([first] + empty + [second], tids=[4, 5])
 
 
 def small_case():
@@ -906,7 +978,40 @@ def errors_case():
                  Frame(frame, intent=(FLAG_INVALID_SLOT, 0)),
                  header_frame(0, active=True),
                  Frame(frame, intent=(0, 5))])
+    text_length_errors(case)
     return case
+
+
+# Each kind of bad string or bytes length goes to eight blocks in a row, so that it reaches
+# every lane while the blocks are bound round-robin
+def text_length_errors(case):
+    rng = case.rng
+    schema = text_schema()
+    case.serial([load_frame(schema, 2, active=True)])
+    text_fields = [index for index, field in enumerate(schema.fields) if field.writer in (STRING, BYTES)]
+    kinds = [
+        (lambda: encode(-rng.choice([1, 3, 5])) + b"abc", FLAG_BAD_VARINT, False),
+        (lambda: encode(-rng.choice([200, 1000, 70000])), FLAG_BAD_VARINT, True),
+        (lambda: rng.choice([bytes([0xFF] * 9 + [0x02]), bytes([0x80] * 9 + [0x7F]), bytes([0x81] * 9 + [0x03])]),
+         FLAG_BAD_VARINT, False),
+        (lambda: rng.choice([bytes([0x80, 0x80]), bytes([0xFF] * 6)]), FLAG_PAST_END, True),
+        (lambda: rng.choice([bytes([0x80] * 9 + [0x01]), encode(1 << 40), encode(3000)]), FLAG_PAST_END, False),
+    ]
+    for make, flag, cut in kinds:
+        frames = []
+        for number in range(8):
+            index = text_fields[number % len(text_fields)]
+            field = schema.fields[index]
+            records = [schema.record(rng) for _ in range(number % 3)]
+            parts = schema.parts(rng)
+            parts[index] = (field.branch(False) if field.nullable else b"") + make()
+            if cut:
+                body = records + [b"".join(parts[:index + 1])]
+                frames.append(block_frame(body, count=len(records) + 1, intent=(flag, len(records))))
+            else:
+                body = records + [b"".join(parts)] + [schema.record(rng) for _ in range(2)]
+                frames.append(block_frame(body, intent=(flag, len(records))))
+        case.serial(frames, tids=[2, 3])
 
 
 def rows_case():
@@ -926,6 +1031,17 @@ def rows_case():
             else:
                 frames.append(block_frame(records_up_to(schema, rng, 2048)))
         case.serial(frames, tids=[slot, slot + 4])
+
+    # every rounding position in every lane
+    schema, count = rounding_schema()
+    case.serial([load_frame(schema, 1, active=True)])
+    case.serial([block_frame([schema.record(rng) for _ in range(count)]) for _ in range(8)], tids=[1, 5])
+
+    # blocks of one and two output beats that queue up in the merge while the output stalls
+    schema = short_rows_schema()
+    case.serial([load_frame(schema, 2, active=True)])
+    counts = [2, 1, 2, 0, 2, 2, 1] * 8
+    case.serial([block_frame([schema.record(rng) for _ in range(count)]) for count in counts], tids=[2, 6])
     return case
 
 

@@ -39,3 +39,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+[[extra_bench]]
+top = "rdec_top_tb"
+files = ["tb/rdec_top_tb.sv", "tb/rdec_fault_macros.v"]
+plusargs = ["+test=bist_fault +faults=1", "+test=bist_fault +faults=2"]

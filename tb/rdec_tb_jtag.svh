@@ -8,6 +8,13 @@ localparam logic [3:0] IR_BYPASS = 4'b1111;
 localparam logic [31:0] IDCODE = 32'h1DEC0001;
 // Twice a March C- run of 10 x 256 accesses, so that a BIST that should not run has surely ended
 localparam int BIST_CYCLES = 6000;
+// A March C- run is 2560 accesses at one a clk cycle, so done must be missing from a status
+// capture well inside that time and present in one soon after it
+localparam int MARCH_CYCLES = 2560;
+localparam int EARLY_CAPTURE_CYCLES = MARCH_CYCLES - 160;
+localparam int LATE_CAPTURE_CYCLES = MARCH_CYCLES + 200;
+// 167 TCK periods of 20.006 ns are 3341 clk cycles, an odd number
+localparam int HOLD_TCK = 167;
 
 // One TCK period: tms and tdi change on the falling edge, tdo is read on the rising edge
 task automatic tap_step(input logic mode_select, input logic data_in, output logic data_out);
@@ -149,6 +156,112 @@ endtask
 task automatic run_bist();
   start_bist();
   wait_bist_done();
+endtask
+
+// Stay in Run-Test/Idle until a data scan started now would capture at the given time or later.
+// The capture edge is the third rising TCK edge of the scan.
+task automatic tap_idle_until(input realtime moment);
+  logic unused;
+  while ($realtime + 6.0 * TCK_HALF_NS < moment)
+    tap_step(1'b0, 1'b0, unused);
+endtask
+
+// BIST run on the lanes of a mask, with BIST_STATUS captured a given number of clk cycles
+// after the Update-DR that starts it. The capture edge comes 2.5 TCK periods after the
+// returned start of the scan.
+task automatic bist_capture_at(input logic [7:0] mask, input int cycles, output logic [127:0] status,
+                               output realtime scan_started);
+  logic [127:0] unused;
+  realtime started;
+
+  tap_instruction(IR_BIST_CTRL);
+  tap_data(9, {119'd0, 1'b1, mask}, unused);
+  started = $realtime;
+  tap_instruction(IR_BIST_STATUS);
+  tap_idle_until(started + cycles * period_ns);
+  scan_started = $realtime;
+  tap_data(128, '0, status);
+endtask
+
+// No lane of the mask may be done well inside the length of a run
+task automatic early_bist(input logic [7:0] mask);
+  logic [127:0] status;
+  realtime unused;
+
+  bist_capture_at(mask, EARLY_CAPTURE_CYCLES, status, unused);
+  for (int lane = 0; lane < LANES; lane++) begin
+    if (mask[lane] && status[16*lane +: 16] != 16'h0000)
+      fail($sformatf("BIST lane %0d status %04h within %0d cycles of the start", lane, status[16*lane +: 16],
+                     EARLY_CAPTURE_CYCLES));
+  end
+endtask
+
+// Every lane of the mask must be done soon after the length of a run, and its field must keep
+// its value. The second capture comes HOLD_TCK periods later, so that a field bit that changes
+// every clk cycle is seen.
+task automatic timed_bist(input logic [7:0] mask, output logic [127:0] status);
+  logic [127:0] again;
+  realtime scan_started;
+
+  bist_capture_at(mask, LATE_CAPTURE_CYCLES, status, scan_started);
+  for (int lane = 0; lane < LANES; lane++) begin
+    if (mask[lane] && !status[16*lane])
+      fail($sformatf("BIST lane %0d not done %0d cycles after the start, status %032h", lane,
+                     LATE_CAPTURE_CYCLES, status));
+  end
+
+  tap_idle_until(scan_started + 2.0 * TCK_HALF_NS * (HOLD_TCK + 2.5));
+  tap_data(128, '0, again);
+  if (again != status)
+    fail($sformatf("BIST_STATUS changed from %032h to %032h after the run", status, again));
+  $display("BIST on lanes %08b done in time, status %032h", mask, status);
+endtask
+
+task automatic timed_bist_pass();
+  logic [127:0] status;
+
+  early_bist(8'hFF);
+  timed_bist(8'hFF, status);
+  for (int lane = 0; lane < LANES; lane++) begin
+    if (status[16*lane +: 16] != 16'h0001)
+      fail($sformatf("BIST lane %0d status %04h on fault-free macros", lane, status[16*lane +: 16]));
+  end
+endtask
+
+// BIST with the stuck cells of a fault plan in the macro models. Each lane of the mask must
+// report its first failing read: the lowest address, and on a tie the lowest macro. Lanes
+// outside the mask read zero when no run has been started on them.
+task automatic fault_bist(input int plan, input logic [7:0] mask, input logic first_run);
+  logic [127:0] status;
+  logic [15:0]  expected;
+  int macro;
+  int address;
+  int bit_index;
+  int first_macro;
+  int first_address;
+
+  timed_bist(mask, status);
+  for (int lane = 0; lane < LANES; lane++) begin
+    if (!mask[lane]) begin
+      if (first_run && status[16*lane +: 16] != 16'h0000)
+        fail($sformatf("BIST lane %0d status %04h without a run", lane, status[16*lane +: 16]));
+      continue;
+    end
+    first_macro = 6;
+    first_address = 256;
+    for (int index = 0; index < fault_count(plan, lane); index++) begin
+      fault_at(plan, lane, index, macro, address, bit_index);
+      if (address < first_address || (address == first_address && macro < first_macro)) begin
+        first_macro = macro;
+        first_address = address;
+      end
+    end
+    expected = {3'b000, 8'(first_address), 3'(first_macro), 2'b11};
+    if (status[16*lane +: 16] != expected)
+      fail($sformatf("BIST lane %0d status %04h (macro %0d address %0d), expected %04h (macro %0d address %0d)",
+                     lane, status[16*lane +: 16], status[16*lane+2 +: 3], status[16*lane+5 +: 8], expected,
+                     first_macro, first_address));
+  end
 endtask
 
 // Wait for the input stream to come back after a reset or BIST

@@ -32,6 +32,8 @@ int           gap_percent = 0;
 int           gap_max = 1;
 int           stall_percent = 0;
 int           stall_max = 1;
+int           long_stall_percent = 0;
+int           long_stall_cycles = 1;
 int           stall_left = 0;
 int unsigned  last_progress = 0;
 
@@ -228,11 +230,15 @@ task automatic finish_stream();
   repeat (64) @(posedge clk);
 endtask
 
-// Output ready, with random stalls where a run asks for them
+// Output ready, with random stalls where a run asks for them. Long stalls let the merge fill
+// up with complete beats.
 always @(posedge clk) begin
   if (stall_left > 0) begin
     m_axis_tready <= 1'b0;
     stall_left <= stall_left - 1;
+  end else if (long_stall_percent > 0 && random_below(100) < long_stall_percent) begin
+    m_axis_tready <= 1'b0;
+    stall_left <= long_stall_cycles;
   end else if (stall_percent > 0 && random_below(100) < stall_percent) begin
     m_axis_tready <= 1'b0;
     stall_left <= random_below(stall_max);

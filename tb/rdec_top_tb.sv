@@ -70,6 +70,7 @@ rdec_top dut (
 );
 
 `include "tb/rdec_tb_stream.svh"
+`include "tb/rdec_tb_faults.svh"
 `include "tb/rdec_tb_jtag.svh"
 
 // Clocks
@@ -170,7 +171,7 @@ task automatic run_bist_test();
 
   // BIST on an idle engine
   enter_bist(2'b00);
-  run_bist();
+  timed_bist_pass();
   leave_bist();
   wait_ready("leaving BIST");
 
@@ -186,6 +187,24 @@ task automatic run_bist_test();
   load_case("post");
   start_stream(1'b0, CHECK_FULL);
   finish_stream();
+endtask
+
+// BIST on macro models with stuck cells (+faults=N), where the bench is built with them
+task automatic run_bist_fault_test();
+  int plan;
+
+  if (!$value$plusargs("faults=%d", plan) || plan < 1 || plan > 2)
+    fail("+test=bist_fault needs +faults=1 or +faults=2");
+  tap_reset();
+  enter_bist(2'b00);
+  if (plan == 1) begin
+    fault_bist(plan, 8'hFF, 1'b1);
+  end else begin
+    fault_bist(plan, 8'h5A, 1'b1);
+    fault_bist(plan, 8'hA5, 1'b0);
+  end
+  leave_bist();
+  wait_ready("leaving BIST");
 endtask
 
 // Core reset at a random point of reset_pre: any cycle, an input beat's cycle or an output beat's cycle
@@ -329,6 +348,8 @@ initial begin
     "rows": begin
       stall_percent = 30;
       stall_max = 8;
+      long_stall_percent = 1;
+      long_stall_cycles = 40;
       run_replay("rows");
     end
     "random": begin
@@ -342,6 +363,8 @@ initial begin
     end
     "bist":
       run_bist_test();
+    "bist_fault":
+      run_bist_fault_test();
     "reset_core":
       run_reset_core();
     "reset_tap":

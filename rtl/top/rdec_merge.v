@@ -57,13 +57,6 @@ module rdec_merge #(
         end
     endfunction
 
-    function integer column_of;
-        input integer entry;
-        begin
-            column_of = (entry < 3) ? 0 : ((entry < 11) ? (entry - 1) / 2 : entry - 6);
-        end
-    endfunction
-
     function [1:0] column_depth;
         input integer column;
         begin
@@ -382,9 +375,9 @@ module rdec_merge #(
 
     reg  [15:0]       beat_tag;
     reg  [15:0]       beat_rows;
-    reg  [7:0]        slot_valid;
-    reg  [8*WORD-1:0] columns;
-    reg  [7:0]        beat_starts;
+    wire [7:0]        slot_valid;
+    wire [8*WORD-1:0] columns;
+    wire [7:0]        beat_starts;
     wire [15:0]       beat_record;
     wire [BEAT-1:0]   beat;
 
@@ -398,20 +391,32 @@ module rdec_merge #(
     end
 
     // Head entries of the granted lane's slot columns, zero past the beat's last slot
-    always @(*) begin
-        for (index = 0; index < 8; index = index + 1) begin
-            slot_valid[index] = index[3:0] < beat_slots_q;
-        end
-        columns = {8*WORD{1'b0}};
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            for (index = 0; index < SLOTS; index = index + 1) begin
-                columns[WORD*column_of(index) +: WORD] = columns[WORD*column_of(index) +: WORD] | ({WORD{beat_lanes_q[lane] & head[lane*SLOTS + index] & slot_valid[column_of(index)]}} & store[(lane*SLOTS + index)*WORD +: WORD]);
+    // Each column is gathered whole with constant entry numbers. A read-modify-write of a part
+    // select placed by a function call is miscompiled by Verilator 5.046 with line coverage.
+    genvar read_column;
+    generate
+        for (read_column = 0; read_column < 8; read_column = read_column + 1) begin : g_read
+            localparam integer FIRST = column_base(read_column);
+            localparam integer NEXT_FIRST = column_base(read_column + 1);
+
+            integer        read_lane;
+            integer        read_entry;
+            reg [WORD-1:0] word;
+
+            always @(*) begin
+                word = {WORD{1'b0}};
+                for (read_lane = 0; read_lane < LANES; read_lane = read_lane + 1) begin
+                    for (read_entry = FIRST; read_entry < NEXT_FIRST; read_entry = read_entry + 1) begin
+                        word = word | ({WORD{beat_lanes_q[read_lane] & head[read_lane*SLOTS + read_entry] & slot_valid[read_column]}} & store[(read_lane*SLOTS + read_entry)*WORD +: WORD]);
+                    end
+                end
             end
+
+            assign slot_valid[read_column] = read_column < beat_slots_q;
+            assign columns[WORD*read_column +: WORD] = word;
+            assign beat_starts[read_column] = word[65];
         end
-        for (index = 0; index < 8; index = index + 1) begin
-            beat_starts[index] = columns[WORD*index + 65];
-        end
-    end
+    endgenerate
 
     // A beat that starts inside a row carries the index of that row
     assign beat_record = (slot_valid[0] & ~beat_starts[0]) ? beat_rows - 16'd1 : beat_rows;
