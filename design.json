@@ -86,7 +86,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "flow/sdc/rdec_top.sdc"
+      "flow/sdc/rdec_top_func.sdc"
     ]
   },
   "goal": {

@@ -74,7 +74,7 @@
   "flow": {
     "config": "flow/lane/config.mk",
     "sdc": [
-      "flow/sdc/rdec_lane.sdc"
+      "flow/sdc/rdec_lane_func.sdc"
     ]
   },
   "goal": {

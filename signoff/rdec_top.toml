@@ -9,18 +9,15 @@ gds = "build/rdec_top/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/rdec_top.sdc"]
-vars = { MODE = "func" }
+sdc = ["flow/sdc/rdec_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/rdec_top.sdc"]
-vars = { MODE = "shift" }
+sdc = ["flow/sdc/rdec_top_shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["flow/sdc/rdec_top.sdc"]
-vars = { MODE = "bist" }
+sdc = ["flow/sdc/rdec_top_bist.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -32,7 +29,7 @@ name = "fakeram7_256x32"
 name = "rdec_lane"
 lef = "build/rdec_lane/views/rdec_lane.lef"
 gds = "build/rdec_lane/6_final.gds"
-lib = { slow = "build/rdec_lane/views/rdec_lane_slow.lib", typical = "build/rdec_lane/views/rdec_lane_typical.lib", fast = "build/rdec_lane/views/rdec_lane_fast.lib" }
+lib = { slow = "build/rdec_lane/views/rdec_lane_ss.lib", typical = "build/rdec_lane/views/rdec_lane_tt.lib", fast = "build/rdec_lane/views/rdec_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -44,3 +41,10 @@ reason = "scan flops are swapped in and chains stitched after placement"
 top = "rdec_top_tb"
 files = ["tb/rdec_top_tb.sv", "tb/rdec_fault_macros.v"]
 plusargs = ["+test=bist_fault +faults=1", "+test=bist_fault +faults=2"]
+
+# In shift and capture the reset synchronizer is bypassed and the tester drives
+# reset like a scan pin, so it gets the scan pins' budget there
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_pct = [0, 40]

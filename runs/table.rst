@@ -1,0 +1,46 @@
+Run table
+=========
+
+One row a run that decided something. Timing is at SS with 5% OCV and the
+specification's uncertainty, in the ``func`` mode unless the record says
+otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 2026-12-23-bench
+     - top
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 2026-12-23-throughput
+     - top
+     - RTL bench, workload run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 2026-12-23-lane-place
+     - lane
+     - global and detailed placement
+     - +47.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,419 (cells and macros)

@@ -1,0 +1,66 @@
+# Record decoder engine
+
+A schema-resolving record decoder for a data-center streaming offload card, in
+ASAP7 at 1.0 GHz. Container blocks of schema-encoded records arrive on a 256-bit
+AXI4-Stream; the top (`rdec_top`) checks each block's header and sync marker
+and hands it to one of eight hardened decode lanes (`rdec_lane`), which walk
+the writer fields, promote the values to the reader's types and fill reader-order
+64-bit slots. The top packs the rows onto a 512-bit AXI4-Stream, tagged with
+block sequence and record index. Each lane has six SRAMs (48 in all); the
+engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
+
+![Placed lane](runs/img/lane_place.png)
+
+The design is not signed off. It is placed at both levels; clock trees,
+routing and the full sign-off run are still to come.
+
+## Targets against results
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Core clock, setup at SS after placement (lane, func) | 1.0 GHz, slack at least -50 ps at placement | +47.9 ps | runs/2026-12-23-lane-place.rst |
+| Lane cells (placed, no taps or fill) | about 24,000 | 15,681 | runs/2026-12-23-lane-place.rst |
+| Lane utilization at the floorplan | 52% | 51.9% (54.1% placed) | runs/2026-12-23-lane-place.rst |
+| Lane outline | about 2.5:1 | 171.9 x 68.9 um core (2.50:1) | runs/2026-12-23-lane-place.rst |
+| Input throughput, workload run | 32.0 bytes a cycle | 31.47 (pending) | runs/2026-12-23-throughput.rst |
+| Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-23-bench.rst |
+| Mutants caught | 85% and 70% | 27 of 30, 20 of 20 | runs/2026-12-23-bench.rst |
+| Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
+| Scan chains (lane) | within 3% | 786 to 787 flops | runs/2026-12-23-lane-place.rst |
+
+Targets not yet measured: setup and hold after routing at SS and FF in all
+three modes, skew and insertion, IR drop, Vt mix, top channel widths after
+placement, scan and BIST simulations on the final netlist.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog of the top (`rtl/top`), the lane (`rtl/lane`) and the wrappers (`rtl/common`) |
+| `model/` | Python reference model and the case generator |
+| `tests/cases/` | Generated bench cases (written by `model/gen_cases.py`) |
+| `tb/` | Self-checking top-level bench and the memory models for BIST fault runs |
+| `flow/` | Constraints by mode (`flow/sdc`), ORFS synthesis settings and our own OpenROAD stages |
+| `signoff/` | Sign-off configurations and the locked limits |
+| `doc/` | Plan, interface and design review |
+| `runs/` | Run table and records |
+
+## Building
+
+The tools are the machine's: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
+Yosys, Verilator, KLayout and the ASAP7 platform. The sign-off tool is the
+machine's `signoff` command, which the project needs and never wraps.
+
+    make cases          # regenerate the bench cases from the model
+    make lint           # Verilator lint of the RTL
+    make bench          # the bench on the RTL, through signoff
+    make lane-place     # lane: synthesis, floorplan, grid, scan swap, placement
+    make top-place      # top: synthesis with the lane as a macro, floorplan, grid, placement
+    make lane-check top-check   # floorplan and scan targets on the placed databases
+    make signoff        # both levels to GDS and the sign-off (not complete yet)
+
+The test command that CI runs is `bash .ci/run`.
+
+## Open items
+
+Open items stand in `signoff/pending` and `tb/pending` with their figures.
