@@ -4,7 +4,7 @@ LANE_CHECK_DB ?= build/rdec_lane/3_place.odb
 TOP_CHECK_DB ?= build/rdec_top/3_place.odb
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: lane-check top-check check-faults
+.PHONY: lane-check top-check check-faults lane-gate gate-fault
 
 lane-check: $(LANE_CHECK_DB)
 	CHECK_LEVEL=lane CHECK_DB=$(LANE_CHECK_DB) $(CHECK_OPENROAD) flow/check/floorplan.tcl
@@ -39,3 +39,20 @@ check-faults: $(LANE_CHECK_DB) $(TOP_CHECK_DB)
 			echo "FAIL fault $$name: the check did not fail on $$item"; exit 1; \
 		fi; \
 	done
+
+# Placement gate: legal macros and placement, every supply pin on its net, each rail's grid in one piece
+lane-gate: $(LANE_CHECK_DB)
+	GATE_DB=$(LANE_CHECK_DB) $(CHECK_OPENROAD) flow/check/gate.tcl
+
+# The gate must fail on a database with a loose supply pin
+gate-fault: $(LANE_CHECK_DB)
+	@mkdir -p build/checks
+	FAULT_DB=$(LANE_CHECK_DB) FAULT_OUT=build/checks/lane_supply_loose.odb \
+		$(CHECK_OPENROAD) tests/faults/lane_supply_loose.tcl >build/checks/lane_supply_loose.log 2>&1
+	@if GATE_DB=build/checks/lane_supply_loose.odb $(CHECK_OPENROAD) flow/check/gate.tcl >build/checks/gate_fault.log 2>&1; then \
+		echo "gate passed a database with a loose supply pin"; exit 1; \
+	elif grep -q "^FAIL supply_pins" build/checks/gate_fault.log; then \
+		echo "gate fails on lane_supply_loose as it should"; \
+	else \
+		echo "gate failed for another reason"; tail -5 build/checks/gate_fault.log; exit 1; \
+	fi
