@@ -7,8 +7,10 @@ LANE_VERILOG ?= $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/common/*.
 LANE_SDC := $(sort $(wildcard flow/sdc/rdec_lane*.sdc))
 LANE_SETUP := flow/lane/setup.tcl
 LANE_OPENROAD = openroad -no_init -no_splash -threads 6 -exit $(1) >$(2) 2>&1 || { tail -20 $(2); exit 1; }
+# The viewer's PNG of a placed lane is about 240 KB; 32 colours bring it to about 40.
 LANE_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -gui -exit flow/common/image.tcl >$(LANE_BUILD)/image.log 2>&1
+	openroad -no_init -no_splash -gui -exit flow/common/image.tcl >$(LANE_BUILD)/image.log 2>&1 \
+	&& convert $(2) -colors 32 PNG8:$(2)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views
 
@@ -21,7 +23,8 @@ LANE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=6 LANE_VERILOG="$(abspath $(LANE_VERILOG))" DONT_USE_CELLS="$(LANE_DONT_USE)"
 LANE_ORFS_RESULTS := $(LANE_BUILD)/orfs/results/asap7/rdec_lane/base
 
-$(eval $(call stamp,$(LANE_BUILD)/1_synth.stamp,$(LANE_VERILOG) flow/lane/config.mk $(LANE_SDC),$(LANE_DONT_USE)))
+# Synthesis takes only the clock period from the SDC, which the functional mode's file sets
+$(eval $(call stamp,$(LANE_BUILD)/1_synth.stamp,$(LANE_VERILOG) flow/lane/config.mk flow/sdc/rdec_lane_func.sdc,$(LANE_DONT_USE)))
 
 $(LANE_BUILD)/1_synth.odb: $(LANE_BUILD)/1_synth.stamp
 	mkdir -p $(LANE_BUILD)/reports

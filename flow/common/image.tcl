@@ -1,4 +1,4 @@
-# Layout picture of a stage's database, under 200 KB
+# Layout picture of a stage's database, 700 pixels wide
 # Run as: IMAGE_DB=X.odb IMAGE_PNG=X.png QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/common/image.tcl
 
 read_db [file normalize $::env(IMAGE_DB)]

@@ -31,7 +31,7 @@ foreach {west east} {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
         [expr {[$west_box yMax] + [ord::microns_to_dbu 6.0]}]]
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region channel_$west]
-    lappend channels $group $box
+    lappend channels $group [list [$west_box xMin] [lindex $box 1] [$east_box xMax] [lindex $box 3]]
 
     set members {}
     foreach unit [list $west $east] {
@@ -138,7 +138,7 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 
 # Electrical repair and legal placement
 # The legalizer keeps other cells out of a channel, so the repair buffers that the placer left
-# in one join its group.
+# in a channel or over its macros join the channel's group.
 estimate_parasitics -placement
 repair_design
 foreach inst [$block getInsts] {
@@ -155,6 +155,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Supplies of the buffers that placement and repair added
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $lane_build/3_place.odb
 
 # Placed timing at SS, functional mode, with OCV and uncertainty
@@ -170,5 +175,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # Congestion estimate by global routing; the routes are not kept
-global_route -allow_congestion -congestion_report_file $lane_build/reports/3_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $lane_build/reports/3_place_congestion.rpt
 report_wire_length -net * -global_route -summary

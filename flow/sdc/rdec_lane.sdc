@@ -57,6 +57,6 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # Scan ports, 40% of the period outside as at the top's scan pins
 set scan_outside [expr {0.4 * $clk_period}]
 set_input_delay {*}$outside -max $scan_outside [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
