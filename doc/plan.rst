@@ -354,6 +354,21 @@ Budgets
    * - Scan chains
      - Lengths within 3% of each other
 
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port is registered on both sides of the boundary, so a port path
+runs from a register in one partition to a register in the other. The farthest
+top register (the dispatch at the centre crossing, or the merge in the east
+strip) is up to about 200 um from a lane pin. Its clock to output takes about
+60 ps at SS, the repeated wire about 160 ps (0.8 ps/um), and we allow 100 ps of
+skew between the partitions, which with 5% OCV comes to about 340 ps. The top
+therefore gets 500 ps outside each lane port (``in_*``, ``out_*``, ``bist_*``,
+``rst_n``), and the lane keeps 470 ps from pin to register after the 30 ps
+setup uncertainty. The minimum outside delay is 20 ps on inputs and 0 on
+outputs. Scan pins get 40% of the period outside, as at the top. Each input is
+driven by a ``BUFx4`` and each output sees 10 fF.
+
 Verification
 ------------
 
