@@ -38,9 +38,9 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
    * - 2026-12-23-lane-place
      - lane
      - global and detailed placement
-     - +47.9
+     - +39.2
      - 0
+     - -10.8 (FF, ideal clocks)
+     - 1,051 (trial global route)
      - not run
-     - not run
-     - not run
-     - 6,419 (cells and macros)
+     - 6,365 (2,503 cells, 3,862 macros)

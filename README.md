@@ -18,15 +18,15 @@ routing and the full sign-off run are still to come.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after placement (lane, func) | 1.0 GHz, slack at least -50 ps at placement | +47.9 ps | runs/2026-12-23-lane-place.rst |
-| Lane cells (placed, no taps or fill) | about 24,000 | 15,681 | runs/2026-12-23-lane-place.rst |
-| Lane utilization at the floorplan | 52% | 51.9% (54.1% placed) | runs/2026-12-23-lane-place.rst |
+| Core clock, setup at SS after placement (lane, func) | 1.0 GHz, slack at least -50 ps at placement | +39.2 ps | runs/2026-12-23-lane-place.rst |
+| Lane cells (placed, no taps or fill) | about 24,000 | 17,641 | runs/2026-12-23-lane-place.rst |
+| Lane utilization at the floorplan | 52% | 51.9% (54% placed) | runs/2026-12-23-lane-place.rst |
 | Lane outline | about 2.5:1 | 171.9 x 68.9 um core (2.50:1) | runs/2026-12-23-lane-place.rst |
 | Input throughput, workload run | 32.0 bytes a cycle | 31.47 (pending) | runs/2026-12-23-throughput.rst |
 | Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-23-bench.rst |
 | Mutants caught | 85% and 70% | 27 of 30, 20 of 20 | runs/2026-12-23-bench.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
-| Scan chains (lane) | within 3% | 786 to 787 flops | runs/2026-12-23-lane-place.rst |
+| Scan chains (lane) | within 3% | 788 to 789 flops | runs/2026-12-23-lane-place.rst |
 
 Targets not yet measured: setup and hold after routing at SS and FF in all
 three modes, skew and insertion, IR drop, Vt mix, top channel widths after
@@ -63,4 +63,4 @@ The test command that CI runs is `bash .ci/run`.
 
 ## Open items
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+Open items stand in `signoff/pending` with their figures.
