@@ -2,7 +2,9 @@
 // The binding for the next block frame is chosen a cycle ahead, round-robin over the lanes
 // that have a free bank and fewer than two blocks not yet out of the merge. A bank stays busy
 // from the block's first beat until the lane's done for it. Every beat sent takes a credit of
-// each lane it goes to, and the lane's credit pulse gives it back.
+// each lane it goes to, and the lane's credit pulse gives it back. A take from the ingress
+// arrives late, so it only selects the next binding, and the busy banks and counts take it a
+// cycle later.
 module rdec_dispatch #(
     parameter LANES = 8
 ) (
@@ -57,6 +59,10 @@ module rdec_dispatch #(
     reg  [4*LANES-1:0] bank_slot_q;
     reg  [3*LANES-1:0] pending_q;
     reg  [2:0]         pointer_q;
+    reg                take_q;
+    reg  [2:0]         take_lane_q;
+    reg                take_bank_q;
+    reg  [1:0]         take_slot_q;
     reg  [LANES-1:0]   link_valid_q;
     reg  [1:0]         link_kind_q;
     reg                link_bank_q;
@@ -65,6 +71,9 @@ module rdec_dispatch #(
     reg  [15:0]        link_sequence_q;
     reg  [2*LANES-1:0] clear;
     reg  [2*LANES-1:0] bound;
+    reg  [2*LANES-1:0] taken;
+    reg  [2*LANES-1:0] busy_seen;
+    reg  [2:0]         pointer_seen;
     reg  [LANES-1:0]   free_now;
     reg  [LANES-1:0]   free_bound;
     reg  [LANES-1:0]   prefer_now;
@@ -137,22 +146,26 @@ module rdec_dispatch #(
     end
 
     // Next binding, for a cycle with and without a take
+    // The state seen here adds last cycle's take, which the registers hold only from the next edge
     always @(*) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             for (bank = 0; bank < 2; bank = bank + 1) begin
                 clear[2*lane+bank] = done_q[lane] & (done_bank_q[lane] == bank[0]);
                 bound[2*lane+bank] = next_valid & (next_lane == lane[2:0]) & (next_bank == bank[0]);
+                taken[2*lane+bank] = take_q & (take_lane_q == lane[2:0]) & (take_bank_q == bank[0]);
             end
         end
+        busy_seen = busy_q | taken;
+        pointer_seen = take_q ? take_lane_q : pointer_q;
 
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            pending_lane = pending_q[3*lane +: 3];
-            free_now[lane] = ~(busy_q[2*lane] & busy_q[2*lane+1]) & (pending_lane != PENDING_LIMIT);
-            prefer_now[lane] = busy_q[2*lane];
+            pending_lane = pending_q[3*lane +: 3] + {2'b00, take_q & (take_lane_q == lane[2:0])};
+            free_now[lane] = ~(busy_seen[2*lane] & busy_seen[2*lane+1]) & (pending_lane != PENDING_LIMIT);
+            prefer_now[lane] = busy_seen[2*lane];
             if (next_lane == lane[2:0]) begin
-                free_bound[lane] = ~(busy_q[2*lane] | bound[2*lane]) | ~(busy_q[2*lane+1] | bound[2*lane+1]);
+                free_bound[lane] = ~(busy_seen[2*lane] | bound[2*lane]) | ~(busy_seen[2*lane+1] | bound[2*lane+1]);
                 free_bound[lane] = free_bound[lane] & (pending_lane < PENDING_LIMIT - 3'd1);
-                prefer_bound[lane] = busy_q[2*lane] | bound[2*lane];
+                prefer_bound[lane] = busy_seen[2*lane] | bound[2*lane];
             end
             else begin
                 free_bound[lane] = free_now[lane];
@@ -160,7 +173,7 @@ module rdec_dispatch #(
             end
         end
 
-        pick_now = pick(free_now, pointer_q);
+        pick_now = pick(free_now, pointer_seen);
         pick_bound = pick(free_bound, next_lane);
     end
 
@@ -169,13 +182,11 @@ module rdec_dispatch #(
             next_valid <= 1'b0;
             next_lane <= 3'd0;
             next_bank <= 1'b0;
-            pointer_q <= LANES[2:0] - 3'd1;
         end
         else if (take_next) begin
             next_valid <= pick_bound[3];
             next_lane <= pick_bound[2:0];
             next_bank <= prefer_bound[pick_bound[2:0]];
-            pointer_q <= next_lane;
         end
         else begin
             next_valid <= pick_now[3];
@@ -184,24 +195,31 @@ module rdec_dispatch #(
         end
     end
 
-    // Busy banks and blocks in flight
+    // Taken binding, busy banks and blocks in flight
     always @(posedge clk) begin
         if (!rst_n) begin
+            take_q <= 1'b0;
+            pointer_q <= LANES[2:0] - 3'd1;
             busy_q <= {2*LANES{1'b0}};
             pending_q <= {3*LANES{1'b0}};
         end
         else begin
-            busy_q <= (busy_q & ~clear) | (bound & {2*LANES{take_next}});
+            take_q <= take_next;
+            pointer_q <= pointer_seen;
+            busy_q <= busy_seen & ~clear;
             for (lane = 0; lane < LANES; lane = lane + 1) begin
-                pending_q[3*lane +: 3] <= pending_q[3*lane +: 3] + {2'b00, take_next & (next_lane == lane[2:0])} - {2'b00, block_output_q[lane]};
+                pending_q[3*lane +: 3] <= pending_q[3*lane +: 3] + {2'b00, take_q & (take_lane_q == lane[2:0])} - {2'b00, block_output_q[lane]};
             end
         end
     end
 
     always @(posedge clk) begin
+        take_lane_q <= next_lane;
+        take_bank_q <= next_bank;
+        take_slot_q <= bind_slot;
         for (bank = 0; bank < 2 * LANES; bank = bank + 1) begin
-            if (take_next && bound[bank]) begin
-                bank_slot_q[2*bank +: 2] <= bind_slot;
+            if (taken[bank]) begin
+                bank_slot_q[2*bank +: 2] <= take_slot_q;
             end
         end
     end
@@ -213,6 +231,9 @@ module rdec_dispatch #(
             if (busy_q[bank]) begin
                 slot_held[bank_slot_q[2*bank +: 2]] = 1'b1;
             end
+        end
+        if (take_q) begin
+            slot_held[take_slot_q] = 1'b1;
         end
     end
 

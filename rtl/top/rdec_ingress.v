@@ -470,12 +470,13 @@ module rdec_ingress #(
         issue_size_over_q <= size_over;
         issue_length_q <= first_header_length;
         issue_varint_bad_q <= varint_bad;
-        issue_offset_q <= first_offset;
     end
 
     // Header state, {count, length, header and records size, bad varint, oversize}
     wire [8*HEADER-1:0] header_state;
     wire [HEADER-1:0]   header;
+    wire                offset_bypass;
+    wire [4:0]          frame_offset;
     wire [15:0]         header_count;
     wire [2:0]          header_length_value;
     wire [11:0]         header_total;
@@ -528,9 +529,19 @@ module rdec_ingress #(
         end
     endgenerate
 
+    // Marker offset of a beat, found in the frame stage so that the aligner starts from a
+    // register. A first beat writes its header as it leaves the issue stage, so a beat right
+    // behind it takes the offset from there.
+    assign offset_bypass = issue_valid_q & issue_first_q & issue_block_q & (issue_id_q == in_id);
+    assign frame_offset = offset_bypass ? header_size[4:0] : header_state[HEADER*in_id + 2 +: 5];
+
+    always @(posedge issue_clk) begin
+        issue_offset_q <= first ? first_offset : frame_offset;
+    end
+
     // The marker starts at byte H + S. It lies in beat marker_beat from marker_offset on, and
     // when it crosses the beat boundary it ends in the next beat, which is then the last one.
-    assign marker_offset = issue_first_q ? issue_offset_q : header_total[4:0];
+    assign marker_offset = issue_offset_q;
     assign marker_beat = header_total[11:5];
     assign marker_split = marker_offset[4] & (|marker_offset[3:0]);
     assign last_count = marker_split ? {2'b00, marker_offset[3:0]} : (marker_offset[4] ? 6'd32 : {2'b01, marker_offset[3:0]});

@@ -2,9 +2,9 @@
 // slot position of an output beat, so a beat is read out of the column heads without a shift.
 // A beat is complete when it holds eight slots and the next entry has arrived, or when the
 // block end arrives; it then waits in the lane's beat queue. One lane with a complete beat is
-// granted each cycle, round-robin, and its beat is read into the output register and skid at
-// the east pins in the next cycle. The read frees the beat's entries, and they go back to the
-// lane as credits, one a cycle.
+// granted each cycle, round-robin, and its beat is read into the read-out register in the next
+// cycle, then into the output register and skid at the east pins. The read frees the beat's
+// entries, and they go back to the lane as credits, one a cycle.
 module rdec_merge #(
     parameter LANES = 8
 ) (
@@ -68,6 +68,7 @@ module rdec_merge #(
     reg                beat_valid_q;
     reg  [LANES-1:0]   beat_lanes_q;
     reg  [3:0]         beat_slots_q;
+    reg  [7:0]         beat_mask_q;
     reg                beat_last_q;
     reg  [7:0]         beat_flags_q;
     wire               beat_push;
@@ -78,9 +79,7 @@ module rdec_merge #(
     reg  [LANES-1:0]   popped_lanes_q;
     reg  [7:0]         popped_starts_q;
     reg                popped_last_q;
-    reg  [15:0]        popped_rows;
     reg  [3:0]         popped_count;
-    wire [15:0]        rows_next;
 
     // Per-lane state seen by the shared logic
     wire [LANES*SLOTS*WORD-1:0]  store;
@@ -90,6 +89,7 @@ module rdec_merge #(
     wire [LANES*BEAT_INFO-1:0]   lane_beat;
     wire [16*LANES-1:0]          lane_tag;
     wire [16*LANES-1:0]          lane_rows;
+    wire [16*LANES-1:0]          lane_rows_before;
 
     // Lane slot columns and beat queues
 
@@ -109,6 +109,7 @@ module rdec_merge #(
             reg                    tag_read_q;
             wire [31:0]            tags;
             reg  [15:0]            rows_q;
+            reg  [15:0]            rows_before_q;
             wire                   rows_clk;
             wire                   slot_write;
             wire                   end_write;
@@ -152,7 +153,7 @@ module rdec_merge #(
                 wire       write;
 
                 assign write = slot_write & (column == column_index);
-                assign column_pop[column_index] = pop & (column_index < beat_slots_q);
+                assign column_pop[column_index] = pop & beat_mask_q[column_index];
 
                 for (entry_index = 0; entry_index < column_depth(column_index); entry_index = entry_index + 1) begin : g_entry
                     wire            entry_clk;
@@ -283,7 +284,8 @@ module rdec_merge #(
                 end
             end
 
-            // Rows output so far in the current block
+            // Rows output so far in the current block, and that count less one for a beat
+            // that starts inside a row
             rdec_clock_gate u_gate_rows (
                 .clk       (clk),
                 .enable    ((popped_valid_q & popped_lanes_q[lane_index]) | ~rst_n),
@@ -292,11 +294,13 @@ module rdec_merge #(
             );
 
             always @(posedge rows_clk) begin
-                if (!rst_n) begin
+                if (!rst_n || popped_last_q) begin
                     rows_q <= 16'd0;
+                    rows_before_q <= 16'hffff;
                 end
                 else begin
-                    rows_q <= rows_next;
+                    rows_q <= rows_q + {12'd0, popped_count};
+                    rows_before_q <= rows_before_q + {12'd0, popped_count};
                 end
             end
 
@@ -306,6 +310,7 @@ module rdec_merge #(
             assign lane_beat[BEAT_INFO*lane_index +: BEAT_INFO] = (beat_count_q != 2'd0) ? beats[BEAT_INFO*beat_read_q +: BEAT_INFO] : beat_info;
             assign lane_tag[16*lane_index +: 16] = tags[16*tag_read_q +: 16];
             assign lane_rows[16*lane_index +: 16] = rows_q;
+            assign lane_rows_before[16*lane_index +: 16] = rows_before_q;
 
             // Beat queue limit
             always @(posedge clk) begin
@@ -323,7 +328,10 @@ module rdec_merge #(
     reg  [3:0]           grant;
     reg  [LANES-1:0]     grant_lanes;
     reg                  skid_valid_q;
+    reg                  read_valid_q;
+    wire                 read_push;
     wire [BEAT_INFO-1:0] grant_beat;
+    reg  [7:0]           grant_mask;
 
     // The lane being read out is not granted again until its queue has moved on
     always @(*) begin
@@ -342,10 +350,14 @@ module rdec_merge #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             grant_lanes[lane] = grant[3] & (grant[2:0] == lane[2:0]);
         end
+        for (index = 0; index < 8; index = index + 1) begin
+            grant_mask[index] = index < grant_beat[3:0];
+        end
     end
 
     assign grant_beat = lane_beat[BEAT_INFO*grant[2:0] +: BEAT_INFO];
-    assign beat_push = beat_valid_q & ~skid_valid_q;
+    assign read_push = read_valid_q & ~skid_valid_q;
+    assign beat_push = beat_valid_q & (~read_valid_q | read_push);
     assign beat_free = ~beat_valid_q | beat_push;
 
     always @(posedge clk) begin
@@ -366,6 +378,7 @@ module rdec_merge #(
     always @(posedge clk) begin
         if (beat_free) begin
             beat_slots_q <= grant_beat[3:0];
+            beat_mask_q <= grant_mask;
             beat_last_q <= grant_beat[4];
             beat_flags_q <= grant_beat[12:5];
         end
@@ -375,6 +388,7 @@ module rdec_merge #(
 
     reg  [15:0]       beat_tag;
     reg  [15:0]       beat_rows;
+    reg  [15:0]       beat_rows_before;
     wire [7:0]        slot_valid;
     wire [8*WORD-1:0] columns;
     wire [7:0]        beat_starts;
@@ -384,9 +398,11 @@ module rdec_merge #(
     always @(*) begin
         beat_tag = 16'd0;
         beat_rows = 16'd0;
+        beat_rows_before = 16'd0;
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             beat_tag = beat_tag | ({16{beat_lanes_q[lane]}} & lane_tag[16*lane +: 16]);
             beat_rows = beat_rows | ({16{beat_lanes_q[lane]}} & lane_rows[16*lane +: 16]);
+            beat_rows_before = beat_rows_before | ({16{beat_lanes_q[lane]}} & lane_rows_before[16*lane +: 16]);
         end
     end
 
@@ -412,14 +428,14 @@ module rdec_merge #(
                 end
             end
 
-            assign slot_valid[read_column] = read_column < beat_slots_q;
+            assign slot_valid[read_column] = beat_mask_q[read_column];
             assign columns[WORD*read_column +: WORD] = word;
             assign beat_starts[read_column] = word[65];
         end
     endgenerate
 
     // A beat that starts inside a row carries the index of that row
-    assign beat_record = (slot_valid[0] & ~beat_starts[0]) ? beat_rows - 16'd1 : beat_rows;
+    assign beat_record = (slot_valid[0] & ~beat_starts[0]) ? beat_rows_before : beat_rows;
 
     genvar slot_index;
     generate
@@ -438,19 +454,13 @@ module rdec_merge #(
     // Blocks out of the merge, for the dispatch count
     assign block_output = beat_lanes_q & {LANES{beat_push & beat_last_q}};
 
-    // Row count update, shared by the lanes
+    // Rows started in the beat, for the lane's row count
     always @(*) begin
-        popped_rows = 16'd0;
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            popped_rows = popped_rows | ({16{popped_lanes_q[lane]}} & lane_rows[16*lane +: 16]);
-        end
         popped_count = 4'd0;
         for (index = 0; index < 8; index = index + 1) begin
             popped_count = popped_count + {3'd0, popped_starts_q[index]};
         end
     end
-
-    assign rows_next = popped_last_q ? 16'd0 : popped_rows + {12'd0, popped_count};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -467,6 +477,32 @@ module rdec_merge #(
             popped_starts_q <= beat_starts;
             popped_last_q <= beat_last_q;
         end
+    end
+
+    // Read-out register
+    // The gather from every lane's columns spans the whole east strip, so it gets a cycle of
+    // its own ahead of the output register at the pins.
+    reg  [BEAT-1:0] read_beat_q;
+    wire            read_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_valid_q <= 1'b0;
+        end
+        else if (beat_push || read_push) begin
+            read_valid_q <= beat_push;
+        end
+    end
+
+    rdec_clock_gate u_gate_read (
+        .clk       (clk),
+        .enable    (beat_push),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read_beat_q <= beat;
     end
 
     // Output register and skid
@@ -486,9 +522,9 @@ module rdec_merge #(
 
     assign out_take = out_valid_q & m_ready & port_enable;
     assign out_free = ~out_valid_q | out_take;
-    assign out_load = out_free & (skid_valid_q | beat_push);
-    assign skid_load = ~out_free & beat_push;
-    assign out_next = skid_valid_q ? skid_beat_q : beat;
+    assign out_load = out_free & (skid_valid_q | read_push);
+    assign skid_load = ~out_free & read_push;
+    assign out_next = skid_valid_q ? skid_beat_q : read_beat_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -499,7 +535,7 @@ module rdec_merge #(
         end
         else begin
             if (out_free) begin
-                out_valid_q <= skid_valid_q | beat_push;
+                out_valid_q <= skid_valid_q | read_push;
             end
             skid_valid_q <= skid_valid_q ? ~out_free : skid_load;
             if (out_load) begin
@@ -528,7 +564,7 @@ module rdec_merge #(
     end
 
     always @(posedge skid_clk) begin
-        skid_beat_q <= beat;
+        skid_beat_q <= read_beat_q;
     end
 
     assign m_valid = out_valid_q;
