@@ -14,6 +14,8 @@ TOP_VIEWS := $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 
 TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB=$(TOP_LANE_LIB) \
 	openroad -no_init -no_splash -threads 6 -exit
+TOP_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -gui -exit flow/top/image.tcl >$(TOP_BUILD)/image.log 2>&1
 
 .PHONY: top-synth top-floorplan top-place
 
@@ -54,10 +56,16 @@ $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_pdn.stamp
 
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 
-# Placement and the placed timing report
-$(eval $(call stamp,$(TOP_BUILD)/3_place.stamp,$(TOP_BUILD)/2_pdn.odb flow/top/load.tcl flow/top/place.tcl $(TOP_SDC),))
+# Placement, congestion, the placed timing of each mode and a picture
+# report.tcl fails the func run when the worst setup slack is below the placed gate of -50 ps.
+$(eval $(call stamp,$(TOP_BUILD)/3_place.stamp,$(TOP_BUILD)/2_pdn.odb flow/top/load.tcl flow/top/place.tcl flow/top/report.tcl $(TOP_SDC),))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
+	mkdir -p $(TOP_BUILD)/reports
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/3_place.log flow/top/place.tcl
+	$(call TOP_IMAGE,$@,$(TOP_BUILD)/reports/3_place.png)
+	for mode in shift bist func; do \
+		TOP_MODE=$$mode $(TOP_OPENROAD) -log $(TOP_BUILD)/reports/3_place_$$mode.log flow/top/report.tcl || exit 1; \
+	done
 
 top-place: $(TOP_BUILD)/3_place.odb

@@ -139,7 +139,7 @@ puts "lane pins off the M4 tracks: $off_track"
 # Pins
 # Each group is laid out in order along its edge, a track pitch apart or spread over the edge.
 proc place_edge_pins {ports edge layer_name start pitch} {
-    global block tech dbu die_width die_height
+    global tech dbu die_width
     set layer [$tech findLayer $layer_name]
     set width [$layer getWidth]
     set length [expr {6 * [$layer getPitch]}]
@@ -200,7 +200,8 @@ for {set slot 0} {$slot < 8} {incr slot} {
 }
 set m4_pitch [[$tech findLayer M4] getPitch]
 set output_pitch [expr {($die_height - 2 * $dbu) / [llength $output_ports] / $m4_pitch * $m4_pitch}]
-place_edge_pins $output_ports east M4 [on_track $dbu M4 y] $output_pitch
+set output_start [on_track [expr {($die_height - ([llength $output_ports] - 1) * $output_pitch) / 2}] M4 y]
+place_edge_pins $output_ports east M4 $output_start $output_pitch
 
 # South edge: clock at the southwest corner, then reset and JTAG, then scan spread under the lanes
 set m5_pitch [[$tech findLayer M5] getPitch]
@@ -237,8 +238,12 @@ proc load_unit {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-        if {[llength [$net getBTerms]]} {
-            return ""
+        foreach port [$net getBTerms] {
+            set name [$port getName]
+            if {![dict exists $unit_of $name]} {
+                return ""
+            }
+            dict set units [dict get $unit_of $name] 1
         }
         foreach load [$net getITerms] {
             if {![$load isInputSignal]} continue
@@ -252,8 +257,21 @@ proc load_unit {inst} {
     return [expr {[dict size $units] == 1 ? [dict keys $units] : ""}]
 }
 
+# The stream ports belong to the units beside them.
 set unit_of {}
+foreach port [$block getBTerms] {
+    switch -glob [$port getName] {
+        s_axis_* { dict set unit_of [$port getName] u_ingress }
+        m_axis_* { dict set unit_of [$port getName] u_merge }
+    }
+}
 set pending {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[dict exists $unit_of [$port getName]] && [$net getFirstOutput] ne "NULL"} {
+        lappend pending [[$net getFirstOutput] getInst]
+    }
+}
 foreach inst [$block getInsts] {
     if {[regexp {^(u_ingress|u_dispatch|u_merge)\.} [$inst getName] -> unit]} {
         dict set unit_of [$inst getName] $unit
@@ -297,9 +315,10 @@ proc fence {unit boxes} {
         lassign $box x1 y1 x2 y2
         set area [expr {$area + double($x2 - $x1) * ($y2 - $y1)}]
     }
+    set group [odb::dbGroup_create $region $unit]
     set cells [unit_cells $unit]
     foreach inst $cells {
-        $region addInst $inst
+        $group addInst $inst
     }
     puts [format "region %s: %d cells, %.0f um2 of cells in %.0f um2" $unit [llength $cells] \
         [expr {[unit_area $unit] / $dbu / $dbu}] [expr {$area / $dbu / $dbu}]]
@@ -307,20 +326,24 @@ proc fence {unit boxes} {
 
 set utilization 0.5
 
-set ingress_height [expr {int([unit_area u_ingress] / $utilization / ($west_ring - $margin))}]
-set ingress_low [expr {max($margin, $input_centre - $ingress_height / 2)}]
-fence u_ingress [list [list $margin $ingress_low $west_ring [expr {$ingress_low + $ingress_height}]]]
-
-set spine_centre [expr {($lane_right + $east_left) / 2}]
-set spine_width [expr {$east_left - $lane_right}]
+# Global placement keeps a group inside the bounding box of its region, so each fence is one rectangle. ingress
+# takes the middle row channel from the west edge, beside its pins and on the way to dispatch. Spread up and down
+# the west ring instead, it sent hundreds of nets over the lanes at global route. dispatch takes the spine around
+# the centre crossing, where the broadcast bus turns up and down.
 set channel_width [expr {$channel_high - $channel_low}]
-set arm [expr {max($channel_width / 2, \
-    int(([unit_area u_dispatch] / $utilization + $spine_width * $channel_width) / (2 * ($spine_width + $channel_width))))}]
-fence u_dispatch [list \
-    [list $lane_right [expr {$input_centre - $arm}] $east_left [expr {$input_centre + $arm}]] \
-    [list [expr {$spine_centre - $arm}] $channel_low $lane_right $channel_high] \
-    [list $east_left $channel_low [expr {$spine_centre + $arm}] $channel_high]]
+set ingress_end [expr {min($lane_right - $channel, \
+    $margin + int([unit_area u_ingress] / $utilization / $channel_width))}]
+fence u_ingress [list [list $margin $channel_low $ingress_end $channel_high]]
 
-fence u_merge [list [list $east_right $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]]
+set spine_width [expr {$east_left - $lane_right}]
+set dispatch_height [expr {int([unit_area u_dispatch] / $utilization / $spine_width)}]
+fence u_dispatch [list [list $lane_right [expr {$input_centre - $dispatch_height / 2}] \
+    $east_left [expr {$input_centre + $dispatch_height / 2}]]]
+
+# A column at the strip's inner edge stays outside the fence, for the buffers of nets that merge shares with the
+# lanes, which would otherwise be left on the lanes.
+set free_column [expr {40 * $grid_x}]
+fence u_merge [list [list [expr {$east_right + $free_column}] $margin [expr {$die_width - $margin}] \
+    [expr {$die_height - $margin}]]]
 
 write_db $::env(TOP_BUILD)/2_floorplan.odb

@@ -5,17 +5,18 @@ set lib_dir $platform/lib/NLDM
 suppress_message STA 1212
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
 read_lef $::env(TOP_LANE_LEF)
 
-foreach lib {
-    asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
-    asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-    asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
-    asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-    asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
-} {
-    read_liberty $lib_dir/$lib
+# The first library read sets the session's units, so the standard cells (ps) come first.
+foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
 read_liberty $::env(TOP_LANE_LIB)
 
