@@ -44,3 +44,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 1,051 (trial global route)
      - not run
      - 6,365 (2,503 cells, 3,862 macros)
+   * - 2026-12-23-top-place
+     - top
+     - global and detailed placement
+     - -239.3
+     - -10,574
+     - -20.7 (FF, ideal clocks)
+     - not run
+     - not run
+     - not recorded

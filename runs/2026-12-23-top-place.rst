@@ -1,0 +1,43 @@
+First placements of the top
+===========================
+
+The top was synthesized by ORFS with the eight lanes as hardened macros (the
+lane's abstract and its timing views from the placed lane), then floorplanned,
+given its power grid and placed by our own stages (``make top-place``). The die
+is 412 x 340 um with the lanes in two columns, the west column R0 and the east
+column MY; the floorplan check measured the spine at 11.97 um, the row channels
+at 11.86 um, the west and south rings at 11.99 and 11.90 um, and the east strip
+at 24.01 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Worst setup at SS, func (ps)
+     - Worst path
+   * - stock adder map, first RTL
+     - -1190
+     - merge record index, a 16-bit chain of half adders after the gather over all lanes
+   * - adders left to ABC, first RTL (18:05 database)
+     - -384
+     - ingress marker offset fanning out to the aligner
+   * - adders left to ABC, 19:00 database
+     - -239.3 (TNS -10,574)
+     - ingress accept logic to the sequence counter; dispatch -230.8, merge -81.3
+
+The merge in the 24 um east strip, first placed with fences too tight for its
+slot store, failed legalization (DPL-0017) until the fences were relaxed.
+Splitting the worst paths into logic, repeaters and wire showed three causes:
+the record index subtraction (depth), the gather across the 340 um strip into
+the pin register (distance and fanout), and a round trip from the ingress's take
+decision to the dispatch at the centre and back (distance). The RTL was changed
+for each (a read-out register in the merge, a registered take in the dispatch,
+the marker offset looked up a stage earlier in the ingress). In trial
+placements run outside the flow those paths reached -56, -5.5 and +15 ps. A
+placement from the committed flow on that RTL has not been made yet, so the
+top still misses the -50 ps gate on the last flow placement.
+
+Hold at FF was -20.7 ps with ideal clocks; shift mode had +777 ps of setup
+slack. The picture in ``runs/img/top_place.png`` is the placement density map.
+The top synthesizes 34,880 cells of its own after the timing changes, against
+the plan's estimate of 15,000, mostly the merge's slot store and read-out.

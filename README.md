@@ -11,8 +11,9 @@ engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 
 ![Placed lane](runs/img/lane_place.png)
 
-The design is not signed off. It is placed at both levels; clock trees,
-routing and the full sign-off run are still to come.
+The design is not signed off. Both levels are placed; the top still misses the
+placement timing gate, and clock trees, routing and the full sign-off run are
+still to come.
 
 ## Targets against results
 
@@ -27,6 +28,9 @@ routing and the full sign-off run are still to come.
 | Mutants caught | 85% and 70% | 27 of 30, 20 of 20 | runs/2026-12-23-bench.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 788 to 789 flops | runs/2026-12-23-lane-place.rst |
+| Core clock, setup at SS after placement (top, func) | slack at least -50 ps at placement | -239.3 ps (missed) | runs/2026-12-23-top-place.rst |
+| Top channels | at most 12 um | 11.86 to 11.99 um | runs/2026-12-23-top-place.rst |
+| Top cells of its own (synthesized) | about 15,000 | 34,880 | runs/2026-12-23-top-place.rst |
 
 Targets not yet measured: setup and hold after routing at SS and FF in all
 three modes, skew and insertion, IR drop, Vt mix, top channel widths after
