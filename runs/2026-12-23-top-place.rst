@@ -4,10 +4,13 @@ First placements of the top
 The top was synthesized by ORFS with the eight lanes as hardened macros (the
 lane's abstract and its timing views from the placed lane), then floorplanned,
 given its power grid and placed by our own stages (``make top-place``). The die
-is 412 x 340 um with the lanes in two columns, the west column R0 and the east
-column MY; the floorplan check measured the spine at 11.97 um, the row channels
-at 11.86 um, the west and south rings at 11.99 and 11.90 um, and the east strip
-at 24.01 um.
+is 395.3 x 327.5 um, the plan's 412 x 340 um rebuilt around the placed lane of
+173.7 x 69.9 um, with the lanes in two columns, the west column R0 and the east
+column MY. The floorplan check (``flow/check/floorplan.tcl``) measured the spine
+at 11.99 um, the row channels at 11.86 um, the west and south rings at 11.99 and
+11.90 um and the east strip at 24.03 um, with every pin on its edge. It fails on
+the chains, because the top's 13,127 flops are not swapped to scan flops and no
+chain is stitched at the top yet.
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,7 @@ still to come.
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 788 to 789 flops | runs/2026-12-23-lane-place.rst |
 | Core clock, setup at SS after placement (top, func) | slack at least -50 ps at placement | -239.3 ps (missed) | runs/2026-12-23-top-place.rst |
-| Top channels | at most 12 um | 11.86 to 11.99 um | runs/2026-12-23-top-place.rst |
+| Top channels | at most 12 um | 11.86 to 11.99 um (die 395.3 x 327.5 um) | runs/2026-12-23-top-place.rst |
 | Top cells of its own (synthesized) | about 15,000 | 34,880 | runs/2026-12-23-top-place.rst |
 
 Targets not yet measured: setup and hold after routing at SS and FF in all
