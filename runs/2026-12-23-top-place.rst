@@ -27,6 +27,9 @@ chain is stitched at the top yet.
    * - adders left to ABC, 19:00 database
      - -239.3 (TNS -10,574)
      - ingress accept logic to the sequence counter; dispatch -230.8, merge -81.3
+   * - committed flow on the timing-fixed RTL (19:53 database)
+     - +2.2 (TNS 0)
+     - ingress marker offset to the aligner; dispatch +13.6, merge +4.9, lane ports +182.9
 
 The merge in the 24 um east strip, first placed with fences too tight for its
 slot store, failed legalization (DPL-0017) until the fences were relaxed.
@@ -35,12 +38,11 @@ the record index subtraction (depth), the gather across the 340 um strip into
 the pin register (distance and fanout), and a round trip from the ingress's take
 decision to the dispatch at the centre and back (distance). The RTL was changed
 for each (a read-out register in the merge, a registered take in the dispatch,
-the marker offset looked up a stage earlier in the ingress). In trial
-placements run outside the flow those paths reached -56, -5.5 and +15 ps. A
-placement from the committed flow on that RTL has not been made yet, so the
-top still misses the -50 ps gate on the last flow placement.
+the marker offset looked up a stage earlier in the ingress). The committed
+flow then placed the top at +2.2 ps of setup slack at SS in func and bist and
++769 ps in shift, with no negative TNS, which meets the -50 ps gate. The stamps
+of that run match the committed RTL and scripts.
 
-Hold at FF was -20.7 ps with ideal clocks; shift mode had +777 ps of setup
-slack. The picture in ``runs/img/top_place.png`` is the placement density map.
-The top synthesizes 34,880 cells of its own after the timing changes, against
+Hold was -17.9 ps with ideal clocks, for the clock tree stage to repair. The picture in ``runs/img/top_place.png`` is the placement density map.
+The top synthesizes 34,821 cells of its own after the timing changes, against
 the plan's estimate of 15,000, mostly the merge's slot store and read-out.

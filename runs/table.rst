@@ -53,3 +53,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - not run
      - not run
      - not recorded
+   * - 2026-12-23-top-place (19:53)
+     - top
+     - global and detailed placement
+     - +2.2
+     - 0
+     - -17.9 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
