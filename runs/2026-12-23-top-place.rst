@@ -28,8 +28,8 @@ chain is stitched at the top yet.
      - -239.3 (TNS -10,574)
      - ingress accept logic to the sequence counter; dispatch -230.8, merge -81.3
    * - committed flow on the timing-fixed RTL (19:53 database)
-     - +2.2 (TNS 0)
-     - ingress marker offset to the aligner; dispatch +13.6, merge +4.9, lane ports +182.9
+     - -414.2 (+2.2 as OpenSTA first reports it)
+     - lane 4 ``out_end`` to the merge's ``beat_mask_q``; ingress +2.2, dispatch +13.6, merge internal +4.9
 
 The merge in the 24 um east strip, first placed with fences too tight for its
 slot store, failed legalization (DPL-0017) until the fences were relaxed.
@@ -39,9 +39,25 @@ the pin register (distance and fanout), and a round trip from the ingress's take
 decision to the dispatch at the centre and back (distance). The RTL was changed
 for each (a read-out register in the merge, a registered take in the dispatch,
 the marker offset looked up a stage earlier in the ingress). The committed
-flow then placed the top at +2.2 ps of setup slack at SS in func and bist and
-+769 ps in shift, with no negative TNS, which meets the -50 ps gate. The stamps
-of that run match the committed RTL and scripts.
+flow then placed the top with the top's own paths at +2.2 ps or better in func
+and bist and +769 ps in shift. OpenSTA reports the whole design at +2.2 ps, but
+that figure is wrong: the lane's timing view carries a clock tree arc of 754 ps
+while its output arcs were written without that latency, so with ideal clocks
+at the top every path leaving a lane looks 754 ps better than it is. With the
+latency put back (``flow/top/report.tcl``), the worst path runs from lane 4's
+``out_end`` over about 380 ps of repeated wire to the east strip and then
+through about 11 gate levels of the merge before its first register, at
+-414.2 ps. The top therefore still misses the -50 ps gate. Two fixes follow from
+this: the merge must register each row link as it arrives, as the plan's lane
+boundary budget says, and the lane's views must be written after its clock tree
+so that latency and output arcs agree.
+
+A trial global route of the top, capped at 10 iterations, did not converge:
+62,451 overflow (M2 30,553, M3 13,907, M4 12,188), almost all in the middle row
+channel and over lanes 1 and 2. The ingress with its 300-bit output to the
+dispatch does not fit a 12 um channel, and the lanes block M1 to M6, so
+nothing crosses them. The 295 input pins need about 28 um of edge at two M4
+tracks apart and spread about 8 um above and below the channel's mouth.
 
 Hold was -17.9 ps with ideal clocks, for the clock tree stage to repair. The picture in ``runs/img/top_place.png`` is the placement density map.
 The top synthesizes 34,821 cells of its own after the timing changes, against

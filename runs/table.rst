@@ -56,9 +56,9 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
    * - 2026-12-23-top-place (19:53)
      - top
      - global and detailed placement
-     - +2.2
-     - 0
+     - -414.2 (lane output latency restored)
+     - not recorded
      - -17.9 (ideal clocks)
-     - not run
+     - 62,451 (trial global route)
      - not run
      - not recorded

@@ -13,7 +13,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 global_placement -timing_driven -density 0.6
 
 # Electrical and timing repair
-# Timing repair sizes and swaps only: its rebuffering stops on this design with RSZ-2008.
+# Timing repair only sizes and swaps cells, because its rebuffering stops on this design with RSZ-2008 (so does
+# repair under set_max_fanout).
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap" -skip_last_gasp

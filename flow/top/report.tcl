@@ -41,6 +41,7 @@ set worst_here [sta::time_sta_ui [sta::worst_slack_cmd max]]
 # With ideal clocks, OpenSTA takes the lane view's max_clock_tree_path as ideal latency and subtracts it from
 # every output arc, while the arcs were written without it. Until the tree is built, paths from the lane outputs
 # are also read with that much latency on the lane clock pins, which restores the arcs as written.
+set tree_path 0
 set view [open $::env(TOP_LANE_LIB)]
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> tree_path
 close $view
