@@ -119,19 +119,40 @@ Top-level ports
      - Scan shift enable
    * - ``scan_in``
      - in
-     - ``SCAN_CHAINS``
+     - ``SCAN_CHAINS`` (51)
      - clk
-     - Scan chain inputs (``4*LANES`` lane chains first, then the top's own)
+     - Scan chain inputs, see `Scan chains`_
    * - ``scan_out``
      - out
-     - ``SCAN_CHAINS``
+     - ``SCAN_CHAINS`` (51)
      - clk
-     - Scan chain outputs
+     - Scan chain outputs, numbered as ``scan_in``
 
 The top has two parameters: ``LANES`` (default 8, legal 6 to 8) and
-``TOP_CHAINS``, the number of the top's own scan chains.
-``SCAN_CHAINS`` is ``4*LANES + TOP_CHAINS``. Scan ports are tied low in the RTL
-and are connected when the chains are stitched in the layout.
+``TOP_CHAINS`` (default 19), the number of the top's own scan chains.
+``SCAN_CHAINS`` is ``4*LANES + TOP_CHAINS``, 51 at the defaults.
+
+Scan chains
+~~~~~~~~~~~
+
+Each lane's four chains come first, then the top's own chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Chains
+   * - ``4k+3:4k``, for lane ``k`` from 0 to ``LANES-1``
+     - Lane ``k``, its chains 0 to 3 on its own ``scan_in`` and ``scan_out`` bits 0 to 3
+   * - ``4*LANES+TOP_CHAINS-1:4*LANES`` (50:32 at the defaults)
+     - The top's own chains
+
+A lane chain runs from its ``scan_in`` bit straight to the lane and from the
+lane straight to the same bit of ``scan_out``. The layout adds a lockup latch
+where the chain leaves the lane. The top's own chains exist only once the layout
+has stitched them, so their ``scan_out`` bits are tied low in the RTL. The lanes
+tie their own ``scan_out`` low in the RTL as well, so every ``scan_out`` bit is
+low in RTL simulation.
 
 Input frames
 ------------
@@ -586,7 +607,7 @@ A lane parses its banks in the order in which their block end beats arrive.
 Row link
 ~~~~~~~~
 
-The lane sends one entry a cycle at most and starts with 12 credits; each entry
+The lane sends one entry a cycle at most and starts with 14 credits; each entry
 takes one, and ``in_credit`` returns it. The entries of a block are its slots in
 output order and then one end entry. ``out_done`` pulses with or after the
 end entry.
@@ -619,4 +640,4 @@ Ordering where requests meet
    * - ``trst_n`` or a TAP update against the core
      - The core sees ``test_mode`` and ``bist_mode`` two to three ``clk``
        cycles after the falling ``tck`` edge of Update-DR, and a lane's
-       ``bist_start`` three to four cycles after it, through synchronizers.
+       ``bist_start`` four to five cycles after it, through synchronizers.

@@ -68,9 +68,45 @@ bytes a cycle only when at least four block frames are interleaved beat by beat,
 which is how the host DMA serves its channels. A stream of one frame at a time
 runs at 8 bytes a cycle.
 
-On the output side each lane sends one slot a cycle over a 64-bit row link, and
-the top sends one 512-bit beat (eight slots) a cycle. Rows are packed without
-padding and without header words, so the output keeps pace with eight lanes.
+On the output side each lane sends at most one slot a cycle over a 64-bit row
+link, and the top sends one 512-bit beat (eight slots) a cycle. Rows are packed
+without padding and without header words, so the output keeps pace with eight
+lanes.
+
+The row link's credit loop is longer than the broadcast link's, because the
+merge can close a beat only when the slot after it (or the block end) has
+arrived, and it frees the beat's entries only when the beat is read out. Take a
+lane that sends a slot every cycle and a merge that grants it at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - The lane spends a credit on the first slot of a beat
+   * - 8
+     - The lane spends a credit on the ninth slot
+   * - 10
+     - The ninth slot is in the lane's output register
+   * - 11
+     - It is in the merge's input register, which completes the beat, and the
+       beat is granted
+   * - 12
+     - The beat is read out of the slot store
+   * - 13
+     - The first of its credits is in the merge's credit register
+   * - 14
+     - The lane has registered that credit and can spend it again
+
+The beat's other seven credits follow one a cycle, as their slots did, so every
+credit is away for 14 cycles, and one slot a cycle takes 14 credits. A lane
+therefore starts with 14 credits, and the merge holds 16 slots a lane (columns
+of 3, 3, 2, 2, 2, 2, 1 and 1) so that 14 slots in flight always find room. A
+grant that waits behind another lane adds to the loop. The workload rows have 14
+slots for 16 fields, so a lane that parses one field a cycle needs 0.875 slots a
+cycle. With 12 credits, as first built, the input register cut the workload
+figure from 31.47 to 30.06 bytes a cycle.
 
 The throughput figure ``input_bytes_per_cycle`` is measured by the workload run
 of the bench. It counts block-frame bytes accepted on the input over a window
@@ -100,8 +136,9 @@ Units
        credits; the broadcast link registers at the centre crossing
    * - top
      - ``rdec_merge``
-     - Row-link FIFOs, block tags, packing of slots into 512-bit beats,
-       round-robin per beat, output register and skid at the east pins
+     - Row-link input registers and FIFOs, block tags, packing of slots into
+       512-bit beats, round-robin per beat, output register and skid at the
+       east pins
    * - top
      - ``rdec_tap``
      - IEEE 1149.1 TAP with the MODE, BIST_CTRL and BIST_STATUS registers
@@ -224,8 +261,10 @@ registers feed the logic) and the ``scan_en`` net itself, all at 10 ns and for
 hold.
 
 Full scan uses ``SDFHx1`` flops, which have only a QN output, so chains invert
-at every stage. Each lane has four chains stitched in placement order; the top
-has as many as keep every chain within 3% of the others. Lockup latches
+at every stage. Each lane has four chains stitched in placement order, of 788
+and 789 flops in the placed lane. The top's own flops, about 14,700, make 19
+chains of about 775, 2% shorter than a lane's. With 18 or 20 chains the lengths
+would differ by more than 3%. Lockup latches
 (``DLLx1``) sit where a chain leaves a lane and where it crosses between clock
 branches. The registers that hold ``test_mode`` and ``bist_mode`` (the
 synchronizers in the top and the static registers at each lane's boundary),

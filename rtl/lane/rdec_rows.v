@@ -101,7 +101,7 @@ module rdec_rows (
     assign end_due = end_pending_q && drained_q == end_mark_q;
 
     // A returned credit is spent in the cycle it is registered. Waiting for it to reach
-    // credits_q adds a cycle to the row-link loop, which the twelve credits do not cover.
+    // credits_q adds a cycle to the row-link loop, which the fourteen credits do not cover.
     assign credit_ok = credits_q != 4'd0 || credit_q;
     assign issue_slot = !end_due && full_q[drain_q] && credit_ok && !default_busy;
     assign issue_end = end_due && credit_ok;
@@ -191,7 +191,7 @@ module rdec_rows (
     always @(posedge clk) begin
         if (!rst_n) begin
             credit_q <= 1'b0;
-            credits_q <= 4'd12;
+            credits_q <= 4'd14;
         end
         else begin
             credit_q <= in_credit;

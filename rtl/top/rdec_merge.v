@@ -1,5 +1,6 @@
-// Output stream back end. Each lane's row link is written into eight slot columns, one for each
-// slot position of an output beat, so a beat is read out of the column heads without a shift.
+// Output stream back end. Each lane's row link is registered where it arrives and then written
+// into eight slot columns, one for each slot position of an output beat, so a beat is read out
+// of the column heads without a shift.
 // A beat is complete when it holds eight slots and the next entry has arrived, or when the
 // block end arrives; it then waits in the lane's beat queue. One lane with a complete beat is
 // granted each cycle, round-robin, and its beat is read into the read-out register in the next
@@ -36,7 +37,7 @@ module rdec_merge #(
     // dispatch binds no third block to the lane until the older one has left the merge. Slot
     // position 0 then holds up to three entries (a full beat and the next beat of one block,
     // and the first beat of the other), positions 1 to 4 up to two, and positions 5 to 7 one.
-    localparam SLOTS = 14;
+    localparam SLOTS = 16;
 
     // Slot entry, {row start, null, data}
     localparam WORD = 66;
@@ -53,14 +54,14 @@ module rdec_merge #(
     function integer column_base;
         input integer column;
         begin
-            column_base = (column == 0) ? 0 : ((column <= 4) ? 2 * column + 1 : column + 6);
+            column_base = (column <= 2) ? 3 * column : ((column <= 6) ? 2 * column + 2 : column + 8);
         end
     endfunction
 
     function [1:0] column_depth;
         input integer column;
         begin
-            column_depth = (column == 0) ? 2'd3 : ((column <= 4) ? 2'd2 : 2'd1);
+            column_depth = (column <= 1) ? 2'd3 : ((column <= 5) ? 2'd2 : 2'd1);
         end
     endfunction
 
@@ -90,6 +91,31 @@ module rdec_merge #(
     wire [16*LANES-1:0]          lane_tag;
     wire [16*LANES-1:0]          lane_rows;
     wire [16*LANES-1:0]          lane_rows_before;
+
+    // Row link input registers
+    // The link crosses most of the die to reach the east strip, so every bit is registered here
+    // before any logic. Only the valid bits need a reset.
+    reg  [LANES-1:0]    link_valid_q;
+    reg  [LANES-1:0]    link_end_q;
+    reg  [LANES*64-1:0] link_data_q;
+    reg  [LANES-1:0]    link_null_q;
+    reg  [LANES-1:0]    link_row_start_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_valid_q <= {LANES{1'b0}};
+        end
+        else begin
+            link_valid_q <= lane_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        link_end_q <= lane_end;
+        link_data_q <= lane_data;
+        link_null_q <= lane_null;
+        link_row_start_q <= lane_row_start;
+    end
 
     // Lane slot columns and beat queues
 
@@ -121,14 +147,14 @@ module rdec_merge #(
             wire [3:0]             owed;
             wire [7:0]             column_pop;
 
-            assign slot_write = lane_valid[lane_index] & ~lane_end[lane_index];
-            assign end_write = lane_valid[lane_index] & lane_end[lane_index];
+            assign slot_write = link_valid_q[lane_index] & ~link_end_q[lane_index];
+            assign end_write = link_valid_q[lane_index] & link_end_q[lane_index];
 
             // A ninth slot closes the beat before it as a full beat that is not the last
             assign full_beat = fill_q == 4'd8;
             assign column = full_beat ? 3'd0 : fill_q[2:0];
             assign beat_write = end_write | (slot_write & full_beat);
-            assign beat_info = {end_write ? lane_data[64*lane_index +: 8] : 8'd0, end_write, fill_q};
+            assign beat_info = {end_write ? link_data_q[64*lane_index +: 8] : 8'd0, end_write, fill_q};
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -167,7 +193,7 @@ module rdec_merge #(
                     );
 
                     always @(posedge entry_clk) begin
-                        entry_q <= {lane_row_start[lane_index], lane_null[lane_index], lane_data[64*lane_index +: 64]};
+                        entry_q <= {link_row_start_q[lane_index], link_null_q[lane_index], link_data_q[64*lane_index +: 64]};
                     end
 
                     assign store[(lane_index*SLOTS + column_base(column_index) + entry_index)*WORD +: WORD] = entry_q;

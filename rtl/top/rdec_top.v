@@ -2,7 +2,7 @@
 // lanes, the TAP with its clock crossings, and the core reset tree.
 module rdec_top #(
     parameter LANES = 8,
-    parameter TOP_CHAINS = 8
+    parameter TOP_CHAINS = 19
 ) (
     input                              clk,
     input                              rst_n,
@@ -28,7 +28,7 @@ module rdec_top #(
     output                             tdo,
     input                              trst_n,
 
-    // Chains are stitched in the layout
+    // Lane chains first, then the top's own
     input                              scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
     input  [4*LANES+TOP_CHAINS-1:0]    scan_in,
@@ -45,6 +45,7 @@ module rdec_top #(
     wire               bist_start_toggle_tck;
     wire [LANES-1:0]   bist_done_tck;
     wire [LANES-1:0]   bist_start;
+    reg  [LANES-1:0]   lane_bist_start_q;
     wire [LANES-1:0]   bist_done;
     wire [LANES-1:0]   bist_fail;
     wire [3*LANES-1:0] bist_macro;
@@ -84,9 +85,7 @@ module rdec_top #(
     wire [LANES-1:0]   block_output;
     wire               merge_valid;
 
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [4*LANES-1:0] lane_scan_out;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // Reset synchronizer and a two-stage reset tree. The lanes get the core reset alone,
     // because their BIST runs under bist_mode, which holds only their functional logic in reset.
@@ -113,7 +112,8 @@ module rdec_top #(
     assign s_axis_tready = ingress_ready & rst_n_sync;
     assign m_axis_tvalid = merge_valid & rst_n_sync;
 
-    assign scan_out = {(4*LANES+TOP_CHAINS){1'b0}};
+    // The top's own chains are stitched in the layout
+    assign scan_out = {{TOP_CHAINS{1'b0}}, lane_scan_out};
 
     // Test access
     rdec_tap #(
@@ -148,6 +148,11 @@ module rdec_top #(
         .bist_done             (bist_done),
         .bist_done_tck         (bist_done_tck)
     );
+
+    // The start pulse leaves for the lanes from a register, like every other lane input
+    always @(posedge clk) begin
+        lane_bist_start_q <= bist_start;
+    end
 
     // Stream units
     rdec_ingress #(
@@ -244,7 +249,7 @@ module rdec_top #(
         .test_mode     (test_mode),
         .bist_mode     (bist_mode),
         .scan_en       (scan_en),
-        .scan_in       (4'b0000),
+        .scan_in       (scan_in[3:0]),
         .scan_out      (lane_scan_out[3:0]),
         .in_valid      (in_valid[0]),
         .in_kind       (in_kind),
@@ -259,7 +264,7 @@ module rdec_top #(
         .in_credit     (row_credit[0]),
         .out_done      (out_done[0]),
         .out_done_bank (out_done_bank[0]),
-        .bist_start    (bist_start[0]),
+        .bist_start    (lane_bist_start_q[0]),
         .bist_done     (bist_done[0]),
         .bist_fail     (bist_fail[0]),
         .bist_macro    (bist_macro[2:0]),
@@ -272,7 +277,7 @@ module rdec_top #(
         .test_mode     (test_mode),
         .bist_mode     (bist_mode),
         .scan_en       (scan_en),
-        .scan_in       (4'b0000),
+        .scan_in       (scan_in[7:4]),
         .scan_out      (lane_scan_out[7:4]),
         .in_valid      (in_valid[1]),
         .in_kind       (in_kind),
@@ -287,7 +292,7 @@ module rdec_top #(
         .in_credit     (row_credit[1]),
         .out_done      (out_done[1]),
         .out_done_bank (out_done_bank[1]),
-        .bist_start    (bist_start[1]),
+        .bist_start    (lane_bist_start_q[1]),
         .bist_done     (bist_done[1]),
         .bist_fail     (bist_fail[1]),
         .bist_macro    (bist_macro[5:3]),
@@ -300,7 +305,7 @@ module rdec_top #(
         .test_mode     (test_mode),
         .bist_mode     (bist_mode),
         .scan_en       (scan_en),
-        .scan_in       (4'b0000),
+        .scan_in       (scan_in[11:8]),
         .scan_out      (lane_scan_out[11:8]),
         .in_valid      (in_valid[2]),
         .in_kind       (in_kind),
@@ -315,7 +320,7 @@ module rdec_top #(
         .in_credit     (row_credit[2]),
         .out_done      (out_done[2]),
         .out_done_bank (out_done_bank[2]),
-        .bist_start    (bist_start[2]),
+        .bist_start    (lane_bist_start_q[2]),
         .bist_done     (bist_done[2]),
         .bist_fail     (bist_fail[2]),
         .bist_macro    (bist_macro[8:6]),
@@ -328,7 +333,7 @@ module rdec_top #(
         .test_mode     (test_mode),
         .bist_mode     (bist_mode),
         .scan_en       (scan_en),
-        .scan_in       (4'b0000),
+        .scan_in       (scan_in[15:12]),
         .scan_out      (lane_scan_out[15:12]),
         .in_valid      (in_valid[3]),
         .in_kind       (in_kind),
@@ -343,7 +348,7 @@ module rdec_top #(
         .in_credit     (row_credit[3]),
         .out_done      (out_done[3]),
         .out_done_bank (out_done_bank[3]),
-        .bist_start    (bist_start[3]),
+        .bist_start    (lane_bist_start_q[3]),
         .bist_done     (bist_done[3]),
         .bist_fail     (bist_fail[3]),
         .bist_macro    (bist_macro[11:9]),
@@ -356,7 +361,7 @@ module rdec_top #(
         .test_mode     (test_mode),
         .bist_mode     (bist_mode),
         .scan_en       (scan_en),
-        .scan_in       (4'b0000),
+        .scan_in       (scan_in[19:16]),
         .scan_out      (lane_scan_out[19:16]),
         .in_valid      (in_valid[4]),
         .in_kind       (in_kind),
@@ -371,7 +376,7 @@ module rdec_top #(
         .in_credit     (row_credit[4]),
         .out_done      (out_done[4]),
         .out_done_bank (out_done_bank[4]),
-        .bist_start    (bist_start[4]),
+        .bist_start    (lane_bist_start_q[4]),
         .bist_done     (bist_done[4]),
         .bist_fail     (bist_fail[4]),
         .bist_macro    (bist_macro[14:12]),
@@ -384,7 +389,7 @@ module rdec_top #(
         .test_mode     (test_mode),
         .bist_mode     (bist_mode),
         .scan_en       (scan_en),
-        .scan_in       (4'b0000),
+        .scan_in       (scan_in[23:20]),
         .scan_out      (lane_scan_out[23:20]),
         .in_valid      (in_valid[5]),
         .in_kind       (in_kind),
@@ -399,7 +404,7 @@ module rdec_top #(
         .in_credit     (row_credit[5]),
         .out_done      (out_done[5]),
         .out_done_bank (out_done_bank[5]),
-        .bist_start    (bist_start[5]),
+        .bist_start    (lane_bist_start_q[5]),
         .bist_done     (bist_done[5]),
         .bist_fail     (bist_fail[5]),
         .bist_macro    (bist_macro[17:15]),
@@ -412,7 +417,7 @@ module rdec_top #(
         .test_mode     (test_mode),
         .bist_mode     (bist_mode),
         .scan_en       (scan_en),
-        .scan_in       (4'b0000),
+        .scan_in       (scan_in[27:24]),
         .scan_out      (lane_scan_out[27:24]),
         .in_valid      (in_valid[6]),
         .in_kind       (in_kind),
@@ -427,7 +432,7 @@ module rdec_top #(
         .in_credit     (row_credit[6]),
         .out_done      (out_done[6]),
         .out_done_bank (out_done_bank[6]),
-        .bist_start    (bist_start[6]),
+        .bist_start    (lane_bist_start_q[6]),
         .bist_done     (bist_done[6]),
         .bist_fail     (bist_fail[6]),
         .bist_macro    (bist_macro[20:18]),
@@ -440,7 +445,7 @@ module rdec_top #(
         .test_mode     (test_mode),
         .bist_mode     (bist_mode),
         .scan_en       (scan_en),
-        .scan_in       (4'b0000),
+        .scan_in       (scan_in[31:28]),
         .scan_out      (lane_scan_out[31:28]),
         .in_valid      (in_valid[7]),
         .in_kind       (in_kind),
@@ -455,7 +460,7 @@ module rdec_top #(
         .in_credit     (row_credit[7]),
         .out_done      (out_done[7]),
         .out_done_bank (out_done_bank[7]),
-        .bist_start    (bist_start[7]),
+        .bist_start    (lane_bist_start_q[7]),
         .bist_done     (bist_done[7]),
         .bist_fail     (bist_fail[7]),
         .bist_macro    (bist_macro[23:21]),
