@@ -10,6 +10,7 @@ all: handoff
 include flow/lane.mk
 include flow/top.mk
 include flow/check.mk
+include flow/signoff_checks.mk
 
 # Reference model and generated test cases
 cases:

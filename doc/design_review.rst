@@ -3,7 +3,9 @@ Record decoder engine: design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it, with the requirements and the plan alone. Each finding below was worked
-through as a concrete case. A second review of the plan added findings S1 to S6.
+through as a concrete case. A second review of the plan added findings S1 to S6,
+and the review of the changes that the first placements of the top called for
+added T1 to T3.
 The fixes are part of the plan and of *Record decoder engine: interface*.
 
 .. list-table::
@@ -136,3 +138,28 @@ The fixes are part of the plan and of *Record decoder engine: interface*.
      - The figure is counted over a window from the 17th block to the last block's
        first beat, with the same minimum of 32.
      - bench run ``workload``
+   * - T1
+     - The placed top missed 1.0 ns by 414 ps from a lane's ``out_end``, which
+       crossed 380 ps of wire and then 11 gate levels of the merge before a
+       register.
+     - high
+     - Every row-link bit enters a register in the merge first. The loop then
+       takes 14 cycles, so the lanes start with 14 credits and the merge holds 16
+       slots a lane.
+     - first placements of the top (see runs/),
+       bench run ``workload``
+   * - T2
+     - With the ingress laid along the middle row channel and the dispatch at the
+       centre crossing, about 630 nets crossed the channel's mouth against about
+       740 horizontal tracks; global routing overflowed by 62,451.
+     - high
+     - A 24 um west strip between the lanes and the die edge holds the ingress
+       and the dispatch beside the input pins; only the registered broadcast bus
+       runs along the channel. The channels between lanes stay at 12 um.
+     - trial global route of the placed top (see runs/)
+   * - T3
+     - In a 24 um east strip the merge filled 71% of its region, and its gather
+       from the eight row links overflowed the vertical tracks by 8,776.
+     - medium
+     - The east strip is 32 um wide, for a die of 415.3 x 327.5 um.
+     - trial global route of the placed top (see runs/)

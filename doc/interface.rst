@@ -154,6 +154,11 @@ has stitched them, so their ``scan_out`` bits are tied low in the RTL. The lanes
 tie their own ``scan_out`` low in the RTL as well, so every ``scan_out`` bit is
 low in RTL simulation.
 
+The tester reads ``scan_out`` only in shift and capture (``test_mode`` set, and
+``clk`` at 10 ns). In functional operation and BIST the bits follow the last
+register of each chain and carry no meaning, so their timing at 1 ns is given
+the same ten cycles.
+
 Input frames
 ------------
 

@@ -133,7 +133,7 @@ Units
    * - top
      - ``rdec_dispatch``
      - Round-robin binding of blocks to lanes with a free bank; bank busy bits;
-       credits; the broadcast link registers at the centre crossing
+       credits; the broadcast link registers, in the west strip beside the ingress
    * - top
      - ``rdec_merge``
      - Row-link input registers and FIFOs, block tags, packing of slots into
@@ -312,23 +312,26 @@ east column MY, so every lane's port edge faces the vertical spine between them.
      - Pieces
      - Size (um)
    * - Width
-     - west ring 12, lane 182, spine 12, lane 182, east strip 24
-     - 412
+     - west strip 24, lane 174, spine 12, lane 174, east strip 32
+     - 416
    * - Height
-     - south ring 12, four lanes of 73, three row channels of 12
-     - 340
+     - south ring 12, four lanes of 70, three row channels of 12
+     - 328
 
-The spine, the row channels and the ring channels are at most 12 um wide. The
-east strip holds ``rdec_merge`` and the output register; at about 5,300 flops
-and 1,100 wires, the merge does not fit a channel between lanes. The input pins
-sit on the west edge around the middle row channel, with the ingress in the west
-ring beside them. The broadcast bus runs east along the middle row channel to
-the centre crossing, where the dispatch registers it, and up and down the spine.
-Row links leave the lanes at the spine and run east through the row channels
-and the south ring to the merge, and the output pins are spread along the east
-edge. JTAG and scan pins are on the south edge and the clock pin is at the
-southwest corner. Top signals use M2 to M7, and M7 may cross the lanes. M8 and
-M9 carry only power.
+The sizes are those of the placed lane (173.7 x 69.9 um with its margins), so
+the die is 415.4 x 327.5 um. The spine, the row channels and the south ring are
+the channels between lanes, and each is at most 12 um wide. The two strips lie
+between the lanes and the die edge. The west strip holds the ingress and the
+dispatch in a band centred on the middle row channel, with the input pins spread
+along the band. Only the registered broadcast bus leaves the band, east along
+the middle row channel to the spine and then up and down it to the lanes' port
+edges. The east strip holds ``rdec_merge`` and the output register. With about
+8,800 flops the merge does not fit a channel, and at 24 um its gather from the
+eight row links overflowed the strip's vertical tracks. Row links leave the
+lanes at the spine and run east through the row channels and the south ring to
+the merge, and the output pins are spread along the east edge. JTAG and scan
+pins are on the south edge and the clock pin is at the southwest corner. Top
+signals use M2 to M7, and M7 may cross the lanes. M8 and M9 carry only power.
 
 Power grid and IR drop
 ----------------------
@@ -354,10 +357,10 @@ Clock tree
 The core clock enters at the southwest corner. A trunk runs in the south ring
 channel to the spine, up the spine to the centre crossing, and from there an
 H-tree serves the eight lane clock pins, at the middle of each lane's spine
-edge. The top's register groups (west ingress, centre dispatch, east merge)
-hang off branches whose delay matches the H-tree branch plus the lane's
-pin-to-register latency, so skew across all partitions stays under 100 ps and
-insertion under 600 ps (about 470 ps is expected at SS).
+edge. The top's register groups (ingress and dispatch in the west strip, merge
+in the east strip) hang off branches whose delay matches the H-tree branch plus
+the lane's pin-to-register latency, so skew across all partitions stays under
+100 ps and insertion under 600 ps (about 470 ps is expected at SS).
 
 Budgets
 -------
@@ -398,10 +401,11 @@ Lane port budgets
 
 Every lane port is registered on both sides of the boundary, so a port path
 runs from a register in one partition to a register in the other. The farthest
-top register (the dispatch at the centre crossing, or the merge in the east
-strip) is up to about 200 um from a lane pin. Its clock to output takes about
-60 ps at SS, the repeated wire about 160 ps (0.8 ps/um), and we allow 100 ps of
-skew between the partitions, which with 5% OCV comes to about 340 ps. The top
+top register (the dispatch in the west strip, for the lanes at the north and
+south ends of the spine) is up to about 310 um from a lane pin. Its clock to
+output takes about 60 ps at SS, the repeated wire about 250 ps (0.8 ps/um), and
+we allow 100 ps of skew between the partitions, which with 5% OCV comes to about
+430 ps. The top
 therefore gets 500 ps outside each lane port (``in_*``, ``out_*``, ``bist_*``,
 ``rst_n``), and the lane keeps 470 ps from pin to register after the 30 ps
 setup uncertainty. The minimum outside delay is 20 ps on inputs and 0 on

@@ -4,7 +4,7 @@ include flow/common/stamp.mk
 
 TOP_BUILD := build/rdec_top
 TOP_VERILOG ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
-TOP_SDC := flow/sdc/rdec_top.sdc flow/sdc/rdec_top_func.sdc flow/sdc/rdec_top_shift.sdc flow/sdc/rdec_top_bist.sdc
+TOP_SDC := $(sort $(wildcard flow/sdc/rdec_top*.sdc))
 
 # Lane views, from the placed lane
 TOP_LANE_VIEWS ?= build/rdec_lane/views
@@ -39,17 +39,22 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 
 top-synth: $(TOP_BUILD)/1_synth.v
 
-# Floorplan: outline, lanes, rows, taps, pins and unit regions; power grid
+# Floorplan: outline, lanes, rows, taps, pins and unit regions; flop swap; power grid
 $(eval $(call stamp,$(TOP_BUILD)/2_floorplan.stamp,$(TOP_BUILD)/1_synth.v $(TOP_VIEWS) flow/top/load.tcl flow/top/floorplan.tcl $(TOP_SDC),))
-$(eval $(call stamp,$(TOP_BUILD)/2_pdn.stamp,$(TOP_BUILD)/2_floorplan.odb flow/top/load.tcl flow/top/pdn.tcl,))
+$(eval $(call stamp,$(TOP_BUILD)/2_scan.stamp,$(TOP_BUILD)/2_floorplan.odb flow/top/load.tcl flow/top/scan.tcl,))
+$(eval $(call stamp,$(TOP_BUILD)/2_pdn.stamp,$(TOP_BUILD)/2_scan.odb flow/top/load.tcl flow/top/pdn.tcl,))
 
 # A stamp hashes the previous stage's output, so that output must be built first.
 $(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v
-$(TOP_BUILD)/2_pdn.stamp: $(TOP_BUILD)/2_floorplan.odb
+$(TOP_BUILD)/2_scan.stamp: $(TOP_BUILD)/2_floorplan.odb
+$(TOP_BUILD)/2_pdn.stamp: $(TOP_BUILD)/2_scan.odb
 $(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/2_pdn.odb
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/2_floorplan.log flow/top/floorplan.tcl
+
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_scan.stamp
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/2_scan.log flow/top/scan.tcl
 
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_pdn.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/2_pdn.log flow/top/pdn.tcl

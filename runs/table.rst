@@ -62,3 +62,22 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 62,451 (trial global route)
      - not run
      - not recorded
+   * - 2026-12-23-top-strips (run A)
+     - top
+     - global and detailed placement, trial global route
+     - -358.1
+     - not recorded
+     - not recorded
+     - 71,196
+     - not run
+     - not recorded
+   * - 2026-12-23-top-strips (run F)
+     - top
+     - global and detailed placement with scan flops, trial global route
+     - +3.1
+     - 0
+     - -8.3 (shift, ideal clocks)
+     - 375
+     - not run
+     - not recorded
+

@@ -42,8 +42,9 @@ set targets {
     die_height 340.0
     die_tolerance_pct 5.0
     channel 12.0
-    east_strip 24.0
-    east_strip_tolerance 1.0
+    west_strip 24.0
+    east_strip 32.0
+    strip_tolerance 1.0
     clock_corner 12.0
     top_signal_layer M7
     top_supply_layer M9
@@ -662,14 +663,16 @@ proc check_top {block lane_block} {
             set row_channel [expr {max($row_channel, [[$above getBBox] yMin] - [[$below getBBox] yMax])}]
         }
     }
-    set west_ring [tcl::mathfunc::max {*}[lmap inst $west {expr {[[$inst getBBox] xMin] - [$die xMin]}}]]
     set south_ring [expr {max([[[lindex $west 0] getBBox] yMin], [[[lindex $east 0] getBBox] yMin]) - [$die yMin]}]
-    foreach {name width} [list spine $spine row_channel $row_channel west_ring $west_ring south_ring $south_ring] {
+    foreach {name width} [list spine $spine row_channel $row_channel south_ring $south_ring] {
         result top.$name [expr {$width <= $channel}] [um $width] "<=[dict get $targets channel]"
     }
+    set tolerance [dict get $targets strip_tolerance]
+    set strip [expr {[tcl::mathfunc::min {*}[lmap inst $west {[$inst getBBox] xMin}]] - [$die xMin]}]
+    set target [dict get $targets west_strip]
+    result top.west_strip [expr {abs(double($strip) / $dbu - $target) <= $tolerance}] [um $strip] "${target}+-$tolerance"
     set strip [expr {[$die xMax] - [tcl::mathfunc::max {*}[lmap inst $east {[$inst getBBox] xMax}]]}]
     set target [dict get $targets east_strip]
-    set tolerance [dict get $targets east_strip_tolerance]
     result top.east_strip [expr {abs(double($strip) / $dbu - $target) <= $tolerance}] [um $strip] "${target}+-$tolerance"
 
     # Pins

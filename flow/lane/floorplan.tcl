@@ -125,9 +125,10 @@ proc port_names {patterns} {
     return $names
 }
 
+# A pin's location is its centre, so each 0.24 um pin is centred 0.12 um inside the edge.
 proc place_ports {names y} {
     foreach name $names {
-        place_pin -pin_name $name -layer M4 -location [list $::die_x $y] -pin_size {0.240 0.024}
+        place_pin -pin_name $name -layer M4 -location [list [expr {$::die_x - 0.120}] $y] -pin_size {0.240 0.024}
         set y [expr {$y + 0.096}]
     }
 }

@@ -84,6 +84,7 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 2 $flops]
 set count [llength $flops]
 set chains [open $lane_build/reports/3_scan_chains.txt w]
+set rtl_scan_out {}
 for {set chain 0} {$chain < 4} {incr chain} {
     set band [lrange $flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]
     set half [expr {[llength $band] / 2}]
@@ -111,6 +112,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
         puts $chains "$chain [$inst getName]"
     }
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    lappend rtl_scan_out [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
     puts "scan chain $chain: [llength $order] flops"
@@ -118,6 +120,26 @@ for {set chain 0} {$chain < 4} {incr chain} {
 close $chains
 
 # The chains replace the scan tie and the RTL's ties on scan_out
+# The RTL's scan_out nets keep their constant buffer and tie, which write_verilog would print as a second driver of
+# each port, so each is removed back to its tie once it has no load.
+foreach net $rtl_scan_out {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads]} break
+        set driver [$net getFirstOutput]
+        odb::dbNet_destroy $net
+        set net NULL
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
+    }
+}
 set tie_net [$block findNet scan_tie_low]
 if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy [$block findInst scan_tie]

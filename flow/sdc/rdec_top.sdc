@@ -70,6 +70,13 @@ set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+if {$clk_period < 10000} {
+    # The tester reads scan_out only in shift and capture, where clk runs at 10 ns, so at 1 ns its
+    # paths get the same ten cycles. Each chain ends on a low-transparent lockup latch, which at 1 ns
+    # would leave half a cycle less the port's 400 ps.
+    set_multicycle_path -setup 10 -to [get_ports scan_out[*]]
+    set_multicycle_path -hold 9 -to [get_ports scan_out[*]]
+}
 
 # Core reset
 # In shift, test_mode passes rst_n straight to the core, so the tester drives it like a scan input. Elsewhere it

@@ -56,20 +56,23 @@ foreach lib [[ord::get_db] getLibs] {
 set grid_x [$site getWidth]
 
 # Outline
-# Every channel is at most 12 um wide: the west and south rings, the spine and the row channels. The rows of lanes
-# reach the north edge of the core, and the east column is followed by the strip for merge and the output register.
+# Every channel between lanes is at most 12 um wide: the spine, the row channels and the south ring. The rows of
+# lanes reach the north edge of the core. A strip of 24 um along the west edge holds the ingress and the dispatch
+# beside the input pins, and one of 32 um along the east edge holds merge and the output register. At 24 um the
+# merge filled its strip to 71% and its gather from the eight row links overflowed the vertical tracks.
 set channel [expr {12 * $dbu}]
-set strip [expr {24 * $dbu}]
+set west_width [expr {24 * $dbu}]
+set east_width [expr {32 * $dbu}]
 set rows [expr {([llength $lanes] + 1) / 2}]
 
 # The core stays one row inside the die, so that the outer rails and their vias are inside it too.
 set row_height [$site getHeight]
 set margin $row_height
-set west_ring [expr {$channel / $grid_x * $grid_x}]
+set west_strip [expr {$west_width / $grid_x * $grid_x}]
 set south_ring [expr {$channel / $grid_y * $grid_y}]
 set row_pitch [expr {($lane_height + $channel) / $grid_y * $grid_y}]
-set east_column [expr {($west_ring + $lane_width + $channel) / $grid_x * $grid_x}]
-set core_width [expr {($east_column + $lane_width + $strip - 2 * $margin + $grid_x - 1) / $grid_x * $grid_x}]
+set east_column [expr {($west_strip + $lane_width + $channel) / $grid_x * $grid_x}]
+set core_width [expr {($east_column + $lane_width + $east_width - 2 * $margin + $grid_x - 1) / $grid_x * $grid_x}]
 set lane_top [expr {$south_ring + ($rows - 1) * $row_pitch + $lane_height}]
 set core_height [expr {($lane_top - $margin + $row_height - 1) / $row_height * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -90,7 +93,7 @@ foreach name $lanes {
     set index [lsearch -exact $lanes $name]
     set column [expr {$index / $rows}]
     set row [expr {$index % $rows}]
-    set x [expr {$column == 0 ? $west_ring : $east_column}]
+    set x [expr {$column == 0 ? $west_strip : $east_column}]
     set y [expr {$south_ring + $row * $row_pitch}]
     place_macro -macro_name $name -location [list [microns $x] [microns $y]] \
         -orientation [expr {$column == 0 ? "R0" : "MY"}] -exact
@@ -110,7 +113,7 @@ set lane_right [[dict get $lane_boxes 0 0] xMax]
 set east_left [[dict get $lane_boxes 1 0] xMin]
 set east_right [[dict get $lane_boxes 1 0] xMax]
 puts [format "die %.3f x %.3f um" [microns $die_width] [microns $die_height]]
-puts [format "west ring %.3f um, spine %.3f um, east strip %.3f um, south ring %.3f um" \
+puts [format "west strip %.3f um, spine %.3f um, east strip %.3f um, south ring %.3f um" \
     [microns [[dict get $lane_boxes 0 0] xMin]] [microns [expr {$east_left - $lane_right}]] \
     [microns [expr {$die_width - $east_right}]] [microns [[dict get $lane_boxes 0 0] yMin]]]
 for {set row 1} {$row < $rows} {incr row} {
@@ -174,16 +177,10 @@ proc on_track {value layer_name direction} {
     return [expr {$origin + ($value - $origin) / $step * $step}]
 }
 
-# Input stream: west edge, centred on the middle row channel, two M4 tracks apart
 set middle [expr {$rows / 2}]
 set channel_low [[dict get $lane_boxes 0 [expr {$middle - 1}]] yMax]
 set channel_high [[dict get $lane_boxes 0 $middle] yMin]
 set input_centre [expr {($channel_low + $channel_high) / 2}]
-set input_ports [concat [bus s_axis_tdata*] [bus s_axis_tkeep*] [bus s_axis_tid*] \
-    s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready]
-set input_pitch [expr {2 * [[$tech findLayer M4] getPitch]}]
-set input_start [on_track [expr {$input_centre - [llength $input_ports] * $input_pitch / 2}] M4 y]
-place_edge_pins $input_ports west M4 $input_start $input_pitch
 
 # Output stream: east edge, spread over its height, slots 0 to 3 below the beat controls and 4 to 7 above
 set output_ports {}
@@ -203,17 +200,39 @@ set output_pitch [expr {($die_height - 2 * $dbu) / [llength $output_ports] / $m4
 set output_start [on_track [expr {($die_height - ([llength $output_ports] - 1) * $output_pitch) / 2}] M4 y]
 place_edge_pins $output_ports east M4 $output_start $output_pitch
 
-# South edge: clock at the southwest corner, then reset and JTAG, then scan spread under the lanes
+# South edge: clock at the southwest corner, then reset and JTAG. The lanes' chains leave their lanes at the spine,
+# so their pins sit at the spine's south end, two M5 tracks apart. The top's own chains and scan_en are spread
+# under the lanes.
 set m5_pitch [[$tech findLayer M5] getPitch]
 place_edge_pins {clk rst_n} south M5 [on_track $dbu M5 x] [expr {2 * $dbu / $m5_pitch * $m5_pitch}]
 place_edge_pins {tck tms tdi tdo trst_n} south M5 [on_track [expr {6 * $dbu}] M5 x] [expr {$dbu / $m5_pitch * $m5_pitch}]
-set scan_ports [list scan_en]
+
+set lane_chains [expr {4 * [llength $lanes]}]
+set lane_scan_ports {}
+set top_scan_ports [list scan_en]
 foreach input [bus scan_in*] output [bus scan_out*] {
-    lappend scan_ports $input $output
+    regexp {\[([0-9]+)\]} $input -> bit
+    if {$bit < $lane_chains} {
+        lappend lane_scan_ports $input $output
+    } else {
+        lappend top_scan_ports $input $output
+    }
 }
-set scan_start [expr {$west_ring + 4 * $dbu}]
-set scan_pitch [expr {($die_width - $strip - $scan_start) / [llength $scan_ports] / $m5_pitch * $m5_pitch}]
-place_edge_pins $scan_ports south M5 [on_track $scan_start M5 x] $scan_pitch
+set spine_centre [expr {($lane_right + $east_left) / 2}]
+set lane_scan_pitch [expr {2 * $m5_pitch}]
+set lane_scan_start [expr {$spine_centre - ([llength $lane_scan_ports] - 1) * $lane_scan_pitch / 2}]
+place_edge_pins $lane_scan_ports south M5 [on_track $lane_scan_start M5 x] $lane_scan_pitch
+
+set scan_start [expr {$west_strip + 4 * $dbu}]
+set scan_pitch [expr {($die_width - $east_width - $scan_start) / [llength $top_scan_ports] / $m5_pitch * $m5_pitch}]
+set position $scan_start
+foreach port $top_scan_ports {
+    if {abs($position - $spine_centre) < $channel} {
+        set position [expr {$position + 2 * $channel}]
+    }
+    place_edge_pins [list $port] south M5 [on_track $position M5 x] $scan_pitch
+    set position [expr {$position + $scan_pitch}]
+}
 
 # Unit regions
 # Flat synthesis keeps a unit's name only on its registers and instantiated cells. A gate joins a unit when
@@ -257,12 +276,16 @@ proc load_unit {inst} {
     return [expr {[dict size $units] == 1 ? [dict keys $units] : ""}]
 }
 
+# ingress and dispatch share the west strip and merge has the east strip, so each strip's region takes its units'
+# registers and the logic cones in front of them.
+set strip_of {u_ingress west u_dispatch west u_merge east}
+
 # The stream ports belong to the units beside them.
 set unit_of {}
 foreach port [$block getBTerms] {
     switch -glob [$port getName] {
-        s_axis_* { dict set unit_of [$port getName] u_ingress }
-        m_axis_* { dict set unit_of [$port getName] u_merge }
+        s_axis_* { dict set unit_of [$port getName] west }
+        m_axis_* { dict set unit_of [$port getName] east }
     }
 }
 set pending {}
@@ -274,7 +297,7 @@ foreach port [$block getBTerms] {
 }
 foreach inst [$block getInsts] {
     if {[regexp {^(u_ingress|u_dispatch|u_merge)\.} [$inst getName] -> unit]} {
-        dict set unit_of [$inst getName] $unit
+        dict set unit_of [$inst getName] [dict get $strip_of $unit]
         lappend pending {*}[input_drivers $inst]
     }
 }
@@ -326,24 +349,29 @@ proc fence {unit boxes} {
 
 set utilization 0.5
 
-# Global placement keeps a group inside the bounding box of its region, so each fence is one rectangle. ingress
-# takes the middle row channel from the west edge, beside its pins and on the way to dispatch. Spread up and down
-# the west ring instead, it sent hundreds of nets over the lanes at global route. dispatch takes the spine around
-# the centre crossing, where the broadcast bus turns up and down.
-set channel_width [expr {$channel_high - $channel_low}]
-set ingress_end [expr {min($lane_right - $channel, \
-    $margin + int([unit_area u_ingress] / $utilization / $channel_width))}]
-fence u_ingress [list [list $margin $channel_low $ingress_end $channel_high]]
-
-set spine_width [expr {$east_left - $lane_right}]
-set dispatch_height [expr {int([unit_area u_dispatch] / $utilization / $spine_width)}]
-fence u_dispatch [list [list $lane_right [expr {$input_centre - $dispatch_height / 2}] \
-    $east_left [expr {$input_centre + $dispatch_height / 2}]]]
+# Global placement keeps a group inside the bounding box of its region, so each fence is one rectangle. ingress and
+# dispatch take a band of the west strip centred on the middle row channel, beside the input pins, and the
+# registered broadcast bus leaves it east along that channel to the spine. With ingress laid along the channel and
+# dispatch at the centre crossing, about 630 nets crossed the channel's mouth against about 740 tracks, and
+# global routing overflowed there.
+set band_width [expr {[[dict get $lane_boxes 0 0] xMin] - $margin}]
+set west_height [expr {int([unit_area west] / $utilization / $band_width)}]
+set west_low [expr {$input_centre - $west_height / 2}]
+set west_high [expr {$input_centre + $west_height / 2}]
+fence west [list [list $margin $west_low [expr {$margin + $band_width}] $west_high]]
 
 # A column at the strip's inner edge stays outside the fence, for the buffers of nets that merge shares with the
 # lanes, which would otherwise be left on the lanes.
 set free_column [expr {40 * $grid_x}]
-fence u_merge [list [list [expr {$east_right + $free_column}] $margin [expr {$die_width - $margin}] \
+fence east [list [list [expr {$east_right + $free_column}] $margin [expr {$die_width - $margin}] \
     [expr {$die_height - $margin}]]]
+
+# Input stream: west edge, spread evenly over the west band
+set input_ports [concat [bus s_axis_tdata*] [bus s_axis_tkeep*] [bus s_axis_tid*] \
+    s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready]
+set m4_pitch [[$tech findLayer M4] getPitch]
+set input_pitch [expr {$west_height / [llength $input_ports] / $m4_pitch * $m4_pitch}]
+set input_start [on_track [expr {$input_centre - ([llength $input_ports] - 1) * $input_pitch / 2}] M4 y]
+place_edge_pins $input_ports west M4 $input_start $input_pitch
 
 write_db $::env(TOP_BUILD)/2_floorplan.odb

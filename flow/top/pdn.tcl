@@ -1,7 +1,7 @@
 # Top power grid: rails and straps in the channels, M7 over everything, M8 and M9 meshes under the bumps
 
 source flow/top/load.tcl
-load_top $::env(TOP_BUILD)/2_floorplan.odb
+load_top $::env(TOP_BUILD)/2_scan.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -1,13 +1,14 @@
 # Top placement: timing-driven global placement, electrical repair and legalization
 
 source flow/top/load.tcl
-load_top $::env(TOP_BUILD)/2_pdn.odb
+load_top $::env(TOP_BUILD)/2_pdn.odb flow
 
 set block [ord::get_db_block]
 file mkdir $::env(TOP_BUILD)/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Scan flops SDFH may be sized; SDFL and the clock gates stay as mapped.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # Global placement
 global_placement -timing_driven -density 0.6

@@ -1,4 +1,4 @@
-// Lane binding, landing credits and the broadcast link registers at the centre crossing.
+// Lane binding, landing credits and the broadcast link registers, beside the ingress in the west strip.
 // The binding for the next block frame is chosen a cycle ahead, round-robin over the lanes
 // that have a free bank and fewer than two blocks not yet out of the merge. A bank stays busy
 // from the block's first beat until the lane's done for it. Every beat sent takes a credit of
