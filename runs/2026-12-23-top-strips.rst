@@ -82,7 +82,7 @@ Run F, from ``build/rdec_top/reports/3_place_*.log``::
 The placed top meets the -50 ps gate with scan flops, clock gates and OCV.
 Not yet done: the top's chains are not stitched, the clock is ideal, and hold
 (-8.3 ps) waits for the tree. The lane views are still the pre-tree ones, so
-paths from the lanes rest on the arc that the report puts back. The top has
-40,448 cells with its well taps (3_place.log) against the 30,000 ceiling of its
-locked limits. The picture in
-``runs/img/top_place.png`` is run F's placement density.
+paths from the lanes rest on the arc that the report puts back. The placed top
+has 40,448 cells with its well taps; its synthesized netlist has 37,714, within
+the size check's 1.5 times the planned 30,000 (``signoff run --only size``). The
+picture in ``runs/img/top_place.png`` is run F's placement density.
