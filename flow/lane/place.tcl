@@ -31,7 +31,7 @@ foreach {west east} {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
         [expr {[$west_box yMax] + [ord::microns_to_dbu 6.0]}]]
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region channel_$west]
-    lappend channels $group [list [$west_box xMin] [lindex $box 1] [$east_box xMax] [lindex $box 3]]
+    lappend channels $group $box [list [$west_box xMin] [lindex $box 1] [$east_box xMax] [$west_box yMax]]
 
     set members {}
     foreach unit [list $west $east] {
@@ -160,16 +160,19 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 
 # Electrical repair and legal placement
 # The legalizer keeps other cells out of a channel, so the repair buffers that the placer left
-# in a channel or over its macros join the channel's group.
+# in a channel or over its macros join the channel's group. Cells in the 6 um above a channel stay
+# free: joining them pulled band logic into the channel and overfilled its mouth.
 estimate_parasitics -placement
 repair_design
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
-    foreach {group box} $channels {
-        lassign $box x1 y1 x2 y2
-        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-            $group addInst $inst
+    foreach {group box pair} $channels {
+        foreach area [list $box $pair] {
+            lassign $area x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2 && [$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+            }
         }
     }
 }
@@ -197,5 +200,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # Congestion estimate by global routing; the routes are not kept
-global_route -allow_congestion -verbose -congestion_report_file $lane_build/reports/3_place_congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $lane_build/reports/3_place_congestion.rpt
 report_wire_length -net * -global_route -summary
