@@ -11,6 +11,7 @@ include flow/lane.mk
 include flow/top.mk
 include flow/check.mk
 include flow/signoff_checks.mk
+include flow/sim.mk
 
 # Reference model and generated test cases
 cases:
