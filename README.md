@@ -60,9 +60,11 @@ machine's `signoff` command, which the project needs and never wraps.
     make cases          # regenerate the bench cases from the model
     make lint           # Verilator lint of the RTL
     make bench          # the bench on the RTL, through signoff
-    make lane-place     # lane: synthesis, floorplan, grid, scan swap, placement
-    make top-place      # top: synthesis with the lane as a macro, floorplan, grid, placement
+    make lane-place     # lane: synthesis, floorplan, scan swap, grid, placement
+    make top-place      # top: synthesis with the lane as a macro, floorplan, scan swap, grid, placement
     make lane-check top-check   # floorplan and scan targets on the placed databases
+    make lane-scan-sim bist-netlist-sim reset-4state   # netlist simulations (Icarus)
+    make signoff-checks # flat timing, clock skew and insertion, SLVT share, scaled IR drop, chain lengths
     make signoff        # both levels to GDS and the sign-off (not complete yet)
 
 The test command that CI runs is `bash .ci/run`.
