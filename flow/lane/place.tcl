@@ -164,6 +164,16 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 # free: joining them pulled band logic into the channel and overfilled its mouth.
 estimate_parasitics -placement
 repair_design
+
+# Setup repair in the BIST mode
+# The flow mode holds bist_mode low, so the BIST controller's at-speed compare, from the SRAM read
+# data to its miss flags, is timed only here. The BIST mode holds scan_en low, and reading the flow
+# mode again does not undo that, so it is undone first.
+read_sdc flow/sdc/rdec_lane_bist.sdc
+repair_timing -setup -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+read_sdc flow/sdc/rdec_lane_flow.sdc
+
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
