@@ -161,5 +161,5 @@ The fixes are part of the plan and of *Record decoder engine: interface*.
      - In a 24 um east strip the merge filled 71% of its region, and its gather
        from the eight row links overflowed the vertical tracks by 8,776.
      - medium
-     - The east strip is 32 um wide, for a die of 415.3 x 327.5 um.
+     - The east strip is 32 um wide, for a die of 416.2 x 327.5 um.
      - trial global route of the placed top (see runs/)

@@ -318,8 +318,8 @@ east column MY, so every lane's port edge faces the vertical spine between them.
      - south ring 12, four lanes of 70, three row channels of 12
      - 328
 
-The sizes are those of the placed lane (173.7 x 69.9 um with its margins), so
-the die is 415.4 x 327.5 um. The spine, the row channels and the south ring are
+The sizes are those of the placed lane (174.1 x 69.9 um with its margins), so
+the die is 416.2 x 327.5 um. The spine, the row channels and the south ring are
 the channels between lanes, and each is at most 12 um wide. The two strips lie
 between the lanes and the die edge. The west strip holds the ingress and the
 dispatch in a band centred on the middle row channel, with the input pins spread

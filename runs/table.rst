@@ -80,4 +80,22 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 375
      - not run
      - not recorded
+   * - 2026-12-23-clean-place (lane, f0ad5a0)
+     - lane
+     - global and detailed placement, trial global route
+     - +75.8 (bist -6.2)
+     - 0 (bist -6.2)
+     - -12.1 (FF, ideal clocks)
+     - 110
+     - not run
+     - not recorded
+   * - 2026-12-23-clean-place (top, 5ab09a5)
+     - top
+     - global and detailed placement with scan flops, trial global route
+     - +0.4
+     - 0
+     - -8.0 (ideal clocks)
+     - 401
+     - not run
+     - not recorded
 

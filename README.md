@@ -21,17 +21,17 @@ are in progress.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after placement (lane, func) | 1.0 GHz, slack at least -50 ps at placement | +39.2 ps | runs/2026-12-23-lane-place.rst |
-| Lane cells (placed, no taps or fill) | about 24,000 | 17,641 | runs/2026-12-23-lane-place.rst |
+| Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func +75.8 ps, bist -6.2 ps | runs/2026-12-23-clean-place.rst |
+| Lane cells (placed, no taps or fill) | about 24,000 | 17,699 | runs/2026-12-23-clean-place.rst |
 | Lane utilization at the floorplan | 52% | 51.9% (54% placed) | runs/2026-12-23-lane-place.rst |
-| Lane outline | about 2.5:1 | 171.9 x 68.9 um core (2.50:1) | runs/2026-12-23-lane-place.rst |
+| Lane outline | about 2.5:1 | 172.4 x 68.9 um core (2.50:1) | runs/2026-12-23-clean-place.rst |
 | Input throughput, workload run | 32.0 bytes a cycle | 31.47 (pending) | runs/2026-12-23-throughput.rst |
 | Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-23-bench.rst |
 | Mutants caught | 85% and 70% | 27 of 30, 20 of 20 | runs/2026-12-23-bench.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 788 to 789 flops | runs/2026-12-23-lane-place.rst |
-| Core clock, setup at SS after placement (top, func, with scan flops) | slack at least -50 ps at placement | +3.1 ps (shift +743 ps), trial global-route overflow 375 | runs/2026-12-23-top-strips.rst (run F) |
-| Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 32 um (die 415.3 x 327.5 um) | runs/2026-12-23-top-strips.rst |
+| Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func and bist +0.4 ps, shift +738 ps, trial global-route overflow 401 | runs/2026-12-23-clean-place.rst |
+| Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 32 um (die 416.2 x 327.5 um) | runs/2026-12-23-clean-place.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 37,714 | runs/2026-12-23-top-strips.rst |
 
 Targets not yet measured: setup and hold after routing at SS and FF in all
