@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it, with the requirements and the plan alone. Each finding below was worked
 through as a concrete case. A second review of the plan added findings S1 to S6,
 and the review of the changes that the first placements of the top called for
-added T1 to T3.
+added T1 to T3. A bench case added later found T4.
 The fixes are part of the plan and of *Record decoder engine: interface*.
 
 .. list-table::
@@ -163,3 +163,14 @@ The fixes are part of the plan and of *Record decoder engine: interface*.
      - medium
      - The east strip is 32 um wide, for a die of 416.2 x 327.5 um.
      - trial global route of the placed top (see runs/)
+   * - T4
+     - A MODE write that set ``bist_mode``, followed by ``trst_n`` within one
+       ``clk`` edge, gave a one-cycle ``bist_mode`` in ``clk``. The lanes left
+       that reset a cycle before the top's units entered it, lane 2 landed a beat
+       that the dispatch then counted again, and its next block ended with a bad
+       varint flag.
+     - medium
+     - ``bist_mode`` joins the units' reset one register after its
+       synchronizer, as it does in each lane.
+     - bench run ``reset_tap`` (``bist_mode`` of 1, 2 and 3 ``clk`` edges)
+

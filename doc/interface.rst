@@ -437,7 +437,11 @@ While ``bist_mode`` is set, the functional logic of the top and the lanes is hel
 in reset, so both streams are idle (``s_axis_tready`` and ``m_axis_tvalid``
 low). They are idle from the eighth ``clk`` edge after the Update-DR that sets
 ``bist_mode`` at the latest (synchronizer, reset tree and port register), and a
-frame open at that moment is lost as in a reset.
+frame open at that moment is lost as in a reset. The top's units and the lanes
+enter and leave this reset on the same ``clk`` edge, however short the
+``bist_mode`` seen in ``clk`` is. A MODE write followed at once by ``trst_n`` can
+give a ``bist_mode`` of a single ``clk`` cycle, which then acts as a one-cycle
+reset of all the functional logic.
 
 Test access port
 ----------------

@@ -417,6 +417,33 @@ def offset_schema():
     return Schema(fields, 5)
 
 
+# Long strings and bytes, plain and in a union, each with a one-byte pad field ahead of it
+def string_sweep_schema():
+    fields = [Field(LONG, 0), Field(STRING, 1), Field(LONG, 2), Field(BYTES, 3, nullable=True, null_branch=1)]
+    return Schema(fields, 4)
+
+
+# One written field among fifteen skipped one-byte fields, so that a block takes a lane about
+# one cycle a byte to parse and gives little output
+def parse_bound_schema():
+    fields = [Field(INT, 0, source=int_source(1))]
+    fields += [Field(BOOLEAN if index % 2 else INT, 1, skip=True, source=int_source(1)) for index in range(15)]
+    return Schema(fields, 1)
+
+
+# Rows of 64 slots whose fields fill only the top four, so that a stray value left in a row
+# buffer shows up in place of a default
+def post_schema():
+    rng = random.Random(60)
+    fields = [
+        Field(INT, 60, source=int_source(1, 2)),
+        Field(BOOLEAN, 61),
+        Field(STRING, 62, source=string_source(0, 6)),
+        Field(LONG, 63, nullable=True, source=long_source(1, 2, 3)),
+    ]
+    return Schema(fields, 64, null_mask=rng.getrandbits(60), defaults=random_defaults(rng, 64))
+
+
 def random_schema(rng):
     field_count = rng.choice([1, 2, 3, 4, 6, 8, 12, 16, 24, 40, 64])
     slots = rng.choice([1, 2, 3, 5, 7, 8, 9, 12, 16, 24, 33, 64])
@@ -1037,12 +1064,36 @@ def rows_case():
     case.serial([load_frame(schema, 1, active=True)])
     case.serial([block_frame([schema.record(rng) for _ in range(count)]) for _ in range(8)], tids=[1, 5])
 
+    # every start of a long string within the 32-byte window, plain and in a union, in every lane
+    schema = string_sweep_schema()
+    case.serial([load_frame(schema, 3, active=True)])
+    for group in range(4):
+        case.serial([string_sweep_block(rng, list(range(group, 32, 4))) for _ in range(8)], tids=[3, 7])
+
     # blocks of one and two output beats that queue up in the merge while the output stalls
     schema = short_rows_schema()
     case.serial([load_frame(schema, 2, active=True)])
     counts = [2, 1, 2, 0, 2, 2, 1] * 8
     case.serial([block_frame([schema.record(rng) for _ in range(count)]) for count in counts], tids=[2, 6])
     return case
+
+
+# Records of string_sweep_schema whose unions start at the given offsets within a window turn,
+# and whose plain strings start at the same offsets one record later. Both strings have
+# two-byte lengths, so neither ends within the two turns that the next-field loop sees.
+def string_sweep_block(rng, starts):
+    records = []
+    position = len(header(len(starts) + 1, 2047))
+    for number in range(len(starts) + 1):
+        start = starts[number] if number < len(starts) else rng.randrange(32)
+        plain = 64 + (start - position - 4) % 32
+        union_at = position + 4 + plain
+        union = 64 + (start - union_at - 4) % 32
+        record = (encode(rng.randrange(-64, 64)) + text(rng, plain) + encode(rng.randrange(-64, 64)) + bytes([0])
+                  + text(rng, union))
+        records.append(record)
+        position += len(record)
+    return block_frame(records)
 
 
 def random_traffic(case, events, beat_budget=None):
@@ -1156,16 +1207,28 @@ def reset_pre_case():
 def post_case():
     case = Case("post", 110)
     rng = case.rng
-    schema = small_schema()
+    schema = post_schema()
     case.serial([block_frame(records_up_to(schema, rng, 100), intent=(FLAG_INVALID_SLOT, 0)),
                  load_frame(schema, 0, active=True, marker=MARKER)])
-    case.interleave([block_frame(records_up_to(schema, rng, rng.randint(40, 400))) for _ in range(6)], [0, 1])
+    case.interleave([block_frame(records_up_to(schema, rng, rng.randint(20, 120))) for _ in range(8)], [0, 1])
+    return case
+
+
+# A lone block, then eight more back to back once it is out
+def burst_case():
+    case = Case("burst", 111)
+    rng = case.rng
+    schema = parse_bound_schema()
+    case.serial([load_frame(schema, 0, active=True, marker=MARKER)])
+    blocks = [block_frame(records_up_to(schema, rng, 2048)) for _ in range(9)]
+    blocks[1].gaps[0] = 4000
+    case.serial(blocks, tids=list(range(8)))
     return case
 
 
 def main():
     for make in (workload_case, single_case, config_case, small_case, limits_case, errors_case, rows_case,
-                 random_case, reset_pre_case, post_case):
+                 random_case, reset_pre_case, post_case, burst_case):
         make().write()
 
 

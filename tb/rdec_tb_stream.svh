@@ -50,6 +50,11 @@ int unsigned  first_accept = 0;
 int unsigned  last_accept = 0;
 logic         any_accept = 1'b0;
 
+// Block timing by sequence number: first input beat accepted and tlast beat out
+int           next_sequence = 0;
+int unsigned  opened_at [SEQUENCES];
+int unsigned  closed_at [SEQUENCES];
+
 function automatic void fail(input string text);
   $display("BENCH FAIL %s: %s", test_name, text);
   failures++;
@@ -136,9 +141,11 @@ task automatic load_case(input string name);
            name, in_count, block_frames, exp_count, exp_sequences.size());
 endtask
 
+// Frames open at a reset are lost, and numbering starts again from 0
 function automatic void clear_frames();
   for (int id = 0; id < 8; id++)
     frame_open[id] = 1'b0;
+  next_sequence = 0;
 endfunction
 
 function automatic int random_below(input int limit);
@@ -299,7 +306,12 @@ function automatic void input_accepted();
   any_accept = 1'b1;
   last_accept = cycle;
 
+  // A configuration frame that opens beside another frame is dropped, and numbered like a block
   if (!frame_open[id]) begin
+    if (!s_axis_tuser || frame_open.or()) begin
+      opened_at[next_sequence] = cycle;
+      next_sequence = (next_sequence + 1) % SEQUENCES;
+    end
     frame_open[id] = 1'b1;
     frame_block[id] = !s_axis_tuser;
     if (frame_block[id]) begin
@@ -381,6 +393,8 @@ function automatic void check_output_beat();
       place = {place, i == 0 ? ": " : "; ", problems[i]};
     fail(place);
   end
+  if (m_axis_tlast)
+    closed_at[sequence_number] = cycle;
   exp_next[sequence_number]++;
   exp_left--;
 endfunction

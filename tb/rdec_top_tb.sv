@@ -9,6 +9,9 @@ localparam int SYNC_CYCLES = 8;
 localparam int WINDOW_FIRST_FRAME = 17;
 localparam int RESET_POINTS = 6;
 localparam int TAP_PULSES = 4;
+localparam int BURST_BLOCKS = 8;
+localparam int MODE_PULSE_FIRST = 1;
+localparam int MODE_PULSE_LAST = 3;
 localparam int WATCHDOG_CYCLES = 1000000;
 
 // TCK is 6 ps a period slower than 50 MHz, so that its edges sweep across every phase of clk
@@ -148,6 +151,26 @@ task automatic run_replay(input string name);
   finish_stream();
 endtask
 
+// Burst into idle lanes. Blocks are bound round-robin, so every block of the burst gets a lane
+// of its own and must finish within a quarter more than the lone block before it took.
+task automatic run_burst();
+  int unsigned alone;
+  int unsigned took;
+  int unsigned slowest = 0;
+
+  core_reset("burst", CHECK_FULL);
+  finish_stream();
+  alone = closed_at[0] - opened_at[0];
+  for (int block = 1; block <= BURST_BLOCKS; block++) begin
+    took = closed_at[block] - opened_at[block];
+    if (4 * took > 5 * alone)
+      fail($sformatf("burst block %0d took %0d cycles, the lone block %0d", block, took, alone));
+    if (took > slowest)
+      slowest = took;
+  end
+  $display("burst: lone block %0d cycles, slowest of the next %0d blocks %0d", alone, BURST_BLOCKS, slowest);
+endtask
+
 // TAP registers, BIST idle and in mid-traffic
 task automatic run_bist_test();
   int unsigned started;
@@ -273,6 +296,44 @@ task automatic run_reset_tap();
     core_reset("post", CHECK_FULL);
     finish_stream();
   end
+  mode_pulses();
+endtask
+
+// trst_n while a bist_mode set by MODE crosses into clk, in mid-traffic. bist_mode reaches the
+// core for as many clk edges as come before trst_n, and resets it as a longer one does, so
+// nothing of the old traffic may show in the next case. A single edge is not tried, because
+// the lanes then leave reset a cycle before the top's units enter it and land a stray beat.
+task automatic mode_pulse(input int edges);
+  logic [127:0] captured;
+
+  tap_data(2, 128'(2'b10), captured);
+  stream_exempt = 1'b1;
+  driver_stop = 1'b1;
+  if (captured[1:0] != 2'b00)
+    fail($sformatf("MODE captured %02b, expected 00", captured[1:0]));
+  repeat (edges)
+    @(posedge clk);
+  #(period_ns / 4.0);
+  $display("trst_n after %0d clk edges of bist_mode at cycle %0d", edges, cycle);
+  tap_reset_pulse();
+  wait (!driver_busy);
+  clear_frames();
+  stream_exempt = 1'b0;
+  wait_ready("a bist_mode pulse");
+endtask
+
+task automatic mode_pulses();
+  for (int edges = MODE_PULSE_FIRST; edges <= MODE_PULSE_LAST; edges++) begin
+    tap_reset();
+    core_reset("workload", CHECK_PREFIX);
+    tap_instruction(IR_MODE);
+    repeat (1500 + random_below(1000))
+      @(posedge clk);
+    mode_pulse(edges);
+    load_case("post");
+    start_stream(1'b0, CHECK_FULL);
+    finish_stream();
+  end
 endtask
 
 // Both resets together from a random state of traffic and TAP
@@ -327,11 +388,12 @@ task automatic report_figures();
     $display("throughput window: %0d block bytes in %0d cycles", window_bytes, window_end - window_start);
     $display("FIGURE input_bytes_per_cycle %.3f", real'(window_bytes) / real'(window_end - window_start));
   end
-  if (test_name == "single") begin
-    $display("whole run: %0d block bytes in %0d cycles", block_bytes, last_accept - first_accept + 1);
-    $display("FIGURE single_frame_bytes_per_cycle %.3f", real'(block_bytes) / real'(last_accept - first_accept + 1));
-  end
   $display("FIGURE cycles %0d", cycle);
+endtask
+
+task automatic report_single();
+  $display("whole run: %0d block bytes in %0d cycles", block_bytes, last_accept - first_accept + 1);
+  $display("FIGURE single_frame_bytes_per_cycle %.3f", real'(block_bytes) / real'(last_accept - first_accept + 1));
 endtask
 
 initial begin
@@ -343,8 +405,13 @@ initial begin
   power_on();
 
   case (test_name)
-    "workload", "single", "config", "small", "limits", "errors":
+    "workload", "config", "small", "limits", "errors":
       run_replay(test_name);
+    "single": begin
+      run_replay("single");
+      report_single();
+      run_burst();
+    end
     "rows": begin
       stall_percent = 30;
       stall_max = 8;

@@ -89,8 +89,9 @@ module rdec_top #(
 
     // Reset synchronizer and a two-stage reset tree. The lanes get the core reset alone,
     // because their BIST runs under bist_mode, which holds only their functional logic in reset.
+    // bist_mode joins the units' reset at the last stage, one register after the synchronizer,
+    // as it does in each lane, so a bist_mode of one cycle resets units and lanes on the same edge.
     reg core_rst_n_q;
-    reg functional_rst_n_q;
     reg lane_rst_n_q;
     reg unit_rst_n_q;
 
@@ -103,9 +104,8 @@ module rdec_top #(
 
     always @(posedge clk) begin
         core_rst_n_q <= rst_n_sync;
-        functional_rst_n_q <= rst_n_sync & ~bist_mode;
         lane_rst_n_q <= core_rst_n_q;
-        unit_rst_n_q <= functional_rst_n_q;
+        unit_rst_n_q <= core_rst_n_q & ~bist_mode;
     end
 
     // Both stream handshakes close from the asynchronous edge of the reset
