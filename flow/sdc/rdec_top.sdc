@@ -81,9 +81,14 @@ if {$clk_period < 10000} {
 # Core reset
 # In shift, test_mode passes rst_n straight to the core, so the tester drives it like a scan input. Elsewhere it
 # asserts asynchronously at u_reset_sync and is released through it, so it keeps only a bound and no hold check.
-set_input_delay {*}$core -max $scan_budget [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-if {!$test_mode} {
+if {$test_mode} {
+    set_input_delay {*}$core -max $scan_budget [get_ports rst_n]
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+} else {
+    # The bound ignores clock latency, so the input delay counts from the clock's edge here and
+    # not from the registers' mean arrival, which would add the tree's insertion to the bound.
+    set_input_delay -clock clk -max $scan_budget [get_ports rst_n]
+    set_input_delay -clock clk -min 0 [get_ports rst_n]
     set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
 }
