@@ -98,4 +98,13 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 401
      - not run
      - not recorded
+   * - 2026-12-24-mutants
+     - top
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 

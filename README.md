@@ -27,7 +27,7 @@ are in progress.
 | Lane outline | about 2.5:1 | 172.4 x 68.9 um core (2.50:1) | runs/2026-12-23-clean-place.rst |
 | Input throughput, workload run | 32.0 bytes a cycle | 31.47 (pending) | runs/2026-12-23-throughput.rst |
 | Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-23-bench.rst |
-| Mutants caught | 85% and 70% | 27 of 30, 20 of 20 | runs/2026-12-23-bench.rst |
+| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | runs/2026-12-24-mutants.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 788 to 789 flops | runs/2026-12-23-lane-place.rst |
 | Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func and bist +0.4 ps, shift +738 ps, trial global-route overflow 401 | runs/2026-12-23-clean-place.rst |
