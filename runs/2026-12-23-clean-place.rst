@@ -39,6 +39,13 @@ the specification's uncertainty and ideal clocks; hold is at FF.
      - -8.0
      - 401
      - 40,416 and 8 lanes
+   * - top, cd3b02e
+     - +12.0
+     - +12.0
+     - +748.6
+     - -8.2
+     - 605
+     - not counted
 
 The lane's BIST miss was one path, from the default table's read data through
 the 64-bit compare to ``u_mbist.miss_q[3]``. The flow mode that placement times
@@ -57,5 +64,9 @@ Counts for ``LANES``: 8 x 17,705 + 40,416 = 182,056 placed cells without taps,
 against the planned 207,000. Seven lanes would give 164,351, so ``LANES``
 stays at 8. The lane's floorplan report gives 51.9% utilization and a core of
 172.4 x 68.9 um (2.50:1), with four chains of 788 and 789 flops.
+
+The top was placed once more at cd3b02e, after the fix of the one-cycle BIST
+reset (design review T4) and the reset bound's new input delay, with the lane
+views of f0ad5a0: +12.0 ps in func and bist, overflow 605.
 
 Hold is left to the clock tree stages. Nothing here was routed.
