@@ -12,7 +12,7 @@ LANE_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/common/image.tcl >$(LANE_BUILD)/image.log 2>&1 \
 	&& convert $(2) -colors 32 PNG8:$(2)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views
 
 # Synthesis
 # The platform sets DONT_USE_CELLS itself, so our list goes on make's command line. DFFHQx4 is
@@ -70,8 +70,66 @@ $(LANE_PLACE_REPORTS): $(LANE_BUILD)/reports/3_place_%.rpt: $(LANE_BUILD)/3_plac
 
 lane-place: $(LANE_BUILD)/3_place.odb $(LANE_PLACE_REPORTS)
 
-# Views for the top: abstract and one timing model a corner, from the latest stage
-LANE_VIEW_STAGE ?= 3_place
+# Clock tree and timing repair in every mode
+$(eval $(call stamp,$(LANE_BUILD)/4_cts.stamp,$(LANE_BUILD)/3_place.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/cts.tcl $(LANE_SDC),))
+
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.stamp
+	$(call LANE_OPENROAD,flow/lane/cts.tcl,$(LANE_BUILD)/4_cts.log)
+
+LANE_CTS_REPORTS := $(foreach mode,func shift bist,$(foreach corner,ss ff,$(LANE_BUILD)/reports/4_cts_$(mode)_$(corner).rpt))
+
+$(LANE_CTS_REPORTS): $(LANE_BUILD)/reports/4_cts_%.rpt: $(LANE_BUILD)/4_cts.odb flow/lane/report.tcl $(LANE_SDC)
+	LANE_STAGE=4_cts LANE_MODE=$(word 1,$(subst _, ,$*)) LANE_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(call LANE_OPENROAD,flow/lane/report.tcl,$(LANE_BUILD)/4_cts_$*.log)
+	head -3 $@
+
+lane-cts: $(LANE_BUILD)/4_cts.odb $(LANE_CTS_REPORTS)
+
+# Routing
+$(eval $(call stamp,$(LANE_BUILD)/5_route.stamp,$(LANE_BUILD)/4_cts.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/route.tcl $(LANE_SDC),))
+
+$(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.stamp
+	$(call LANE_OPENROAD,flow/lane/route.tcl,$(LANE_BUILD)/5_route.log)
+
+lane-route: $(LANE_BUILD)/5_route.odb
+
+# Final stage: fill, DEF, netlist and parasitics, then the GDS and the timing of each mode
+$(eval $(call stamp,$(LANE_BUILD)/6_final.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/final.tcl,))
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.stamp
+	$(call LANE_OPENROAD,flow/lane/final.tcl,$(LANE_BUILD)/6_final.log)
+	$(call LANE_IMAGE,$@,$(LANE_BUILD)/reports/6_final.png)
+
+$(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef: $(LANE_BUILD)/6_final.odb
+
+# The GDS merge reads a run-time copy of the kit's KLayout setup, whose LEF paths count from the
+# DEF's folder; streamed with paths from elsewhere, the GDS would lose its vias. The SRAMs have no
+# layout in the kit and stay empty cells.
+LANE_KIT := $(FLOW_HOME)/platforms/asap7
+LANE_LEFS := $(LANE_KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(LANE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(LANE_KIT)/lef/fakeram_256x64.lef $(LANE_KIT)/lef/fakeram7_256x32.lef
+LANE_CELL_GDS := $(foreach vt,R L SL,$(LANE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_KIT)/KLayout/asap7.lyt \
+		--output $(LANE_BUILD)/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rdec_lane -rd in_def=$(realpath $<) \
+		-rd in_files="$(LANE_CELL_GDS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(LANE_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py >$(LANE_BUILD)/6_gds.log 2>&1 || { tail -20 $(LANE_BUILD)/6_gds.log; exit 1; }
+
+LANE_FINAL_REPORTS := $(foreach mode,func shift bist,$(foreach corner,ss tt ff,$(LANE_BUILD)/reports/6_final_$(mode)_$(corner).rpt))
+
+$(LANE_FINAL_REPORTS): $(LANE_BUILD)/reports/6_final_%.rpt: $(LANE_BUILD)/6_final.odb flow/lane/report.tcl $(LANE_SDC)
+	LANE_STAGE=6_final LANE_MODE=$(word 1,$(subst _, ,$*)) LANE_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(call LANE_OPENROAD,flow/lane/report.tcl,$(LANE_BUILD)/6_final_$*.log)
+	head -3 $@
+
+lane-final: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds $(LANE_FINAL_REPORTS)
+
+# Views for the top: abstract and one timing model a corner, from the final stage
+LANE_VIEW_STAGE ?= 6_final
 LANE_VIEWS := $(LANE_BUILD)/views/rdec_lane_ss.lib $(LANE_BUILD)/views/rdec_lane_ff.lib $(LANE_BUILD)/views/rdec_lane_tt.lib
 
 $(LANE_VIEWS): $(LANE_BUILD)/views/rdec_lane_%.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl $(LANE_SDC)

@@ -17,7 +17,7 @@ TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB
 TOP_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/top/image.tcl >$(TOP_BUILD)/image.log 2>&1
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final
 
 # Synthesis
 # The lane is read from its Liberty view as a black box; the rest of the top is flattened. The
@@ -74,3 +74,67 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
 	done
 
 top-place: $(TOP_BUILD)/3_place.odb
+
+# Scan chains in placement order, with lockup latches, and repair of the scan nets
+# The chains must stay within 3% of the lane's, so the lane's chain list is an input.
+TOP_LANE_CHAINS := $(LANE_BUILD)/reports/3_scan_chains.txt
+$(TOP_LANE_CHAINS): $(LANE_BUILD)/3_place.odb
+
+$(eval $(call stamp,$(TOP_BUILD)/3_scan.stamp,$(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS) flow/top/load.tcl flow/top/branches.tcl flow/top/stitch.tcl $(TOP_SDC),))
+$(TOP_BUILD)/3_scan.stamp: $(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS)
+
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.stamp
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/3_scan.log flow/top/stitch.tcl
+
+top-scan: $(TOP_BUILD)/3_scan.odb
+
+# The stages from the clock tree on time the slow and fast corners, each with the lane's view of that corner.
+TOP_CORNER_VIEWS := $(foreach corner,ss ff tt,$(TOP_LANE_VIEWS)/rdec_lane_$(corner).lib)
+TOP_STAGE_OPENROAD := TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) $(TOP_OPENROAD)
+TOP_STAGE_TCL := flow/top/corners.tcl flow/top/branches.tcl flow/top/repair.tcl
+
+# Clock tree: trunk, H-tree to the lanes, branches matched to the lanes' latency; repair in every mode
+$(eval $(call stamp,$(TOP_BUILD)/4_cts.stamp,$(TOP_BUILD)/3_scan.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/cts.tcl $(TOP_SDC),))
+$(TOP_BUILD)/4_cts.stamp: $(TOP_BUILD)/3_scan.odb
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp
+	$(TOP_STAGE_OPENROAD) -log $(TOP_BUILD)/4_cts.log flow/top/cts.tcl
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+# Routing: global route, repair on its parasitics, antennas, detailed route
+# route.tcl stops before the detailed route when global routing overflows or timing misses.
+$(eval $(call stamp,$(TOP_BUILD)/5_route.stamp,$(TOP_BUILD)/4_cts.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/route.tcl $(TOP_SDC),))
+$(TOP_BUILD)/5_route.stamp: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
+	$(TOP_STAGE_OPENROAD) -log $(TOP_BUILD)/5_route.log flow/top/route.tcl
+
+top-route: $(TOP_BUILD)/5_route.odb
+
+# Final stage: fill, DEF, netlist and parasitics, then the GDS with the lane's layout
+$(eval $(call stamp,$(TOP_BUILD)/6_final.stamp,$(TOP_BUILD)/5_route.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/final.tcl $(TOP_SDC),))
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
+	$(TOP_STAGE_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl
+	$(call TOP_IMAGE,$@,$(TOP_BUILD)/reports/6_final.png)
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+
+# The merge reads a run-time copy of the kit's KLayout setup, whose LEF paths count from the DEF's folder. The lane
+# comes from its own GDS, and the SRAMs inside it have no layout in the kit.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(abspath $(TOP_LANE_LEF))
+TOP_GDS_INPUTS := $(foreach vt,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+		--output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rdec_top -rd in_def=$< \
+		-rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py >$(TOP_BUILD)/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }
+
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds

@@ -7,8 +7,17 @@ set corner $::env(LANE_CORNER)
 set lane_corners [list $corner]
 set lane_input $stage
 source flow/lane/setup.tcl
+
+# Propagated clocks once the tree is built, and the final stage's extracted parasitics
+if {$stage ne "3_place"} {
+    set ::clock_tree_built 1
+}
 read_sdc flow/sdc/rdec_lane_$mode.sdc
-estimate_parasitics -placement
+if {[file exists $lane_build/$stage.spef]} {
+    read_spef $lane_build/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set report $lane_build/reports/${stage}_${mode}_${corner}.rpt
 set side [dict get {ss max ff min tt max} $corner]

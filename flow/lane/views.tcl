@@ -7,9 +7,19 @@ set corner $::env(LANE_CORNER)
 set lane_corners [list $corner]
 set lane_input $::env(LANE_STAGE)
 source flow/lane/setup.tcl
+
+# Clocks and parasitics of the stage
+# Port arcs count from the built tree, and a routed stage brings its extracted parasitics.
+if {$lane_input ne "3_place"} {
+    set ::clock_tree_built 1
+}
 set ::lane_timing_views 1
 read_sdc flow/sdc/rdec_lane_func.sdc
-estimate_parasitics -placement
+if {[file exists $lane_build/$lane_input.spef]} {
+    read_spef $lane_build/$lane_input.spef
+} else {
+    estimate_parasitics -placement
+}
 
 file mkdir $lane_build/views
 write_timing_model -library_name rdec_lane_$corner -cell_name rdec_lane $lane_build/views/rdec_lane_$corner.lib

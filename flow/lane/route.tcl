@@ -1,0 +1,73 @@
+# Lane routing: global route, repair on its parasitics, antennas, detailed route
+
+set lane_input 4_cts
+source flow/lane/setup.tcl
+source flow/lane/repair.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc flow/sdc/rdec_lane_flow.sdc
+
+# Layers
+# Signals on M2 to M5, with M1 for pin access only; M6 carries the grid. The clock stays on M4 and
+# M5, where its wire estimate was made.
+# Nets from the macro channels climb the channel and turn along the band above the macros, and
+# the row buffers' nets turn east there towards the ports. At 0.25 on every layer that turn
+# overflowed; more of M2 and M4 (the horizontal layers) cleared it at global route.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.20
+
+# Channel groups
+# The resizer legalizes its own buffers at global route, before they can join a group, and a
+# buffer that it leaves in a macro channel outside the channel's group finds no legal site within
+# reach (DPL-0036). Placement is settled by now, so the groups go.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+
+# Global route
+pin_access
+global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $lane_build/reports/5_route_congestion.rpt
+
+# Repair on global-route parasitics
+# Slew first, then timing, each followed by legal placement and a reroute of the nets it touched,
+# so that timing repair sees the slew buffers where they will stay.
+estimate_parasitics -global_routing
+repair_design_modes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $lane_build/reports/5_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_modes 6
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $lane_build/reports/5_route_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_modes
+
+# Supplies of the new cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Antennas
+repair_antennas
+check_antennas
+
+# Detailed route, on eight threads
+set_thread_count 8
+detailed_route -verbose 1 \
+    -output_drc $lane_build/reports/5_route_drc.rpt -drc_report_iter_step 5
+check_antennas
+report_design_area
+
+write_db $lane_build/5_route.odb

@@ -1,0 +1,478 @@
+# Top clock tree: trunk from the corner pin to the centre crossing, H-tree to the lanes, a branch for each register
+# group matched to the lanes' latency, then timing repair in every mode
+
+source flow/top/corners.tcl
+source flow/top/branches.tcl
+source flow/top/repair.tcl
+# The tree builder sees only the clocks defined below, so no constraints are read until the tree is built.
+load_top $::env(TOP_BUILD)/3_scan.odb ""
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+file mkdir $::env(TOP_BUILD)/reports
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# A clock buffer at a point, driven by a net, with a new net on its output
+proc add_buffer {name master point input} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {int([lindex $point 0]) - $width / 2}] [expr {int([lindex $point 1])}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# A point at a distance along a path of corners
+proc along {path distance} {
+    set start [lindex $path 0]
+    foreach end [lrange $path 1 end] {
+        lassign $start x1 y1
+        lassign $end x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$distance <= $length} {
+            set share [expr {$length ? double($distance) / $length : 0.0}]
+            return [list [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
+        }
+        set distance [expr {$distance - $length}]
+        set start $end
+    }
+    return $start
+}
+
+proc path_length {path} {
+    set length 0
+    foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+    }
+    return $length
+}
+
+# Repeaters along a path, at least every step and one at its end; returns the last net
+proc repeat_along {prefix master path step input {first 1}} {
+    set length [path_length $path]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    set net $input
+    for {set index $first} {$index <= $count} {incr index} {
+        set net [add_buffer ${prefix}_$index $master [along $path [expr {$index * $length / $count}]] $net]
+    }
+    return $net
+}
+
+# Clock sinks
+# The lanes' clock pins, and the top's registers and clock gates on the ungated net, each by its branch
+set clock_net [[$block findBTerm clk] getNet]
+set columns [lane_columns]
+set lane_pins {}
+set sinks {west {} spine {} east {}}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} {
+        lappend lane_pins $iterm
+    } else {
+        dict lappend sinks [clock_branch $inst $columns] $iterm
+    }
+}
+
+# Trunk
+# The clock pin is at the southwest corner. The trunk runs east in the middle of the south ring to the spine and north
+# up the spine to the centre crossing, the middle of the lanes' clock pins.
+set pin_points [lmap iterm $lane_pins {centre [$iterm getBBox]}]
+set spine_x [expr {int([mean [lmap point $pin_points {lindex $point 0}]])}]
+set centre_y [expr {int([mean [lmap point $pin_points {lindex $point 1}]])}]
+set lowest [tcl::mathfunc::min {*}[lmap iterm $lane_pins {[[$iterm getInst] getBBox] yMin}]]
+set ring_y [expr {([$core yMin] + $lowest) / 2}]
+lassign [centre [[[$block findBTerm clk] getBPins] getBBox]] port_x port_y
+set port_x [expr {max($port_x, [$core xMin])}]
+set port_y [expr {max($port_y, [$core yMin])}]
+
+# SLVT buffers 90 um apart brought the lanes' pins to about 275 ps at SS; LVT ones 70 um apart took 380.
+set root_master BUFx16f_ASAP7_75t_SL
+set trunk_step [expr {90 * $dbu}]
+$clock_net setSigType CLOCK
+set trunk_path [list [list $port_x $port_y] [list $port_x $ring_y] [list $spine_x $ring_y] [list $spine_x $centre_y]]
+set centre_net [repeat_along clock_trunk $root_master $trunk_path $trunk_step $clock_net 0]
+
+# H-tree
+# Each node halves its pins by height and drives both halves from a buffer in the spine at the middle of its pins,
+# down to a buffer for each row that drives its west and east lane. Left on the wire of a pair of rows, four lane
+# pins saw 200 ps of slew.
+proc htree {name pins input} {
+    global spine_x root_master
+    set points [lmap iterm $pins {centre [$iterm getBBox]}]
+    set ys [lmap point $points {lindex $point 1}]
+    if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < $::dbu} {
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        return
+    }
+    set sorted [lsort -integer -index 1 [lmap iterm $pins y $ys {list $iterm $y}]]
+    set half [expr {[llength $sorted] / 2}]
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] suffix {0 1} {
+        set part_pins [lmap item $part {lindex $item 0}]
+        set part_ys [lmap item $part {lindex $item 1}]
+        htree $name$suffix $part_pins [add_buffer $name$suffix $root_master [list $spine_x [mean $part_ys]] $input]
+    }
+}
+htree clock_tree_ $lane_pins $centre_net
+
+# Branches
+# Each register group gets a branch from the centre crossing along the middle row channel to its strip. The strip is
+# cut by height into zones of at most 60 um and 800 registers, and a line up and down the strip feeds a root buffer
+# in the middle of each zone's sinks, from which the tree builder grows the zone's subtree. One root for the east
+# strip put its registers at 577 to 668 ps; an H-tree in the strip added a level for each halving.
+set zone_height [expr {60 * $dbu}]
+set zone_registers 800
+
+proc sink_point {iterm} {
+    return [centre [$iterm getBBox]]
+}
+
+# Registers behind a sink: one, or those of a clock gate
+proc sink_weight {iterm} {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    return [expr {$net eq "NULL" ? 1 : max(1, [llength [$net getITerms]] - 1)}]
+}
+
+# Zones of at most zone_height and zone_registers, halved at the median register by height
+proc zones {iterms} {
+    global zone_height zone_registers
+    set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [sink_point $iterm] 1] [sink_weight $iterm]}]]
+    set total [tcl::mathop::+ {*}[lmap item $sorted {lindex $item 2}]]
+    if {([lindex $sorted end 1] - [lindex $sorted 0 1] <= $zone_height && $total <= $zone_registers)
+        || [llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set sum 0
+    set half 0
+    foreach item $sorted {
+        incr sum [lindex $item 2]
+        incr half
+        if {2 * $sum >= $total} break
+    }
+    set half [expr {min($half, [llength $sorted] - 1)}]
+    return [concat [zones [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]] \
+        [zones [lmap item [lrange $sorted $half end] {lindex $item 0}]]]
+}
+
+# A line up and down the strip from the branch's end, repeated every step, with a root buffer for each zone tapped
+# off it at the middle of the zone's sinks; returns the zone roots in the order of the zones
+proc feed_zones {name x y zones input} {
+    global root_master trunk_step
+    set roots {}
+    set places {}
+    foreach zone $zones {
+        set points [lmap iterm $zone {sink_point $iterm}]
+        lappend places [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+    }
+    foreach direction {1 -1} suffix {n s} {
+        set order [lsort -real -index 1 [lmap place $places index [lsearch -all $places *] {list $index [lindex $place 1]}]]
+        if {$direction < 0} {
+            set order [lreverse $order]
+        }
+        set net $input
+        set position $y
+        set count 0
+        foreach item $order {
+            lassign $item index zone_y
+            if {($zone_y - $y) * $direction < 0 || ($zone_y == $y && $direction < 0)} continue
+            while {($zone_y - $position) * $direction > $trunk_step} {
+                set position [expr {$position + $direction * $trunk_step}]
+                set net [add_buffer ${name}_$suffix[incr count] $root_master [list $x $position] $net]
+            }
+            set root [add_buffer ${name}_$index $root_master [lindex $places $index] $net]
+            foreach iterm [lindex $zones $index] {
+                $iterm disconnect
+                $iterm connect $root
+            }
+            dict set roots $index $root
+        }
+    }
+    return [lmap index [lsort -integer [dict keys $roots]] {dict get $roots $index}]
+}
+
+set zone_nets {}
+foreach group {west spine east} {
+    set iterms [dict get $sinks $group]
+    set x [expr {int([mean [lmap iterm $iterms {lindex [sink_point $iterm] 0}]])}]
+    set path [list [list $spine_x $centre_y] [list $x $centre_y]]
+    set net $centre_net
+    if {abs($x - $spine_x) > $trunk_step / 2} {
+        set net [repeat_along clock_${group} $root_master $path $trunk_step $centre_net]
+    }
+    set group_zones [zones $iterms]
+    foreach root [feed_zones clock_${group}_zone $x $centre_y $group_zones $net] zone $group_zones {
+        dict set zone_nets [$root getName] [list $group [llength $zone]]
+    }
+    puts [format "branch %s: %d sinks in %d zones" $group [llength $iterms] [llength $group_zones]]
+}
+
+# Subtrees
+# A clock at each zone root lets the tree builder grow that zone alone, through its clock gates, and leave the trunk,
+# the H-tree and the lines as they are. SLVT buffers took the latest zones from 592 to 570 ps against LVT.
+foreach name [dict keys $zone_nets] {
+    create_clock -name $name -period 1000 [get_pins $name/Y]
+}
+create_clock -name tck -period 20000 [get_ports tck]
+clock_tree_synthesis \
+    -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -sink_clustering_enable \
+    -repair_clock_nets
+foreach name [dict keys $zone_nets] {
+    delete_clock [get_clocks $name]
+}
+
+# Zones of the registers
+# From a register's clock pin up through the subtree's buffers and gates to its zone root
+proc zone_of {iterm} {
+    global zone_nets
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![dict exists $zone_nets [$net getName]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+set ::clock_tree_built 1
+read_sdc flow/sdc/rdec_top_func.sdc
+set members {}
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
+    set zone [zone_of [sta::sta_to_db_pin $pin]]
+    if {$zone ne ""} {
+        dict lappend members $zone $pin
+    }
+}
+
+proc late_arrival {pins} {
+    return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+# The lanes' register latency from their clock pins, from the lane view's clock-tree arcs
+set view [open $::env(TOP_LANE_VIEWS)/rdec_lane_ss.lib]
+set text [read $view]
+close $view
+foreach side {min max} {
+    set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> lane_$side]} {
+        error "no ${side}_clock_tree_path in the lane view"
+    }
+}
+set lane_clock_pins [lmap iterm $lane_pins {get_pins [[$iterm getInst] getName]/clk}]
+
+# Delay in front of a group of loads: a buffer on their net, which then drives them alone
+proc add_delay {name net loads} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    set points [lmap iterm $loads {centre [$iterm getBBox]}]
+    $inst setLocation [expr {int([mean [lmap point $points {lindex $point 0}]])}] \
+        [expr {int([mean [lmap point $points {lindex $point 1}]])}]
+    $inst setPlacementStatus PLACED
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
+# Balance
+# Every zone is brought to the lanes' registers: their pins' late arrival at SS plus the middle of the lane's own
+# latency, so that the lanes' earliest and latest registers are as far from the top's. A group's common delay goes in
+# front of its whole branch and the rest in front of each zone root, a few buffers a round, each round measured
+# again; the delay of one buffer is taken from the rounds before. Zones later than the target keep their latency.
+proc gaps {} {
+    global members lane_clock_pins lane_min lane_max
+    estimate_parasitics -placement
+    set target [expr {[mean [late_arrival $lane_clock_pins]] + ($lane_min + $lane_max) / 2}]
+    set gaps {}
+    dict for {zone pins} $members {
+        dict set gaps $zone [expr {$target - [mean [late_arrival $pins]]}]
+    }
+    return [list $target $gaps]
+}
+
+set step 30.0
+set delays {}
+set settled {}
+lassign [gaps] target gaps
+
+# Most of the east strip's registers come later than the lanes' middle. When the median register does, the lanes
+# get the difference in front of the H-tree, which costs them insertion but not the top's registers.
+set weighted {}
+dict for {zone gap} $gaps {
+    lappend weighted [list $gap [llength [dict get $members $zone]]]
+}
+set half [expr {[tcl::mathop::+ {*}[lmap item $weighted {lindex $item 1}]] / 2}]
+set sum 0
+foreach item [lsort -real -index 0 $weighted] {
+    incr sum [lindex $item 1]
+    if {$sum >= $half} {
+        set median_gap [lindex $item 0]
+        break
+    }
+}
+set lane_delays [expr {max(0, int(-$median_gap / $step))}]
+set loads [lmap iterm [$centre_net getITerms] {
+    expr {[$iterm isInputSignal] && [string match clock_tree_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+}]
+for {set index 0} {$index < $lane_delays} {incr index} {
+    add_delay clock_tree_delay_$index $centre_net $loads
+    set loads [list [[$block findInst clock_tree_delay_$index] findITerm A]]
+}
+lassign [gaps] target gaps
+puts [format "lanes delayed by %d buffers: median register %.1f ps after the lanes' middle, target now %.1f ps" \
+    $lane_delays [expr {-$median_gap}] $target]
+for {set round 0} {$round < 10} {incr round} {
+    set places {}
+    foreach group {west spine east} {
+        set group_gaps [lmap zone [dict keys $gaps] {
+            expr {[lindex [dict get $zone_nets $zone] 0] eq $group ? [dict get $gaps $zone] : [continue]}
+        }]
+        set common [expr {int([tcl::mathfunc::min {*}$group_gaps] / $step)}]
+        if {$common > 0} {
+            set loads {}
+            foreach iterm [$centre_net getITerms] {
+                if {[$iterm isInputSignal] && [string match clock_${group}_* [[$iterm getInst] getName]]} {
+                    lappend loads $iterm
+                }
+            }
+            for {set index 0} {$index < $common} {incr index} {
+                add_delay clock_${group}_delay_${round}_$index $centre_net $loads
+                set loads [list [[$block findInst clock_${group}_delay_${round}_$index] findITerm A]]
+            }
+            foreach zone [dict keys $gaps] {
+                if {[lindex [dict get $zone_nets $zone] 0] eq $group} {
+                    dict set places $zone $common
+                }
+            }
+            continue
+        }
+        dict for {zone gap} $gaps {
+            if {[lindex [dict get $zone_nets $zone] 0] ne $group || $zone in $settled} continue
+            set input [[$block findInst $zone] findITerm A]
+            set count [expr {max(0, int($gap / $step))}]
+            for {set index 0} {$index < $count} {incr index} {
+                add_delay ${zone}_delay_${round}_$index [$input getNet] [list $input]
+                dict lappend delays $zone ${zone}_delay_${round}_$index
+            }
+
+            # A zone that overshot by more than half a buffer gives its last one back and is left there
+            if {$gap < -$step / 2 && [dict exists $delays $zone] && [llength [dict get $delays $zone]]} {
+                set buffer [$block findInst [lindex [dict get $delays $zone] end]]
+                set output [[$buffer findITerm Y] getNet]
+                set feed [[$buffer findITerm A] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                $input connect $feed
+                lappend settled $zone
+                set count -1
+            }
+            if {$count != 0} {
+                dict set places $zone $count
+            }
+        }
+    }
+    if {![dict size $places]} break
+    set before $gaps
+    lassign [gaps] target gaps
+    set observed {}
+    dict for {zone count} $places {
+        set change [expr {([dict get $before $zone] - [dict get $gaps $zone]) / $count}]
+        if {$change > 0} {
+            lappend observed $change
+        }
+    }
+    if {[llength $observed]} {
+        set step [expr {min(40.0, max(10.0, [mean $observed]))}]
+    }
+    puts [format "balance round %d: %d zones delayed, target %.1f ps, %.1f ps a buffer" $round [dict size $places] \
+        $target $step]
+}
+
+# Legal placement of the tree
+detailed_placement
+estimate_parasitics -placement
+write_db $::env(TOP_BUILD)/4_cts_tree.odb
+
+# Tree report: late arrival at SS of each zone's registers, each group and each lane pin
+proc spread {values} {
+    return [format "%6.1f %6.1f %6.1f" [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+}
+set report [open $::env(TOP_BUILD)/reports/4_cts_tree.rpt w]
+puts $report "late clock arrival at SS (ps): min mean max"
+puts $report [format "lane registers: clock pin plus %.1f to %.1f ps inside" $lane_min $lane_max]
+set everything {}
+foreach pin $lane_clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    puts $report [format "%-28s %6.1f   registers %6.1f to %6.1f" [get_full_name $pin] $arrival \
+        [expr {$arrival + $lane_min}] [expr {$arrival + $lane_max}]]
+    lappend everything [expr {$arrival + $lane_min}] [expr {$arrival + $lane_max}]
+}
+foreach group {west spine east} {
+    set values {}
+    foreach zone [lsort -dictionary [dict keys $members]] {
+        if {[lindex [dict get $zone_nets $zone] 0] ne $group} continue
+        set zone_values [late_arrival [dict get $members $zone]]
+        puts $report [format "%-28s %5d  %s" $zone [llength $zone_values] [spread $zone_values]]
+        lappend values {*}$zone_values
+    }
+    puts $report [format "%-28s %5d  %s" "group $group" [llength $values] [spread $values]]
+    lappend everything {*}$values
+}
+set skew [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]
+puts $report [format "all partitions: insertion %.1f ps, skew %.1f ps" [tcl::mathfunc::max {*}$everything] $skew]
+close $report
+
+# Port budgets from the built tree, then repair
+set hold_margin 5
+repair_modes $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+write_db $::env(TOP_BUILD)/4_cts.odb
+
+# Timing after repair, each mode at both corners
+estimate_parasitics -placement
+report_modes $::env(TOP_BUILD)/reports/4_cts_timing.rpt
+read_mode flow
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
