@@ -107,4 +107,22 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 2026-12-24-first-trees (lane route-3)
+     - lane
+     - clock tree, global route and repair; detailed route running
+     - +3.7 (bist -121.8)
+     - -121.8 (bist)
+     - +6.0
+     - 0 (global route)
+     - 43 (detailed route, eighth pass)
+     - not recorded
+   * - 2026-12-24-first-trees (top)
+     - top
+     - scan chains, clock tree and repair
+     - -129.4 (reset bound, since fixed)
+     - -304.9
+     - +4.8
+     - not run
+     - not run
+     - 106,742 (with lanes)
 
