@@ -14,8 +14,8 @@ engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 The placed top, as a cell density map: [runs/img/top_place.png](runs/img/top_place.png).
 
 The design is not signed off. Both levels are placed and meet the placement
-timing gate, with scan flops. Clock trees, routing and the full sign-off run
-are in progress.
+timing gate, with scan flops. Both have a first clock tree; routing, GDS and
+the full sign-off run are in progress (runs/2026-12-24-first-trees.rst).
 
 ## Targets against results
 
