@@ -80,7 +80,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 TOP_LANE_CHAINS := $(LANE_BUILD)/reports/3_scan_chains.txt
 $(TOP_LANE_CHAINS): $(LANE_BUILD)/3_place.odb
 
-$(eval $(call stamp,$(TOP_BUILD)/3_scan.stamp,$(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS) flow/top/load.tcl flow/top/branches.tcl flow/top/stitch.tcl $(TOP_SDC),))
+$(eval $(call stamp,$(TOP_BUILD)/3_scan.stamp,$(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS) flow/top/load.tcl flow/top/branches.tcl flow/top/repair.tcl flow/top/stitch.tcl $(TOP_SDC),))
 $(TOP_BUILD)/3_scan.stamp: $(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS)
 
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.stamp

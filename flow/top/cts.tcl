@@ -228,7 +228,9 @@ foreach group {west spine east} {
 
 # Subtrees
 # A clock at each zone root lets the tree builder grow that zone alone, through its clock gates, and leave the trunk,
-# the H-tree and the lines as they are. SLVT buffers took the latest zones from 592 to 570 ps against LVT.
+# the H-tree and the lines as they are. SLVT buffers took the latest zones from 592 to 570 ps against LVT. The tree
+# gets no double-spaced wires: in the east strip the global router dropped them net by net, 30 iterations each, and
+# ran for over an hour.
 foreach name [dict keys $zone_nets] {
     create_clock -name $name -period 1000 [get_pins $name/Y]
 }
@@ -237,6 +239,8 @@ clock_tree_synthesis \
     -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -apply_ndr none \
     -repair_clock_nets
 foreach name [dict keys $zone_nets] {
     delete_clock [get_clocks $name]
@@ -312,8 +316,9 @@ proc add_delay {name net loads} {
 # Balance
 # Every zone is brought to the lanes' registers: their pins' late arrival at SS plus the middle of the lane's own
 # latency, so that the lanes' earliest and latest registers are as far from the top's. A group's common delay goes in
-# front of its whole branch and the rest in front of each zone root, a few buffers a round, each round measured
-# again; the delay of one buffer is taken from the rounds before. Zones later than the target keep their latency.
+# front of its whole branch and the rest in front of each zone root. Each round is measured again, and the delay of
+# one buffer is taken from the rounds before; with an assumed 20 ps a buffer (37 ps measured) the spine overshot by
+# 100 ps. Zones later than the target keep their latency.
 proc gaps {} {
     global members lane_clock_pins lane_min lane_max
     estimate_parasitics -placement

@@ -16,10 +16,14 @@ proc read_mode {mode} {
 # scan_en net at 10 ns. The layout flow's mode (functional, scan_en free) comes last, and its setup repair keeps
 # every hold buffer.
 proc repair_modes {hold_margin} {
+    # Every mode holds test_mode and bist_mode, which reach all the lanes, so their nets are repaired with the holds
+    # lifted.
     foreach mode {shift bist flow} {
         read_mode $mode
+        unset_case_analysis [get_pins {u_test_sync.u_sync_test_mode.*/QN u_test_sync.u_sync_bist_mode.*/QN}]
         repair_design
     }
+    read_mode flow
     repair_timing -setup -verbose
 
     read_mode shift
@@ -32,6 +36,7 @@ proc repair_modes {hold_margin} {
     read_mode flow
     repair_timing -setup -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
+    size_slew_drivers
 }
 
 # Worst slack of each mode at each corner, into a report
@@ -48,4 +53,40 @@ proc report_modes {file} {
         }
     }
     close $report
+}
+
+# Drivers left over the slew limit
+# repair_design counts some nets repaired and leaves them as they were (INVx1 on bist_mode to the eight lanes at
+# 343 ps against 320), so each driver still over the limit moves up to the next drive strength of its cell.
+proc size_slew_drivers {} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < 4} {incr round} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set text [sta::redirect_string_end]
+        set sized 0
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name pin]} continue
+            set iterm [sta::sta_to_db_pin [get_pins $name/$pin]]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(\w+?)x(\d+)f?_(ASAP7_75t_\w+)$} $master -> base drive flavour]} continue
+            set next {}
+            foreach lib [[ord::get_db] getLibs] {
+                foreach candidate [$lib getMasters] {
+                    if {[regexp "^${base}x(\\d+)f?_${flavour}\$" [$candidate getName] -> size] && $size > $drive} {
+                        lappend next [list $size $candidate]
+                    }
+                }
+            }
+            if {[llength $next]} {
+                $inst swapMaster [lindex [lsort -integer -index 0 $next] 0 1]
+                incr sized
+            }
+        }
+        puts "drivers sized up for slew: $sized"
+        if {!$sized} break
+        estimate_parasitics -placement
+    }
 }

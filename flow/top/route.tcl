@@ -8,10 +8,16 @@ set ::clock_tree_built 1
 read_mode flow
 
 # Layers
-# Signals on M2 to M7, with M1 for pin access only and M7 free to cross the lanes; M8 and M9 carry the grid. The clock
-# stays on M4 to M7.
+# Signals on M2 to M7, with M1 for pin access only; M8 and M9 carry the grid, and the clock stays on M4 to M7. With
+# 0.25 on every layer the first global route still overflowed 1,376 after 30 iterations, most of it in the east strip;
+# these adjustments took a 10-iteration trial to 702, all but 97 of it on nets that cross a lane.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 
 # Global route
 # Without -allow_congestion the router stops on overflow, and the stage with it.

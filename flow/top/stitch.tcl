@@ -2,6 +2,7 @@
 
 source flow/top/load.tcl
 source flow/top/branches.tcl
+source flow/top/repair.tcl
 load_top $::env(TOP_BUILD)/3_place.odb shift
 
 set block [ord::get_db_block]
@@ -300,6 +301,7 @@ repair_design
 read_sdc flow/sdc/rdec_top_flow.sdc
 unset_case_analysis $mode_pins
 repair_design
+size_slew_drivers
 detailed_placement
 check_placement -verbose
 
