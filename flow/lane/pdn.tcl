@@ -16,7 +16,48 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # in the deck, 34 nm in the LEF).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pair (0.312 um wide) goes where it stands furthest from every macro's pin edge, on a
+# 24 nm step: a strap beside a pin edge, with its via stack to each M1 rail above the macro,
+# leaves the channel's wires no way round the macro's corner (detailed routing of an earlier
+# grid, with the pair's first strap centred 0.3 um into the core, kept five spacing and short
+# markers there through thirty iterations).
+proc pin_edges {block} {
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend edges [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    }
+    return $edges
+}
+# All lengths in nm here
+set nm [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+set core_x [expr {[[$block getCoreArea] xMin] / $nm}]
+set best_offset 0
+set best_clearance -1
+for {set step 0} {$step < 225} {incr step} {
+    # The offset is the first strap's centre from the core's edge; the pair spans 60 nm left
+    # of it to 252 nm right of it
+    set offset [expr {$step * 24}]
+    set clearance 5400
+    foreach edge [pin_edges $block] {
+        set from_pair [expr {round($edge / $nm - $core_x - $offset + 60) % 5400}]
+        set gap [expr {$from_pair <= 312 ? 0 : min($from_pair - 312, 5400 - $from_pair)}]
+        set clearance [expr {min($clearance, $gap)}]
+    }
+    if {$clearance > $best_clearance} {
+        set best_clearance $clearance
+        set best_offset $offset
+    }
+}
+puts "M5 strap offset [expr {$best_offset / 1000.0}] um, [expr {$best_clearance / 1000.0}] um from the nearest macro pin edge"
+if {$best_clearance < 800} {
+    error "no M5 strap offset keeps 0.8 um from every macro pin edge"
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+    -offset [expr {$best_offset / 1000.0}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}

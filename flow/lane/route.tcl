@@ -64,9 +64,29 @@ repair_antennas
 check_antennas
 
 # Detailed route, on eight threads
+# The last few markers stood for over twenty iterations at u_bank1's top-west corner, where the
+# channel's wires pass between the macro and a grid via stack, at several minutes an iteration.
+# So the router stops at 30, the nets that still carry a marker lose their wires, and a second
+# run routes them again among the finished ones.
 set_thread_count 8
-detailed_route -verbose 1 \
-    -output_drc $lane_build/reports/5_route_drc.rpt -drc_report_iter_step 5
+set drc_report $lane_build/reports/5_route_drc.rpt
+detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_report
+
+set file [open $drc_report]
+set names [regexp -all -inline {net:(\S+)} [read $file]]
+close $file
+set ripped {}
+foreach {match name} $names {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $ripped} {
+        odb::dbWire_destroy [$net getWire]
+        lappend ripped $net
+    }
+}
+puts "nets ripped up for a second detailed route: [llength $ripped]"
+if {[llength $ripped]} {
+    detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_report
+}
 check_antennas
 report_design_area
 

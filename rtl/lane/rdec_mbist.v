@@ -1,7 +1,9 @@
 // March C- test of the lane's six macros, all in parallel at one access a cycle:
 // up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), 2560 accesses.
-// Read data is compared in the cycle it arrives, and the first failure is recorded two
-// cycles later while the accesses go on. A falling bist_mode stops a run without setting done.
+// Read data is compared in two steps: in the cycle it arrives, each 16-bit group of a
+// macro's word against the expected value; in the next, the groups of each macro together.
+// The first failure is recorded three cycles after the read data arrives, while the accesses
+// go on. A falling bist_mode stops a run without setting done.
 module rdec_mbist (
     input         clk,
     input         rst_n,
@@ -44,7 +46,10 @@ module rdec_mbist (
     reg        check_expect_q;
     reg  [7:0] check_addr_q;
     reg        check_last_q;
-    wire [5:0] mismatch;
+    wire [21:0] group_miss;
+    reg  [21:0] group_miss_q;
+    reg        group_last_q;
+    reg  [7:0] group_addr_q;
     reg  [5:0] miss_q;
     reg  [7:0] miss_addr_q;
     reg        miss_last_q;
@@ -131,26 +136,49 @@ module rdec_mbist (
         check_addr_q <= addr_q;
     end
 
-    assign mismatch[0] = check_expect_q ? !(&rdata_bank0) : |rdata_bank0;
-    assign mismatch[1] = check_expect_q ? !(&rdata_bank1) : |rdata_bank1;
-    assign mismatch[2] = check_expect_q ? !(&rdata_program) : |rdata_program;
-    assign mismatch[3] = check_expect_q ? !(&rdata_default) : |rdata_default;
-    assign mismatch[4] = check_expect_q ? !(&rdata_row0) : |rdata_row0;
-    assign mismatch[5] = check_expect_q ? !(&rdata_row1) : |rdata_row1;
+    // A 16-bit group fails when any bit differs from the expected value. Groups 4m to 4m+3
+    // are macro m's for the 64-bit macros, groups 8 and 9 the program store's (macro 2).
+    function automatic group_check;
+        input [15:0] data;
+        input        expect_one;
+        begin
+            group_check = expect_one ? !(&data) : |data;
+        end
+    endfunction
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_group
+            assign group_miss[g] = group_check(rdata_bank0[16*g +: 16], check_expect_q);
+            assign group_miss[4 + g] = group_check(rdata_bank1[16*g +: 16], check_expect_q);
+            assign group_miss[10 + g] = group_check(rdata_default[16*g +: 16], check_expect_q);
+            assign group_miss[14 + g] = group_check(rdata_row0[16*g +: 16], check_expect_q);
+            assign group_miss[18 + g] = group_check(rdata_row1[16*g +: 16], check_expect_q);
+        end
+        for (g = 0; g < 2; g = g + 1) begin : g_program_group
+            assign group_miss[8 + g] = group_check(rdata_program[16*g +: 16], check_expect_q);
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (flush) begin
+            group_miss_q <= 22'h000000;
+            group_last_q <= 1'b0;
             miss_q <= 6'b000000;
             miss_last_q <= 1'b0;
         end
         else begin
-            miss_q <= mismatch & {6{check_q}};
-            miss_last_q <= check_last_q;
+            group_miss_q <= group_miss & {22{check_q}};
+            group_last_q <= check_last_q;
+            miss_q <= {|group_miss_q[21:18], |group_miss_q[17:14], |group_miss_q[13:10],
+                       |group_miss_q[9:8], |group_miss_q[7:4], |group_miss_q[3:0]};
+            miss_last_q <= group_last_q;
         end
     end
 
     always @(posedge clk) begin
-        miss_addr_q <= check_addr_q;
+        group_addr_q <= check_addr_q;
+        miss_addr_q <= group_addr_q;
     end
 
     // First failure, lowest macro on a tie
