@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases model-test lint bench ci-checks signoff signoff-lane signoff-top handoff model
+.PHONY: all cases model-test lint bench ci-checks signoff signoff-lane signoff-top signoff-own handoff model
 
 all: handoff
 
@@ -33,11 +33,24 @@ lint:
 bench:
 	signoff run signoff/rdec_top.toml --only design,bench --out build/signoff/bench -j 4
 
-# Sign-off of both levels, the lane first
-signoff-lane: lane-final
+# Sign-off of both levels, the lane first, then our own checks on the final databases
+# Each part runs whatever the others gave; the target fails if any part failed.
+signoff-lane: lane-final lane-views
 	signoff run signoff/rdec_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/rdec_lane
 
-signoff-top: top-final signoff-lane
+signoff-top: top-final lane-final lane-views
 	signoff run signoff/rdec_top.toml -j $(SIGNOFF_CORES) --out build/signoff/rdec_top
 
-signoff: signoff-lane signoff-top
+FINAL_CHECKS := LANE_CHECK_DB=build/rdec_lane/6_final.odb TOP_CHECK_DB=build/rdec_top/6_final.odb \
+	SIM_LANE_NETLIST=build/rdec_lane/6_final.v
+
+signoff-own: lane-final top-final
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) signoff-checks lane-check top-check \
+		lane-scan-sim top-scan-sim bist-netlist-sim reset-4state
+
+signoff:
+	@status=0; \
+	for part in signoff-lane signoff-top signoff-own; do \
+		$(MAKE) --no-print-directory $$part || { status=1; echo "FAIL $$part"; }; \
+	done; \
+	exit $$status

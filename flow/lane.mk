@@ -55,10 +55,11 @@ $(LANE_BUILD)/2_pdn.odb: $(LANE_BUILD)/2_pdn.stamp
 lane-floorplan: $(LANE_BUILD)/2_pdn.odb
 
 # Placement, chain stitching and placed timing in each mode
-$(eval $(call stamp,$(LANE_BUILD)/3_place.stamp,$(LANE_BUILD)/2_pdn.odb $(LANE_SETUP) flow/lane/place.tcl $(LANE_SDC),))
+$(eval $(call stamp,$(LANE_BUILD)/3_place.stamp,$(LANE_BUILD)/2_pdn.odb $(LANE_SETUP) flow/lane/place.tcl flow/lane/place_repair.tcl $(LANE_SDC),))
 
 $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_place.stamp
 	$(call LANE_OPENROAD,flow/lane/place.tcl,$(LANE_BUILD)/3_place.log)
+	$(call LANE_OPENROAD,flow/lane/place_repair.tcl,$(LANE_BUILD)/3_place_repair.log)
 	$(call LANE_IMAGE,$@,$(LANE_BUILD)/reports/3_place.png)
 
 LANE_PLACE_REPORTS := $(foreach mode,func shift bist,$(foreach corner,ss ff,$(LANE_BUILD)/reports/3_place_$(mode)_$(corner).rpt))

@@ -5,8 +5,10 @@ source flow/lane/setup.tcl
 set block [ord::get_db_block]
 
 # Fill
-# Plain fillers only, no decaps: a decap's M1 beside a routed pin can break spacing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, no decaps: a decap's M1 beside a routed pin can break spacing. Each
+# threshold voltage needs its own, since a gap takes the implant of the cells around it.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

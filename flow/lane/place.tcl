@@ -154,61 +154,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Tie cells, one for each load
-repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
-repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
-
-# Electrical repair and legal placement
-# The legalizer keeps other cells out of a channel, so the repair buffers that the placer left
-# in a channel or over its macros join the channel's group. Cells in the 6 um above a channel stay
-# free: joining them pulled band logic into the channel and overfilled its mouth.
-estimate_parasitics -placement
-repair_design
-
-# Setup repair in the BIST mode
-# The flow mode holds bist_mode low, so the BIST controller's at-speed compare, from the SRAM read
-# data to its miss flags, is timed only here. The BIST mode holds scan_en low, and reading the flow
-# mode again does not undo that, so it is undone first.
-read_sdc flow/sdc/rdec_lane_bist.sdc
-repair_timing -setup -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-read_sdc flow/sdc/rdec_lane_flow.sdc
-
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    foreach {group box pair} $channels {
-        foreach area [list $box $pair] {
-            lassign $area x1 y1 x2 y2
-            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2 && [$inst getGroup] eq "NULL"} {
-                $group addInst $inst
-            }
-        }
-    }
-}
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Supplies of the buffers that placement and repair added
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-write_db $lane_build/3_place.odb
-
-# Placed timing at SS, functional mode, with OCV and uncertainty
-estimate_parasitics -placement
-set report $lane_build/reports/3_place_timing.rpt
-report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
-    -fields {fanout cap slew} -digits 1 > $report
-report_checks -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 \
-    -format end -digits 1 > $lane_build/reports/3_place_endpoints.rpt
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-# Congestion estimate by global routing; the routes are not kept
-global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $lane_build/reports/3_place_congestion.rpt
-report_wire_length -net * -global_route -summary
+# Repair runs in a session of its own (place_repair.tcl): after the edits above, repair_design in
+# this session crashed in the timer's view of a port (signal 11 in dbNetwork::net), while a fresh
+# session on the written database repaired it cleanly.
+write_db $lane_build/3_place_stitched.odb
