@@ -349,8 +349,20 @@ module rdec_dispatch #(
         age_first_q <= age_first;
     end
 
+    // Assertions hold once reset has acted: in a gate-level simulation the flops start at any
+    // value, the reset synchronizer's included, until its first clock edge
+    reg checks_armed;
+
+    initial checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_armed) begin
             for (lane = 0; lane < LANES; lane = lane + 1) begin
                 assert (!(away_first_q[lane] && timed_first_q[lane] && age_first_q[4*lane +: 4] >= 4'd7 && !credit_return_q[lane]));
             end

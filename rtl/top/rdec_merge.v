@@ -65,6 +65,18 @@ module rdec_merge #(
         end
     endfunction
 
+    // Assertions hold once reset has acted: in a gate-level simulation the flops start at any
+    // value, the reset synchronizer's included, until its first clock edge
+    reg checks_armed;
+
+    initial checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Granted beat
     reg                beat_valid_q;
     reg  [LANES-1:0]   beat_lanes_q;
@@ -219,7 +231,7 @@ module rdec_merge #(
 
                 // Column limit of the two-block bound
                 always @(posedge clk) begin
-                    if (rst_n) begin
+                    if (rst_n && checks_armed) begin
                         assert (!(write && count_q == DEPTH && !column_pop[column_index]));
                     end
                 end
@@ -340,7 +352,7 @@ module rdec_merge #(
 
             // Beat queue limit
             always @(posedge clk) begin
-                if (rst_n) begin
+                if (rst_n && checks_armed) begin
                     assert (!(beat_write && beat_count_q == 2'd3 && !pop));
                 end
             end
