@@ -276,7 +276,9 @@ with ``scan_en`` on their test enable.
 Each lane's BIST controller runs March C- (10N: 2,560 accesses a macro) on all
 six macros in parallel at speed and records the first failing macro and
 address. The TAP starts the controllers through BIST_CTRL and reads their
-status through BIST_STATUS.
+status through BIST_STATUS. Read data is compared in two registered steps,
+each 16-bit group first and then the groups of each macro, because a 64-bit
+compare in the cycle of the read missed 1 ns by about 120 ps at global route.
 
 Floorplan
 ---------
