@@ -12,7 +12,7 @@ LANE_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/common/image.tcl >$(LANE_BUILD)/image.log 2>&1 \
 	&& convert $(2) -colors 32 PNG8:$(2)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-image
 
 # Synthesis
 # The platform sets DONT_USE_CELLS itself, so our list goes on make's command line. DFFHQx4 is
@@ -140,3 +140,10 @@ $(LANE_VIEWS): $(LANE_BUILD)/views/rdec_lane_%.lib: $(LANE_BUILD)/$(LANE_VIEW_ST
 $(LANE_BUILD)/views/rdec_lane.lef: $(LANE_BUILD)/views/rdec_lane_ss.lib
 
 lane-views: $(LANE_VIEWS) $(LANE_BUILD)/views/rdec_lane.lef
+
+# Layout picture of the GDS for the records (runs/img/lane_final.png is this, at 900 pixels)
+$(LANE_BUILD)/reports/6_final_gds.png: $(LANE_BUILD)/6_final.gds flow/common/gds_image.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=900 -r flow/common/gds_image.py
+	convert $@ -colors 32 PNG8:$@
+
+lane-image: $(LANE_BUILD)/reports/6_final_gds.png

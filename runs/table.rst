@@ -125,4 +125,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - not run
      - not run
      - 106,742 (with lanes)
-
+   * - 2026-12-24-lane-route
+     - lane
+     - GDS and full sign-off
+     - +12.1
+     - 0
+     - -39.2 (shift, FF, sign-off)
+     - 0
+     - 13 router markers, 40 DRC (sampled)
+     - 2,805 cells, 12,175 die

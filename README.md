@@ -9,34 +9,41 @@ the writer fields, promote the values to the reader's types and fill reader-orde
 block sequence and record index. Each lane has six SRAMs (48 in all); the
 engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 
-![Placed lane](runs/img/lane_place.png)
+![Routed lane, M1 to M7 of its GDS](runs/img/lane_final.png)
 
 The placed top, as a cell density map: [runs/img/top_place.png](runs/img/top_place.png).
 
-The design is not signed off. Both levels are placed and meet the placement
-timing gate, with scan flops. Both have a first clock tree; routing, GDS and
-the full sign-off run are in progress (runs/2026-12-24-first-trees.rst).
+The design is not signed off. The lane has been taken to GDS and through a
+full sign-off run, which failed on eight checks, each listed in
+`signoff/pending` and `tb/pending` (runs/2026-12-24-lane-route.rst). The top
+is routed by the committed flow with the lane's earlier views; its GDS and
+sign-off are in progress.
 
 ## Targets against results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func +75.8 ps, bist -6.2 ps | runs/2026-12-23-clean-place.rst |
+| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist +12.1 ps (flow report), +12.1 ps at sign-off | runs/2026-12-24-lane-route.rst |
+| Hold at every corner (lane) | at least 0 | +1.0 ps at FF in the flow; shift -39.2 ps at FF at sign-off (pending) | runs/2026-12-24-lane-route.rst |
+| Lane sign-off | SIGNOFF PASS | FAIL: routing, lvs, drc, ir, slack, clocks, electrical, mutants (pending) | runs/2026-12-24-lane-route.rst |
+| Lane IR drop | 0.6% (lane share) | 0.947% VDD, 0.924% VSS (pending) | runs/2026-12-24-lane-route.rst |
+| Lane SLVT share | under 25% | 9.45% | runs/2026-12-24-lane-route.rst |
+| Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func and bist +39.2 ps | runs/2026-12-24-lane-route.rst |
 | Lane cells (placed, no taps or fill) | about 24,000 | 17,699 | runs/2026-12-23-clean-place.rst |
 | Lane utilization at the floorplan | 52% | 51.9% (54% placed) | runs/2026-12-23-lane-place.rst |
 | Lane outline | about 2.5:1 | 172.4 x 68.9 um core (2.50:1) | runs/2026-12-23-clean-place.rst |
 | Input throughput, workload run | 32.0 bytes a cycle | 31.47 (pending) | runs/2026-12-23-throughput.rst |
 | Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-23-bench.rst |
-| Mutants caught | 85% and 70% | 28 of 30, 20 of 20 | runs/2026-12-24-mutants.rst |
+| Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 25 of 30 (pending) | runs/2026-12-24-lane-route.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
-| Scan chains (lane) | within 3% | 788 to 789 flops | runs/2026-12-23-lane-place.rst |
+| Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
 | Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func and bist +0.4 ps, shift +738 ps, trial global-route overflow 401 | runs/2026-12-23-clean-place.rst |
 | Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 32 um (die 416.2 x 327.5 um) | runs/2026-12-23-clean-place.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 37,714 | runs/2026-12-23-top-strips.rst |
 
-Targets not yet measured: setup and hold after routing at SS and FF in all
-three modes, skew and insertion, IR drop, Vt mix, top channel widths after
-placement, scan and BIST simulations on the final netlist.
+Targets not yet measured: the top after routing, skew and insertion across
+all partitions, the scaled IR drop of both levels, and the top's scan
+simulation on its final netlist.
 
 ## Layout of the repository
 
@@ -65,7 +72,7 @@ machine's `signoff` command, which the project needs and never wraps.
     make lane-check top-check   # floorplan and scan targets on the placed databases
     make lane-scan-sim bist-netlist-sim reset-4state   # netlist simulations (Icarus)
     make signoff-checks # flat timing, clock skew and insertion, SLVT share, scaled IR drop, chain lengths
-    make signoff        # both levels to GDS and the sign-off (not complete yet)
+    make signoff        # both levels to GDS, the sign-off of each, then our own checks and simulations
 
 The test command that CI runs is `bash .ci/run`.
 
