@@ -76,15 +76,15 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
 top-place: $(TOP_BUILD)/3_place.odb
 
 # Scan chains in placement order, with lockup latches, and repair of the scan nets
-# The chains must stay within 3% of the lane's, so the lane's chain list is an input.
-TOP_LANE_CHAINS := $(LANE_BUILD)/reports/3_scan_chains.txt
-$(TOP_LANE_CHAINS): $(LANE_BUILD)/3_place.odb
+# The chains must stay within 3% of the lane's, so the lane's chain list is an input. Files of the lane's build are
+# named by their full path here, so that a top target never starts a lane stage: one that is missing stops make.
+TOP_LANE_CHAINS ?= $(abspath $(LANE_BUILD)/reports/3_scan_chains.txt)
 
 $(eval $(call stamp,$(TOP_BUILD)/3_scan.stamp,$(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS) flow/top/load.tcl flow/top/branches.tcl flow/top/repair.tcl flow/top/stitch.tcl $(TOP_SDC),))
 $(TOP_BUILD)/3_scan.stamp: $(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS)
 
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.stamp
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/3_scan.log flow/top/stitch.tcl
+	TOP_LANE_CHAINS=$(TOP_LANE_CHAINS) $(TOP_OPENROAD) -log $(TOP_BUILD)/3_scan.log flow/top/stitch.tcl
 
 top-scan: $(TOP_BUILD)/3_scan.odb
 
@@ -123,16 +123,18 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 
 # The merge reads a run-time copy of the kit's KLayout setup, whose LEF paths count from the DEF's folder. The lane
-# comes from its own GDS, and the SRAMs inside it have no layout in the kit.
+# comes from its own GDS, named by its full path like the chain list, so a missing lane GDS stops make here. The SRAMs
+# inside the lane have no layout in the kit and stay empty cells.
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(abspath $(TOP_LANE_LEF))
-TOP_GDS_INPUTS := $(foreach vt,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE_BUILD)/6_final.gds
+TOP_LANE_GDS ?= $(abspath $(LANE_BUILD)/6_final.gds)
+TOP_GDS_INPUTS := $(foreach vt,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_LANE_GDS)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_LANE_GDS)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 		--output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rdec_top -rd in_def=$< \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rdec_top -rd in_def=$(realpath $<) \
 		-rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file= -rd out_file=$@ \
 		-rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py >$(TOP_BUILD)/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }

@@ -66,17 +66,28 @@ proc read_file {path} {
 proc routing_layer_setting {level} {
     set highest ""
     foreach path [lsort [glob -nocomplain flow/$level/*.tcl]] {
-        foreach line [split [read_file $path] \n] {
+        set text [read_file $path]
+
+        # A layer that a script gives the global router with no capacity carries no route
+        set closed {}
+        foreach {match layer} [regexp -all -inline -line \
+            {^\s*set_global_routing_layer_adjustment\s+(M[0-9]+)\s+1(?:\.0*)?\s*$} $text] {
+            lappend closed $layer
+        }
+        foreach line [split $text \n] {
             if {![regexp {^\s*set_routing_layers\s} $line]} continue
             set ranges [regexp -all -inline {\-(?:signal|clock)\s+(\S+)} $line]
             if {![llength $ranges]} {
                 error "unreadable routing layers in $path: [string trim $line]"
             }
             foreach {match range} $ranges {
-                if {![regexp {^M[0-9]+-(M[0-9]+)$} $range -> high]} {
+                if {![regexp {^M([0-9]+)-M([0-9]+)$} $range -> low high]} {
                     error "unreadable routing layers in $path: [string trim $line]"
                 }
-                lappend highest $high
+                while {$high > $low && "M$high" in $closed} {
+                    incr high -1
+                }
+                lappend highest M$high
             }
         }
     }

@@ -22,11 +22,13 @@ proc mean {values} {
 }
 
 # A clock buffer at a point, driven by a net, with a new net on its output
+# The net is not named like the buffer: in a SPEF, a node of such a net reads as a pin of the buffer (STA-1652), and
+# the net loses its parasitics.
 proc add_buffer {name master point input} {
     global block
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     set width [[$inst getMaster] getWidth]
@@ -221,7 +223,7 @@ foreach group {west spine east} {
     }
     set group_zones [zones $iterms]
     foreach root [feed_zones clock_${group}_zone $x $centre_y $group_zones $net] zone $group_zones {
-        dict set zone_nets [$root getName] [list $group [llength $zone]]
+        dict set zone_nets [[[$root getFirstOutput] getInst] getName] [list $group [llength $zone]]
     }
     puts [format "branch %s: %d sinks in %d zones" $group [llength $iterms] [llength $group_zones]]
 }
@@ -246,17 +248,133 @@ foreach name [dict keys $zone_nets] {
     delete_clock [get_clocks $name]
 }
 
+# Stray sinks
+# The tree builder leaves some registers of a wide gate on a leaf far from them: out_beat_q[462] hung on a leaf 250 um
+# away, behind two repeaters, at 659 ps against 520 for its zone. A register more than 40 um from the cell that clocks
+# it moves to the nearest leaf of the same subtree (a zone root or a clock gate, and the buffers below it), and the
+# buffers left without a load are removed.
+set stray_distance [expr {40 * $dbu}]
+
+proc distance {first second} {
+    lassign [centre [$first getBBox]] x1 y1
+    lassign [centre [$second getBBox]] x2 y2
+    return [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+}
+
+proc clock_output {inst} {
+    set output [$inst findITerm Y]
+    return [expr {$output ne "NULL" ? $output : [$inst findITerm GCLK]}]
+}
+
+# The buffers below a root net, the cells among them and the root's driver that clock registers, and those registers
+proc subtree {root} {
+    set buffers {}
+    set leaves {}
+    set registers {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lreplace $pending end end]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        set driver [[$net getFirstOutput] getInst]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                lappend registers $iterm
+                dict set leaves $driver 1
+            }
+        }
+    }
+    return [list $buffers [dict keys $leaves] $registers]
+}
+
+set roots {}
+foreach name [dict keys $zone_nets] {
+    lappend roots [[[$block findInst $name] findITerm Y] getNet]
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend roots [[$inst findITerm GCLK] getNet]
+    }
+}
+set strays 0
+set removed 0
+foreach root $roots {
+    lassign [subtree $root] buffers leaves registers
+    foreach iterm $registers {
+        set inst [$iterm getInst]
+        set current [[[$iterm getNet] getFirstOutput] getInst]
+        if {[distance $inst $current] <= $stray_distance} continue
+        set best $current
+        foreach leaf $leaves {
+            if {[distance $inst $leaf] < [distance $inst $best]} {
+                set best $leaf
+            }
+        }
+        if {$best ne $current} {
+            $iterm disconnect
+            $iterm connect [[clock_output $best] getNet]
+            incr strays
+        }
+    }
+    foreach inst [lreverse $buffers] {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+}
+puts "stray sinks moved: $strays, clock buffers removed: $removed"
+
+# Buffers in front of clock gates
+# The tree builder sets a gate at the depth of the registers beside it, through buffers that drive nothing else: two of
+# them, 42 ps, in front of u_merge.u_gate_read, whose own subtree is three levels deep and the latest of the east
+# strip. A gate's subtree is the late side of its zone, so these buffers are bypassed.
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    set chain {}
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![llength $chain]} continue
+    $clock disconnect
+    $clock connect $net
+    foreach buffer $chain {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr bypassed
+    }
+}
+puts "buffers bypassed in front of clock gates: $bypassed"
+
 # Zones of the registers
 # From a register's clock pin up through the subtree's buffers and gates to its zone root
 proc zone_of {iterm} {
     global zone_nets
     set net [$iterm getNet]
-    while {$net ne "NULL" && ![dict exists $zone_nets [$net getName]]} {
+    while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return ""
         }
         set inst [$driver getInst]
+        if {[dict exists $zone_nets [$inst getName]]} {
+            return [$inst getName]
+        }
         set input [$inst findITerm CLK]
         if {$input eq "NULL"} {
             set input [$inst findITerm A]
@@ -266,7 +384,7 @@ proc zone_of {iterm} {
         }
         set net [$input getNet]
     }
-    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+    return ""
 }
 
 set ::clock_tree_built 1
@@ -300,7 +418,7 @@ proc add_delay {name net loads} {
     global block
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
     [$inst findITerm A] connect $net
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     set points [lmap iterm $loads {centre [$iterm getBBox]}]
@@ -320,12 +438,19 @@ proc add_delay {name net loads} {
 # one buffer is taken from the rounds before; with an assumed 20 ps a buffer (37 ps measured) the spine overshot by
 # 100 ps. Zones later than the target keep their latency.
 proc gaps {} {
-    global members lane_clock_pins lane_min lane_max
+    global members lane_clock_pins lane_min lane_max top_latest
     estimate_parasitics -placement
     set target [expr {[mean [late_arrival $lane_clock_pins]] + ($lane_min + $lane_max) / 2}]
     set gaps {}
     dict for {zone pins} $members {
-        dict set gaps $zone [expr {$target - [mean [late_arrival $pins]]}]
+        set arrivals [late_arrival $pins]
+        set gap [expr {$target - [mean $arrivals]}]
+
+        # A zone is delayed no further than its last register can go without passing the top's last one
+        if {[info exists top_latest]} {
+            set gap [expr {min($gap, $top_latest - [tcl::mathfunc::max {*}$arrivals])}]
+        }
+        dict set gaps $zone $gap
     }
     return [list $target $gaps]
 }
@@ -335,8 +460,10 @@ set delays {}
 set settled {}
 lassign [gaps] target gaps
 
-# Most of the east strip's registers come later than the lanes' middle. When the median register does, the lanes
-# get the difference in front of the H-tree, which costs them insertion but not the top's registers.
+# Zones later than the lanes' middle keep their latency, so the latest of them sets the top's last register. The lanes
+# get delay in front of the H-tree, as many buffers as their own last register comes before that one, which takes the
+# lanes' first registers and the balanced zones with them away from the top's first ones and costs no insertion.
+# When most of the east strip comes later than the lanes' middle, the median register sets the delay instead.
 set weighted {}
 dict for {zone gap} $gaps {
     lappend weighted [list $gap [llength [dict get $members $zone]]]
@@ -350,7 +477,9 @@ foreach item [lsort -real -index 0 $weighted] {
         break
     }
 }
-set lane_delays [expr {max(0, int(-$median_gap / $step))}]
+set top_latest [tcl::mathfunc::max {*}[concat {*}[lmap pins [dict values $members] {late_arrival $pins}]]]
+set lane_latest [expr {[tcl::mathfunc::max {*}[late_arrival $lane_clock_pins]] + $lane_max}]
+set lane_delays [expr {max(0, int(-$median_gap / $step), int(($top_latest - $lane_latest) / $step))}]
 set loads [lmap iterm [$centre_net getITerms] {
     expr {[$iterm isInputSignal] && [string match clock_tree_* [[$iterm getInst] getName]] ? $iterm : [continue]}
 }]
@@ -359,8 +488,8 @@ for {set index 0} {$index < $lane_delays} {incr index} {
     set loads [list [[$block findInst clock_tree_delay_$index] findITerm A]]
 }
 lassign [gaps] target gaps
-puts [format "lanes delayed by %d buffers: median register %.1f ps after the lanes' middle, target now %.1f ps" \
-    $lane_delays [expr {-$median_gap}] $target]
+puts [format "lanes delayed by %d buffers: median register %.1f ps after the lanes' middle, top's last register %.1f ps\
+    after the lanes' last, target now %.1f ps" $lane_delays [expr {-$median_gap}] [expr {$top_latest - $lane_latest}] $target]
 for {set round 0} {$round < 10} {incr round} {
     set places {}
     foreach group {west spine east} {

@@ -6,8 +6,10 @@ load_top $::env(TOP_BUILD)/5_route.odb ""
 set block [ord::get_db_block]
 
 # Fill
-# Plain fillers only, no decaps: a decap's M1 beside a routed pin can break spacing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, no decaps: a decap's M1 beside a routed pin can break spacing. Each threshold voltage needs its
+# own, since a gap takes the implant of the cells around it.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -43,3 +45,10 @@ report_modes $::env(TOP_BUILD)/reports/6_final_timing.rpt
 read_mode func
 report_clock_latency -include_internal_latency -digits 1 > $::env(TOP_BUILD)/reports/6_final_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Static drop of the grid, at SS with the mode's default activity
+# The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021), so they get the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+analyze_power_grid -net VDD -corner ss
+analyze_power_grid -net VSS -corner ss

@@ -6,7 +6,6 @@ load_top $::env(TOP_BUILD)/2_pdn.odb flow
 set block [ord::get_db_block]
 file mkdir $::env(TOP_BUILD)/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 # Scan flops SDFH may be sized; SDFL and the clock gates stay as mapped.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
@@ -19,6 +18,20 @@ global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap" -skip_last_gasp
+
+# Lane outputs
+# With ideal clocks the timer takes the lane view's clock-tree arc as ideal latency and subtracts it from the lane's
+# output arcs, so the paths out of the lanes look about 250 ps better than they will once the tree is built. They get
+# a second pass with that arc put back as latency on the lanes' clock pins, as the placed gate reads them. That
+# latency also delays the lanes' capture, so the paths into the lanes are left to the first pass.
+set view [open $::env(TOP_LANE_LIB)]
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> tree_path]} {
+    error "no max_clock_tree_path in the lane view"
+}
+close $view
+set_clock_latency $tree_path [get_pins u_lane*/clk]
+repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap" -skip_last_gasp
+unset_clock_latency [get_pins u_lane*/clk]
 
 write_db $::env(TOP_BUILD)/3_place_global.odb
 
@@ -69,4 +82,13 @@ check_placement -verbose
 write_db $::env(TOP_BUILD)/3_place.odb
 
 # Congestion
+# With the routing stage's layers: M8 without capacity lets the global router cross the lanes on M7.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+set_global_routing_layer_adjustment M8 1.0
 global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $::env(TOP_BUILD)/reports/3_place_congestion.rpt

@@ -247,7 +247,7 @@ odb::dbNet_destroy $tie_net
 # A line holds the chain (the scan_in and scan_out bit), then a flop, a lockup latch or a lane with its chain. The
 # lane's own list gives the flops of a lane chain.
 set lane_lengths {}
-set lane_list [open build/rdec_lane/reports/3_scan_chains.txt]
+set lane_list [open $::env(TOP_LANE_CHAINS)]
 foreach line [split [read $lane_list] \n] {
     if {[regexp {^(\d+)\s+\S+$} $line -> chain]} {
         dict incr lane_lengths $chain
