@@ -74,9 +74,6 @@ endfunction
 task automatic load_case(input string name);
   string in_file;
   string exp_file;
-  int sequence_number;
-  int previous;
-  logic open [8];
 
   in_file = {"tests/cases/", name, "/in.hex"};
   exp_file = {"tests/cases/", name, "/exp.hex"};
@@ -84,6 +81,15 @@ task automatic load_case(input string name);
     fail($sformatf("case %s has no in.hex or exp.hex", name));
   $readmemh(in_file, in_beats);
   $readmemh(exp_file, exp_beats);
+  index_case(name);
+endtask
+
+// Count the input frames and find each block's expected beats
+task automatic index_case(input string name);
+  int sequence_number;
+  int previous;
+  logic open [8];
+
   case_name = name;
 
   in_count = -1;

@@ -75,6 +75,7 @@ rdec_top dut (
 `include "tb/rdec_tb_stream.svh"
 `include "tb/rdec_tb_faults.svh"
 `include "tb/rdec_tb_jtag.svh"
+`include "tb/rdec_tb_built.svh"
 
 // Clocks
 initial begin
@@ -149,6 +150,19 @@ task automatic run_replay(input string name);
   load_case(name);
   start_stream(1'b0, CHECK_FULL);
   finish_stream();
+endtask
+
+// Built frames after a core reset, so that their block numbers start at 0
+task automatic run_built(input string name);
+  core_reset("", CHECK_OFF);
+  if (name == "lengths")
+    build_lengths();
+  else
+    build_window();
+  start_stream(1'b0, CHECK_FULL);
+  finish_stream();
+  if (name == "window")
+    check_window_times();
 endtask
 
 // Burst into idle lanes. Blocks are bound round-robin, so every block of the burst gets a lane
@@ -405,8 +419,13 @@ initial begin
   power_on();
 
   case (test_name)
-    "workload", "config", "small", "limits", "errors":
+    "workload", "config", "small", "errors":
       run_replay(test_name);
+    "limits": begin
+      run_replay("limits");
+      run_built("lengths");
+      run_built("window");
+    end
     "single": begin
       run_replay("single");
       report_single();
