@@ -64,29 +64,12 @@ repair_antennas
 check_antennas
 
 # Detailed route, on eight threads
-# The last few markers stood for over twenty iterations at u_bank1's top-west corner, where the
-# channel's wires pass between the macro and a grid via stack, at several minutes an iteration.
-# So the router stops at 30, the nets that still carry a marker lose their wires, and a second
-# run routes them again among the finished ones.
+# The last markers sit on the macros' pin edges and stand from about the twentieth iteration on,
+# at over two minutes an iteration, so the router stops at 30 and the markers left stand open.
+# Taking the wires off the marked nets and routing again restarted from 133 markers and ended
+# with 29, against the 16 that the first run left.
 set_thread_count 8
-set drc_report $lane_build/reports/5_route_drc.rpt
-detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_report
-
-set file [open $drc_report]
-set names [regexp -all -inline {net:(\S+)} [read $file]]
-close $file
-set ripped {}
-foreach {match name} $names {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $ripped} {
-        odb::dbWire_destroy [$net getWire]
-        lappend ripped $net
-    }
-}
-puts "nets ripped up for a second detailed route: [llength $ripped]"
-if {[llength $ripped]} {
-    detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_report
-}
+detailed_route -droute_end_iter 30 -verbose 1 -output_drc $lane_build/reports/5_route_drc.rpt
 check_antennas
 report_design_area
 
