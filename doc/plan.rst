@@ -261,15 +261,18 @@ registers feed the logic) and the ``scan_en`` net itself, all at 10 ns and for
 hold.
 
 Full scan uses ``SDFHx1`` flops, which have only a QN output, so chains invert
-at every stage. Each lane has four chains stitched in placement order, of 788
-and 789 flops in the placed lane. The top's own flops, about 14,700, make 19
+at every stage. Each lane has four chains stitched in placement order, of 796
+and 797 flops in the placed lane. The top's own flops, about 14,700, make 19
 chains of about 775, 2% shorter than a lane's. With 18 or 20 chains the lengths
 would differ by more than 3%. Lockup latches
 (``DLLx1``) sit where a chain leaves a lane and where it crosses between clock
 branches. The registers that hold ``test_mode`` and ``bist_mode`` (the
 synchronizers in the top and the static registers at each lane's boundary),
 the reset synchronizer and the TAP are kept off the chains, so the modes stay
-constant through shift and capture. In ``test_mode`` the reset synchronizer is
+constant through shift and capture. The nine ``tck`` registers of
+``rdec_test_sync`` that record which lanes a BIST run started are reset by
+``trst_n``, like the TAP, and stay off the chains with it, since no scan flop
+of the library has an asynchronous reset. In ``test_mode`` the reset synchronizer is
 bypassed, so the tester drives reset from ``rst_n``. Clock gates are ``ICGx1``
 with ``scan_en`` on their test enable.
 

@@ -51,7 +51,7 @@ set targets {
 }
 
 # Flops that stay off the chains, so that the test modes hold through capture
-set off_chain_pattern {(^|[./])u_(sync|static)_|(^|[./])u_(tap|reset_sync)[./]}
+set off_chain_pattern {(^|[./])u_(sync|static)_|(^|[./])u_(tap|reset_sync)[./]|(^|[./])u_test_sync[./][a-z_]+_tck_q}
 
 # Flow settings
 proc read_file {path} {
