@@ -131,3 +131,47 @@ the top's final database and did not run.
 
 The layout picture ``runs/img/lane_final.png`` is made from the GDS by
 ``flow/common/gds_image.py`` (``make lane-image``).
+
+Causes traced after the run
+---------------------------
+
+Each cause below was traced on this build's databases in scratch sessions.
+None of the fixes has been through a rebuild, routing or sign-off yet.
+
+* IR drop. The worst drop is on the M1 rails in the band above ``u_bank1``:
+  with no M2 rails, the 18 nm M1 rail alone carries the current between M5
+  straps 5.4 um apart. In OpenROAD's drop analysis from the same M6 pins
+  (default activity, so relative figures only), M2 rails over the M1 rails took
+  the drop from 1.10% / 1.31% to 0.55% / 0.65%, about 0.47% at sign-off's
+  load; halving the M5 pitch reached only 0.87% / 0.98%. Global route on the
+  clock-tree database still had no overflow with the M2 rails.
+* Shift hold. In shift, ``test_mode`` holds the bypass gates' enable at 1, and
+  OpenSTA passes no clock edge through such a gate, so the flow's shift mode
+  found no path to ``u_mbist.group_miss_q[3]/SI``. With ``test_mode`` left
+  free in shift, the path reads -38.7 ps (sign-off -39.2), and the flow's hold
+  repair mends it with 66 buffers.
+* Slew. The bypass registers' nets read up to 1.9 times their global-route
+  slew once extracted. A slew margin of 30% at global route brought 74 of the
+  79 pins under 224 ps there (218 buffers).
+* Port buffers. The flow has no ``buffer_ports`` step; ``in_valid`` drives a
+  clock gate's enable directly, and each ``scan_out`` shares its last flop's
+  net with an inverter.
+* Port skew. Only four port registers (``bist_start_q``, ``in_valid_q``,
+  ``rst_n_q``, ``credit_q``) hang on the ungated register tree, on leaves of
+  one level-2 buffer whose net spans 60 um; most port registers sit behind the
+  land input gate, which sets the mean. No fix found yet.
+* V1.S.3. All 40 markers sit at the ends of the V1 arrays under the M5 strap
+  pair, whose cuts are 3 and 15 nm off the M1 track grid, 27 nm corner to
+  corner from a router's pin via (rule 30 nm). Strap centres on the M1 track
+  grid put all 35,680 stack cuts on it.
+* Routing markers. The macros sit on the M4 grid with their top edge at
+  42.576 um, so an M2 track at 42.579 overlaps the macro obstruction and M3
+  tracks run flush against the west pin edges; the markers fall exactly on
+  these tracks. Thin routing obstructions on those tracks are the proposed fix.
+
+The lane's mutant draw now catches 27 of 30 with the bench's new lengths and
+window cases. Two survivors change only test-mode behaviour that no port shows
+(the program store's bypass fold, the lane's ``test_mode`` register stuck at
+0); for the other two (bank 0's write enable held during a read, land's
+pending flag) no port difference was found by reading the RTL, which is not a
+proof.

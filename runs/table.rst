@@ -134,3 +134,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 13 router markers, 40 DRC (sampled)
      - 2,805 cells, 12,175 die
+   * - 2026-12-24-top-route
+     - top
+     - GDS; sign-off stopped in netlist checks
+     - -106.4 (extracted, 182 nets without parasitics)
+     - not read
+     - -21.3
+     - 0
+     - 1 router marker
+     - 106,883 (with lanes, after the tree)

@@ -16,8 +16,10 @@ The placed top, as a cell density map: [runs/img/top_place.png](runs/img/top_pla
 The design is not signed off. The lane has been taken to GDS and through a
 full sign-off run, which failed on eight checks, each listed in
 `signoff/pending` and `tb/pending` (runs/2026-12-24-lane-route.rst). The top
-is routed by the committed flow with the lane's earlier views; its GDS and
-sign-off are in progress.
+reached GDS by the committed flow, but with the lane's earlier views and with
+extracted timing far from its global-route figures; its sign-off run stopped
+in the netlist checks on a naming fault that the flow has since fixed
+(runs/2026-12-24-top-route.rst).
 
 ## Targets against results
 
@@ -25,7 +27,7 @@ sign-off are in progress.
 |---|---|---|---|
 | Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist +12.1 ps (flow report), +12.1 ps at sign-off | runs/2026-12-24-lane-route.rst |
 | Hold at every corner (lane) | at least 0 | +1.0 ps at FF in the flow; shift -39.2 ps at FF at sign-off (pending) | runs/2026-12-24-lane-route.rst |
-| Lane sign-off | SIGNOFF PASS | FAIL: routing, lvs, drc, ir, slack, clocks, electrical, mutants (pending) | runs/2026-12-24-lane-route.rst |
+| Lane sign-off | SIGNOFF PASS | FAIL: routing, lvs, drc, ir, slack, clocks, electrical, mutants (pending; mutants since caught 27 of 30) | runs/2026-12-24-lane-route.rst |
 | Lane IR drop | 0.6% (lane share) | 0.947% VDD, 0.924% VSS (pending) | runs/2026-12-24-lane-route.rst |
 | Lane SLVT share | under 25% | 9.45% | runs/2026-12-24-lane-route.rst |
 | Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func and bist +39.2 ps | runs/2026-12-24-lane-route.rst |
@@ -34,16 +36,21 @@ sign-off are in progress.
 | Lane outline | about 2.5:1 | 172.4 x 68.9 um core (2.50:1) | runs/2026-12-23-clean-place.rst |
 | Input throughput, workload run | 32.0 bytes a cycle | 31.47 (pending) | runs/2026-12-23-throughput.rst |
 | Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-23-bench.rst |
-| Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 25 of 30 (pending) | runs/2026-12-24-lane-route.rst |
+| Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 27 of 30 | runs/2026-12-24-lane-route.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
+| Top global route | no overflow | 0 (M8 given to the router with no capacity) | runs/2026-12-24-top-route.rst |
+| Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 77.8 ps, 591.4 ps | runs/2026-12-24-top-route.rst |
+| Top setup and hold after routing | at least 0 | -106.4 ps setup, -21.3 ps hold (extracted, wrong SPEF on 182 clock nets; pending) | runs/2026-12-24-top-route.rst |
+| SLVT share (top) | under 25% | 11.50% | runs/2026-12-24-top-route.rst |
+| Scan chains (all) | within 3% | 775 to 797 flops (2.84%) on the final databases | runs/2026-12-24-top-route.rst |
 | Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func and bist +0.4 ps, shift +738 ps, trial global-route overflow 401 | runs/2026-12-23-clean-place.rst |
 | Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 32 um (die 416.2 x 327.5 um) | runs/2026-12-23-clean-place.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 37,714 | runs/2026-12-23-top-strips.rst |
 
-Targets not yet measured: the top after routing, skew and insertion across
-all partitions, the scaled IR drop of both levels, and the top's scan
-simulation on its final netlist.
+Targets not yet measured: skew and insertion across all partitions on the
+final databases, flat timing across the hierarchy, the scaled IR drop of both
+levels, and the top's scan simulation on its final netlist.
 
 ## Layout of the repository
 
