@@ -99,6 +99,73 @@ static drop estimate (PSM with its default sources and activity) is about 7%
 per rail, against the top's 1.8% share; it does not use the bump model that
 sign-off uses.
 
-The sign-off run on this build stopped in its netlist checks (rtl, structure,
-crossings, equiv) on the same naming fault: Yosys cannot read a netlist in
-which a cell and a net share the name ``clock_east_1``.
+``signoff run signoff/rdec_top.toml -j 8 --record`` on this build ended
+SIGNOFF FAIL after 43 minutes. Passed:
+lock, size, design, bench (16 of 16), coverage, mutants, grid, placement,
+corners, exceptions, constrained, sdc. Failed or could not run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - rtl, structure, crossings, equiv, power, ir, gatesim on the final
+       netlist
+     - could not run
+     - Yosys cannot read a netlist in which the cell ``clock_east_1`` and a
+       net share the name
+   * - parasitics
+     - 174 of 47,543 nets without parasitics
+     - the same misnamed clock nets
+   * - slack
+     - setup -106.4 ps (SS, func and bist, 192 endpoints in the merge);
+       hold -21.3 ps FF, -7.4 TT, -5.2 SS
+     - earlier lane views, clock nets without parasitics, extraction far from
+       global route
+   * - electrical
+     - 1,176 pins over 320 ps at SS, worst 475 ps
+     - no slew margin at global route
+   * - clocks
+     - port skew 96.4 ps (limit 50); clock slew 262 ps on the TAP's ``tck``
+       registers (limit 60)
+     - ``u_merge.out_beat_q[544]`` late; the ``tck`` net has no tree
+   * - macros
+     - lane LEF differs from the final lane abstract
+     - the top was built with the earlier abstract
+   * - lvs
+     - 3 shorts (``in_data`` pins of a lane, two groups of repair nets)
+     - not yet traced
+   * - routing
+     - 1 marker (M6 spacing at ``u_lane7``)
+     - a merge net against the lane's obstruction
+   * - drc
+     - 45 V1.S.3 markers in 278 of 1,386 windows
+     - not traced at the top; the lane's are in its strap via arrays
+   * - levels
+     - the lane's report says FAIL
+     - the lane's own misses
+
+The goal of 32 input bytes a cycle stays open at 31.47. The exceptions check
+passed, with the note that the ten-cycle paths to
+``scan_out`` still need the project's proof or assertion.
+
+Flat timing across the hierarchy (``make flat-timing FLAT_MODES=func
+FLAT_CORNERS=ss``, both final netlists, each lane's SPEF by path) ran on this
+build for the func mode at SS only; the other five sessions did not run.
+
+.. code-block:: text
+
+   PASS flat.func.ss.lanes 8/8
+   FAIL flat.func.ss.parasitics 174 nets without 0 nets without
+   FAIL flat.func.ss.setup wns -106.4 tns -6141.5 ps >=0
+   FAIL flat.func.ss.hold wns -9.6 tns -19.0 ps >=0
+   FAIL flat.func.ss.clock_skew 228.6 ps <100.0 ps
+   FAIL flat.func.ss.clock_insertion 10340.5 ps at u_tap.bist_mask[5]$_DFFE_NN0P_/CLK <600.0 ps
+
+The 174 nets without parasitics are the misnamed clock nets. The skew figure is
+between ``u_land.in_valid_q`` and the clock pin of a lane clock gate that it
+drives, 228.6 ps apart. The insertion figure is a fault of our own check: it
+takes the TAP's falling-edge registers on ``tck`` (10 ns period) into the
+core clock's insertion, so it cannot judge insertion until it keeps to
+``clk`` and to the edge each register uses.
