@@ -301,8 +301,12 @@ pin edges face a shared channel. The row buffers are nearest the port edge,
 then the default table and program store, then the banks. The macro row is 42 um
 deep, which leaves a 31 um band of logic along the other long edge and a region
 at the port edge. The ports are on the short edge that faces the spine, in M4.
-Lane signals use M1 to M5. The grid uses M1 rails, M5 straps (which also meet
-the macros' M4 supply pins) and M6 straps, and the lane's supply pins are on M6.
+Lane signals use M1 to M5. The grid uses M1 and M2 rails, M5 straps (which
+also meet the macros' M4 supply pins) and M6 straps, and the lane's supply pins
+are on M6. The M2 rails double the rails' conductance in the logic band above
+the macros, where the current runs along the rails between straps 5.4 um apart.
+With M1 rails alone, the lane's first sign-off run (2026-12-24) read 0.95% of drop
+against its 0.6% share.
 
 Top
 ~~~

@@ -24,6 +24,88 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets
 
+# Land input branch
+# Most of the registers at the ports are land's input registers, behind its input clock gate, and
+# the mean over all of them follows that branch. Port registers may spread by 50 ps about the
+# mean, so the branch is delayed by buffers ahead of the gate until it sits midway between the
+# earliest and the latest of the other port registers. The builder's trees differ from run to
+# run: one put the branch 32 ps early, the next 5 ps late.
+proc port_registers {net direction depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {($direction eq "fanout") != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[$master isSequential]} {
+            if {$direction eq "fanin" || [[$iterm getMTerm] getName] in {D SI}} {
+                lappend found $inst
+            }
+            continue
+        }
+        if {$depth == 0} continue
+        foreach other [$inst getITerms] {
+            set next [$other getNet]
+            if {$next eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
+            if {($direction eq "fanout" && [$other isOutputSignal])
+                || ($direction eq "fanin" && [$other isInputSignal])} {
+                lappend found {*}[port_registers $next $direction [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_arrivals {insts} {
+    set arrivals {}
+    foreach inst $insts {
+        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    return $arrivals
+}
+
+set gated {}
+set others {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "fanout" : "fanin"}]
+    foreach inst [port_registers $net $direction 6] {
+        if {[string match u_land.in_data_q* [$inst getName]]} {
+            dict set gated $inst 1
+        } else {
+            dict set others $inst 1
+        }
+    }
+}
+set ::clock_tree_built 1
+read_sdc flow/sdc/rdec_lane_flow.sdc
+estimate_parasitics -placement
+set gated_arrivals [clock_arrivals [dict keys $gated]]
+set other_arrivals [clock_arrivals [dict keys $others]]
+set gated_mean [expr {[tcl::mathop::+ {*}$gated_arrivals] / [llength $gated_arrivals]}]
+set middle [expr {([tcl::mathfunc::min {*}$other_arrivals] + [tcl::mathfunc::max {*}$other_arrivals]) / 2}]
+puts [format "land input branch: %d registers at %.1f ps, %d other port registers %.1f to %.1f ps" \
+    [llength $gated_arrivals] $gated_mean [llength $other_arrivals] \
+    [tcl::mathfunc::min {*}$other_arrivals] [tcl::mathfunc::max {*}$other_arrivals]]
+
+# BUFx2 (RVT) with its wire adds about 33 ps at SS
+set delays [expr {max(0, round(($middle - $gated_mean) / 33.0))}]
+for {set index 0} {$index < $delays} {incr index} {
+    set gate_clock [[$block findITerm u_land.u_gate_in.u_icg/CLK] getNet]
+    insert_buffer -net [$gate_clock getName] -load_pins u_land.u_gate_in.u_icg/CLK \
+        -buffer_cell BUFx2_ASAP7_75t_R -buffer_name clkdelay_land_in_$index \
+        -net_name clkdelay_land_in_${index}_out
+}
+estimate_parasitics -placement
+set gated_arrivals [clock_arrivals [dict keys $gated]]
+puts [format "land input branch: %d delay buffers, registers now at %.1f ps" $delays \
+    [expr {[tcl::mathop::+ {*}$gated_arrivals] / [llength $gated_arrivals]}]]
+
 # Legal placement of the tree
 join_channel_groups
 detailed_placement

@@ -1,4 +1,4 @@
-# Lane power grid: M1 rails, M5 and M6 straps, supply pins on M6
+# Lane power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
 
 set lane_input 2_scan
 source flow/lane/setup.tcl
@@ -16,8 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # in the deck, 34 nm in the LEF).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 pair (0.312 um wide) goes where it stands furthest from every macro's pin edge, on a
-# 24 nm step: a strap beside a pin edge, with its via stack to each M1 rail above the macro,
+# M2 rails over the M1 rails halve the static drop in the logic band above the macros, where the
+# M1 rails alone carried the current between straps. They take the M2 track on each row edge.
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# The M5 pair (0.336 um wide) goes where it stands furthest from every macro's pin edge: a strap
+# beside a pin edge, with its via stack to each M1 rail above the macro,
 # leaves the channel's wires no way round the macro's corner (detailed routing of an earlier
 # grid, with the pair's first strap centred 0.3 um into the core, kept five spacing and short
 # markers there through thirty iterations).
@@ -37,14 +40,17 @@ set nm [expr {[$block getDbUnitsPerMicron] / 1000.0}]
 set core_x [expr {[[$block getCoreArea] xMin] / $nm}]
 set best_offset 0
 set best_clearance -1
-for {set step 0} {$step < 225} {incr step} {
+# Each strap's centre is on an M1 track (9 nm and a multiple of 36 nm from the core's edge), so
+# the V1 cuts of its via stacks line up with the router's pin vias. Cuts 3 and 15 nm off that
+# grid stood 27 nm corner to corner from a pin via on the next track above a rail (V1.S.3).
+for {set step 0} {$step < 150} {incr step} {
     # The offset is the first strap's centre from the core's edge; the pair spans 60 nm left
-    # of it to 252 nm right of it
-    set offset [expr {$step * 24}]
+    # of it to 276 nm right of it
+    set offset [expr {9 + $step * 36}]
     set clearance 5400
     foreach edge [pin_edges $block] {
         set from_pair [expr {round($edge / $nm - $core_x - $offset + 60) % 5400}]
-        set gap [expr {$from_pair <= 312 ? 0 : min($from_pair - 312, 5400 - $from_pair)}]
+        set gap [expr {$from_pair <= 336 ? 0 : min($from_pair - 336, 5400 - $from_pair)}]
         set clearance [expr {min($clearance, $gap)}]
     }
     if {$clearance > $best_clearance} {
@@ -56,10 +62,11 @@ puts "M5 strap offset [expr {$best_offset / 1000.0}] um, [expr {$best_clearance 
 if {$best_clearance < 800} {
     error "no M5 strap offset keeps 0.8 um from every macro pin edge"
 }
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 \
     -offset [expr {$best_offset / 1000.0}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macros, in their two orientations

@@ -28,6 +28,11 @@ foreach {west east} {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 
+# Port buffers
+# Every port meets a buffer first, outputs too, since the chains end on scan_out. Inputs held by
+# the flow mode's case analysis (test_mode, bist_mode) are left as they are.
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+
 # Electrical repair and legal placement
 # The legalizer keeps other cells out of a channel, so the repair buffers that the placer left
 # in a channel or over its macros join the channel's group. Cells in the 6 um above a channel stay

@@ -46,22 +46,29 @@ proc join_channel_groups {} {
 # mode's case analysis on it, so that goes first. The clock keeps its name, so each port keeps its
 # reference pin, and the flow mode's multicycle paths from scan_en stay in force in the other
 # modes, where they leave hold as it is.
+# In shift, test_mode holds the macro bypass gates' ENA at 1, and OpenSTA passes no clock edge
+# through a gate whose enable is held at 1, which would leave the bypass registers' chain paths
+# untimed. So test_mode is left free in shift.
 proc read_mode {mode} {
     unset_case_analysis [get_ports scan_en]
     read_sdc flow/sdc/rdec_lane_$mode.sdc
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports test_mode]
+        unset_case_analysis [get_pins u_static_test*/QN]
+    }
 }
 
 # Slew and capacitance in every mode
 # A net that case analysis holds in one mode is left alone there, so every mode has its turn.
 # The static test registers' outputs are held in every mode, so their nets get a pass with the
-# case analysis off.
-proc repair_design_modes {} {
+# case analysis off. The margin is in percent of the slew limit.
+proc repair_design_modes {{slew_margin 0}} {
     foreach mode {shift bist flow} {
         read_mode $mode
-        repair_design
+        repair_design -slew_margin $slew_margin
     }
     unset_case_analysis [get_pins u_static_*/QN]
-    repair_design
+    repair_design -slew_margin $slew_margin
     read_mode flow
 }
 

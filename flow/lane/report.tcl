@@ -13,6 +13,11 @@ if {$stage ne "3_place"} {
     set ::clock_tree_built 1
 }
 read_sdc flow/sdc/rdec_lane_$mode.sdc
+# Shift frees test_mode, as the flow's repair does, so that the macro bypass gates pass the clock
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_pins u_static_test*/QN]
+}
 if {[file exists $lane_build/$stage.spef]} {
     read_spef $lane_build/$stage.spef
 } else {

@@ -12,12 +12,36 @@ read_sdc flow/sdc/rdec_lane_flow.sdc
 # M5, where its wire estimate was made.
 # Nets from the macro channels climb the channel and turn along the band above the macros, and
 # the row buffers' nets turn east there towards the ports. At 0.25 on every layer that turn
-# overflowed; more of M2 and M4 (the horizontal layers) cleared it at global route.
+# overflowed; more of M2 and M4 (the horizontal layers) cleared it at global route. With a buffer
+# on every port, the port nets overflowed M4 near the port edge by 18 at an adjustment of 0.05.
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.20
+
+# Blockages at the macro edges
+# The M2 track 3 nm above the macros' top edge overlaps their obstruction, an M4 track touches it,
+# and a via on the last M3 track beside a side edge leaves its M2 and M4 line ends 13 nm from the
+# obstruction. The router took these tracks at the channel mouths and kept the markers through
+# thirty iterations, so thin blockages close them. Each M2 and M4 strip is 4 nm tall, and each M3
+# strip 30 nm wide, which leaves the next track clear.
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round(0.004 * $dbu)}]
+set side [expr {round(0.030 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach layer {M2 M4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]
+    }
+    set m3 [[ord::get_db_tech] findLayer M3]
+    odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $side}] [$box yMin] \
+        [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $m3 [$box xMax] [$box yMin] \
+        [expr {[$box xMax] + $side}] [$box yMax]
+}
 
 # Channel groups
 # The resizer legalizes its own buffers at global route, before they can join a group, and a
@@ -39,8 +63,10 @@ global_route -congestion_iterations 30 -verbose \
 # Repair on global-route parasitics
 # Slew first, then timing, each followed by legal placement and a reroute of the nets it touched,
 # so that timing repair sees the slew buffers where they will stay.
+# Slew is repaired to 70% of the limit. Nets of the bypass registers (SDFHx1, five loads across a
+# channel) read up to 1.9 times their global-route slew once extracted, and up to 369 ps at SS.
 estimate_parasitics -global_routing
-repair_design_modes
+repair_design_modes 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $lane_build/reports/5_route_congestion_design.rpt
