@@ -487,6 +487,11 @@ number wins.
 
 A BIST run clears the slot valid bits, because it overwrites every macro.
 
+With both MODE bits set, every macro read returns the macro's test-mode bypass
+register, which does not change while the functional logic is held in reset. A
+BIST run then reports a failure at address 0 in every lane that it starts, and
+the failing macro is not defined.
+
 Lane ports
 ----------
 

@@ -23,6 +23,8 @@ SIM_LANE_SCAN_DIR ?= $(SIM_BUILD)/lane_scan
 SIM_TOP_SCAN_DIR ?= $(SIM_BUILD)/top_scan
 SIM_BIST_DIR ?= $(SIM_BUILD)/bist
 SIM_RESET_DIR ?= $(SIM_BUILD)/reset
+SIM_LANE_SCAN_ARGS ?=
+SIM_TOP_SCAN_ARGS ?=
 SIM_BIST_ARGS ?= +stuck_lane=5 +stuck_macro=3 +stuck_addr=167 +stuck_bit=41
 SIM_RESET_ARGS ?=
 
@@ -51,7 +53,7 @@ lane-scan-sim: $(SIM_LANE_NETLIST) $(SIM_LANE_CHAINS)
 	$(PYTHON) flow/check/scan_chains.py --chains $(SIM_LANE_CHAINS) --netlist $(SIM_LANE_SCAN_DIR)/netlist.v \
 		--top rdec_lane --out $(SIM_LANE_SCAN_DIR)/chains.svh
 	$(call sim_run,$(SIM_LANE_SCAN_DIR),rdec_lane_scan_tb,tb/netlist/rdec_lane_scan_tb.sv \
-		$(SIM_LANE_SCAN_DIR)/netlist.v $(SIM_MACROS))
+		$(SIM_LANE_SCAN_DIR)/netlist.v $(SIM_MACROS),$(SIM_LANE_SCAN_ARGS))
 
 # Top scan: every chain of the top's list, lane chains included. With SIM_TOP=rtl, which has no
 # chains of its own, only the lane chains on scan bits 0 to 31.
@@ -63,7 +65,7 @@ top-scan-sim: $(SIM_TOP_SOURCES) $(SIM_LANE_NETLIST) $(SIM_LANE_CHAINS) $(if $(f
 		$(if $(filter rtl,$(SIM_TOP)),--lanes 8,--chains $(SIM_TOP_CHAINS)) \
 		--netlist $(SIM_TOP_SCAN_DIR)/top.v $(SIM_TOP_SCAN_DIR)/lane.v --top rdec_top --out $(SIM_TOP_SCAN_DIR)/chains.svh
 	$(call sim_run,$(SIM_TOP_SCAN_DIR),rdec_top_scan_tb,tb/netlist/rdec_top_scan_tb.sv \
-		$(SIM_TOP_SCAN_DIR)/top.v $(SIM_TOP_SCAN_DIR)/lane.v $(SIM_MACROS))
+		$(SIM_TOP_SCAN_DIR)/top.v $(SIM_TOP_SCAN_DIR)/lane.v $(SIM_MACROS),$(SIM_TOP_SCAN_ARGS))
 
 # Memory BIST through the TAP, one macro with a stuck cell
 bist-netlist-sim: $(SIM_TOP_SOURCES) $(SIM_LANE_NETLIST)
@@ -83,8 +85,8 @@ reset-4state: $(SIM_TOP_SOURCES) $(SIM_LANE_NETLIST)
 
 # Planted faults
 # Each run must fail on the line named beside it: a chain list with one flop of chain 2 left
-# out, macro models without the stuck cell that the bench expects, and a power-up without
-# rst_n. The runs stay in build/sim/faults.
+# out, a lane scan whose clk runs at 5 ns, macro models without the stuck cell that the bench
+# expects, and a power-up without rst_n. The runs stay in build/sim/faults.
 SIM_FAULTS := $(SIM_BUILD)/faults
 
 # $(call sim_fault,NAME,MAKE ARGUMENTS,EXPECTED LINE)
@@ -104,6 +106,8 @@ sim-faults: $(SIM_LANE_CHAINS)
 	awk '$$1 != 2 || ++kept != 100' $(SIM_LANE_CHAINS) >$(SIM_FAULTS)/chains_short.txt
 	$(call sim_fault,lane_chain_short,lane-scan-sim SIM_LANE_CHAINS=$(SIM_FAULTS)/chains_short.txt \
 		SIM_LANE_SCAN_DIR=$(SIM_FAULTS)/lane_chain_short,^FAIL chain 2: scan_out is)
+	$(call sim_fault,lane_scan_fast_clock,lane-scan-sim SIM_LANE_SCAN_DIR=$(SIM_FAULTS)/lane_scan_fast_clock \
+		SIM_LANE_SCAN_ARGS=+shift_half_ns=2.5,^FAIL scan_out sampled)
 	$(call sim_fault,bist_not_stuck,bist-netlist-sim SIM_BIST_DIR=$(SIM_FAULTS)/bist_not_stuck \
 		SIM_BIST_ARGS="+stuck_lane=5 +stuck_macro=3 +stuck_addr=167 +stuck_bit=-1",^FAIL lane 5 status)
 	$(call sim_fault,reset_skipped,reset-4state SIM_RESET_DIR=$(SIM_FAULTS)/reset_skipped \

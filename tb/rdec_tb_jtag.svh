@@ -115,6 +115,34 @@ task automatic enter_bist(input logic [1:0] previous);
   bist_quiet = 1'b1;
 endtask
 
+// BIST with test_mode also set. Every read returns the macro's bypass register, which holds
+// still while the functional logic is in reset, so the reads of address 0 in the second and
+// third March elements expect opposite values and every lane fails at address 0.
+task automatic bypass_bist();
+  logic [127:0] status;
+  logic [15:0] field;
+
+  write_mode(2'b11, 2'b00);
+  stream_exempt = 1'b1;
+  check_mode = CHECK_OFF;
+  repeat (SYNC_CYCLES)
+    @(posedge clk);
+  #(period_ns / 10.0);
+  driver_stop = 1'b1;
+  bist_quiet = 1'b1;
+  timed_bist(8'hFF, status);
+  for (int lane = 0; lane < LANES; lane++) begin
+    field = status[16*lane +: 16];
+    if (field[1:0] != 2'b11 || field[12:5] != 8'd0)
+      fail($sformatf("BIST with test_mode: lane %0d status %04h, expected a failure at address 0", lane, field));
+  end
+  write_mode(2'b00, 2'b11);
+  bist_quiet = 1'b0;
+  wait (!driver_busy);
+  clear_frames();
+  stream_exempt = 1'b0;
+endtask
+
 task automatic leave_bist();
   write_mode(2'b00, 2'b10);
   bist_quiet = 1'b0;

@@ -211,6 +211,8 @@ task automatic run_bist_test();
   timed_bist_pass();
   leave_bist();
   wait_ready("leaving BIST");
+  bypass_bist();
+  wait_ready("leaving BIST with test_mode");
 
   // BIST entered in mid-traffic; the first block after it finds its slot invalid
   load_case("reset_pre");

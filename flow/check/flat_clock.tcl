@@ -19,35 +19,91 @@ proc clock_result {name pass value limit} {
 unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 
-# Arrival at every register and SRAM clock pin, by partition
-# Registers whose clock the mode stops (the SRAM bypass registers outside test) have no arrival and are left out.
+# Active edge of each register cell
+# A register's edge is the clock pin transition at which its data input is checked for setup: the rising edge of a
+# flop or an SRAM, the closing edge of a latch (rising for the lockup latches), the falling edge of a negative-edge
+# flop. The first setup check in the cell's arcs from its clock pin names it.
+set active_edges {}
+
+proc active_edge {pin} {
+    global active_edges
+    set cell [get_property [$pin instance] ref_name]
+    if {![dict exists $active_edges $cell]} {
+        sta::redirect_string_begin
+        report_edges -from $pin
+        set edge ""
+        set setup 0
+        foreach line [split [sta::redirect_string_end] \n] {
+            if {[regexp {^\S+ -> \S+ (.*)$} $line -> role]} {
+                set setup [expr {$role eq "setup"}]
+            } elseif {$setup && [regexp {^\s+(\^|v) -> } $line -> edge]} {
+                break
+            }
+        }
+        if {$edge eq ""} {
+            error "no setup check from the clock pin of $cell at [get_full_name $pin]"
+        }
+        dict set active_edges $cell [dict get {^ rise v fall} $edge]
+    }
+    return [dict get $active_edges $cell]
+}
+
+# Latency of every register and SRAM clock pin, by clock and partition
+# report_arrival gives each clock edge's arrival at the pin, rise and fall, as min:max. A pin's latency is the
+# arrival of its active transition less the time of the source edge that causes it, so the TAP's registers on
+# the falling edge of tck count from that edge and never join the core clock's figures. Both clocks keep the default
+# waveform, so a falling source edge comes half a period after the rising one. Pins that the mode stops (the SRAM
+# bypass registers outside test) have no arrival and are left out.
 set sinks {}
+set tap_sinks {}
 set srams {}
 set stopped 0
+set edge_times {}
+foreach clock [all_clocks] {
+    set period [get_property $clock period]
+    dict set edge_times [get_name $clock] [list ^ 0.0 v [expr {$period / 2.0}]]
+}
 foreach pin [all_registers -clock_pins] {
     set full [get_full_name $pin]
-    set partition [expr {[regexp {^(u_lane\d+)/} $full -> lane] ? $lane : "top"}]
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        error "no clock arrival at $full"
+    set transition [active_edge $pin]
+    sta::redirect_string_begin
+    report_arrival $pin
+    set latencies {}
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock source rise_min rise_max fall_min \
+            fall_max]} continue
+        set early [set ${transition}_min]
+        set late [set ${transition}_max]
+        if {![string is double -strict $late]} continue
+        set shift [dict get $edge_times $clock $source]
+        dict set latencies $clock [list [expr {$early - $shift}] [expr {$late - $shift}]]
     }
-    if {$arrival < -1e6} {
+    if {[dict exists $latencies clk]} {
+        set partition [expr {[regexp {^(u_lane\d+)/} $full -> lane] ? $lane : "top"}]
+        dict lappend sinks $partition [list {*}[dict get $latencies clk] $full]
+        if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+            dict incr srams $partition
+        }
+    } elseif {[dict exists $latencies tck]} {
+        lappend tap_sinks [list {*}[dict get $latencies tck] $full]
+    } elseif {![dict size $latencies]} {
         incr stopped
-        continue
-    }
-    dict lappend sinks $partition [list $arrival $full]
-    if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
-        dict incr srams $partition
+    } else {
+        error "$full is clocked by [dict keys $latencies], neither clk nor tck"
     }
 }
 puts "  $stopped register clock pins with the clock stopped in this mode"
+if {![dict size $sinks]} {
+    error "no register clock pin has an arrival of clk"
+}
 set latest {0 none}
 foreach partition [lsort -dictionary [dict keys $sinks]] {
-    set arrivals [lsort -real -index 0 [dict get $sinks $partition]]
-    lassign [lindex $arrivals 0] early early_pin
-    lassign [lindex $arrivals end] late late_pin
+    set by_early [lsort -real -index 0 [dict get $sinks $partition]]
+    set by_late [lsort -real -index 1 [dict get $sinks $partition]]
+    lassign [lindex $by_early 0] early unused early_pin
+    lassign [lindex $by_late end] unused late late_pin
     set count [expr {[dict exists $srams $partition] ? [dict get $srams $partition] : 0}]
-    puts [format "  %-8s %6d sinks (%d SRAM)  %6.1f to %6.1f ps  (%s, %s)" $partition [llength $arrivals] $count \
+    puts [format "  %-8s %6d sinks (%d SRAM)  %6.1f to %6.1f ps  (%s, %s)" $partition [llength $by_early] $count \
         $early $late $early_pin $late_pin]
     if {$late > [lindex $latest 0]} {
         set latest [list $late $late_pin]
@@ -56,6 +112,14 @@ foreach partition [lsort -dictionary [dict keys $sinks]] {
 set sram_pins [tcl::mathop::+ 0 {*}[dict values $srams]]
 if {$sram_pins != 6 * $lanes} {
     error "$sram_pins SRAM clock pins among the sinks, [expr {6 * $lanes}] expected"
+}
+
+# TAP clock, for the record only
+if {[llength $tap_sinks]} {
+    lassign [lindex [lsort -real -index 0 $tap_sinks] 0] early unused early_pin
+    lassign [lindex [lsort -real -index 1 $tap_sinks] end] unused late late_pin
+    puts [format "NOTE flat.%s.tck_tree %d sinks, %.1f to %.1f ps from the edge of tck that each uses (%s, %s)" \
+        $name [llength $tap_sinks] $early $late $early_pin $late_pin]
 }
 
 # Skew between registers that exchange data
@@ -86,7 +150,7 @@ foreach side {setup hold} {
 set skew [tcl::mathfunc::max {*}$skews]
 clock_result flat.$name.clock_skew [expr {$skew < $skew_limit}] [format "%.1f ps" $skew] "<$skew_limit ps"
 
-# Insertion: the latest arrival from the clk port, whose source latency is zero
+# Insertion: the latest latency from the clk port, whose source latency is zero
 lassign $latest insertion insertion_pin
 clock_result flat.$name.clock_insertion [expr {$insertion < $insertion_limit}] \
     [format "%.1f ps at %s" $insertion $insertion_pin] "<$insertion_limit ps"

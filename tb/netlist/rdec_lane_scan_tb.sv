@@ -41,7 +41,7 @@ rdec_lane dut (
 `include "tb/netlist/rdec_scan.svh"
 
 initial
-  forever #(SHIFT_HALF_NS) clk = ~clk;
+  shift_clock();
 
 // The lane's static test_mode register takes the pin on the first shift edge and is off the chains
 initial

@@ -3,6 +3,10 @@
 localparam real SHIFT_HALF_NS = 5.0;
 localparam real SAMPLE_NS = 1.0;
 localparam int MISMATCH_LIMIT = 10;
+localparam real SCAN_PERIOD_MIN_NS = 10.0;
+localparam real SCAN_OUTSIDE_SHARE = 0.4;
+
+real shift_half_ns = SHIFT_HALF_NS;
 
 // What every flop holds, as the chain list predicts it
 logic [FLOPS-1:0] model;
@@ -29,6 +33,65 @@ function automatic logic chain_output(input int chain);
   return model[last] ^ FLOP_INVERTS[last];
 endfunction
 
+// Shift clock, 10 ns unless +shift_half_ns= says otherwise
+task automatic shift_clock();
+  void'($value$plusargs("shift_half_ns=%f", shift_half_ns));
+  forever #(shift_half_ns) clk = ~clk;
+endtask
+
+// Reading scan_out
+// The func and bist constraints give the paths to scan_out ten cycles at 1 ns, which holds only because the
+// tester reads scan_out in shift and capture alone. So every sample must come with test_mode set, with scan_en
+// high or in the capture cycle, with clk at 10 ns or slower, and inside the shift constraints' window: no earlier
+// than 60% of the cycle after the rising edge that launched the bit (40% of the period is outside), and with the
+// next rising edge at least 10 ns after that one. A lockup latch at a chain's end passes its bit on the falling
+// edge in between, which the shift constraints time to the same rising edge.
+realtime rise_last = -1.0;
+realtime rise_before = -1.0;
+realtime sampled_launch = -1.0;
+logic scan_en_at_rise = 1'b0;
+int sample_faults = 0;
+
+// Only the first few faulty samples are printed, and every one counts
+task automatic sample_fault(input string message);
+  sample_faults++;
+  if (sample_faults <= MISMATCH_LIMIT)
+    fail(message);
+  else
+    failures++;
+endtask
+
+always @(posedge clk) begin
+  if (sampled_launch >= 0.0 && $realtime - sampled_launch < SCAN_PERIOD_MIN_NS)
+    sample_fault($sformatf("scan_out sampled in a cycle of %.2f ns, under %.1f ns", $realtime - sampled_launch,
+                           SCAN_PERIOD_MIN_NS));
+  sampled_launch = -1.0;
+  rise_before = rise_last;
+  rise_last = $realtime;
+  scan_en_at_rise = scan_en;
+end
+
+task automatic sample_scan_out(output logic [CHAINS-1:0] bits);
+  realtime period;
+  realtime since_rise;
+
+  period = rise_last - rise_before;
+  since_rise = $realtime - rise_last;
+  if (test_mode !== 1'b1)
+    sample_fault($sformatf("scan_out sampled at %.2f ns with test_mode %b", $realtime, test_mode));
+  if (scan_en !== 1'b1 && scan_en_at_rise !== 1'b1)
+    sample_fault($sformatf("scan_out sampled at %.2f ns outside shift and capture", $realtime));
+  if (rise_last < 0.0)
+    sample_fault($sformatf("scan_out sampled at %.2f ns before the first clk edge", $realtime));
+  else if (rise_before >= 0.0 && period < SCAN_PERIOD_MIN_NS)
+    sample_fault($sformatf("scan_out sampled at %.2f ns with clk at %.2f ns", $realtime, period));
+  else if (rise_before >= 0.0 && since_rise < (1.0 - SCAN_OUTSIDE_SHARE) * period)
+    sample_fault($sformatf("scan_out sampled %.2f ns after the clk edge, before the %.2f ns that shift gives it",
+                           since_rise, (1.0 - SCAN_OUTSIDE_SHARE) * period));
+  sampled_launch = rise_last;
+  bits = scan_out;
+endtask
+
 function automatic logic [CHAINS-1:0] random_bits();
   logic [CHAINS-1:0] bits;
   for (int chain = 0; chain < CHAINS; chain++)
@@ -40,17 +103,20 @@ endfunction
 // model just before the rising edge, and the model shifts with that edge. Where the model
 // holds an unknown bit, scan_out is only recorded.
 task automatic shift_cycle(input logic [CHAINS-1:0] bits, input int shifts);
+  logic [CHAINS-1:0] observed;
+
   @(negedge clk);
   scan_en = 1'b1;
   scan_in = bits;
-  #(SHIFT_HALF_NS - SAMPLE_NS);
+  #(shift_half_ns - SAMPLE_NS);
+  sample_scan_out(observed);
   for (int chain = 0; chain < CHAINS; chain++) begin
     if (shifts == chain_length(chain))
-      at_length[chain] = scan_out[chain];
-    if (chain_output(chain) !== 1'bx && scan_out[chain] !== chain_output(chain)) begin
+      at_length[chain] = observed[chain];
+    if (chain_output(chain) !== 1'bx && observed[chain] !== chain_output(chain)) begin
       mismatches++;
       if (mismatches <= MISMATCH_LIMIT)
-        $display("chain %0d after %0d shifts: scan_out %b, expected %b", chain, shifts, scan_out[chain],
+        $display("chain %0d after %0d shifts: scan_out %b, expected %b", chain, shifts, observed[chain],
                  chain_output(chain));
     end
   end
@@ -165,7 +231,7 @@ task automatic capture_cycle(input logic check_bypass);
 
   @(negedge clk);
   scan_en = 1'b0;
-  #(SHIFT_HALF_NS - SAMPLE_NS);
+  #(shift_half_ns - SAMPLE_NS);
   flop_d(d_pins);
   for (int macro = 0; macro < MACROS; macro++) begin
     macro_pins(macro, wdata, addr, ce, we);

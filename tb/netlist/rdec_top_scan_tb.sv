@@ -9,6 +9,8 @@ module rdec_top_scan_tb;
 
 logic [CHAINS-1:0] scan_in = '0;
 wire  [CHAINS-1:0] scan_out;
+// test_mode as the core sees it, once MODE has crossed into clk
+logic              test_mode = 1'b0;
 
 `include "tb/netlist/rdec_top_ports.svh"
 `include "tb/netlist/rdec_scan.svh"
@@ -18,7 +20,7 @@ localparam int RESET_CYCLES = 8;
 localparam int SYNC_CYCLES = 8;
 
 initial
-  forever #(SHIFT_HALF_NS) clk = ~clk;
+  shift_clock();
 
 initial begin
   #3.3;
@@ -45,6 +47,7 @@ initial begin
   write_mode(2'b01, 2'b00);
   repeat (SYNC_CYCLES)
     @(posedge clk);
+  test_mode = 1'b1;
   scan_test("top scan");
 end
 
