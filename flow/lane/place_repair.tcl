@@ -29,9 +29,35 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 
 # Port buffers
-# Every port meets a buffer first, outputs too, since the chains end on scan_out. Inputs held by
-# the flow mode's case analysis (test_mode, bist_mode) are left as they are.
-buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+# A port whose net reaches more than one pin gets a buffer beside it, so that each port meets one
+# cell (in_valid drives a clock gate and logic, each scan_out shares its last flop's net). A
+# buffer on every port (buffer_ports) put 355 buffers in a column at the port edge, and detailed
+# routing there kept about 1,600 markers after four iterations.
+set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"
+        || [llength [$net getITerms]] < 2} continue
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block $master port_buffer_$buffered]
+    set port_net [odb::dbNet_create $block port_buffer_${buffered}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "port buffer on $name"
+    incr buffered
+}
+puts "$buffered port buffers"
 
 # Electrical repair and legal placement
 # The legalizer keeps other cells out of a channel, so the repair buffers that the placer left

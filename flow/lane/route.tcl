@@ -12,12 +12,11 @@ read_sdc flow/sdc/rdec_lane_flow.sdc
 # M5, where its wire estimate was made.
 # Nets from the macro channels climb the channel and turn along the band above the macros, and
 # the row buffers' nets turn east there towards the ports. At 0.25 on every layer that turn
-# overflowed; more of M2 and M4 (the horizontal layers) cleared it at global route. With a buffer
-# on every port, the port nets overflowed M4 near the port edge by 18 at an adjustment of 0.05.
+# overflowed; more of M2 and M4 (the horizontal layers) cleared it at global route.
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.20
 
 # Blockages at the macro edges
