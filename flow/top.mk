@@ -13,7 +13,7 @@ TOP_LANE_LIB ?= $(TOP_LANE_VIEWS)/rdec_lane_ss.lib
 TOP_VIEWS := $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 
 TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB=$(TOP_LANE_LIB) \
-	openroad -no_init -no_splash -threads 6 -exit
+	openroad -no_init -no_splash -threads 7 -exit
 TOP_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/top/image.tcl >$(TOP_BUILD)/image.log 2>&1
 
@@ -24,7 +24,7 @@ TOP_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 # platform sets DONT_USE_CELLS itself, so our list goes on make's command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(abspath $(TOP_BUILD)/orfs) NUM_CORES=6 \
+	DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(abspath $(TOP_BUILD)/orfs) NUM_CORES=7 \
 	TOP_VERILOG="$(abspath $(TOP_VERILOG))" TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
 	TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/rdec_top/base
@@ -63,7 +63,7 @@ top-floorplan: $(TOP_BUILD)/2_pdn.odb
 
 # Placement, congestion, the placed timing of each mode and a picture
 # report.tcl fails the func run when the worst setup slack is below the placed gate of -50 ps.
-$(eval $(call stamp,$(TOP_BUILD)/3_place.stamp,$(TOP_BUILD)/2_pdn.odb flow/top/load.tcl flow/top/place.tcl flow/top/report.tcl $(TOP_SDC),))
+$(eval $(call stamp,$(TOP_BUILD)/3_place.stamp,$(TOP_BUILD)/2_pdn.odb flow/top/load.tcl flow/top/parasitics.tcl flow/top/repair.tcl flow/top/place.tcl flow/top/report.tcl $(TOP_SDC),))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
 	mkdir -p $(TOP_BUILD)/reports
@@ -80,7 +80,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 # named by their full path here, so that a top target never starts a lane stage: one that is missing stops make.
 TOP_LANE_CHAINS ?= $(abspath $(LANE_BUILD)/reports/3_scan_chains.txt)
 
-$(eval $(call stamp,$(TOP_BUILD)/3_scan.stamp,$(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS) flow/top/load.tcl flow/top/branches.tcl flow/top/repair.tcl flow/top/stitch.tcl $(TOP_SDC),))
+$(eval $(call stamp,$(TOP_BUILD)/3_scan.stamp,$(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS) flow/top/load.tcl flow/top/parasitics.tcl flow/top/branches.tcl flow/top/repair.tcl flow/top/stitch.tcl $(TOP_SDC),))
 $(TOP_BUILD)/3_scan.stamp: $(TOP_BUILD)/3_place.odb $(TOP_LANE_CHAINS)
 
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.stamp
@@ -91,7 +91,7 @@ top-scan: $(TOP_BUILD)/3_scan.odb
 # The stages from the clock tree on time the slow and fast corners, each with the lane's view of that corner.
 TOP_CORNER_VIEWS := $(foreach corner,ss ff tt,$(TOP_LANE_VIEWS)/rdec_lane_$(corner).lib)
 TOP_STAGE_OPENROAD := TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) $(TOP_OPENROAD)
-TOP_STAGE_TCL := flow/top/corners.tcl flow/top/branches.tcl flow/top/repair.tcl
+TOP_STAGE_TCL := flow/top/corners.tcl flow/top/parasitics.tcl flow/top/branches.tcl flow/top/repair.tcl
 
 # Clock tree: trunk, H-tree to the lanes, branches matched to the lanes' latency; repair in every mode
 $(eval $(call stamp,$(TOP_BUILD)/4_cts.stamp,$(TOP_BUILD)/3_scan.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/cts.tcl $(TOP_SDC),))

@@ -143,3 +143,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 1 router marker
      - 106,883 (with lanes, after the tree)
+   * - 2026-12-24-lane-closure (every port buffered)
+     - lane
+     - detailed route, stopped at the 17th iteration
+     - +0.6 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0 (M4 adjustment 0)
+     - 917 router markers at the 16th iteration
+     - 6,694 (56%, after the tree)

@@ -32,7 +32,6 @@ foreach corner $top_corners {
 }
 
 # Design, constraints of one mode (none for an empty mode) and wire parasitics
-# The platform estimates clock wires at 51 ohm/um. The top's tree runs long on the upper layers, and M7 has 12.5.
 proc load_top {source {mode func}} {
     global platform
     read_db $source
@@ -40,6 +39,6 @@ proc load_top {source {mode func}} {
         read_sdc flow/sdc/rdec_top_$mode.sdc
     }
     source $platform/setRC.tcl
-    set_wire_rc -clock -layer M7
+    source flow/top/parasitics.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 }

@@ -248,6 +248,70 @@ foreach name [dict keys $zone_nets] {
     delete_clock [get_clocks $name]
 }
 
+# TAP clock leaves
+# The TAP's registers lie along the lanes' BIST pins, and the tree builder left tck leaves of up to 150 um on M2 and M3:
+# 262 ps of clock slew at TT against a limit of 60. A second clock_tree_synthesis for tck alone stops with CTS-0065 in
+# this session, so each tck leaf that spans more than 25 um is split by halves into groups of at most 8 registers
+# within 25 um, and each group gets a buffer at its middle.
+set tap_span [expr {25 * $dbu}]
+
+proc span {iterms} {
+    set xs [lmap iterm $iterms {lindex [centre [$iterm getBBox]] 0}]
+    set ys [lmap iterm $iterms {lindex [centre [$iterm getBBox]] 1}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc tap_groups {iterms} {
+    lassign [span $iterms] width height
+    if {($width + $height <= $::tap_span && [llength $iterms] <= 8) || [llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [centre [$iterm getBBox]] $axis]}]]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [tap_groups [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]] \
+        [tap_groups [lmap item [lrange $sorted $half end] {lindex $item 0}]]]
+}
+
+set pending [list [[$block findBTerm tck] getNet]]
+set tap_leaves {}
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    if {$net eq "NULL"} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|INV)} [$master getName]]} {
+            lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[$master isSequential] && ![$master isBlock]} {
+            lappend registers $iterm
+        }
+    }
+    if {[llength $registers] > 1} {
+        dict set tap_leaves [$net getName] $registers
+    }
+}
+set tap_buffers 0
+dict for {name registers} $tap_leaves {
+    set groups [tap_groups $registers]
+    if {[llength $groups] < 2} continue
+    set net [$block findNet $name]
+    foreach group $groups {
+        set points [lmap iterm $group {centre [$iterm getBBox]}]
+        set output [add_buffer tap_clock_leaf_$tap_buffers BUFx4f_ASAP7_75t_SL \
+            [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]] $net]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr tap_buffers
+    }
+}
+puts "tck leaves split: [dict size $tap_leaves] leaves, $tap_buffers buffers"
+
 # Stray sinks
 # The tree builder leaves some registers of a wide gate on a leaf far from them: out_beat_q[462] hung on a leaf 250 um
 # away, behind two repeaters, at 659 ps against 520 for its zone. A register more than 40 um from the cell that clocks
@@ -557,6 +621,90 @@ for {set round 0} {$round < 10} {incr round} {
         $target $step]
 }
 
+# Port registers
+# Port budgets count from the mean clock arrival of the registers on port paths, and each of those registers must stay
+# within 50 ps of that mean (5% of the period). On the first build out_beat_q[544] hung 59 ps late in its zone, and 96 ps
+# once extracted. A port register more than 15 ps from the mean moves to the leaf of its own subtree whose registers
+# come closest to the mean, within 60 um of it.
+set port_window 15.0
+set port_reach [expr {60 * $dbu}]
+set port_registers {}
+# A search frees the paths of the one before, so each is read out at once.
+foreach {side ports} [list endpoint [all_inputs -no_clocks] startpoint [all_outputs]] {
+    set direction [expr {$side eq "endpoint" ? "-from" : "-to"}]
+    foreach path [find_timing_paths $direction $ports -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+        set pin [get_property $path $side]
+        if {[string first / [get_full_name $pin]] < 0} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+        dict set port_registers [$inst getName] [$inst findITerm CLK]
+    }
+}
+
+# Late clock arrival of every register, by instance
+proc register_arrivals {} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
+        dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc clock_arrival {iterm} {
+    return [dict get $::arrivals [[$iterm getInst] getName]]
+}
+
+# Mean late arrival of the registers that a leaf clocks
+proc leaf_arrival {leaf} {
+    set arrivals {}
+    foreach iterm [[[clock_output $leaf] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [dict exists $::arrivals [[$iterm getInst] getName]]} {
+            lappend arrivals [clock_arrival $iterm]
+        }
+    }
+    return [expr {[llength $arrivals] ? [mean $arrivals] : ""}]
+}
+
+set home {}
+foreach root $roots {
+    lassign [subtree $root] buffers leaves registers
+    foreach iterm $registers {
+        dict set home [[$iterm getInst] getName] $leaves
+    }
+}
+set arrivals [register_arrivals]
+set port_registers [dict filter $port_registers script {name iterm} {dict exists $arrivals $name}]
+set port_mean [mean [lmap iterm [dict values $port_registers] {clock_arrival $iterm}]]
+set port_moves 0
+dict for {name iterm} $port_registers {
+    if {abs([clock_arrival $iterm] - $port_mean) <= $port_window || ![dict exists $home $name]} continue
+    set inst [$iterm getInst]
+    set best ""
+    set best_gap [expr {abs([clock_arrival $iterm] - $port_mean)}]
+    foreach leaf [dict get $home $name] {
+        if {[distance $inst $leaf] > $port_reach} continue
+        set arrival [leaf_arrival $leaf]
+        if {$arrival ne "" && abs($arrival - $port_mean) < $best_gap} {
+            set best $leaf
+            set best_gap [expr {abs($arrival - $port_mean)}]
+        }
+    }
+    if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect [[clock_output $best] getNet]
+        incr port_moves
+    }
+}
+set arrivals [register_arrivals]
+set port_arrivals [lmap iterm [dict values $port_registers] {clock_arrival $iterm}]
+set port_mean [mean $port_arrivals]
+puts [format "port registers: %d, %d moved, arrival %.1f to %.1f ps around a mean of %.1f ps" \
+    [dict size $port_registers] $port_moves [tcl::mathfunc::min {*}$port_arrivals] \
+    [tcl::mathfunc::max {*}$port_arrivals] $port_mean]
+
 # Legal placement of the tree
 detailed_placement
 estimate_parasitics -placement
@@ -589,11 +737,14 @@ foreach group {west spine east} {
 }
 set skew [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]
 puts $report [format "all partitions: insertion %.1f ps, skew %.1f ps" [tcl::mathfunc::max {*}$everything] $skew]
+puts $report [format "port registers: %d, %.1f to %.1f ps, mean %.1f ps" [llength $port_arrivals] \
+    [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] $port_mean]
 close $report
 
 # Port budgets from the built tree, then repair
-set hold_margin 5
-repair_modes $hold_margin
+# Hold closed at +4.7 ps on global-route parasitics read -20 ps extracted at FF, most of it the clock estimate, so the
+# tree's repair keeps 10 ps and the routing stage's 15.
+repair_modes 10
 detailed_placement
 check_placement -verbose
 

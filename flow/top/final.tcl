@@ -1,5 +1,6 @@
 # Top final stage: fill, database, DEF and netlist, extracted parasitics, timing of each mode
 
+set top_corners {ss ff tt}
 source flow/top/corners.tcl
 source flow/top/repair.tcl
 load_top $::env(TOP_BUILD)/5_route.odb ""
@@ -38,7 +39,7 @@ write_spef $::env(TOP_BUILD)/6_final.spef
 # Timing on the extracted parasitics and the clock tree as routed
 set ::clock_tree_built 1
 read_mode func
-foreach corner {ss ff} {
+foreach corner $top_corners {
     read_spef -corner $corner $::env(TOP_BUILD)/6_final.spef
 }
 report_modes $::env(TOP_BUILD)/reports/6_final_timing.rpt

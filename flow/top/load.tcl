@@ -31,4 +31,5 @@ proc load_top {source {mode func}} {
     }
     read_sdc flow/sdc/rdec_top_$mode.sdc
     source $platform/setRC.tcl
+    source flow/top/parasitics.tcl
 }

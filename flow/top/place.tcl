@@ -1,6 +1,7 @@
 # Top placement: timing-driven global placement, electrical repair and legalization
 
 source flow/top/load.tcl
+source flow/top/repair.tcl
 load_top $::env(TOP_BUILD)/2_pdn.odb flow
 
 set block [ord::get_db_block]
@@ -16,7 +17,7 @@ global_placement -timing_driven -density 0.6
 # Timing repair only sizes and swaps cells, because its rebuffering stops on this design with RSZ-2008 (so does
 # repair under set_max_fanout).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap" -skip_last_gasp
 
 # Lane outputs

@@ -11,6 +11,12 @@ proc read_mode {mode} {
     read_sdc flow/sdc/rdec_top_$mode.sdc
 }
 
+# Electrical margins
+# Repaired without a margin, the first build left 1,176 pins over the 320 ps slew limit once extracted (475 ps worst),
+# so repair aims 30% under the limits, as the lane does.
+set slew_margin 30
+set cap_margin 20
+
 # Repair in every mode
 # Both corners are loaded, so hold repair keeps setup at SS in the mode at hand. Shift times the scan paths and the
 # scan_en net at 10 ns. The layout flow's mode (functional, scan_en free) comes last, and its setup repair keeps
@@ -21,7 +27,7 @@ proc repair_modes {hold_margin} {
     foreach mode {shift bist flow} {
         read_mode $mode
         unset_case_analysis [get_pins {u_test_sync.u_sync_test_mode.*/QN u_test_sync.u_sync_bist_mode.*/QN}]
-        repair_design
+        repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
     }
     read_mode flow
     repair_timing -setup -verbose
@@ -44,7 +50,7 @@ proc report_modes {file} {
     set report [open $file w]
     foreach mode {func shift bist} {
         read_mode $mode
-        foreach corner {ss ff} {
+        foreach corner $::top_corners {
             set scene [sta::find_scene $corner]
             puts $report [format "%-6s %s  setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $mode $corner \
                 [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \

@@ -290,6 +290,46 @@ if {$spread > 3.0} {
     error "scan chains differ by more than 3%"
 }
 
+# Port buffers
+# Every switching port meets a buffer or an inverter before any logic. The scan ports, joined above straight to a lane or
+# a lockup latch, and a few stream handshakes that synthesis left on gates get a buffer of their own beside the port.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk tck}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set name [string map {[ _ ] {}} [$port getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_buffer_$name]
+    set inner [odb::dbNet_create $block port_net_$name]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $port disconnect
+        $port connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 # Electrical repair and legal placement
 # Every mode holds test_mode and bist_mode, which reach all the lanes, so their nets are repaired with the holds
 # lifted. The scan nets are repaired at 10 ns in shift, then in the layout flow's mode at 1 ns.
@@ -297,10 +337,10 @@ detailed_placement
 set mode_pins [get_pins {u_test_sync.u_sync_test_mode.*/QN u_test_sync.u_sync_bist_mode.*/QN}]
 unset_case_analysis $mode_pins
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_sdc flow/sdc/rdec_top_flow.sdc
 unset_case_analysis $mode_pins
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 size_slew_drivers
 detailed_placement
 check_placement -verbose

@@ -15,11 +15,11 @@ The placed top, as a cell density map: [runs/img/top_place.png](runs/img/top_pla
 
 The design is not signed off. The lane has been taken to GDS and through a
 full sign-off run, which failed on eight checks, each listed in
-`signoff/pending` and `tb/pending` (runs/2026-12-24-lane-route.rst). The top
-reached GDS by the committed flow, but with the lane's earlier views and with
-extracted timing far from its global-route figures; its sign-off run stopped
-in the netlist checks on a naming fault that the flow has since fixed
-(runs/2026-12-24-top-route.rst).
+`signoff/pending` (runs/2026-12-24-lane-route.rst). The fixes for those
+misses are in the lane's flow; their first build did not route cleanly, and the
+rebuild is recorded in runs/2026-12-24-lane-closure.rst. The top reached GDS by
+the committed flow, but with the lane's earlier views and with extracted timing
+far from its global-route figures (runs/2026-12-24-top-route.rst).
 
 ## Targets against results
 
@@ -36,7 +36,7 @@ in the netlist checks on a naming fault that the flow has since fixed
 | Lane outline | about 2.5:1 | 172.4 x 68.9 um core (2.50:1) | runs/2026-12-23-clean-place.rst |
 | Input throughput, workload run | 32.0 bytes a cycle | 31.47 (pending) | runs/2026-12-23-throughput.rst |
 | Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-23-bench.rst |
-| Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 27 of 30 | runs/2026-12-24-lane-route.rst |
+| Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
 | Top global route | no overflow | 0 (M8 given to the router with no capacity) | runs/2026-12-24-top-route.rst |
