@@ -77,15 +77,46 @@ puts a buffer beside each port whose net has more than one pin: seven ports
 (``bist_fail``, ``in_valid``, ``out_done``, ``scan_out[0]`` to ``[3]``). The
 M4 adjustment is back at 0.05.
 
-Open at the time of writing
----------------------------
+Rebuild with seven port buffers
+-------------------------------
 
-The rebuild from placement with the seven port buffers was started at 15:25;
-its figures are added below as they come. No sign-off run was made on this
-session's lane, so the IR drop with the M2 rails, the V1 spacing with the
-aligned straps, the shift hold, the slew margin and the port skew are still
-measured only as in the earlier trials (runs/2026-12-24-lane-route.rst,
-"Causes traced after the run").
+The lane was rebuilt from placement at 15:18 (``make lane-final``). Placement
+held setup at +23.2 ps in the flow constraints (54.25% utilization; the
+floorplan check passes every item on ``3_place.odb``). The tree again left the
+land input branch without a delay buffer (295.9 ps against 273.4 to 302.7 ps).
+Global route had no overflow at the M4 adjustment of 0.05; after repair there
+(269 slew violations at the 30% margin, 381 buffers; 279 hold buffers), setup
+was +1.5 ps in the flow and bist modes and hold +5.9 ps in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route iteration
+     - Previous build
+     - Every port buffered
+     - Seven port buffers
+   * - 1
+     - 10,169
+     - 12,640
+     - 9,915
+   * - 4
+     - 627
+     - 2,769
+     - 352
+   * - 10
+     - not recorded
+     - not recorded
+     - 71
+   * - 12
+     - not recorded
+     - not recorded
+     - 38
+
+The route was still running when this record was written; its end, the final
+stage and the lane's sign-off are for the next record. Until then the IR drop
+with the M2 rails, the V1 spacing with the aligned straps, the shift hold, the
+slew margin and the port skew are measured only as in the earlier trials
+(runs/2026-12-24-lane-route.rst, "Causes traced after the run").
 
 Mutants
 -------

@@ -152,3 +152,21 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (M4 adjustment 0)
      - 917 router markers at the 16th iteration
      - 6,694 (56%, after the tree)
+   * - 2026-12-24-lane-closure (seven port buffers)
+     - lane
+     - detailed route, running at the record
+     - +1.5 (global route)
+     - 0
+     - +5.9 (global route)
+     - 0
+     - 38 router markers at the 12th iteration
+     - 54.25% placed
+   * - 2026-12-24-top-rebuild
+     - top
+     - repair at global route
+     - -30.7 (flow mode, global route)
+     - not read
+     - repaired, none left at global route
+     - 1 gcell
+     - not run
+     - 107,369 (79%, after the tree)

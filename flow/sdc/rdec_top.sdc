@@ -73,7 +73,8 @@ set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 if {$clk_period < 10000} {
     # The tester reads scan_out only in shift and capture, where clk runs at 10 ns, so at 1 ns its
     # paths get the same ten cycles. Each chain ends on a low-transparent lockup latch, which at 1 ns
-    # would leave half a cycle less the port's 400 ps.
+    # would leave half a cycle less the port's 400 ps. The netlist scan benches assert this at every
+    # sample of scan_out.
     set_multicycle_path -setup 10 -to [get_ports scan_out[*]]
     set_multicycle_path -hold 9 -to [get_ports scan_out[*]]
 }
