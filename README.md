@@ -39,8 +39,8 @@ far from its global-route figures (runs/2026-12-24-top-route.rst).
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
-| Top global route | no overflow | 0 (M8 given to the router with no capacity) | runs/2026-12-24-top-route.rst |
-| Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 77.8 ps, 591.4 ps | runs/2026-12-24-top-route.rst |
+| Top global route | no overflow | 1 gcell on the final lane views (0 on the earlier views); pending | runs/2026-12-24-top-rebuild.rst |
+| Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 113.5 ps spread, 659.4 ps on the final lane views (77.8 ps, 591.4 ps on the earlier views); pending | runs/2026-12-24-top-rebuild.rst |
 | Top setup and hold after routing | at least 0 | -106.4 ps setup, -21.3 ps hold (extracted, wrong SPEF on 182 clock nets; pending) | runs/2026-12-24-top-route.rst |
 | SLVT share (top) | under 25% | 11.50% | runs/2026-12-24-top-route.rst |
 | Scan chains (all) | within 3% | 775 to 797 flops (2.84%) on the final databases | runs/2026-12-24-top-route.rst |
