@@ -33,6 +33,7 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 # cell (in_valid drives a clock gate and logic, each scan_out shares its last flop's net). A
 # buffer on every port (buffer_ports) put 355 buffers in a column at the port edge, and detailed
 # routing there kept about 1,600 markers after four iterations.
+# The port keeps its net, whose name the netlist gives to the port, and the cells move to a new one.
 set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -41,15 +42,17 @@ foreach bterm [$block getBTerms] {
         || [llength [$net getITerms]] < 2} continue
     set name [$bterm getName]
     set buffer [odb::dbInst_create $block $master port_buffer_$buffered]
-    set port_net [odb::dbNet_create $block port_buffer_${buffered}_net]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner [odb::dbNet_create $block port_buffer_${buffered}_net]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}] [$box yMin]
