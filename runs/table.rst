@@ -154,13 +154,13 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 6,694 (56%, after the tree)
    * - 2026-12-24-lane-closure (seven port buffers)
      - lane
-     - detailed route, running at the record
-     - +1.5 (global route)
+     - GDS and full sign-off
+     - -2.2 (extracted)
+     - -2.2
+     - +3.3 (FF, every mode)
      - 0
-     - +5.9 (global route)
-     - 0
-     - 38 router markers at the 12th iteration
-     - 54.25% placed
+     - 2 router markers, 0 DRC (sampled)
+     - 6,727 (57%)
    * - 2026-12-24-top-rebuild
      - top
      - repair at global route

@@ -13,11 +13,11 @@ engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 
 The placed top, as a cell density map: [runs/img/top_place.png](runs/img/top_place.png).
 
-The design is not signed off. The lane has been taken to GDS and through a
-full sign-off run, which failed on eight checks, each listed in
-`signoff/pending` (runs/2026-12-24-lane-route.rst). The fixes for those
-misses are in the lane's flow; their first build did not route cleanly, and the
-rebuild is recorded in runs/2026-12-24-lane-closure.rst. The top reached GDS by
+The design is not signed off. The lane has been taken to GDS and through two
+full sign-off runs. The second (runs/2026-12-24-lane-closure.rst) passes IR
+drop, DRC, LVS, hold, port skew and port buffers, and fails on a port buffer
+fault that the flow has since fixed, 2.2 ps of setup, slew and two router
+markers, each listed in `signoff/pending`. The top reached GDS by
 the committed flow, but with the lane's earlier views and with extracted timing
 far from its global-route figures (runs/2026-12-24-top-route.rst).
 
@@ -25,10 +25,10 @@ far from its global-route figures (runs/2026-12-24-top-route.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist +12.1 ps (flow report), +12.1 ps at sign-off | runs/2026-12-24-lane-route.rst |
-| Hold at every corner (lane) | at least 0 | +1.0 ps at FF in the flow; shift -39.2 ps at FF at sign-off (pending) | runs/2026-12-24-lane-route.rst |
-| Lane sign-off | SIGNOFF PASS | FAIL: routing, lvs, drc, ir, slack, clocks, electrical, mutants (pending; mutants since caught 27 of 30) | runs/2026-12-24-lane-route.rst |
-| Lane IR drop | 0.6% (lane share) | 0.947% VDD, 0.924% VSS (pending) | runs/2026-12-24-lane-route.rst |
+| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -2.2 ps at sign-off, one endpoint (pending) | runs/2026-12-24-lane-closure.rst |
+| Hold at every corner (lane) | at least 0 | +3.3 ps at FF in every mode in the flow; passes at sign-off, shift included | runs/2026-12-24-lane-closure.rst |
+| Lane sign-off | SIGNOFF PASS | FAIL: structure, equiv, rtl (a port buffer fault, fixed in the flow, not rebuilt), slack -2.2 ps, slew, 2 router markers (pending) | runs/2026-12-24-lane-closure.rst |
+| Lane IR drop | 0.6% (lane share) | 0.53% VDD, 0.43% VSS at sign-off | runs/2026-12-24-lane-closure.rst |
 | Lane SLVT share | under 25% | 9.45% | runs/2026-12-24-lane-route.rst |
 | Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func and bist +39.2 ps | runs/2026-12-24-lane-route.rst |
 | Lane cells (placed, no taps or fill) | about 24,000 | 17,699 | runs/2026-12-23-clean-place.rst |
