@@ -92,4 +92,18 @@ is ``u_lane7/scan_in[0]`` from its port through the new port buffer. The
 route stage now stops on any overflowed gcell, so the committed flow stops
 there until the overflow is removed.
 
-Not done: detailed route, final reports, GDS and sign-off of this flow.
+The repair's own timer then read no hold violation, but after the incremental
+routes the stage's timing gate failed: setup -395.9 ps at SS in func and bist
+(TNS -29,561 ps), hold -26.7 ps at FF and -6.8 ps at TT
+(``reports/5_grt_timing.rpt``). The worst path, ``u_merge.beat_lanes_q[1]`` to
+``read_beat_q[143]``, now carries ten hold buffers (about 330 ps). Two causes
+are suspected and neither is confirmed: the hold buffers' nets had no global
+route while repair ran, and hold was repaired in the shift mode at 10 ns,
+blind to the 1 ns setup of the same paths. Hold repair in the flow mode at
+1 ns, and setup repair again after the incremental route, are the next trial.
+The tree step also crashed once inside ``clock_tree_synthesis`` while
+balancing latency (signal 11), and passed on the next run.
+
+Not done: detailed route, final reports, GDS and sign-off of this flow. The
+``5_route`` and ``6_final`` files in the build folder are from the earlier
+build and do not match these stages.

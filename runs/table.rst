@@ -163,10 +163,10 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 6,727 (57%)
    * - 2026-12-24-top-rebuild
      - top
-     - repair at global route
-     - -30.7 (flow mode, global route)
-     - not read
-     - repaired, none left at global route
+     - repair at global route, gate failed
+     - -395.9 (global route)
+     - -29,561
+     - -26.7 (FF, global route)
      - 1 gcell
      - not run
      - 107,369 (79%, after the tree)
