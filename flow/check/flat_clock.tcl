@@ -53,7 +53,9 @@ proc active_edge {pin} {
 # arrival of its active transition less the time of the source edge that causes it, so the TAP's registers on
 # the falling edge of tck count from that edge and never join the core clock's figures. Both clocks keep the default
 # waveform, so a falling source edge comes half a period after the rising one. Pins that the mode stops (the SRAM
-# bypass registers outside test) have no arrival and are left out.
+# bypass registers outside test) have no arrival and are left out. Integrated clock gates are nodes of the tree, whose
+# enables have their own gating checks, so their clock pins are counted apart and left out of the skew.
+set gates 0
 set sinks {}
 set tap_sinks {}
 set srams {}
@@ -65,6 +67,10 @@ foreach clock [all_clocks] {
 }
 foreach pin [all_registers -clock_pins] {
     set full [get_full_name $pin]
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+        incr gates
+        continue
+    }
     set transition [active_edge $pin]
     sta::redirect_string_begin
     report_arrival $pin
@@ -92,7 +98,7 @@ foreach pin [all_registers -clock_pins] {
         error "$full is clocked by [dict keys $latencies], neither clk nor tck"
     }
 }
-puts "  $stopped register clock pins with the clock stopped in this mode"
+puts "  $stopped register clock pins with the clock stopped in this mode, $gates clock gates left out"
 if {![dict size $sinks]} {
     error "no register clock pin has an arrival of clk"
 }
