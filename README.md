@@ -21,6 +21,12 @@ markers, each listed in `signoff/pending`. The top reached GDS by
 the committed flow, but with the lane's earlier views and with extracted timing
 far from its global-route figures (runs/2026-12-24-top-route.rst).
 
+The RTL is frozen at commit 74f1c05. Later commits change the flow, the
+constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
+that commit on. The workload's throughput stays below the 32.0 bytes a cycle of
+its limit (31.47), which an average over a finite workload cannot reach, as
+`signoff/pending` explains.
+
 ## Targets against results
 
 | Target | Limit | Result | Run |
