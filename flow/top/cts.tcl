@@ -743,8 +743,10 @@ close $report
 
 # Port budgets from the built tree, then repair
 # Hold closed at +4.7 ps on global-route parasitics read -20 ps extracted at FF, most of it the clock estimate, so the
-# tree's repair keeps 10 ps and the routing stage's 15.
-repair_modes 10
+# tree's repair keeps 10 ps and the routing stage's 15. The worst setup paths lost about 150 ps from these placement
+# estimates to the first global route, so a hold buffer here leaves 100 ps of setup, and the hold endpoints that it
+# cannot mend then are repaired at global route.
+repair_modes 10 100
 detailed_placement
 check_placement -verbose
 

@@ -18,10 +18,13 @@ set slew_margin 30
 set cap_margin 20
 
 # Repair in every mode
-# Both corners are loaded, so hold repair keeps setup at SS in the mode at hand. Shift times the scan paths and the
-# scan_en net at 10 ns. The layout flow's mode (functional, scan_en free) comes last, and its setup repair keeps
-# every hold buffer.
-proc repair_modes {hold_margin} {
+# Both corners are loaded, so hold repair keeps setup at SS in the mode at hand. Hold is repaired in the modes that
+# clock at 1 ns, where a hold buffer may take only the setup slack that the same path leaves at 1 ns. Repaired in shift
+# (10 ns), hold at FF put two to three buffers in front of u_merge.read_beat_q, whose entry_q inputs miss hold and
+# whose beat_lanes_q and beat_mask_q inputs set the worst setup, and those paths fell to -140 ps at global route.
+# Every mode has the same hold endpoints here, so shift gets a pass of its own only at endpoints that the flow mode
+# meets. The layout flow's mode (functional, scan_en free) comes last, and its setup repair keeps every hold buffer.
+proc repair_modes {hold_margin setup_margin} {
     # Every mode holds test_mode and bist_mode, which reach all the lanes, so their nets are repaired with the holds
     # lifted.
     foreach mode {shift bist flow} {
@@ -31,18 +34,39 @@ proc repair_modes {hold_margin} {
     }
     read_mode flow
     repair_timing -setup -verbose
-
-    read_mode shift
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
     read_mode bist
-    repair_timing -setup -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -setup -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    repair_shift_hold $hold_margin
 
     read_mode flow
     repair_timing -setup -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
     size_slew_drivers
+}
+
+# Hold in shift alone
+# Endpoints under the margin in shift whose hold the flow mode meets, such as those that rst_n reaches in test, get
+# hold buffers with the shift mode's setup.
+proc repair_shift_hold {margin} {
+    read_mode shift
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend ends [get_property $path endpoint]
+    }
+    read_mode flow
+    set shift_only {}
+    foreach pin $ends {
+        if {[get_property $pin slack_min] >= $margin} {
+            lappend shift_only $pin
+        }
+    }
+    read_mode shift
+    puts "shift hold: [llength $ends] endpoints under the margin, [llength $shift_only] met in flow"
+    foreach pin $shift_only {
+        rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $margin] 0 0.2 10
+    }
 }
 
 # Worst slack of each mode at each corner, into a report
@@ -93,6 +117,10 @@ proc size_slew_drivers {} {
         }
         puts "drivers sized up for slew: $sized"
         if {!$sized} break
-        estimate_parasitics -placement
+        if {[grt::have_routes]} {
+            estimate_parasitics -global_routing
+        } else {
+            estimate_parasitics -placement
+        }
     }
 }
