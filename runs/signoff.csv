@@ -2,18 +2,18 @@ name,figure,value
 rdec_lane,bench_cycles,9040
 rdec_lane,bench_input_bytes_per_cycle,31.47
 rdec_lane,bench_single_frame_bytes_per_cycle,7.973
-rdec_lane,cell_area_um2,2810.86
+rdec_lane,cell_area_um2,2805
 rdec_lane,core_area_um2,11867.5
 rdec_lane,die_area_um2,12174.5
 rdec_lane,excepted_endpoints,0
 rdec_lane,exceptions,5
-rdec_lane,hold_slack_ns,0.003266
+rdec_lane,hold_slack_ns,-0.002982
 rdec_lane,period_ns,1
-rdec_lane,power_mw,26.1423
-rdec_lane,setup_slack_ns,-0.002159
+rdec_lane,power_mw,26.124
+rdec_lane,setup_slack_ns,-0.022224
 rdec_lane,synth_cells,17965
 rdec_lane,timed_endpoints,22143
-rdec_lane,wire_length_um,188828
+rdec_lane,wire_length_um,188770
 rdec_top,bench_cycles,9040
 rdec_top,bench_input_bytes_per_cycle,31.47
 rdec_top,bench_single_frame_bytes_per_cycle,7.973

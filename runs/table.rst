@@ -170,3 +170,30 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 1 gcell
      - not run
      - 107,369 (79%, after the tree)
+   * - 2026-12-24-lane-tree-trials
+     - lane
+     - clock tree trials (placement parasitics)
+     - +2.0 (current tree), +11.8 to +14.5 (trials)
+     - 0
+     - +6.0
+     - not run
+     - not run
+     - 6,643 (current tree)
+   * - 2026-12-24-top-route-trial
+     - top
+     - route stage on provisional lane views, gate not reached
+     - +0.36 (global route, after repair)
+     - not read
+     - -20.4 (FF, global route)
+     - 0 (60 iterations)
+     - not run
+     - not recorded (79% after the tree)
+   * - 2026-12-24-lane-eco (rebuild)
+     - lane
+     - GDS and full sign-off
+     - -22.2 (extracted)
+     - -22.2
+     - -3.0 (FF, every mode)
+     - 0
+     - 5 router markers, 0 DRC (sampled)
+     - 6,721 (57%)
