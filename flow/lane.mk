@@ -12,7 +12,7 @@ LANE_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/common/image.tcl >$(LANE_BUILD)/image.log 2>&1 \
 	&& convert $(2) -colors 32 PNG8:$(2)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-image
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views lane-image
 
 # Synthesis
 # The platform sets DONT_USE_CELLS itself, so our list goes on make's command line. DFFHQx4 is
@@ -93,6 +93,16 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.stamp
 	$(call LANE_OPENROAD,flow/lane/route.tcl,$(LANE_BUILD)/5_route.log)
 
 lane-route: $(LANE_BUILD)/5_route.odb
+
+# ECO on the routed database: slew, setup and hold on extracted parasitics, and the changed nets
+# routed again. Not yet in the chain to the final stage, since its detailed route has not yet
+# converged on this lane.
+$(eval $(call stamp,$(LANE_BUILD)/5_eco.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_SDC),))
+
+$(LANE_BUILD)/5_eco.odb: $(LANE_BUILD)/5_eco.stamp
+	$(call LANE_OPENROAD,flow/lane/eco.tcl,$(LANE_BUILD)/5_eco.log)
+
+lane-eco: $(LANE_BUILD)/5_eco.odb
 
 # Final stage: fill, DEF, netlist and parasitics, then the GDS and the timing of each mode
 $(eval $(call stamp,$(LANE_BUILD)/6_final.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/final.tcl,))

@@ -13,13 +13,17 @@ engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 
 The placed top, as a cell density map: [runs/img/top_place.png](runs/img/top_place.png).
 
-The design is not signed off. The lane has been taken to GDS and through two
-full sign-off runs. The second (runs/2026-12-24-lane-closure.rst) passes IR
-drop, DRC, LVS, hold, port skew and port buffers, and fails on a port buffer
-fault that the flow has since fixed, 2.2 ps of setup, slew and two router
-markers, each listed in `signoff/pending`. The top reached GDS by
-the committed flow, but with the lane's earlier views and with extracted timing
-far from its global-route figures (runs/2026-12-24-top-route.rst).
+The design is not signed off. The lane has been taken to GDS and through
+three full sign-off runs. The last (runs/2026-12-24-lane-eco.rst) passes
+structure, equivalence, LVS, DRC, IR drop, crossings, port skew and the
+bench on the netlist, and fails on one setup endpoint (-22.2 ps), one hold
+endpoint at FF (-3.0 ps), 54 slew pins and five router markers, each listed
+in `signoff/pending`. An ECO stage for these (`flow/lane/eco.tcl`) is on
+trial. The top reached GDS once by the committed flow, with the lane's earlier
+views and extracted timing far from its global-route figures
+(runs/2026-12-24-top-route.rst). Its route stage has since been reworked on a
+trial build (runs/2026-12-24-top-route-trial.rst), and no top built by the
+current flow has yet been routed.
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
@@ -31,9 +35,9 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -2.2 ps at sign-off, one endpoint (pending) | runs/2026-12-24-lane-closure.rst |
-| Hold at every corner (lane) | at least 0 | +3.3 ps at FF in every mode in the flow; passes at sign-off, shift included | runs/2026-12-24-lane-closure.rst |
-| Lane sign-off | SIGNOFF PASS | FAIL: structure, equiv, rtl (a port buffer fault, fixed in the flow, not rebuilt), slack -2.2 ps, slew, 2 router markers (pending) | runs/2026-12-24-lane-closure.rst |
+| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -22.2 ps at sign-off, one endpoint (pending) | runs/2026-12-24-lane-eco.rst |
+| Hold at every corner (lane) | at least 0 | -3.0 ps at FF in every mode at sign-off, one endpoint (pending) | runs/2026-12-24-lane-eco.rst |
+| Lane sign-off | SIGNOFF PASS | FAIL: slack (setup -22.2 ps, hold -3.0 ps), 54 slew pins, 5 router markers (pending) | runs/2026-12-24-lane-eco.rst |
 | Lane IR drop | 0.6% (lane share) | 0.53% VDD, 0.43% VSS at sign-off | runs/2026-12-24-lane-closure.rst |
 | Lane SLVT share | under 25% | 9.45% | runs/2026-12-24-lane-route.rst |
 | Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func and bist +39.2 ps | runs/2026-12-24-lane-route.rst |
@@ -45,7 +49,7 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
-| Top global route | no overflow | 1 gcell on the final lane views (0 on the earlier views); pending | runs/2026-12-24-top-rebuild.rst |
+| Top global route | no overflow | 0 after 60 iterations on provisional lane views; 1 gcell after 30 on the final lane views | runs/2026-12-24-top-route-trial.rst |
 | Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 113.5 ps spread, 659.4 ps on the final lane views (77.8 ps, 591.4 ps on the earlier views); pending | runs/2026-12-24-top-rebuild.rst |
 | Top setup and hold after routing | at least 0 | -106.4 ps setup, -21.3 ps hold (extracted, wrong SPEF on 182 clock nets; pending) | runs/2026-12-24-top-route.rst |
 | SLVT share (top) | under 25% | 11.50% | runs/2026-12-24-top-route.rst |
