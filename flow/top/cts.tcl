@@ -212,6 +212,27 @@ proc feed_zones {name x y zones input} {
     return [lmap index [lsort -integer [dict keys $roots]] {dict get $roots $index}]
 }
 
+# Wide clock gates
+# The tree builder grows a single subtree under each gate. The merge's read, skid and output gates each clock about 570
+# registers over the whole height of the east strip (300 um), and those registers came out spread over 26 to 68 ps at
+# FF (the read gate's leaves ran up to 80 um). A gate whose registers span more than 150 um is moved to their middle
+# and gets zones of its own, so that the balance below treats them like any other. Gates of up to 125 um kept their
+# registers within 12 ps.
+set gate_span [expr {150 * $dbu}]
+set wide_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set iterms [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $iterms] < 2} continue
+    set ys [lmap iterm $iterms {lindex [sink_point $iterm] 1}]
+    if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $gate_span} continue
+    set xs [lmap iterm $iterms {lindex [sink_point $iterm] 0}]
+    $inst setLocation [expr {int([mean $xs]) - [[$inst getMaster] getWidth] / 2}] [expr {int([mean $ys])}]
+    lappend wide_gates $inst
+}
+
 set zone_nets {}
 foreach group {west spine east} {
     set iterms [dict get $sinks $group]
@@ -221,11 +242,39 @@ foreach group {west spine east} {
     if {abs($x - $spine_x) > $trunk_step / 2} {
         set net [repeat_along clock_${group} $root_master $path $trunk_step $centre_net]
     }
-    set group_zones [zones $iterms]
+
+    # A wide gate is a zone alone, so that the delay that balances a zone's own registers stays off its zones.
+    set gates [lmap inst $wide_gates {expr {[clock_branch $inst $columns] eq $group ? [$inst findITerm CLK] : [continue]}}]
+    set others [lmap iterm $iterms {expr {$iterm in $gates ? [continue] : $iterm}}]
+    set group_zones [expr {[llength $others] ? [zones $others] : {}}]
+    lappend group_zones {*}[lmap iterm $gates {list $iterm}]
     foreach root [feed_zones clock_${group}_zone $x $centre_y $group_zones $net] zone $group_zones {
         dict set zone_nets [[[$root getFirstOutput] getInst] getName] [list $group [llength $zone]]
     }
     puts [format "branch %s: %d sinks in %d zones" $group [llength $iterms] [llength $group_zones]]
+}
+
+# Zones of the wide gates
+# A root buffer in the middle of each zone's registers hangs on the gate's net, and the tree builder joins the roots to
+# the gate. A line of repeaters from the gate, as the branches have, was buffered again by the builder and put the far
+# zones up to 37 ps after the near ones.
+foreach inst $wide_gates {
+    set gated [[$inst findITerm GCLK] getNet]
+    set iterms [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set group [clock_branch $inst $columns]
+    set name clock_${group}_gate_[lsearch $wide_gates $inst]_zone
+    set gate_zones [zones $iterms]
+    foreach zone $gate_zones index [lsearch -all $gate_zones *] {
+        set points [lmap iterm $zone {sink_point $iterm}]
+        set root [add_buffer ${name}_$index $root_master \
+            [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]] $gated]
+        foreach iterm $zone {
+            $iterm disconnect
+            $iterm connect $root
+        }
+        dict set zone_nets ${name}_$index [list $group [llength $zone]]
+    }
+    puts [format "gate %s: %d registers in %d zones" [$inst getName] [llength $iterms] [llength $gate_zones]]
 }
 
 # Subtrees
@@ -527,7 +576,9 @@ lassign [gaps] target gaps
 # Zones later than the lanes' middle keep their latency, so the latest of them sets the top's last register. The lanes
 # get delay in front of the H-tree, as many buffers as their own last register comes before that one, which takes the
 # lanes' first registers and the balanced zones with them away from the top's first ones and costs no insertion.
-# When most of the east strip comes later than the lanes' middle, the median register sets the delay instead.
+# When most of the east strip comes later than the lanes' middle, the median register sets the delay instead. Both
+# counts are rounded up. Rounded down, they gave no delay to a top whose last register came 28 ps after the lanes'
+# last, and the skew over all partitions came out at 118 ps.
 set weighted {}
 dict for {zone gap} $gaps {
     lappend weighted [list $gap [llength [dict get $members $zone]]]
@@ -543,7 +594,7 @@ foreach item [lsort -real -index 0 $weighted] {
 }
 set top_latest [tcl::mathfunc::max {*}[concat {*}[lmap pins [dict values $members] {late_arrival $pins}]]]
 set lane_latest [expr {[tcl::mathfunc::max {*}[late_arrival $lane_clock_pins]] + $lane_max}]
-set lane_delays [expr {max(0, int(-$median_gap / $step), int(($top_latest - $lane_latest) / $step))}]
+set lane_delays [expr {max(0, int(ceil(-$median_gap / $step)), int(ceil(($top_latest - $lane_latest) / $step)))}]
 set loads [lmap iterm [$centre_net getITerms] {
     expr {[$iterm isInputSignal] && [string match clock_tree_* [[$iterm getInst] getName]] ? $iterm : [continue]}
 }]
