@@ -98,3 +98,58 @@ Flow changes
 Not run: antennas, detailed route, extraction and sign-off of this trial.
 Insertion over all partitions was 642.3 ps (limit 600) and skew 82.7 ps on
 placement estimates, with utilization at 79% after the tree.
+
+Tree of the merge's wide clock gates
+------------------------------------
+
+The skew behind the ``read_beat_q`` misses came from three clock gates of the
+merge (read, skid and output), each clocking about 570 registers in a column
+6 to 21 um wide over the 300 um height of the east strip. The tree builder
+grows a single subtree under each gate, and the read gate's registers spread
+from 415.6 to 468.7 ps at FF (the entry gates' registers, 401 to 431 ps). The
+read gate's far end also set the top's last register, 98 ps after the lanes'
+last, which put three delay buffers ahead of the lanes.
+
+``cts.tcl`` now moves a gate whose registers span more than 150 um to their
+middle and gives its registers seven zones, each with a root buffer on the
+gate's net, balanced like the other zones, and each such gate is a zone by
+itself on its branch. A repeater line under the gate was tried first. The
+builder buffered it again and the far zones came 37 ps after the near ones
+(insertion 619.3 ps, 1,797 hold buffers). The lanes' delay count is now rounded
+up. Rounded down, the top's last register came 28.5 ps after the lanes' last
+with no lane delay, and the skew was 117.9 ps. Figures are from the tree stage
+on the same provisional views, placement parasitics, SS unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Insertion over all partitions
+     - 642.3 ps
+     - 604.3 ps
+   * - Skew over all partitions
+     - 82.7 ps
+     - 66.6 ps
+   * - Read, skid and output gates' registers at FF
+     - 415.6 to 468.7, 375.7 to 443.4, 398.2 to 424.7 ps
+     - 382.3 to 395.6, 383.1 to 399.3, 384.9 to 398.9 ps
+   * - ``read_beat_q[144]`` hold at FF
+     - -27.8 ps
+     - +39.4 ps
+   * - Hold endpoints found by the repair, hold buffers
+     - 1,316, 4,369
+     - 618, 1,710
+   * - func and bist setup at SS, hold at FF after repair
+     - +1.0, +8.6 ps
+     - +4.4, +10.2 ps
+
+Of the 618 hold endpoints left, 585 are the ``s_axis`` inputs into
+``u_ingress``. Their minimum input delay is 0 from the mean port register,
+and the 5% derate alone costs about 45 ps at FF. Two kinds of path got less
+setup before repair, which closed both: far ``read_beat_q`` registers (-16.7 to
+-53.2 ps on ``read_beat_q[541]``) and the wide gates' enables, whose gates now
+sit about 200 ps ahead of their registers (``u_gate_output`` from
+``m_axis_tready`` -59.6 to -99.7 ps). The last 4.3 ps of insertion come from
+the lane's own last register.
