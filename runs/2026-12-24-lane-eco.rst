@@ -53,6 +53,39 @@ The first two runs stopped in the detailed route with DRT-1231, a pin without
 an access point (``u_resolve.input_ones_q[2]/D``) on a net that the repair did
 not touch. The stage now takes that
 net's wires off and routes again, which passed the point. Its detailed route
-then fell from 6,582 markers to about 1,000 by the twelfth iteration and
-stalled there, where the full route of the same lane had fallen to 92 by its
-eleventh iteration.
+then fell from 6,582 markers to 1,742 at the second iteration, about as the
+full route had, and stalled near
+1,000 (989 after the fifteenth), at up to ten minutes an iteration, where the
+full route of the same lane had fallen to 92 by its eleventh. The run was
+stopped there, so no ECO database exists and the stage stays out of the chain
+to the final stage (``make lane-eco`` runs it alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Full route of the lane
+     - ECO route (neighbours rerouted, after the retry)
+   * - 0
+     - 7,978
+     - 6,582
+   * - 1
+     - 2,398
+     - 1,742
+   * - 8
+     - 264
+     - 1,128
+   * - 11
+     - 92
+     - 1,015
+   * - 15
+     - 5 (final, 30 iterations)
+     - 989
+
+Two differences from the first run may explain the stall and were not
+separated: the retry starts the route again on a database where the failed
+route had already stored its access points, and the neighbours add 342 cells'
+nets to the reroute. A first run without the neighbours had reached 875
+markers at its second iteration before it stopped on DRT-1231. Not tried yet:
+the retry in a fresh session, and taking every wire off while keeping the
+guides.
