@@ -32,3 +32,36 @@ views (the placed lane had read 216.6 to 310.2 ps), and the pins are at
 the 600 ps limit, set by the lanes' last registers. After the tree's repair:
 setup +1.5 ps at SS and hold +10.0 ps at FF in func and bist, shift setup
 +386.0 ps, 107,285 um2 at 79% utilization.
+
+Route stage
+-----------
+
+The first global route, with 60 iterations, left no overflow:
+
+.. code-block:: text
+
+   global route, first: 0 gcells over capacity
+
+Repair on its parasitics mended 135 slew violations and 37 setup endpoints,
+leaving -17.1 ps at ``u_merge.u_gate_output.u_icg/ENA`` (the wide output
+gate's enable, which the tree now places about 200 ps ahead of its
+registers), and hold at 366 endpoints with 316 buffers, met with the 15 ps
+margin. The incremental route that follows ended congested, and timing fell
+apart on its routes:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [INFO RSZ-0034] Found 270 slew violations.
+   [INFO RSZ-0094] Found 207 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -838.186 |    -6863.1 |   -74951.0 |    207 | u_merge.read_beat_q\[53\]$_DFF_P_/D
+
+This is the same collapse as the -395.9 ps of the last build
+(runs/2026-12-24-top-rebuild.rst), now seen with hold repaired at 1 ns and
+only 316 hold buffers, so hold repair in shift mode was not its cause. The
+incremental route of the repaired nets overflows in the merge's strip (79%
+utilization after the tree) and detours them. The stage was still repairing
+setup on those routes when this record was written, and its final full
+route and gate had not run. Next: read the incremental route's congestion,
+and route the repaired design in full (as the stage already does before its
+gate) instead of incrementally before the later repairs.

@@ -197,3 +197,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 5 router markers, 0 DRC (sampled)
      - 6,721 (57%)
+   * - 2026-12-24-top-build
+     - top
+     - route stage, repair after the incremental route (running)
+     - -838.2 (global route, after the incremental route)
+     - -74,951
+     - +15.0 (FF, before the incremental route)
+     - 0 (first route), congested (incremental route)
+     - not run
+     - 107,285 (79%, after the tree)
