@@ -49,7 +49,7 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
-| Top global route | no overflow | 0 after 60 iterations on provisional lane views; 1 gcell after 30 on the final lane views | runs/2026-12-24-top-route-trial.rst |
+| Top global route | no overflow | 0 after 60 iterations on the first route; the incremental route after repair ends congested and setup falls to -838 ps (pending) | runs/2026-12-24-top-build.rst |
 | Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 71.0 ps skew, 619.2 ps insertion on the routed lane's views (pending) | runs/2026-12-24-top-build.rst |
 | Top setup and hold after routing | at least 0 | -106.4 ps setup, -21.3 ps hold (extracted, wrong SPEF on 182 clock nets; pending) | runs/2026-12-24-top-route.rst |
 | SLVT share (top) | under 25% | 11.50% | runs/2026-12-24-top-route.rst |
