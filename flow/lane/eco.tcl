@@ -1,5 +1,5 @@
 # Lane ECO on the routed database: slew, setup and hold repaired on extracted parasitics, then
-# the changed nets routed again
+# the lane's wires routed again along the incremental global route
 
 set lane_input 5_route
 set lane_corners {ss tt ff}
@@ -176,10 +176,28 @@ proc strengthen_slew_drivers {} {
         set x [expr {([lindex $driver 0] + $x / [llength $loads]) / 2.0 / $dbu}]
         set y [expr {([lindex $driver 1] + $y / [llength $loads]) / 2.0 / $dbu}]
         incr buffered
+        # insert_buffer appends a number to both names; given the same name, the buffer and its net came out as one
+        # name (eco_slew_14262), which the SPEF reader then took for the buffer's pins (STA-1652).
         insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_R -location [list $x $y] \
-            -buffer_name eco_slew_$buffered -net_name eco_slew_$buffered
+            -buffer_name eco_slew_$buffered -net_name eco_slew_${buffered}_out
     }
     puts "slew drivers: $sized strengthened, $buffered buffered halfway"
+}
+
+# Wires of the named signal nets removed; returns their count
+proc strip_wires {names} {
+    set block [ord::get_db_block]
+    set unwired 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
+    }
+    return $unwired
 }
 
 # One round of repair and routing
@@ -247,51 +265,22 @@ proc eco_round {round slew_margin setup_margin hold_margin} {
             }
         }
     }
-    # Neighbours of new and changed cells
-    # A new cell beside a routed pin can leave that pin without an access point (DRT-1231), on a net
-    # that the repair never touched. Every net of a cell within two sites or one row of a new or
-    # changed cell is therefore routed again too.
-    set dbu [$block getDefUnits]
-    set reach_x [expr {round(0.108 * $dbu)}]
-    set reach_y [expr {round(0.27 * $dbu)}]
-    set boxes {}
-    dict for {name state} $cells_after {
-        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-        set box [[$block findInst $name] getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-            [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-    }
-    set neighbours 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x1 y1 x2 y2
-            if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
-            incr neighbours
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-                    dict set changed [$net getName] 1
-                }
-            }
-            break
-        }
-    }
-    puts "round $round: [llength $boxes] new or changed cells, $neighbours cells beside them or among them"
-
-    set unwired 0
-    foreach name [dict keys $changed] {
-        set net [$block findNet $name]
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unwired
-        }
-    }
+    # Wires
+    # The changed nets lose their wires ahead of the incremental global route, which routes them again. After it every
+    # other signal net loses its wires too and keeps its guides, so the detailed router routes the whole lane again
+    # along the global route. The first version stripped only the changed nets and every net of a cell within two sites
+    # or one row of a changed cell (776 nets): its route stopped twice on a pin without an access point (DRT-1231) on
+    # an untouched net, and after that net was stripped too it stalled near 1,000 markers at up to ten minutes an
+    # iteration. Stripped ahead of the incremental route, every net was routed again there, and it stopped on
+    # congestion (GRT-0232).
+    set unwired [strip_wires [dict keys $changed]]
     puts "round $round: [dict size $changed] nets changed, $unwired of them lost their wires"
     global_route -end_incremental -congestion_report_file $lane_build/reports/5_eco_congestion.rpt
+    set names {}
+    foreach net [$block getNets] {
+        lappend names [$net getName]
+    }
+    puts "round $round: [strip_wires $names] more nets lost their wires"
 
     # Supplies of the new cells
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -299,19 +288,18 @@ proc eco_round {round slew_margin setup_margin hold_margin} {
     global_connect
 
     # Detailed route, then antennas
-    # A pin still left without an access point loses its net's wires, and the route starts again.
-    # The error names the pin only in the log that lane.mk gives this stage.
+    # A pin still left without an access point loses its net's wires, and the route starts again. The error names the
+    # pin only among the router's messages, which are captured here: the stage's log file is written in blocks.
+    # Eight threads, as at the route stage
+    set_thread_count 8
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -droute_end_iter 30 -verbose 1 \
-                -output_drc $lane_build/reports/5_eco_drc.rpt} message]} break
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter 30 -verbose 1 \
+                -output_drc $lane_build/reports/5_eco_drc.rpt} message]
+        set messages [utl::teeStringEnd]
+        if {!$failed} break
         set pin_name ""
-        if {[file exists $lane_build/5_eco.log]} {
-            set log [open $lane_build/5_eco.log]
-            foreach line [split [read $log] \n] {
-                regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-            }
-            close $log
-        }
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin_name
         if {$attempt >= 3 || $pin_name eq ""} {
             error $message
         }
@@ -344,7 +332,7 @@ read_extracted 5_route
 lassign [report_figures "5_route, extracted"] misses setup hold
 
 # Repair rounds
-# One round, since its detailed route takes about 40 minutes; what it leaves stands in the report.
+# One round, since its detailed route takes about an hour; what it leaves stands in the report.
 # Slew is repaired to 70% of the limit, since the resizer's own estimates of the nets it changes
 # read low, setup to 15 ps and hold to 3 ps.
 set round 0

@@ -4,7 +4,14 @@
 set top_corners {ss ff tt}
 source flow/top/corners.tcl
 source flow/top/repair.tcl
-load_top $::env(TOP_BUILD)/4_cts.odb ""
+# The stage starts from the tree's database. With TOP_ROUTE_RESUME=repaired it starts instead from the database that an
+# earlier run of this stage saved after its repairs (5_grt_repaired.odb), which already holds the lane edge
+# obstructions, and goes on from the final global route; make never sets it.
+set resume [expr {[info exists ::env(TOP_ROUTE_RESUME)] ? $::env(TOP_ROUTE_RESUME) : ""}]
+if {$resume ni {"" repaired}} {
+    error "TOP_ROUTE_RESUME is '$resume'; only 'repaired' is known"
+}
+load_top $::env(TOP_BUILD)/[expr {$resume eq "repaired" ? "5_grt_repaired.odb" : "4_cts.odb"}] ""
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode flow
@@ -20,7 +27,7 @@ read_mode flow
 set band [expr {int(0.12 * [$block getDefUnits])}]
 set lane_strips 0
 foreach inst [$block getInsts] {
-    if {![$inst isBlock]} continue
+    if {![$inst isBlock] || $resume ne ""} continue
     set master [$inst getMaster]
     set width [$master getWidth]
     set height [$master getHeight]
@@ -94,9 +101,13 @@ set_global_routing_layer_adjustment M8 1.0
 # detailed router then follows.
 set congestion $::env(TOP_BUILD)/reports/5_route_congestion.rpt
 set overflows {}
-proc route_all {step} {
+proc route_all {step {critical 0}} {
     file delete $::congestion
-    global_route -allow_congestion -congestion_iterations 60 -verbose -congestion_report_file $::congestion
+    set options {}
+    if {$critical > 0} {
+        set options [list -critical_nets_percentage $critical]
+    }
+    global_route -allow_congestion -congestion_iterations 60 -verbose -congestion_report_file $::congestion {*}$options
     set overflowed 0
     if {[file exists $::congestion]} {
         set report [open $::congestion]
@@ -111,30 +122,83 @@ proc route_all {step} {
     estimate_parasitics -global_routing
 }
 
-proc route_changes {} {
+# Incremental route of the nets that the last repair changed
+# An incremental route writes no congestion report, so the stage captures the router's messages and counts its warning
+# of congestion left (GRT-0115). The stage's log file cannot serve, since OpenROAD writes it in blocks: a test session
+# found nothing in it after a warning. The router prints nothing else here when no congestion is left, so the
+# detailed placer's messages show that the capture worked.
+proc route_changes {step} {
+    utl::teeStringBegin
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion
+    set messages [utl::teeStringEnd]
+    if {![regexp {DPL-} $messages]} {
+        error "the messages of the $step route were not captured, so its congestion warnings cannot be counted"
+    }
+    set warnings [regexp -all {GRT-0115} $messages]
+    puts "global route, $step: $warnings congestion warnings"
+    if {$warnings > 0} {
+        lappend ::overflows "congestion left by the $step route (GRT-0115)"
+    }
     estimate_parasitics -global_routing
 }
 
-route_all first
-write_db $::env(TOP_BUILD)/5_grt_first.odb
+if {$resume eq ""} {
+    route_all first
+    write_db $::env(TOP_BUILD)/5_grt_first.odb
 
-# Repair on global-route parasitics
-repair_modes 15 0
-route_changes
+    # Repair on global-route parasitics
+    # Each repair is followed by a full route of every net. In the last build the incremental route after the first
+    # repair (734 slew buffers, 316 hold buffers) ended congested (GRT-0115) in the merge strip, and setup on the
+    # detoured nets fell from -17.1 to -838.2 ps at SS (u_merge.read_beat_q[53]) with 270 slew violations. A full
+    # route takes 3 to 13 minutes here.
+    repair_modes 15 0
+    detailed_placement
+    route_all repaired
 
-# Repeaters that the repair added get their routes only in the incremental route. In the first build seven of them
-# ran 175 um on M2 and reached 464 ps of slew at sign-off, so the electrical repair runs once more on their routes,
-# and setup and hold once more on the routed buffers.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-read_mode flow
-repair_timing -setup -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 15 -verbose
-route_changes
-write_db $::env(TOP_BUILD)/5_grt_repaired.odb
-route_all final
+    # Repeaters that the repair added get their routes only in the next route. In the first build seven of them ran
+    # 175 um on M2 and reached 464 ps of slew at sign-off, so the electrical repair runs once more on their routes,
+    # and setup and hold once more on the routed buffers.
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    read_mode flow
+    repair_timing -setup -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin 15 -verbose
+    detailed_placement
+    write_db $::env(TOP_BUILD)/5_grt_repaired.odb
+}
+
+# Final route
+# Every full route leaves no overflow after 35 to 40 extra iterations, but resolves the crowding where the row channels
+# meet the merge strip by detouring a few dozen nets, and different nets each time. In the current build's final
+# route, seven lane outputs from the channel at y 93 um to u_merge.link_data_q ran west to the centre channel, north to
+# the next row channel and back east (about 480 um for 88 um of half perimeter), their slew reached 1,476 ps, and
+# setup at SS fell from -13.0 ps to -178.5 ps. On the same database, routing the 10% most critical nets first
+# (-critical_nets_percentage 10) left -78.6 ps, and giving the strip x 370 to 400 um every layer's full capacity only
+# slowed the router. The final route routes critical nets first.
+route_all final 10
+
+# Repairs on the final route
+# Each repair is routed incrementally, which keeps every other net on its route. The first build of this stage made one
+# repair: it took setup at SS from -38.4 to -18.1 ps, and its incremental route, with no congestion left, detoured the
+# nets of the 93 new buffers and the cells that legalisation moved (scan inputs of u_merge's entry_q at up to 831 ps of
+# slew), so that setup fell to -119.2 ps. So the repair runs again on each incremental route, up to three times, until
+# setup at SS meets -20 ps with no slew violation.
+for {set round 1} {$round <= 3} {incr round} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    read_mode flow
+    repair_timing -setup -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin 5 -verbose
+    size_slew_drivers
+    route_changes "repair $round"
+    read_mode flow
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slews [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+    puts [format "repair %d on the final route: setup %.1f ps at SS, %d pins over the slew limit" $round $setup $slews]
+    if {$setup >= -20.0 && $slews == 0} break
+}
 
 # Supplies of the new cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
