@@ -206,3 +206,21 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (first route), congested (incremental route)
      - not run
      - 107,285 (79%, after the tree)
+   * - 2026-12-25-lane-eco-reroute
+     - lane
+     - ECO on the routed lane, whole lane routed again (out of the chain)
+     - -26.2 (extracted)
+     - not read
+     - +1.8 (FF)
+     - 0
+     - 14 router markers
+     - 6,734 (57%)
+   * - 2026-12-25-top-route
+     - top
+     - route stage through its gate, detailed route
+     - -18.7 (global route, after three repairs on the final route)
+     - -41.4
+     - -10.7 (FF, global route)
+     - 0 (each of three full routes)
+     - see the record
+     - 107,624 (79%)
