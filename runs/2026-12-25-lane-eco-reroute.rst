@@ -84,3 +84,20 @@ The stage read the pin of a DRT-1231 error from its own log file, which
 OpenROAD writes in blocks (a test session found nothing in its log after a
 warning). It now captures the router's messages with ``utl::teeStringBegin``.
 Not run again since.
+
+Lane sign-off on the chain's lane
+---------------------------------
+
+``make signoff-lane`` (``signoff run signoff/rdec_lane.toml -j 8``) ran on
+the lane without the ECO, beside the top's detailed route, and gave the same
+figures as the last full run (runs/2026-12-24-lane-eco.rst):
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+   OPEN  slack        49 of 54 items passed
+   OPEN  routing      5 of 7 items passed
+   figures: ... setup_slack_ns=-0.022224 hold_slack_ns=-0.002982 timed_endpoints=22143 ...
+   SIGNOFF OPEN rdec_lane (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every open item is listed in ``signoff/pending``.

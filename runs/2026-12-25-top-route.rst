@@ -117,3 +117,53 @@ the build go on to the detailed route.
 The part of the stage before ``5_grt_repaired.odb`` is unchanged in the
 committed script, which a ``make`` from the tree stage runs whole; it has
 not been run from the tree stage in that form.
+
+Detailed route (02:39 to 04:08, stopped)
+----------------------------------------
+
+Markers after each iteration:
+
+.. code-block:: text
+
+   iteration   0      1      2      3      4      5      6      7      8
+   markers  64922  32416  31510  12527   9186   8253   7320   6663   5929
+
+From the fifth iteration on each took about 8 minutes and cut the markers by
+about a tenth, so the route would have needed hours more and was stopped in
+its ninth iteration. No ``5_route.odb`` was written. Of the 8,253 markers
+after the fifth iteration (``reports/5_route_drc.rpt-5.rpt``), 8,231 lie east
+of x 375 um, in the merge strip, and 22 elsewhere: 3,584 end-of-line
+keep-out, 2,234 shorts, 754 metal spacing, 738 end-of-line spacing, 693 cut
+spacing, 156 cut shorts.
+
+The merge strip
+---------------
+
+Cells of ``5_grt.odb`` by region (centre of each cell; the lanes excluded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Cell area (um2)
+   * - east strip, x 384.2 to 415.9 um (31.7 x 327 um, 10,366 um2)
+     - 33,376
+     - 7,326 (4,422 in ``u_merge``)
+   * - west strip
+     - 12,100
+     - 1,928
+   * - spine
+     - 1,844
+     - 258
+   * - row channels
+     - 2,854
+     - 469
+
+The strip holds two thirds of the top's cells at 71% of its area, and takes
+every row link through the mouths of the row channels along its west edge.
+The global router clears it only by detours, and the detailed router does not
+clear it in useful time. The next step is the floorplan: a wider strip at a
+lower density. A trial with a 48 um strip was started in a scratch build at
+the end of this session.
+

@@ -217,10 +217,10 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 6,734 (57%)
    * - 2026-12-25-top-route
      - top
-     - route stage through its gate, detailed route
+     - route stage through its gate; detailed route stopped in its ninth iteration
      - -18.7 (global route, after three repairs on the final route)
      - -41.4
      - -10.7 (FF, global route)
      - 0 (each of three full routes)
-     - see the record
+     - 5,929 router markers after 8 iterations, all but a few in the merge strip
      - 107,624 (79%)

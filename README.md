@@ -15,7 +15,7 @@ The placed top, as a cell density map: [runs/img/top_place.png](runs/img/top_pla
 
 The design is not signed off. The lane has been taken to GDS and through
 four full sign-off runs. The last two (runs/2026-12-24-lane-eco.rst, and
-`make signoff-lane` in runs/2026-12-25-top-route.rst) pass structure,
+`make signoff-lane` in runs/2026-12-25-lane-eco-reroute.rst) pass structure,
 equivalence, LVS, DRC, IR drop, crossings, port skew and the bench on the
 netlist, and leave open one setup endpoint (-22.2 ps), one hold endpoint at FF
 (-3.0 ps), 54 slew pins and five router markers, each listed in
@@ -25,8 +25,9 @@ stays out of the chain (runs/2026-12-25-lane-eco-reroute.rst). The top reached
 GDS once by an earlier flow, with the lane's earlier views
 (runs/2026-12-24-top-route.rst). On the current flow and the routed lane's
 views, the top's route stage now passes its gate at -18.7 ps of setup at SS
-and -10.7 ps of hold at FF on global-route parasitics
-(runs/2026-12-25-top-route.rst).
+and -10.7 ps of hold at FF on global-route parasitics, but its detailed route
+does not converge in the merge strip, which holds two thirds of the top's
+cells at 71% of its area (runs/2026-12-25-top-route.rst).
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
@@ -52,7 +53,7 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
-| Top global route | no overflow | 0 on each of the three full routes; setup -18.7 ps at SS, hold -10.7 ps at FF and 4 slew pins after three repairs on the final route (pending) | runs/2026-12-25-top-route.rst |
+| Top global route | no overflow | 0 on each of the three full routes; setup -18.7 ps at SS, hold -10.7 ps at FF and 4 slew pins after three repairs on the final route; the detailed route after it did not converge in the merge strip (pending) | runs/2026-12-25-top-route.rst |
 | Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 71.0 ps skew, 619.2 ps insertion on the routed lane's views (pending) | runs/2026-12-24-top-build.rst |
 | Top setup and hold after routing | at least 0 | -106.4 ps setup, -21.3 ps hold (extracted, wrong SPEF on 182 clock nets; pending) | runs/2026-12-24-top-route.rst |
 | SLVT share (top) | under 25% | 11.50% | runs/2026-12-24-top-route.rst |
