@@ -160,10 +160,57 @@ Cells of ``5_grt.odb`` by region (centre of each cell; the lanes excluded):
      - 2,854
      - 469
 
+Within the strip, by instance name: 11,992 flops of ``u_merge`` (4,375 um2,
+its entry, link and beat registers), 13,090 synthesized gates (1,395 um2),
+1,923 clock buffers (617 um2) and 1,068 clock loads (110 um2), 2,220
+placement and 1,638 wire repeaters (575 um2), 386 slew buffers (99 um2) and
+573 hold buffers (42 um2).
+
 The strip holds two thirds of the top's cells at 71% of its area, and takes
 every row link through the mouths of the row channels along its west edge.
 The global router clears it only by detours, and the detailed router does not
 clear it in useful time. The next step is the floorplan: a wider strip at a
-lower density. A trial with a 48 um strip was started in a scratch build at
-the end of this session.
+lower density, though the global route's crowding lies elsewhere (below).
+
+Where the global router starts congested
+----------------------------------------
+
+The first route's database (``5_grt_first.odb``) routed again in a scratch
+session with no extra iterations left 9,645 gcells over capacity, all
+horizontal, each at capacity 0 with one net: 8,100 of them at x 184 to 200 um,
+inside the east ends of the west column's lanes, where their pins stand on M4
+within the lanes' obstruction, 448 at x 208 to 216 um at the east column's pin
+edge, 951 at x 368 to 408 um at the merge strip's edge, and 146 elsewhere.
+The router's extra iterations are spent mostly on the lanes' pin edges, not
+on the strip. Not yet traced: why the west column's pin gcells overflow
+eighteen times as often as the east column's.
+
+Wider merge strip (scratch build, not committed)
+------------------------------------------------
+
+The top was built again from synthesis in a scratch worktree with a 48 um
+east strip (die 432.2 x 327.5 um), on the same lane views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - 32 um strip (this build)
+     - 48 um strip
+   * - setup at SS, placement
+     - +1.5 ps
+     - +6.5 ps
+   * - setup at SS after the tree's repair
+     - +1.5 ps
+     - -38.4 ps
+   * - hold buffers in the tree stage
+     - 1,845
+     - 1,647
+   * - extra iterations of the first global route
+     - 37
+     - more than 44 (still running when stopped)
+
+A wider strip did not shorten the first global route, which fits the
+congestion found at the lanes' pin edges. The trial was stopped before its
+first global route ended.
 
