@@ -95,6 +95,11 @@ machine's `signoff` command, which the project needs and never wraps.
     make signoff-checks # flat timing, clock skew and insertion, SLVT share, scaled IR drop, chain lengths
     make signoff        # both levels to GDS, the sign-off of each, then our own checks and simulations
 
+Each stage saves its database, and make reruns a stage when the content of its
+inputs changes. The top's route stage saves `5_grt_repaired.odb` after its
+first repairs; run by hand with `TOP_ROUTE_RESUME=repaired`, `flow/top/route.tcl`
+starts from that database at the final global route. make never sets it.
+
 The test command that CI runs is `bash .ci/run`.
 
 ## Open items
