@@ -46,7 +46,7 @@ set targets {
     die_tolerance_pct 5.0
     channel 12.0
     west_strip 24.0
-    east_strip 32.0
+    east_strip 44.0
     strip_tolerance 1.0
     clock_corner 12.0
     top_signal_layer M7

@@ -58,11 +58,14 @@ set grid_x [$site getWidth]
 # Outline
 # Every channel between lanes is at most 12 um wide: the spine, the row channels and the south ring. The rows of
 # lanes reach the north edge of the core. A strip of 24 um along the west edge holds the ingress and the dispatch
-# beside the input pins, and one of 32 um along the east edge holds merge and the output register. At 24 um the
-# merge filled its strip to 71% and its gather from the eight row links overflowed the vertical tracks.
+# beside the input pins, and one of 44 um along the east edge holds merge and the output register. At 24 um the
+# merge's gather from the eight row links overflowed the vertical tracks. At 32 um the strip held 33,376 cells at 71%
+# of its area after the repairs at global route, and the detailed route stopped converging there (5,929 markers after
+# 8 iterations, all but 22 of them in the strip, most where the lowest row channel meets it); 44 um brings the strip
+# near the 52 to 56% at which the lanes route.
 set channel [expr {12 * $dbu}]
 set west_width [expr {24 * $dbu}]
-set east_width [expr {32 * $dbu}]
+set east_width [expr {44 * $dbu}]
 set rows [expr {([llength $lanes] + 1) / 2}]
 
 # The core stays one row inside the die, so that the outer rails and their vias are inside it too.
