@@ -224,3 +224,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (each of three full routes)
      - 5,929 router markers after 8 iterations, all but a few in the merge strip
      - 107,624 (79%)
+   * - 2026-12-25-top-merge-density
+     - top
+     - 44 um merge strip through its gate; detailed route stopped in its third iteration; five placement trials
+     - -29.6 (global route, after three repairs on the final route)
+     - -47.9
+     - +5.6 (FF, global route)
+     - 0 (each of three full routes)
+     - 34,660 router markers after 2 iterations
+     - 107,616 (77%)

@@ -24,10 +24,15 @@ mended most slew pins, but left setup at -26.2 ps and 14 router markers, so it
 stays out of the chain (runs/2026-12-25-lane-eco-reroute.rst). The top reached
 GDS once by an earlier flow, with the lane's earlier views
 (runs/2026-12-24-top-route.rst). On the current flow and the routed lane's
-views, the top's route stage now passes its gate at -18.7 ps of setup at SS
-and -10.7 ps of hold at FF on global-route parasitics, but its detailed route
-does not converge in the merge strip, which holds two thirds of the top's
-cells at 71% of its area (runs/2026-12-25-top-route.rst).
+views, the top's route stage passes its gate, but its detailed route does not
+converge in the merge strip, which holds two thirds of the top's cells. The
+strip is now 44 um wide (die 428.2 x 327.5 um), and the route stage's three
+full routes are clear after 8 to 10 extra iterations, but the global placer
+packs the merge into the middle of the strip at its target density of 0.6,
+which the tree and the repairs take to 0.65 to 0.83, and the detailed route
+left 34,660 markers after two iterations, as on the 32 um strip. Lower
+targets spread the merge but missed the placed timing budget of -50 ps
+(runs/2026-12-25-top-merge-density.rst).
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
@@ -53,13 +58,13 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
-| Top global route | no overflow | 0 on each of the three full routes; setup -18.7 ps at SS, hold -10.7 ps at FF and 4 slew pins after three repairs on the final route; the detailed route after it did not converge in the merge strip (pending) | runs/2026-12-25-top-route.rst |
-| Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 71.0 ps skew, 619.2 ps insertion on the routed lane's views (pending) | runs/2026-12-24-top-build.rst |
+| Top global route | no overflow | 0 on each of the three full routes (44 um merge strip); setup -29.6 ps at SS, hold +5.6 ps at FF and no slew pin after three repairs on the final route; the detailed route after it did not converge in the merge strip (pending) | runs/2026-12-25-top-merge-density.rst |
+| Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 70.9 ps skew, 619.0 ps insertion on the routed lane's views, 44 um merge strip (pending) | runs/2026-12-25-top-merge-density.rst |
 | Top setup and hold after routing | at least 0 | -106.4 ps setup, -21.3 ps hold (extracted, wrong SPEF on 182 clock nets; pending) | runs/2026-12-24-top-route.rst |
 | SLVT share (top) | under 25% | 11.50% | runs/2026-12-24-top-route.rst |
 | Scan chains (all) | within 3% | 775 to 797 flops (2.84%) on the final databases | runs/2026-12-24-top-route.rst |
-| Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func and bist +0.4 ps, shift +738 ps, trial global-route overflow 401 | runs/2026-12-23-clean-place.rst |
-| Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 32 um (die 416.2 x 327.5 um) | runs/2026-12-23-clean-place.rst |
+| Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +8.9 ps (44 um merge strip) | runs/2026-12-25-top-merge-density.rst |
+| Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 44 um (die 428.2 x 327.5 um) | runs/2026-12-25-top-merge-density.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 37,714 | runs/2026-12-23-top-strips.rst |
 
 Targets not yet measured: skew and insertion across all partitions on the
