@@ -11,7 +11,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # Global placement
-global_placement -timing_driven -density 0.6
+# The placer spreads cells only until no bin is denser than its target, so at a target of 0.6 it packed the merge,
+# 37% of its 44 um strip after synthesis, into the middle of the strip at 60% and left both ends nearly empty; the tree
+# and the repairs then took the middle to 65 to 83% (y 50 to 240 um) after the global route, and the detailed route did
+# not converge there. The target is now the west band's utilization (floorplan.tcl), so that band is placed as full as
+# before; lower targets with a taller band spread the dispatch and the ingress as well
+# (runs/2026-12-25-top-merge-density.rst).
+global_placement -timing_driven -density 0.5
 
 # Electrical and timing repair
 # Timing repair only sizes and swaps cells, because its rebuffering stops on this design with RSZ-2008 (so does
@@ -77,6 +83,15 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+detailed_placement
+
+# Repair after the moves
+# The resizer's repeaters on the dispatch's broadcast stand over the lanes, and moving them to the lanes' edges left
+# stages of 80 to 140 ps on the paths to u_lane0 and to the merge (-106.7 ps at this target), so the paths are sized
+# again, and badly placed repeaters removed, on the legal placement. The placed gate then read +0.7 ps.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap" -skip_last_gasp
 detailed_placement
 check_placement -verbose
 
