@@ -167,7 +167,40 @@ router on a sparser strip. It cannot land: it misses the placed budget.
    first global route: 0 gcells over capacity
    repair on it: setup -176.3 ps at SS (u_ingress.marker_q[50]), 418 endpoints, then -100.8 ps
                  (u_ingress.marker_q[86]), 360 endpoints, after 1,800 iterations
-   repaired route: 0 gcells over capacity
+   repaired route: 0 gcells over capacity (clear after 22 extra iterations; first 26, final 28)
+   repair 1 on the final route: setup +1.3 ps at SS, 1 pin over the slew limit
+   repair 2 on the final route: setup +1.3 ps at SS, 0 pins over the slew limit
+   gate: global route meets the closure targets; hold at FF +13.6 ps, at TT +22.7 ps
+   strip density after the final route: 0.43 to 0.62 by 10 um band, 34,564 cells, 7,381 um2
+   detailed route: iteration 0 32,575 markers, iteration 1 6,866 (44 um strip at target 0.6: 63,732 and 34,660)
 
-The ingress, in a west band made taller for the lower target, lost most of
-the setup at global route.
+The ingress lost setup at the first global route, in a west band made taller
+for the lower target, and the repairs on the later routes won it back.
+
+Target 0.5 with a sizing repair after the moves (committed)
+-----------------------------------------------------------
+
+The repeaters that the placement stage's repair puts on the dispatch's
+broadcast stand over the lanes, and the stage then moves each one to the
+nearest edge of its lane. On the 0.42 trial ``wire15820`` and ``wire15819``
+moved from y 291 and 304 um (over ``u_lane3``) to the channel at y 256 um,
+and ``wire15761`` from 313 to 256 um, which left stages of 82 to 139 ps on
+the path to ``tag_write_q``. Allowing the first repair to rebuffer did not
+change that path (-63.4 ps, the same cells). ``flow/top/place.tcl`` now
+places at the target of 0.5, the west band's own utilization, and sizes the
+paths again after the moves and the legalization (``repair_design``, then
+``repair_timing`` with unbuffer, sizeup, swap and Vt swap):
+
+.. code-block:: text
+
+   cells moved off the lanes: 1,405
+   placed gate: worst setup slack +0.7 ps, limit -50 ps      (-106.7 ps at 0.5 without the second repair)
+   strip density at placement: 0.41 to 0.50 by 10 um band over y 10 to 300 um, 30,354 cells, 6,408 um2
+
+The same build was taken on by ``make top-route`` in its scratch worktree:
+
+.. code-block:: text
+
+   after the tree's repair: setup +0.8 ps at SS, hold +10.2 ps at FF, insertion 619.3 ps, skew 71.0 ps
+
+The rest of its route stage was still running when this record was written.

@@ -30,8 +30,11 @@ strip is now 44 um wide (die 428.2 x 327.5 um), and the route stage's three
 full routes are clear after 8 to 10 extra iterations, but the global placer
 packs the merge into the middle of the strip at its target density of 0.6,
 which the tree and the repairs take to 0.65 to 0.83, and the detailed route
-left 34,660 markers after two iterations, as on the 32 um strip. Lower
-targets spread the merge but missed the placed timing budget of -50 ps
+left 34,660 markers after two iterations, as on the 32 um strip. The
+placement stage now places at a target of 0.5 and repairs again after moving
+repeaters off the lanes: the merge then lies at 0.41 to 0.50 over the whole
+strip and the placed gate reads +0.7 ps. In a trial at a target of 0.42 the
+detailed route fell to 6,866 markers after two iterations
 (runs/2026-12-25-top-merge-density.rst).
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
@@ -59,11 +62,11 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
 | Top global route | no overflow | 0 on each of the three full routes (44 um merge strip); setup -29.6 ps at SS, hold +5.6 ps at FF and no slew pin after three repairs on the final route; the detailed route after it did not converge in the merge strip (pending) | runs/2026-12-25-top-merge-density.rst |
-| Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 70.9 ps skew, 619.0 ps insertion on the routed lane's views, 44 um merge strip (pending) | runs/2026-12-25-top-merge-density.rst |
+| Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 71.0 ps skew, 619.3 ps insertion on the routed lane's views, 44 um merge strip at target 0.5 (pending) | runs/2026-12-25-top-merge-density.rst |
 | Top setup and hold after routing | at least 0 | -106.4 ps setup, -21.3 ps hold (extracted, wrong SPEF on 182 clock nets; pending) | runs/2026-12-24-top-route.rst |
 | SLVT share (top) | under 25% | 11.50% | runs/2026-12-24-top-route.rst |
 | Scan chains (all) | within 3% | 775 to 797 flops (2.84%) on the final databases | runs/2026-12-24-top-route.rst |
-| Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +8.9 ps (44 um merge strip) | runs/2026-12-25-top-merge-density.rst |
+| Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +0.7 ps (44 um merge strip, target 0.5) | runs/2026-12-25-top-merge-density.rst |
 | Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 44 um (die 428.2 x 327.5 um) | runs/2026-12-25-top-merge-density.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 37,714 | runs/2026-12-23-top-strips.rst |
 
