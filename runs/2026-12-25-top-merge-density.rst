@@ -172,10 +172,19 @@ router on a sparser strip. It cannot land: it misses the placed budget.
    repair 2 on the final route: setup +1.3 ps at SS, 0 pins over the slew limit
    gate: global route meets the closure targets; hold at FF +13.6 ps, at TT +22.7 ps
    strip density after the final route: 0.43 to 0.62 by 10 um band, 34,564 cells, 7,381 um2
-   detailed route: iteration 0 32,575 markers, iteration 1 6,866 (44 um strip at target 0.6: 63,732 and 34,660)
+   detailed route: iterations 0 to 7: 32,575, 6,866, 5,964, 438, 171, 127, 131, 111 markers
+                   (44 um strip at target 0.6: 63,732 and 34,660 after iterations 0 and 1)
 
 The ingress lost setup at the first global route, in a west band made taller
 for the lower target, and the repairs on the later routes won it back.
+Iterations 4 to 7 took 20 s to 4 min each. Of the 127 markers in the
+iteration 5 report, 85 stand at x 380 to 400 um, y 160 to 180 um, most of
+them shorts on M2, M3 and M6 at x 383.5 to 385.3 um, y 162.7 to 163.6 um:
+the northeast corner of ``u_lane5`` (384.156, 163.626 um), where the nets
+from the row channel above it turn into the strip. The lane edge bands,
+which the global router no longer sees, close part of that corner to the
+detailed router. Another 30 stand at the west lanes' pin edges
+(x 180 to 200 um).
 
 Target 0.5 with a sizing repair after the moves (committed)
 -----------------------------------------------------------
