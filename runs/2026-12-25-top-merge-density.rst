@@ -173,7 +173,8 @@ router on a sparser strip. It cannot land: it misses the placed budget.
    gate: global route meets the closure targets; hold at FF +13.6 ps, at TT +22.7 ps
    strip density after the final route: 0.43 to 0.62 by 10 um band, 34,564 cells, 7,381 um2
    detailed route: iterations 0 to 7: 32,575, 6,866, 5,964, 438, 171, 127, 131, 111 markers
-                   (44 um strip at target 0.6: 63,732 and 34,660 after iterations 0 and 1)
+                   (44 um strip at target 0.6: 63,732 and 34,660 after iterations 0 and 1);
+                   30 after about 14 iterations, 12 after 28, still running when this was recorded
 
 The ingress lost setup at the first global route, in a west band made taller
 for the lower target, and the repairs on the later routes won it back.

@@ -226,7 +226,7 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 107,624 (79%)
    * - 2026-12-25-top-merge-density
      - top
-     - 44 um merge strip through its gate; detailed route stopped in its third iteration; five placement trials
+     - 44 um merge strip through its gate; detailed route stopped in its third iteration; placement trials (a trial at target 0.42 routed to 12 markers after 28 iterations)
      - -29.6 (global route, after three repairs on the final route)
      - -47.9
      - +5.6 (FF, global route)
