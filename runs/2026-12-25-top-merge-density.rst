@@ -212,5 +212,10 @@ The same build was taken on by ``make top-route`` in its scratch worktree:
 .. code-block:: text
 
    after the tree's repair: setup +0.8 ps at SS, hold +10.2 ps at FF, insertion 619.3 ps, skew 71.0 ps
+   global route, first:    0 gcells over capacity   (clear after 38 extra iterations)
+   global route, repaired: 0 gcells over capacity   (27)
+   global route, final:    0 gcells over capacity   (40)
+   repair 2 on the final route: setup -9.5 ps at SS, 0 pins over the slew limit
+   gate: global route meets the closure targets; func and bist setup -9.5 ps at SS (one endpoint), hold +9.8 ps at FF
 
-The rest of its route stage was still running when this record was written.
+Its detailed route was still running when this record was written.

@@ -35,8 +35,9 @@ placement stage now places at a target of 0.5 and repairs again after moving
 repeaters off the lanes: the merge then lies at 0.41 to 0.50 over the whole
 strip and the placed gate reads +0.7 ps. In a trial at a target of 0.42 the
 detailed route fell to 12 markers after 28 iterations
-(runs/2026-12-25-top-merge-density.rst). The committed placement has not yet
-been taken through the detailed route.
+(runs/2026-12-25-top-merge-density.rst). A build of the committed flow passed
+the route stage's gate at -9.5 ps of setup at SS and +9.8 ps of hold at FF;
+its detailed route had not ended when this was written.
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
