@@ -24,20 +24,17 @@ mended most slew pins, but left setup at -26.2 ps and 14 router markers, so it
 stays out of the chain (runs/2026-12-25-lane-eco-reroute.rst). The top reached
 GDS once by an earlier flow, with the lane's earlier views
 (runs/2026-12-24-top-route.rst). On the current flow and the routed lane's
-views, the top's route stage passes its gate, but its detailed route does not
-converge in the merge strip, which holds two thirds of the top's cells. The
-strip is now 44 um wide (die 428.2 x 327.5 um), and the route stage's three
-full routes are clear after 8 to 10 extra iterations, but the global placer
-packs the merge into the middle of the strip at its target density of 0.6,
-which the tree and the repairs take to 0.65 to 0.83, and the detailed route
-left 34,660 markers after two iterations, as on the 32 um strip. The
-placement stage now places at a target of 0.5 and repairs again after moving
-repeaters off the lanes: the merge then lies at 0.41 to 0.50 over the whole
-strip and the placed gate reads +0.7 ps. In a trial at a target of 0.42 the
-detailed route fell to 12 markers after 28 iterations
-(runs/2026-12-25-top-merge-density.rst). A build of the committed flow passed
-the route stage's gate at -9.5 ps of setup at SS and +9.8 ps of hold at FF;
-its detailed route had not ended when this was written.
+views, the top has not yet been routed in detail. With the merge packed at
+the placer's old target density of 0.6, the detailed route did not converge
+in the merge strip, on a 32 um strip and on a 44 um one (34,660 markers after
+two iterations). The strip is now 44 um wide (die 428.2 x 327.5 um), the
+placement's target is 0.5 with a second repair after repeaters are moved off
+the lanes, and the merge lies at 0.41 to 0.50 over the whole strip. The
+placed gate reads +0.7 ps, and the route stage's gate -9.5 ps of setup at SS
+and +9.8 ps of hold at FF with no overflow. A trial at a target of 0.42
+routed to 12 markers after 28 iterations; the detailed route of the
+committed flow had not ended when this was written
+(runs/2026-12-25-top-merge-density.rst).
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
