@@ -5,13 +5,16 @@ set top_corners {ss ff tt}
 source flow/top/corners.tcl
 source flow/top/repair.tcl
 # The stage starts from the tree's database. With TOP_ROUTE_RESUME=repaired it starts instead from the database that an
-# earlier run of this stage saved after its repairs (5_grt_repaired.odb), and goes on from the final global route; make
-# never sets it.
+# earlier run of this stage saved after its repairs (5_grt_repaired.odb), and goes on from the final global route. With
+# TOP_ROUTE_RESUME=grt it starts from the database that an earlier run saved just before its gate (5_grt.odb), whose
+# global routes the database keeps as route guides, and goes on to the antennas and the detailed route. make never
+# sets it.
 set resume [expr {[info exists ::env(TOP_ROUTE_RESUME)] ? $::env(TOP_ROUTE_RESUME) : ""}]
-if {$resume ni {"" repaired}} {
-    error "TOP_ROUTE_RESUME is '$resume'; only 'repaired' is known"
+set starts {"" 4_cts.odb repaired 5_grt_repaired.odb grt 5_grt.odb}
+if {![dict exists $starts $resume]} {
+    error "TOP_ROUTE_RESUME is '$resume'; only 'repaired' and 'grt' are known"
 }
-load_top $::env(TOP_BUILD)/[expr {$resume eq "repaired" ? "5_grt_repaired.odb" : "4_cts.odb"}] ""
+load_top $::env(TOP_BUILD)/[dict get $starts $resume] ""
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode flow
@@ -181,83 +184,101 @@ if {$resume eq ""} {
     write_db $::env(TOP_BUILD)/5_grt_repaired.odb
 }
 
-# Final route
-# Every full route leaves no overflow after 35 to 40 extra iterations, but resolves the crowding where the row channels
-# meet the merge strip by detouring a few dozen nets, and different nets each time. In the current build's final
-# route, seven lane outputs from the channel at y 93 um to u_merge.link_data_q ran west to the centre channel, north to
-# the next row channel and back east (about 480 um for 88 um of half perimeter), their slew reached 1,476 ps, and
-# setup at SS fell from -13.0 ps to -178.5 ps. On the same database, routing the 10% most critical nets first
-# (-critical_nets_percentage 10) left -78.6 ps, and giving the strip x 370 to 400 um every layer's full capacity only
-# slowed the router. The final route routes critical nets first.
-route_all final 10
+if {$resume ne "grt"} {
+    # Final route
+    # Every full route leaves no overflow after 35 to 40 extra iterations, but resolves the crowding where the row
+    # channels meet the merge strip by detouring a few dozen nets, and different nets each time. In the current build's
+    # final route, seven lane outputs from the channel at y 93 um to u_merge.link_data_q ran west to the centre channel,
+    # north to the next row channel and back east (about 480 um for 88 um of half perimeter), their slew reached 1,476
+    # ps, and setup at SS fell from -13.0 ps to -178.5 ps. On the same database, routing the 10% most critical nets
+    # first (-critical_nets_percentage 10) left -78.6 ps, and giving the strip x 370 to 400 um every layer's full
+    # capacity only slowed the router. The final route routes critical nets first.
+    route_all final 10
 
-# Repairs on the final route
-# Each repair is routed incrementally, which keeps every other net on its route. The first build of this stage made one
-# repair: it took setup at SS from -38.4 to -18.1 ps, and its incremental route, with no congestion left, detoured the
-# nets of the 93 new buffers and the cells that legalisation moved (scan inputs of u_merge's entry_q at up to 831 ps of
-# slew), so that setup fell to -119.2 ps. So the repair runs again on each incremental route, up to three times, until
-# setup at SS meets -20 ps with no slew violation.
-for {set round 1} {$round <= 3} {incr round} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    read_mode flow
-    repair_timing -setup -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin 5 -verbose
-    size_slew_drivers
-    route_changes "repair $round"
-    read_mode flow
-    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set slews [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
-    puts [format "repair %d on the final route: setup %.1f ps at SS, %d pins over the slew limit" $round $setup $slews]
-    if {$setup >= -20.0 && $slews == 0} break
-}
+    # Repairs on the final route
+    # Each repair is routed incrementally, which keeps every other net on its route. The first build of this stage made
+    # one repair: it took setup at SS from -38.4 to -18.1 ps, and its incremental route, with no congestion left,
+    # detoured the nets of the 93 new buffers and the cells that legalisation moved (scan inputs of u_merge's entry_q at
+    # up to 831 ps of slew), so that setup fell to -119.2 ps. So the repair runs again on each incremental route, up to
+    # three times, until setup at SS meets -20 ps with no slew violation.
+    for {set round 1} {$round <= 3} {incr round} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        read_mode flow
+        repair_timing -setup -skip_buffer_removal -verbose
+        repair_timing -hold -hold_margin 5 -verbose
+        size_slew_drivers
+        route_changes "repair $round"
+        read_mode flow
+        set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set slews [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+        puts [format "repair %d on the final route: setup %.1f ps at SS, %d pins over the slew limit" \
+            $round $setup $slews]
+        if {$setup >= -20.0 && $slews == 0} break
+    }
 
-# Supplies of the new cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-write_db $::env(TOP_BUILD)/5_grt.odb
+    # Supplies of the new cells
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    write_db $::env(TOP_BUILD)/5_grt.odb
 
-# Timing at global route, the gate for the detailed route
-# The detailed route of the top takes hours, so it never starts after a full route that overflowed, nor where timing
-# is so far off that a build is not worth finishing (setup under -100 ps at SS, hold under -50 ps). Misses of the
-# closure targets (setup -20 ps at SS, hold -5 ps, no slew or capacitance violation) are printed and left to
-# sign-off, so that a build with a few of them still reaches GDS and a full sign-off report.
-report_modes $::env(TOP_BUILD)/reports/5_grt_timing.rpt
-set report [open $::env(TOP_BUILD)/reports/5_grt_timing.rpt]
-set stops $overflows
-set misses {}
-foreach line [split [read $report] \n] {
-    if {[regexp {^(\S+)\s+(\S+)\s+setup\s+(\S+) ps.*hold\s+(\S+) ps} $line -> mode corner setup hold]} {
-        if {($corner eq "ss" && $setup < -100.0) || $hold < -50.0} {
-            lappend stops "$mode $corner setup $setup hold $hold"
-        } elseif {($corner eq "ss" && $setup < -20.0) || $hold < -5.0} {
-            lappend misses "$mode $corner setup $setup hold $hold"
+    # Timing at global route, the gate for the detailed route
+    # The detailed route of the top takes hours, so it never starts after a full route that overflowed, nor where timing
+    # is so far off that a build is not worth finishing (setup under -100 ps at SS, hold under -50 ps). Misses of the
+    # closure targets (setup -20 ps at SS, hold -5 ps, no slew or capacitance violation) are printed and left to
+    # sign-off, so that a build with a few of them still reaches GDS and a full sign-off report.
+    report_modes $::env(TOP_BUILD)/reports/5_grt_timing.rpt
+    set report [open $::env(TOP_BUILD)/reports/5_grt_timing.rpt]
+    set stops $overflows
+    set misses {}
+    foreach line [split [read $report] \n] {
+        if {[regexp {^(\S+)\s+(\S+)\s+setup\s+(\S+) ps.*hold\s+(\S+) ps} $line -> mode corner setup hold]} {
+            if {($corner eq "ss" && $setup < -100.0) || $hold < -50.0} {
+                lappend stops "$mode $corner setup $setup hold $hold"
+            } elseif {($corner eq "ss" && $setup < -20.0) || $hold < -5.0} {
+                lappend misses "$mode $corner setup $setup hold $hold"
+            }
         }
     }
-}
-close $report
-read_mode flow
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set electrical [sta::redirect_string_end]
-puts $electrical
-set violators [regexp -all {\(VIOLATED\)} $electrical]
-if {$violators} {
-    lappend misses "$violators pins over a slew or capacitance limit"
-}
-report_check_types -max_fanout -violators
-report_design_area
-if {[llength $stops]} {
-    error "global route stops the build (an overflow, setup under -100 ps at SS or hold under -50 ps):\
-        [join $stops {; }]"
-}
-if {[llength $misses]} {
-    puts "global route misses the closure targets (setup -20 ps at SS, hold -5 ps, no slew or capacitance\
-        violation): [join $misses {; }]"
+    close $report
+    read_mode flow
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set electrical [sta::redirect_string_end]
+    puts $electrical
+    set violators [regexp -all {\(VIOLATED\)} $electrical]
+    if {$violators} {
+        lappend misses "$violators pins over a slew or capacitance limit"
+    }
+    report_check_types -max_fanout -violators
+    report_design_area
+    if {[llength $stops]} {
+        error "global route stops the build (an overflow, setup under -100 ps at SS or hold under -50 ps):\
+            [join $stops {; }]"
+    }
+    if {[llength $misses]} {
+        puts "global route misses the closure targets (setup -20 ps at SS, hold -5 ps, no slew or capacitance\
+            violation): [join $misses {; }]"
+    } else {
+        puts "global route meets the closure targets"
+    }
 } else {
-    puts "global route meets the closure targets"
+    # The gate of the run that wrote 5_grt.odb stands for this one. Its overflow counts and its timing on the global
+    # route's parasitics are not in the database, so the stage reads that run's log, named by TOP_ROUTE_GATE_LOG, and
+    # goes on only where the log shows the gate passed.
+    if {![info exists ::env(TOP_ROUTE_GATE_LOG)]} {
+        error "TOP_ROUTE_RESUME=grt needs TOP_ROUTE_GATE_LOG, the log of the run that wrote 5_grt.odb"
+    }
+    set log [open $::env(TOP_ROUTE_GATE_LOG)]
+    set text [read $log]
+    close $log
+    if {[regexp {global route stops the build} $text] ||
+        ![regexp {global route (?:meets|misses) the closure targets[^\n]*} $text gate]} {
+        error "$::env(TOP_ROUTE_GATE_LOG) does not show a global route gate that passed"
+    }
+    puts "gate of the run that wrote 5_grt.odb: $gate"
 }
 
 # Antennas
