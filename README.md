@@ -104,8 +104,12 @@ machine's `signoff` command, which the project needs and never wraps.
 
 Each stage saves its database, and make reruns a stage when the content of its
 inputs changes. The top's route stage saves `5_grt_repaired.odb` after its
-first repairs; run by hand with `TOP_ROUTE_RESUME=repaired`, `flow/top/route.tcl`
-starts from that database at the final global route. make never sets it.
+first repairs and `5_grt.odb` before its gate. Run by hand with
+`TOP_ROUTE_RESUME=repaired`, `flow/top/route.tcl` starts from the first at the
+final global route; with `TOP_ROUTE_RESUME=grt` and `TOP_ROUTE_GATE_LOG` naming
+the log of the run that wrote `5_grt.odb`, it starts from the second at the
+antennas and the detailed route, and only where that log shows the gate passed.
+make sets neither.
 
 The test command that CI runs is `bash .ci/run`.
 
