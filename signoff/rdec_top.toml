@@ -37,6 +37,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# The specification puts a lockup latch wherever a chain crosses between partitions or clock branches (its Test
+# section); the scan stage inserts them as scan_lockup_<chain>_<piece> (flow/top/stitch.tcl)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, open while clk is low, where a chain leaves a lane or steps between clock branches"
+
 [[extra_bench]]
 top = "rdec_top_tb"
 files = ["tb/rdec_top_tb.sv", "tb/rdec_fault_macros.v"]
