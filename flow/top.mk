@@ -17,7 +17,7 @@ TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB
 TOP_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/top/image.tcl >$(TOP_BUILD)/image.log 2>&1
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final top-image
 
 # Synthesis
 # The lane is read from its Liberty view as a black box; the rest of the top is flattened. The
@@ -140,3 +140,10 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_LANE_GDS)
 		-r $(FLOW_HOME)/util/def2stream.py >$(TOP_BUILD)/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }
 
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+
+# Layout picture of the GDS for the records (runs/img/top_final.png is this, at 900 pixels)
+$(TOP_BUILD)/reports/6_final_gds.png: $(TOP_BUILD)/6_final.gds flow/common/gds_image.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=900 -r flow/common/gds_image.py
+	convert $@ -colors 32 PNG8:$@
+
+top-image: $(TOP_BUILD)/reports/6_final_gds.png
