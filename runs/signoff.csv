@@ -17,16 +17,17 @@ rdec_lane,wire_length_um,188770
 rdec_top,bench_cycles,9040
 rdec_top,bench_input_bytes_per_cycle,31.47
 rdec_top,bench_single_frame_bytes_per_cycle,7.973
-rdec_top,cell_area_um2,9352.49
-rdec_top,core_area_um2,135901
-rdec_top,die_area_um2,136302
+rdec_top,cell_area_um2,10178.1
+rdec_top,core_area_um2,139821
+rdec_top,die_area_um2,140229
 rdec_top,excepted_endpoints,954
 rdec_top,exceptions,11
-rdec_top,hold_slack_ns,-0.021312
+rdec_top,hold_slack_ns,-0.004871
 rdec_top,max_delays_ns,1
 rdec_top,multicycles,19
 rdec_top,period_ns,1
-rdec_top,setup_slack_ns,-0.106434
+rdec_top,power_mw,248.349
+rdec_top,setup_slack_ns,-0.075337
 rdec_top,synth_cells,37972
 rdec_top,timed_endpoints,113182
-rdec_top,wire_length_um,957413
+rdec_top,wire_length_um,1.09217e+06

@@ -233,3 +233,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (each of three full routes)
      - 34,660 router markers after 2 iterations
      - 107,616 (77%)
+   * - 2026-12-25-top-final
+     - top
+     - detailed route, final stage and one make signoff of both levels (lane OPEN; top FAIL on open rows that no longer failed, then OPEN with the rows updated)
+     - -75.3 (sign-off, extracted)
+     - -2,748
+     - -4.9 (FF, sign-off)
+     - 0 (each of three full routes)
+     - 6 router markers; 910 in the sign-off routing check (904 inside the lane edge bands)
+     - 107,824 (77%)

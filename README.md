@@ -11,30 +11,31 @@ engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 
 ![Routed lane, M1 to M7 of its GDS](runs/img/lane_final.png)
 
-The placed top, as a cell density map: [runs/img/top_place.png](runs/img/top_place.png).
+![Routed top, M1 to M7 of its GDS](runs/img/top_final.png)
 
-The design is not signed off. The lane has been taken to GDS and through
-four full sign-off runs. The last two (runs/2026-12-24-lane-eco.rst, and
-`make signoff-lane` in runs/2026-12-25-lane-eco-reroute.rst) pass structure,
-equivalence, LVS, DRC, IR drop, crossings, port skew and the bench on the
-netlist, and leave open one setup endpoint (-22.2 ps), one hold endpoint at FF
-(-3.0 ps), 54 slew pins and five router markers, each listed in
-`signoff/pending`. The lane's ECO stage (`flow/lane/eco.tcl`) met hold and
-mended most slew pins, but left setup at -26.2 ps and 14 router markers, so it
-stays out of the chain (runs/2026-12-25-lane-eco-reroute.rst). The top reached
-GDS once by an earlier flow, with the lane's earlier views
-(runs/2026-12-24-top-route.rst). On the current flow and the routed lane's
-views, the top has not yet been routed in detail. With the merge packed at
-the placer's old target density of 0.6, the detailed route did not converge
-in the merge strip, on a 32 um strip and on a 44 um one (34,660 markers after
-two iterations). The strip is now 44 um wide (die 428.2 x 327.5 um), the
-placement's target is 0.5 with a second repair after repeaters are moved off
-the lanes, and the merge lies at 0.41 to 0.50 over the whole strip. The
-placed gate reads +0.7 ps, and the route stage's gate -9.5 ps of setup at SS
-and +9.8 ps of hold at FF with no overflow. A trial at a target of 0.42
-routed to 12 markers after 28 iterations; the detailed route of the
-committed flow had not ended when this was written
-(runs/2026-12-25-top-merge-density.rst).
+The design is not signed off. One `make signoff` has taken both levels to GDS
+and through the sign-off command and our own checks
+(runs/2026-12-25-top-final.rst). The lane ends SIGNOFF OPEN: one setup
+endpoint (-22.2 ps), one hold endpoint at FF (-3.0 ps), 54 slew pins and five
+router markers, each listed in `signoff/pending`; its ECO stage
+(`flow/lane/eco.tcl`) stays out of the chain
+(runs/2026-12-25-lane-eco-reroute.rst). The top was routed on the current flow
+(44 um merge strip, placement target 0.5). Its detailed route ended with 6
+markers, wires against a lane's abstract obstruction, but the lane edge bands
+that keep top wires out of the lanes' open edges were added after the detailed
+router had read the design, so it never saw them, and the sign-off routing
+check finds 904 wires inside them. The top's sign-off in that run failed only
+on open rows that no longer failed; run again on the same databases with the
+rows updated, it ends SIGNOFF OPEN. It passes structure, equivalence, the RTL
+comparison, gate simulation of the final netlist, crossings, LVS, DRC, power,
+parasitics and clocks (skew 74.5 ps, port skew 46.0 ps), and leaves open setup
+-75.3 ps at SS (106 endpoints in the merge), hold -4.9 ps at FF (one
+endpoint), one slew pin at 320.6 ps, IR drop of 5.59% and 6.64% against 1.8%,
+the router markers, the lane's verdict and the throughput goal. Of our own
+checks, the floorplan, scan chain, SLVT, lane IR, lane scan, BIST and power-up
+checks pass; flat timing, skew and insertion across the partitions, the top's
+scaled IR drop and the top's scan simulation (stopped at its 30 minute limit)
+do not. Every miss stands in `signoff/pending`.
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
@@ -48,9 +49,9 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 |---|---|---|---|
 | Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -22.2 ps at sign-off, one endpoint (pending) | runs/2026-12-24-lane-eco.rst |
 | Hold at every corner (lane) | at least 0 | -3.0 ps at FF in every mode at sign-off, one endpoint (pending) | runs/2026-12-24-lane-eco.rst |
-| Lane sign-off | SIGNOFF PASS | FAIL: slack (setup -22.2 ps, hold -3.0 ps), 54 slew pins, 5 router markers (pending) | runs/2026-12-24-lane-eco.rst |
+| Lane sign-off | SIGNOFF PASS | OPEN: slack (setup -22.2 ps, hold -3.0 ps), 54 slew pins, 5 router markers, each on its listed row (pending) | runs/2026-12-25-top-final.rst |
 | Lane IR drop | 0.6% (lane share) | 0.53% VDD, 0.43% VSS at sign-off | runs/2026-12-24-lane-closure.rst |
-| Lane SLVT share | under 25% | 9.45% | runs/2026-12-24-lane-route.rst |
+| Lane SLVT share | under 25% | 9.38% | runs/2026-12-25-top-final.rst |
 | Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func and bist +39.2 ps | runs/2026-12-24-lane-route.rst |
 | Lane cells (placed, no taps or fill) | about 24,000 | 17,699 | runs/2026-12-23-clean-place.rst |
 | Lane utilization at the floorplan | 52% | 51.9% (54% placed) | runs/2026-12-23-lane-place.rst |
@@ -60,18 +61,20 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
-| Top global route | no overflow | 0 on each of the three full routes (44 um merge strip); setup -29.6 ps at SS, hold +5.6 ps at FF and no slew pin after three repairs on the final route; the detailed route after it did not converge in the merge strip (pending) | runs/2026-12-25-top-merge-density.rst |
-| Top clock tree (placement parasitics) | skew under 100 ps, insertion under 600 ps | 71.0 ps skew, 619.3 ps insertion on the routed lane's views, 44 um merge strip at target 0.5 (pending) | runs/2026-12-25-top-merge-density.rst |
-| Top setup and hold after routing | at least 0 | -106.4 ps setup, -21.3 ps hold (extracted, wrong SPEF on 182 clock nets; pending) | runs/2026-12-24-top-route.rst |
-| SLVT share (top) | under 25% | 11.50% | runs/2026-12-24-top-route.rst |
-| Scan chains (all) | within 3% | 775 to 797 flops (2.84%) on the final databases | runs/2026-12-24-top-route.rst |
+| Top route | no overflow, no router marker | global route: 0 on each of three full routes; detailed route: 6 markers; sign-off routing check: 910, of which 904 lie inside the lane edge bands that the router never read (pending) | runs/2026-12-25-top-final.rst |
+| Clock skew and insertion over all partitions (flat, extracted) | skew under 100 ps, insertion under 600 ps | 235.6 ps skew (u_merge.m_valid against the output clock gate's clock pin), 614.6 ps insertion at a lane's program macro (pending); the sign-off figure for clock skew is 74.5 ps | runs/2026-12-25-top-final.rst |
+| Top setup and hold after routing | at least 0 | sign-off: setup -75.3 ps at SS (106 endpoints), hold -4.9 ps at FF (one endpoint); flat across the partitions: -75.3 ps and -17.1 ps (pending) | runs/2026-12-25-top-final.rst |
+| SLVT share (top) | under 25% | 11.78% | runs/2026-12-25-top-final.rst |
+| Scan chains (all) | within 3% | 775 to 797 flops (2.84%) on the final databases | runs/2026-12-25-top-final.rst |
+| Top sign-off | SIGNOFF PASS | see the status above (pending) | runs/2026-12-25-top-final.rst |
+| Top IR drop | 1.8% (top share) | 5.59% VDD, 6.64% VSS at sign-off; 8.30% at 1.25 times the higher of the decode and BIST loads, against 2.25% (pending) | runs/2026-12-25-top-final.rst |
+| Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit (lane 5, macro 3, address 167) and four-state power-up pass; top scan stopped at its 30 minute limit (pending) | runs/2026-12-25-top-final.rst |
 | Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +0.7 ps (44 um merge strip, target 0.5) | runs/2026-12-25-top-merge-density.rst |
 | Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 44 um (die 428.2 x 327.5 um) | runs/2026-12-25-top-merge-density.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 37,714 | runs/2026-12-23-top-strips.rst |
 
-Targets not yet measured: skew and insertion across all partitions on the
-final databases, flat timing across the hierarchy, the scaled IR drop of both
-levels, and the top's scan simulation on its final netlist.
+Every target above has been measured on the final databases of one build,
+except the top's scan simulation, which did not end within its limit.
 
 ## Layout of the repository
 
