@@ -6,6 +6,9 @@ SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS := tb/netlist/rdec_sim_cells.v $(sort $(wildcard $(SIM_KIT)/asap7sc7p5t_*.v)) $(SIM_KIT)/empty.v
 SIM_MACROS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
 SIM_TIMEOUT ?= 1800
+# The top's scan simulation of the final netlists (40,205 flops) took 2,732 s with a 9,000 s limit, and the
+# 1,800 s limit stopped it after its first capture (runs/2026-12-25-top-final.rst)
+SIM_TOP_SCAN_TIMEOUT ?= 5400
 
 # Designs under test
 # The lane netlist is written from SIM_LANE_DB unless SIM_LANE_NETLIST names a netlist file.
@@ -57,6 +60,7 @@ lane-scan-sim: $(SIM_LANE_NETLIST) $(SIM_LANE_CHAINS)
 
 # Top scan: every chain of the top's list, lane chains included. With SIM_TOP=rtl, which has no
 # chains of its own, only the lane chains on scan bits 0 to 31.
+top-scan-sim: SIM_TIMEOUT = $(SIM_TOP_SCAN_TIMEOUT)
 top-scan-sim: $(SIM_TOP_SOURCES) $(SIM_LANE_NETLIST) $(SIM_LANE_CHAINS) $(if $(filter rtl,$(SIM_TOP)),,$(SIM_TOP_CHAINS))
 	mkdir -p $(SIM_TOP_SCAN_DIR)
 	$(PYTHON) flow/check/sim_netlist.py --out $(SIM_TOP_SCAN_DIR)/top.v $(SIM_TOP_SOURCES)
