@@ -225,6 +225,25 @@ levels:
    top-scan-sim                    stopped by its 1,800 s limit after the flush and the first capture,
                                    at which all 40,205 flops held their model values
 
+The top's scan simulation was run again by hand on the same netlists with a
+9,000 s limit (``make top-scan-sim SIM_TOP_SCAN_DIR=build/sim/top_scan_long
+SIM_TIMEOUT=9000``, beside the sign-off run of the top):
+
+.. code-block:: text
+
+   after flush: all 40205 flops hold their model values
+   capture: 15854 of 40205 flops clocked
+   after first capture: all 40205 flops hold their model values
+   after load: all 40205 flops hold their model values
+   capture: 17749 of 40205 flops clocked
+   after second capture: all 40205 flops hold their model values
+   chain 0: 796 flops, the unknown bit reached scan_out after 796 shifts ... chain 50: 775 flops, ... after 775 shifts
+   PASS top scan: 51 chains, 40205 flops, shift, capture and unload
+   elapsed: 2,732 s
+
+``flow/sim.mk`` now gives the top's scan simulation a limit of 5,400 s
+(``SIM_TOP_SCAN_TIMEOUT``); the other simulations keep 1,800 s.
+
 The flat hold figure at FF is worse than sign-off's (-4.9 ps) on the same
 endpoint; the flat session times each lane from its own netlist and SPEF,
 where sign-off uses the lane's Liberty views. After the worst endpoint come

@@ -34,8 +34,9 @@ endpoint), one slew pin at 320.6 ps, IR drop of 5.59% and 6.64% against 1.8%,
 the router markers, the lane's verdict and the throughput goal. Of our own
 checks, the floorplan, scan chain, SLVT, lane IR, lane scan, BIST and power-up
 checks pass; flat timing, skew and insertion across the partitions, the top's
-scaled IR drop and the top's scan simulation (stopped at its 30 minute limit)
-do not. Every miss stands in `signoff/pending`.
+scaled IR drop and the top's scan simulation, which its 30 minute limit
+stopped (it passed in 46 minutes in a run by hand), do not. Every miss stands
+in `signoff/pending`.
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
@@ -68,13 +69,12 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 | Scan chains (all) | within 3% | 775 to 797 flops (2.84%) on the final databases | runs/2026-12-25-top-final.rst |
 | Top sign-off | SIGNOFF PASS | see the status above (pending) | runs/2026-12-25-top-final.rst |
 | Top IR drop | 1.8% (top share) | 5.59% VDD, 6.64% VSS at sign-off; 8.30% at 1.25 times the higher of the decode and BIST loads, against 2.25% (pending) | runs/2026-12-25-top-final.rst |
-| Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit (lane 5, macro 3, address 167) and four-state power-up pass; top scan stopped at its 30 minute limit (pending) | runs/2026-12-25-top-final.rst |
+| Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit (lane 5, macro 3, address 167) and four-state power-up pass; top scan stopped at its 30 minute limit in make signoff, passed in 2,732 s with a longer limit, now 5,400 s (pending) | runs/2026-12-25-top-final.rst |
 | Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +0.7 ps (44 um merge strip, target 0.5) | runs/2026-12-25-top-merge-density.rst |
 | Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 44 um (die 428.2 x 327.5 um) | runs/2026-12-25-top-merge-density.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 37,714 | runs/2026-12-23-top-strips.rst |
 
-Every target above has been measured on the final databases of one build,
-except the top's scan simulation, which did not end within its limit.
+Every target above has been measured on the final databases of one build.
 
 ## Layout of the repository
 
