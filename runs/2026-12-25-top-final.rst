@@ -179,8 +179,22 @@ to the cells' pins and not inside the lane, found no short.
 
 A detailed route from the same ``5_grt.odb`` without the early pin access, so
 that the router reads the design after the bands, was started in a scratch
-worktree (``Reading design`` now follows ``lane edge obstructions: 144``); it
-had not ended when this was written.
+worktree (``Reading design`` now follows ``lane edge obstructions: 144``). It
+had not ended when this was written:
+
+.. code-block:: text
+
+   markers after iterations 0 to 9: 41,567  10,997  9,535  2,112  1,612  1,457  1,394  1,358  1,342  1,054
+   (without the bands:             36,567   9,796  8,011    408    130     80     45     45     25     25)
+   iteration 5 report, 1,457 markers by 10 um square: x 380, y 160: 379; x 380, y 250: 172; x 380, y 240: 167;
+   x 20, y 150: 116; x 380, y 80: 86; x 30, y 150: 86; the rest under 75 a square
+
+The markers gather where the row channels open into the east and west
+strips, at the lanes' corners, where the bands narrow the mouth of each
+channel and the global route, which does not see them, sent more nets than
+fit. The global router needs the bands' loss of capacity there, without the
+whole band as an obstruction, which overflowed the 0.57 um gcell columns at
+the east lanes' edges (runs/2026-12-25-top-merge-density.rst).
 
 Sign-off of the top again, open items updated
 ---------------------------------------------
