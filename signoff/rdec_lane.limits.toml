@@ -26,3 +26,9 @@ uncertainty_ns = [0.010, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 52% starting utilization at about 2.5:1 (172.4 x 68.9 um core), with
+# about 1% for the last timing changes
+[[goal]]
+figure = "die_area_um2"
+max = 12300

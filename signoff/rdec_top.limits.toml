@@ -71,3 +71,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_input_bytes_per_cycle"
 min = 32.0
+
+# Outline at RTL freeze: eight lanes, channels of at most 12 um, west and east strips (428.2 x 327.5 um),
+# with about 1% for the last timing changes
+[[goal]]
+figure = "die_area_um2"
+max = 141500
