@@ -16,25 +16,6 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# Nets named like a port
-# The scan stage puts a buffer between each output port that drove logic or a chain directly and its driver: the port
-# moves to the buffer's new output net, and the driver's net keeps the port's name. A netlist takes a net of a port's
-# name for the port, so the first final netlist of this build joined each buffer's input to its output: 16 scan_out
-# bits, m_axis_tvalid and s_axis_tready read as combinational loops with two drivers at sign-off. Each such net is
-# renamed here, ahead of every file written below, which changes no shape.
-set renamed 0
-foreach port [$block getBTerms] {
-    set net [$block findNet [$port getName]]
-    if {$net eq "NULL" || $net eq [$port getNet]} continue
-    set name "[string map {[ _ ] {}} [$port getName]]_core"
-    if {[$block findNet $name] ne "NULL"} {
-        error "cannot rename the net [$net getName]: a net $name exists"
-    }
-    $net rename $name
-    incr renamed
-}
-puts "nets named like a port that they do not reach, renamed: $renamed"
-
 # Database, DEF for the GDS merge, netlist without the physical cells
 # Both are written ahead of extraction, which drops the router's patches.
 write_db $::env(TOP_BUILD)/6_final.odb

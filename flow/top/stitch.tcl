@@ -307,18 +307,18 @@ foreach port [$block getBTerms] {
     set name [string map {[ _ ] {}} [$port getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_buffer_$name]
     set inner [odb::dbNet_create $block port_net_$name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+
+    # The port keeps its net, whose name a netlist reads as the port's
     if {[$port getIoType] eq "INPUT"} {
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $inner
-        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        $port disconnect
-        $port connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set pin [[lindex [$port getBPins] 0] getBBox]
     set core [$block getCoreArea]
