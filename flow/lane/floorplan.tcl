@@ -135,7 +135,7 @@ proc place_ports {names y} {
 
 set pin_step 0.096
 set middle [expr {0.012 + round(($die_y / 2 - 0.012) / 0.048) * 0.048}]
-set broadcast [port_names {in_valid in_kind* in_bank out_credit in_data*}]
+set broadcast [port_names {in_valid in_kind* in_bank out_credit in_end_valid in_end_bank in_end_data* in_data*}]
 set row_link [port_names {out_valid out_end out_null out_row_start out_done out_done_bank in_credit out_data*}]
 set bist [port_names {bist_start bist_done bist_fail bist_macro* bist_addr*}]
 set test [port_names {test_mode bist_mode scan_en scan_in* scan_out*}]

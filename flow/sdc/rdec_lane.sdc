@@ -47,7 +47,7 @@ set_load 10 [all_outputs]
 # from pin to register (1000 less 500 and 30 of uncertainty). The minimum is the top register's
 # clock to output at FF over the shortest route.
 set outside [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n in_valid in_kind[*] in_bank in_data[*] in_credit bist_start}]
+set core_inputs [get_ports {rst_n in_valid in_kind[*] in_bank in_data[*] in_end_valid in_end_bank in_end_data[*] in_credit bist_start}]
 set core_outputs [get_ports {out_credit out_valid out_end out_data[*] out_null out_row_start out_done out_done_bank bist_done bist_fail bist_macro[*] bist_addr[*]}]
 set_input_delay {*}$outside -max 500 $core_inputs
 set_input_delay {*}$outside -min 20 $core_inputs

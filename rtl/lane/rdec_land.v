@@ -2,9 +2,9 @@
 // program store and default table, through two landing slots. A beat that needs writes
 // takes a slot and leaves as one write a cycle, four 64-bit words or eight 32-bit program
 // words. When no older slot is busy the first word goes straight from the input register,
-// so an idle lane returns the credit five cycles after the beat. Block end and
-// configuration header beats take no slot and return their credit at once, and a block end
-// queues its bank for parsing once the bank's data has landed.
+// so an idle lane returns the credit five cycles after the beat. Configuration header beats
+// take no slot and return their credit at once. A block end word arrives on its own field,
+// takes no credit, and queues its bank for parsing once the bank's data has landed.
 module rdec_land (
     input              clk,
     input              rst_n,
@@ -14,6 +14,9 @@ module rdec_land (
     input  [1:0]       in_kind,
     input              in_bank,
     input  [255:0]     in_data,
+    input              in_end_valid,
+    input              in_end_bank,
+    input  [40:0]      in_end_data,
     output             out_credit,
 
     output             header_valid,
@@ -44,7 +47,6 @@ module rdec_land (
 );
 
     localparam [1:0] KIND_DATA = 2'd0;
-    localparam [1:0] KIND_END = 2'd1;
     localparam [1:0] KIND_HEADER = 2'd2;
     localparam [1:0] KIND_CONFIG = 2'd3;
 
@@ -59,14 +61,25 @@ module rdec_land (
     reg  [1:0]   in_kind_q;
     reg          in_bank_q;
     reg  [255:0] in_data_q;
+    reg          end_valid_q;
+    reg          end_bank_q;
+    reg  [40:0]  end_data_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             in_valid_q <= 1'b0;
+            end_valid_q <= 1'b0;
         end
         else begin
             in_valid_q <= in_valid;
+            end_valid_q <= in_end_valid;
         end
+    end
+
+    // The top changes the end field only when it sends an end word, so it is taken every cycle
+    always @(posedge clk) begin
+        end_bank_q <= in_end_bank;
+        end_data_q <= in_end_data;
     end
 
     rdec_clock_gate u_gate_in (
@@ -83,14 +96,12 @@ module rdec_land (
     end
 
     wire         data_beat;
-    wire         end_beat;
     wire         config_write;
     wire         needs_slot;
     wire [1:0]   beat_target;
     wire         spare_credit;
 
     assign data_beat = in_valid_q && in_kind_q == KIND_DATA;
-    assign end_beat = in_valid_q && in_kind_q == KIND_END;
     assign header_valid = in_valid_q && in_kind_q == KIND_HEADER;
     assign config_valid = in_valid_q && in_kind_q == KIND_CONFIG;
     assign header_schema = in_data_q[1:0];
@@ -101,12 +112,15 @@ module rdec_land (
     assign config_write = config_valid && config_target != TARGET_NONE;
     assign needs_slot = data_beat || config_write;
     assign beat_target = data_beat ? TARGET_BANK : config_target;
-    assign spare_credit = end_beat || header_valid || (config_valid && config_target == TARGET_NONE);
+    assign spare_credit = header_valid || (config_valid && config_target == TARGET_NONE);
 
     // Block state per bank
+    // An end word may come in the cycle of its block's last data beat, or beside a data beat
+    // for the other bank. With both for one bank the end clears the count, since that data
+    // beat is the block's last.
     reg  [5:0]   beats_q [0:1];
     reg  [15:0]  count_q [0:1];
-    reg  [4:0]   header_q [0:1];
+    reg  [2:0]   header_q [0:1];
     reg  [11:0]  end_q [0:1];
     reg  [1:0]   schema_q [0:1];
     reg  [7:0]   flags_q [0:1];
@@ -116,21 +130,23 @@ module rdec_land (
             beats_q[0] <= 6'd0;
             beats_q[1] <= 6'd0;
         end
-        else if (end_beat) begin
-            beats_q[in_bank_q] <= 6'd0;
-        end
-        else if (data_beat) begin
-            beats_q[in_bank_q] <= beats_q[in_bank_q] + 6'd1;
+        else begin
+            if (data_beat) begin
+                beats_q[in_bank_q] <= beats_q[in_bank_q] + 6'd1;
+            end
+            if (end_valid_q) begin
+                beats_q[end_bank_q] <= 6'd0;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (end_beat) begin
-            count_q[in_bank_q] <= in_data_q[15:0];
-            header_q[in_bank_q] <= in_data_q[20:16];
-            end_q[in_bank_q] <= {7'd0, in_data_q[20:16]} + in_data_q[43:32];
-            schema_q[in_bank_q] <= in_data_q[49:48];
-            flags_q[in_bank_q] <= in_data_q[63:56];
+        if (end_valid_q) begin
+            count_q[end_bank_q] <= end_data_q[15:0];
+            header_q[end_bank_q] <= end_data_q[18:16];
+            end_q[end_bank_q] <= end_data_q[30:19];
+            schema_q[end_bank_q] <= end_data_q[32:31];
+            flags_q[end_bank_q] <= end_data_q[40:33];
         end
     end
 
@@ -255,7 +271,9 @@ module rdec_land (
     assign out_credit = credit_q;
 
     // Parse queue
-    // Banks are parsed in block end order. A bank waits until no slot holds its data.
+    // Banks are parsed in block end order. A bank waits until no slot holds its data. An end
+    // word that comes with its block's last data beat sees that beat's slot busy from the next
+    // cycle, which is the first in which the queue can start it.
     reg  [1:0]   queue_count_q;
     reg          queue_first_q;
     reg          queue_second_q;
@@ -271,7 +289,7 @@ module rdec_land (
             queue_count_q <= 2'd0;
         end
         else begin
-            queue_count_q <= queue_count_q + {1'b0, end_beat} - {1'b0, start_take};
+            queue_count_q <= queue_count_q + {1'b0, end_valid_q} - {1'b0, start_take};
         end
     end
 
@@ -279,18 +297,18 @@ module rdec_land (
         if (start_take) begin
             queue_first_q <= queue_second_q;
         end
-        if (end_beat && (queue_count_q == 2'd0 || (queue_count_q == 2'd1 && start_take))) begin
-            queue_first_q <= in_bank_q;
+        if (end_valid_q && (queue_count_q == 2'd0 || (queue_count_q == 2'd1 && start_take))) begin
+            queue_first_q <= end_bank_q;
         end
-        else if (end_beat) begin
-            queue_second_q <= in_bank_q;
+        else if (end_valid_q) begin
+            queue_second_q <= end_bank_q;
         end
     end
 
     assign start_valid = queue_count_q != 2'd0 && !pending[queue_first_q];
     assign start_bank = queue_first_q;
     assign start_count = count_q[queue_first_q];
-    assign start_header = header_q[queue_first_q];
+    assign start_header = {2'b00, header_q[queue_first_q]};
     assign start_end = end_q[queue_first_q];
     assign start_schema = schema_q[queue_first_q];
     assign start_flags = flags_q[queue_first_q];

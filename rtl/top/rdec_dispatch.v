@@ -2,7 +2,8 @@
 // The binding for the next block frame is chosen a cycle ahead, round-robin over the lanes
 // that have a free bank and fewer than two blocks not yet out of the merge. A bank stays busy
 // from the block's first beat until the lane's done for it. Every beat sent takes a credit of
-// each lane it goes to, and the lane's credit pulse gives it back. A take from the ingress
+// each lane it goes to, and the lane's credit pulse gives it back. A block end word travels on
+// its own field and takes no credit. A take from the ingress
 // arrives late, so it only selects the next binding, and the busy banks and counts take it a
 // cycle later.
 module rdec_dispatch #(
@@ -25,12 +26,19 @@ module rdec_dispatch #(
     input      [1:0]       send_kind,
     input                  send_bank,
     input      [255:0]     send_data,
+    input                  end_send,
+    input      [LANES-1:0] end_lanes,
+    input                  end_bank,
+    input      [40:0]      end_word,
     input      [15:0]      send_sequence,
 
     output     [LANES-1:0] in_valid,
     output     [1:0]       in_kind,
     output                 in_bank,
     output     [255:0]     in_data,
+    output     [LANES-1:0] in_end_valid,
+    output                 in_end_bank,
+    output     [40:0]      in_end_data,
     input      [LANES-1:0] out_credit,
     input      [LANES-1:0] out_done,
     input      [LANES-1:0] out_done_bank,
@@ -40,7 +48,6 @@ module rdec_dispatch #(
     input      [LANES-1:0] block_output
 );
 
-    localparam [1:0] KIND_END = 2'd1;
     localparam [1:0] KIND_CONFIG = 2'd3;
 
     // Blocks bound to a lane and not yet out of the merge. The merge sizes its slot columns
@@ -66,8 +73,10 @@ module rdec_dispatch #(
     reg  [LANES-1:0]   link_valid_q;
     reg  [1:0]         link_kind_q;
     reg                link_bank_q;
-    reg  [63:0]        link_low_q;
-    reg  [191:0]       link_high_q;
+    reg  [255:0]       link_data_q;
+    reg  [LANES-1:0]   link_end_valid_q;
+    reg                link_end_bank_q;
+    reg  [40:0]        link_end_data_q;
     reg  [15:0]        link_sequence_q;
     reg  [2*LANES-1:0] clear;
     reg  [2*LANES-1:0] bound;
@@ -82,9 +91,8 @@ module rdec_dispatch #(
     reg  [3:0]         pick_bound;
     reg  [2:0]         pending_lane;
     wire [LANES-1:0]   spend;
-    wire               low_clk;
-    wire               high_clk;
-    wire               sequence_clk;
+    wire               data_clk;
+    wire               end_clk;
 
     // Lowest lane above the pointer that is free, else the lowest free lane
     function [3:0] pick;
@@ -243,6 +251,7 @@ module rdec_dispatch #(
             link_valid_q <= {LANES{1'b0}};
             link_kind_q <= 2'd0;
             link_bank_q <= 1'b0;
+            link_end_valid_q <= {LANES{1'b0}};
         end
         else begin
             link_valid_q <= spend;
@@ -250,48 +259,42 @@ module rdec_dispatch #(
                 link_kind_q <= send_kind;
                 link_bank_q <= send_bank;
             end
+            link_end_valid_q <= end_lanes & {LANES{end_send}};
         end
     end
 
-    // An end beat changes only the low word, so the rest of the bus holds still
-    rdec_clock_gate u_gate_link_low (
+    rdec_clock_gate u_gate_link_data (
         .clk       (clk),
         .enable    (send),
         .scan_en   (scan_en),
-        .gated_clk (low_clk)
+        .gated_clk (data_clk)
     );
 
-    rdec_clock_gate u_gate_link_high (
+    rdec_clock_gate u_gate_link_end (
         .clk       (clk),
-        .enable    (send & (send_kind != KIND_END)),
+        .enable    (end_send),
         .scan_en   (scan_en),
-        .gated_clk (high_clk)
+        .gated_clk (end_clk)
     );
 
-    rdec_clock_gate u_gate_link_sequence (
-        .clk       (clk),
-        .enable    (send & (send_kind == KIND_END)),
-        .scan_en   (scan_en),
-        .gated_clk (sequence_clk)
-    );
-
-    always @(posedge low_clk) begin
-        link_low_q <= send_data[63:0];
+    always @(posedge data_clk) begin
+        link_data_q <= send_data;
     end
 
-    always @(posedge high_clk) begin
-        link_high_q <= send_data[255:64];
-    end
-
-    always @(posedge sequence_clk) begin
+    always @(posedge end_clk) begin
+        link_end_bank_q <= end_bank;
+        link_end_data_q <= end_word;
         link_sequence_q <= send_sequence;
     end
 
     assign in_valid = link_valid_q;
     assign in_kind = link_kind_q;
     assign in_bank = link_bank_q;
-    assign in_data = {link_high_q, link_low_q};
-    assign end_sent = link_valid_q & {LANES{link_kind_q == KIND_END}};
+    assign in_data = link_data_q;
+    assign in_end_valid = link_end_valid_q;
+    assign in_end_bank = link_end_bank_q;
+    assign in_end_data = link_end_data_q;
+    assign end_sent = link_end_valid_q;
     assign end_sequence = link_sequence_q;
 
     // Credit loop check. A credit spent on a beat that lands behind another one is timed from

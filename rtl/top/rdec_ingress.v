@@ -3,7 +3,7 @@
 // eight frames by tid (binding, sequence number, beat count) and applies the configuration frame
 // rules. The issue stage finishes the header decode, sends the beat to the broadcast link and
 // aligns the sync marker bytes that the header places in it; the compare stage checks them and
-// forms the block end beat.
+// forms the block end word, which goes out on the link's own end field.
 module rdec_ingress #(
     parameter LANES = 8
 ) (
@@ -34,11 +34,15 @@ module rdec_ingress #(
     output     [1:0]       send_kind,
     output                 send_bank,
     output     [255:0]     send_data,
+
+    output                 end_send,
+    output     [LANES-1:0] end_lanes,
+    output                 end_bank,
+    output     [40:0]      end_word,
     output     [15:0]      send_sequence
 );
 
     localparam [1:0] KIND_DATA = 2'd0;
-    localparam [1:0] KIND_END = 2'd1;
     localparam [1:0] KIND_HEADER = 2'd2;
     localparam [1:0] KIND_CONFIG = 2'd3;
 
@@ -490,11 +494,8 @@ module rdec_ingress #(
     wire                marker_next;
     wire                length_ok;
     reg  [7:0]          early_flags;
-    wire                end_send;
     wire                issue_credit;
     wire                issue_advance;
-    wire                issue_send;
-    wire                marker_stall;
     reg  [247:0]        align16;
     reg  [183:0]        align8;
     reg  [151:0]        align4;
@@ -590,60 +591,11 @@ module rdec_ingress #(
         end
     end
 
-    // Link queue
-    // An end beat takes the link from the issue stage, whose beat then waits in the queue
-    // entry instead of stopping the input. A beat that holds only marker bytes sends nothing,
-    // and the queue uses its cycle, so such a block's end beat costs no input cycle. The queue
-    // sends ahead of the issue stage, and an end beat waits while the queue holds a beat for
-    // its lane, so a lane still gets the block's data beats before its end beat.
-    reg              queue_valid_q;
-    reg  [255:0]     queue_data_q;
-    reg              queue_all_q;
-    reg  [1:0]       queue_kind_q;
-    reg  [LANES-1:0] queue_lanes_q;
-    reg              queue_bank_q;
-    wire             queue_clk;
-    wire             queue_credit;
-    wire             queue_send;
-    wire             queue_load;
-    wire             issue_direct;
-
-    // The end beat goes first when its lane has a credit
+    // Data link
+    // A beat waits in the issue stage until every lane that it goes to has a credit
     assign issue_credit = issue_all_q ? (&has_credit) : (|(issue_lanes_q & has_credit));
-    assign queue_credit = queue_all_q ? (&has_credit) : (|(queue_lanes_q & has_credit));
-    assign queue_send = queue_valid_q & ~end_send & queue_credit;
-    assign issue_direct = ~queue_valid_q & ~end_send & issue_credit;
-    assign issue_advance = issue_valid_q & ~marker_stall & (~issue_bus_q | ~queue_valid_q | queue_send);
-    assign issue_send = issue_advance & issue_bus_q & issue_direct;
-    assign queue_load = issue_advance & issue_bus_q & ~issue_direct;
+    assign issue_advance = issue_valid_q & (~issue_bus_q | issue_credit);
     assign issue_free = ~issue_valid_q | issue_advance;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            queue_valid_q <= 1'b0;
-        end
-        else if (queue_load) begin
-            queue_valid_q <= 1'b1;
-        end
-        else if (queue_send) begin
-            queue_valid_q <= 1'b0;
-        end
-    end
-
-    rdec_clock_gate u_gate_queue (
-        .clk       (clk),
-        .enable    (queue_load),
-        .scan_en   (scan_en),
-        .gated_clk (queue_clk)
-    );
-
-    always @(posedge queue_clk) begin
-        queue_data_q <= issue_data_q;
-        queue_all_q <= issue_all_q;
-        queue_kind_q <= issue_kind_q;
-        queue_lanes_q <= issue_lanes_q;
-        queue_bank_q <= issue_bank_q;
-    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -678,23 +630,19 @@ module rdec_ingress #(
     reg  [7:0]       marker_wrong_q;
     wire             wrong_total;
     wire [7:0]       end_flags;
-    wire [11:0]      size;
 
     reg              end_valid_q;
     reg  [LANES-1:0] end_lanes_q;
     reg              end_bank_q;
     reg  [15:0]      end_sequence_q;
-    reg  [63:0]      end_word_q;
+    reg  [40:0]      end_word_q;
     wire             end_clk;
     wire             end_load;
     wire [LANES-1:0] compare_lanes;
-    wire [255:0]     link_data;
-
-    assign marker_stall = compare_valid_q & compare_last_q & end_valid_q & ~end_send;
 
     rdec_clock_gate u_gate_compare (
         .clk       (clk),
-        .enable    (issue_advance & issue_block_q & ~marker_stall),
+        .enable    (issue_advance & issue_block_q),
         .scan_en   (scan_en),
         .gated_clk (compare_clk)
     );
@@ -734,8 +682,7 @@ module rdec_ingress #(
     assign beat_wrong = |(checked & ~matched);
     assign wrong_total = (~compare_first_q & marker_wrong_q[compare_id_q]) | beat_wrong;
     assign end_flags = (compare_flags_q != 8'h00) ? compare_flags_q : (wrong_total ? FLAG_MARKER : 8'h00);
-    assign size = compare_total_q - {9'd0, compare_length_q};
-    assign end_load = compare_valid_q & compare_last_q & ~marker_stall;
+    assign end_load = compare_valid_q & compare_last_q;
 
     genvar end_index;
     generate
@@ -750,20 +697,13 @@ module rdec_ingress #(
             end_valid_q <= 1'b0;
         end
         else begin
-            if (!marker_stall) begin
-                compare_valid_q <= issue_advance & issue_block_q;
-            end
-            if (end_load) begin
-                end_valid_q <= 1'b1;
-            end
-            else if (end_send) begin
-                end_valid_q <= 1'b0;
-            end
+            compare_valid_q <= issue_advance & issue_block_q;
+            end_valid_q <= end_load;
         end
     end
 
     always @(posedge clk) begin
-        if (compare_valid_q && !marker_stall) begin
+        if (compare_valid_q) begin
             marker_wrong_q[compare_id_q] <= wrong_total;
         end
     end
@@ -775,23 +715,25 @@ module rdec_ingress #(
         .gated_clk (end_clk)
     );
 
+    // The end word leaves a cycle after the block's last beat has left the issue stage, so
+    // it reaches the lane behind every data beat of its block
     always @(posedge end_clk) begin
         end_lanes_q <= compare_lanes;
         end_bank_q <= compare_bank_q;
         end_sequence_q <= compare_sequence_q;
-        end_word_q <= {end_flags, 6'd0, compare_slot_q, 4'd0, size, 11'd0, 2'd0, compare_length_q, compare_count_q};
+        end_word_q <= {end_flags, compare_slot_q, compare_total_q, compare_length_q, compare_count_q};
     end
 
-    assign end_send = end_valid_q & (|(end_lanes_q & has_credit)) & ~(queue_valid_q & (|(queue_lanes_q & end_lanes_q)));
-
     // Broadcast link requests
-
-    assign link_data = queue_valid_q ? queue_data_q : issue_data_q;
-    assign send = end_send | queue_send | issue_send;
-    assign send_lanes = end_send ? end_lanes_q : (queue_valid_q ? queue_lanes_q : issue_lanes_q);
-    assign send_kind = end_send ? KIND_END : (queue_valid_q ? queue_kind_q : issue_kind_q);
-    assign send_bank = end_send ? end_bank_q : (queue_valid_q ? queue_bank_q : issue_bank_q);
-    assign send_data = {link_data[255:64], end_send ? end_word_q : link_data[63:0]};
+    assign send = issue_advance & issue_bus_q;
+    assign send_lanes = issue_lanes_q;
+    assign send_kind = issue_kind_q;
+    assign send_bank = issue_bank_q;
+    assign send_data = issue_data_q;
+    assign end_send = end_valid_q;
+    assign end_lanes = end_lanes_q;
+    assign end_bank = end_bank_q;
+    assign end_word = end_word_q;
     assign send_sequence = end_sequence_q;
 
 endmodule

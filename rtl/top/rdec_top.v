@@ -65,12 +65,19 @@ module rdec_top #(
     wire [1:0]         send_kind;
     wire               send_bank;
     wire [255:0]       send_data;
+    wire               end_send;
+    wire [LANES-1:0]   end_lanes;
+    wire               end_bank;
+    wire [40:0]        end_word;
     wire [15:0]        send_sequence;
 
     wire [LANES-1:0]   in_valid;
     wire [1:0]         in_kind;
     wire               in_bank;
     wire [255:0]       in_data;
+    wire [LANES-1:0]   in_end_valid;
+    wire               in_end_bank;
+    wire [40:0]        in_end_data;
     wire [LANES-1:0]   out_credit;
     wire [LANES-1:0]   out_done;
     wire [LANES-1:0]   out_done_bank;
@@ -182,6 +189,10 @@ module rdec_top #(
         .send_kind     (send_kind),
         .send_bank     (send_bank),
         .send_data     (send_data),
+        .end_send      (end_send),
+        .end_lanes     (end_lanes),
+        .end_bank      (end_bank),
+        .end_word      (end_word),
         .send_sequence (send_sequence)
     );
 
@@ -203,11 +214,18 @@ module rdec_top #(
         .send_kind     (send_kind),
         .send_bank     (send_bank),
         .send_data     (send_data),
+        .end_send      (end_send),
+        .end_lanes     (end_lanes),
+        .end_bank      (end_bank),
+        .end_word      (end_word),
         .send_sequence (send_sequence),
         .in_valid      (in_valid),
         .in_kind       (in_kind),
         .in_bank       (in_bank),
         .in_data       (in_data),
+        .in_end_valid  (in_end_valid),
+        .in_end_bank   (in_end_bank),
+        .in_end_data   (in_end_data),
         .out_credit    (out_credit),
         .out_done      (out_done),
         .out_done_bank (out_done_bank),
@@ -255,6 +273,9 @@ module rdec_top #(
         .in_kind       (in_kind),
         .in_bank       (in_bank),
         .in_data       (in_data),
+        .in_end_valid  (in_end_valid[0]),
+        .in_end_bank   (in_end_bank),
+        .in_end_data   (in_end_data),
         .out_credit    (out_credit[0]),
         .out_valid     (row_valid[0]),
         .out_end       (row_end[0]),
@@ -283,6 +304,9 @@ module rdec_top #(
         .in_kind       (in_kind),
         .in_bank       (in_bank),
         .in_data       (in_data),
+        .in_end_valid  (in_end_valid[1]),
+        .in_end_bank   (in_end_bank),
+        .in_end_data   (in_end_data),
         .out_credit    (out_credit[1]),
         .out_valid     (row_valid[1]),
         .out_end       (row_end[1]),
@@ -311,6 +335,9 @@ module rdec_top #(
         .in_kind       (in_kind),
         .in_bank       (in_bank),
         .in_data       (in_data),
+        .in_end_valid  (in_end_valid[2]),
+        .in_end_bank   (in_end_bank),
+        .in_end_data   (in_end_data),
         .out_credit    (out_credit[2]),
         .out_valid     (row_valid[2]),
         .out_end       (row_end[2]),
@@ -339,6 +366,9 @@ module rdec_top #(
         .in_kind       (in_kind),
         .in_bank       (in_bank),
         .in_data       (in_data),
+        .in_end_valid  (in_end_valid[3]),
+        .in_end_bank   (in_end_bank),
+        .in_end_data   (in_end_data),
         .out_credit    (out_credit[3]),
         .out_valid     (row_valid[3]),
         .out_end       (row_end[3]),
@@ -367,6 +397,9 @@ module rdec_top #(
         .in_kind       (in_kind),
         .in_bank       (in_bank),
         .in_data       (in_data),
+        .in_end_valid  (in_end_valid[4]),
+        .in_end_bank   (in_end_bank),
+        .in_end_data   (in_end_data),
         .out_credit    (out_credit[4]),
         .out_valid     (row_valid[4]),
         .out_end       (row_end[4]),
@@ -395,6 +428,9 @@ module rdec_top #(
         .in_kind       (in_kind),
         .in_bank       (in_bank),
         .in_data       (in_data),
+        .in_end_valid  (in_end_valid[5]),
+        .in_end_bank   (in_end_bank),
+        .in_end_data   (in_end_data),
         .out_credit    (out_credit[5]),
         .out_valid     (row_valid[5]),
         .out_end       (row_end[5]),
@@ -423,6 +459,9 @@ module rdec_top #(
         .in_kind       (in_kind),
         .in_bank       (in_bank),
         .in_data       (in_data),
+        .in_end_valid  (in_end_valid[6]),
+        .in_end_bank   (in_end_bank),
+        .in_end_data   (in_end_data),
         .out_credit    (out_credit[6]),
         .out_valid     (row_valid[6]),
         .out_end       (row_end[6]),
@@ -451,6 +490,9 @@ module rdec_top #(
         .in_kind       (in_kind),
         .in_bank       (in_bank),
         .in_data       (in_data),
+        .in_end_valid  (in_end_valid[7]),
+        .in_end_bank   (in_end_bank),
+        .in_end_data   (in_end_data),
         .out_credit    (out_credit[7]),
         .out_valid     (row_valid[7]),
         .out_end       (row_end[7]),

@@ -9,7 +9,7 @@ module rdec_reset_tb;
 localparam real CLK_HALF_NS = 0.5;
 localparam int RESET_CYCLES = 8;
 localparam int CHECK_CYCLES = 64;
-localparam int LANE_CONTROLS = 10;
+localparam int LANE_CONTROLS = 11;
 
 localparam int CONTROLS = 3 + LANES * LANE_CONTROLS;
 
@@ -27,7 +27,7 @@ endtask
 
 // Lane controls, both directions of the lane's ports
 `define RDEC_LANE_CONTROLS(lane) \
-  {dut.u_lane``lane.in_valid, dut.u_lane``lane.in_credit, dut.u_lane``lane.bist_start, \
+  {dut.u_lane``lane.in_end_valid, dut.u_lane``lane.in_valid, dut.u_lane``lane.in_credit, dut.u_lane``lane.bist_start, \
    dut.u_lane``lane.out_valid, dut.u_lane``lane.out_end, dut.u_lane``lane.out_credit, \
    dut.u_lane``lane.out_done, dut.u_lane``lane.out_done_bank, dut.u_lane``lane.bist_done, \
    dut.u_lane``lane.bist_fail}
@@ -49,7 +49,8 @@ function automatic string lane_control_name(input int index);
     6: name = "out_valid";
     7: name = "bist_start";
     8: name = "in_credit";
-    default: name = "in_valid";
+    9: name = "in_valid";
+    default: name = "in_end_valid";
   endcase
   return $sformatf("u_lane%0d.%s", index / LANE_CONTROLS, name);
 endfunction
