@@ -496,8 +496,9 @@ Lane ports
 ----------
 
 Every lane port is registered inside the lane, and the top registers the other
-side. The broadcast bus (``in_data``, ``in_kind``, ``in_bank``) is shared by
-all lanes, and ``in_valid`` is each lane's own.
+side. The broadcast link has a data field (``in_data``, ``in_kind``,
+``in_bank``) and an end field (``in_end_data``, ``in_end_bank``), both shared
+by all lanes. ``in_valid`` and ``in_end_valid`` are each lane's own.
 
 .. list-table::
    :header-rows: 1
@@ -525,19 +526,32 @@ all lanes, and ``in_valid`` is each lane's own.
    * - ``in_valid``
      - in
      - 1
-     - A broadcast beat for this lane
+     - A beat on the data field for this lane
    * - ``in_kind``
      - in
      - 2
-     - 0 block data, 1 block end, 2 configuration header, 3 configuration data
+     - 0 block data, 2 configuration header, 3 configuration data (1 is not
+       used)
    * - ``in_bank``
      - in
      - 1
-     - Bank of a block data or block end beat
+     - Bank of a block data beat
    * - ``in_data``
      - in
      - 256
      - Beat data
+   * - ``in_end_valid``
+     - in
+     - 1
+     - A block end word for this lane
+   * - ``in_end_bank``
+     - in
+     - 1
+     - Bank of the block that the end word closes
+   * - ``in_end_data``
+     - in
+     - 41
+     - Block end word, see `Broadcast link`_
    * - ``out_credit``
      - out
      - 1
@@ -586,37 +600,48 @@ all lanes, and ``in_valid`` is each lane's own.
 Broadcast link
 ~~~~~~~~~~~~~~
 
-The lane has two landing slots and the top starts with two credits for each
-lane. Every beat for a lane takes one credit, and ``out_credit`` returns it.
-A configuration beat is sent to all lanes at once, and only when every lane
-has a credit. The loop from the top's send register to the credit's return at
-that register takes at most 8 cycles, so a lane lands a 32-byte beat every 4
-cycles.
+The data field carries block data and configuration beats. The lane has two
+landing slots and the top starts with two credits for each lane. Every beat
+for a lane takes one credit, and ``out_credit`` returns it. A configuration
+beat is sent to all lanes at once, and only when every lane has a credit. The
+loop from the top's send register to the credit's return at that register
+takes at most 8 cycles, so a lane lands a 32-byte beat every 4 cycles.
 
 A block is bound to a lane and one of its two banks when its first beat is
-accepted; the top sends the bank with every beat. A bank stays bound until the
-lane's ``out_done`` for it. Block data beats land at consecutive 32-byte
-offsets of their bank, from offset 0. Beats that hold only sync marker bytes
-are not sent, and neither are beats past the first 2048 bytes of a frame. The block end beat follows the block's last data beat, carries
-no bytes, and starts the parse:
+accepted; the top sends the bank with every beat and with the end word. A bank
+stays bound until the lane's ``out_done`` for it. Block data beats land at
+consecutive 32-byte offsets of their bank, from offset 0. Beats that hold only
+sync marker bytes are not sent, and neither are beats past the first 2048
+bytes of a frame.
+
+Every block frame ends with one end word on the end field, which carries the
+header figures and the ingress check result and starts the parse. It comes in
+the cycle of the block's last data beat or in any later cycle, and may come
+beside a data beat for any lane or bank. A block whose frame sent no data beat,
+such as one with an invalid schema slot, still gets its end word. The top
+sends it two cycles after the last data beat at the earliest. An end word
+takes no credit: a lane holds at most one block a bank, so at most two end
+words wait in it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits
+   * - Bits of ``in_end_data``
      - Field
    * - 15:0
      - Record count ``C``
-   * - 20:16
+   * - 18:16
      - Header length ``H``
-   * - 43:32
-     - Byte size ``S``
-   * - 49:48
+   * - 30:19
+     - End of the records, ``H + S``
+   * - 32:31
      - Schema slot
-   * - 63:56
+   * - 40:33
      - Ingress error flags; nonzero means no parse and a lone end entry
 
-A lane parses its banks in the order in which their block end beats arrive.
+A lane parses its banks in the order in which their end words arrive. It
+starts a bank only when no landing slot holds data for it, so a bank whose end
+word came with its last data beat waits for that beat's four word writes.
 
 Row link
 ~~~~~~~~
@@ -638,8 +663,11 @@ Ordering where requests meet
      - The write takes the program store or default table in that cycle and the
        parse or default fill waits one cycle. Output values do not change.
    * - Two open block frames bound to one lane
-     - They use different banks; each beat carries its bank. Parsing follows
-       block end order.
+     - They use different banks; each beat and end word carries its bank.
+       Parsing follows end word order.
+   * - End word and data beat for one lane in the same cycle
+     - Both are taken. If the beat is the block's last, the parse starts after
+       its four word writes.
    * - Configuration frame while a block frame is open
      - Dropped, with a lone output beat carrying flag 6.
    * - Block frame while a loading frame for the active slot is open

@@ -32,9 +32,9 @@ Each block frame binds to the active slot when it opens.
 Blocks may interleave on the input stream by ``s_axis_tid``, up to eight open
 at once. The ingress decodes the block header (record count and byte size),
 forwards the header and record bytes to the bound lane, and checks the 16-byte
-sync marker itself. When the frame ends, it sends the lane a block end beat with
+sync marker itself. When the frame ends, it sends the lane a block end word with
 the header figures and the check result, and only then does the lane parse.
-Any framing or header error travels in that beat, so the lane emits one output
+Any framing or header error travels in that word, so the lane emits one output
 beat with the error flag and no rows.
 
 A lane resolves one field per cycle. For each record it walks the writer fields
@@ -67,6 +67,12 @@ cycles, so one lane can land 8 bytes a cycle. The input therefore reaches 32
 bytes a cycle only when at least four block frames are interleaved beat by beat,
 which is how the host DMA serves its channels. A stream of one frame at a time
 runs at 8 bytes a cycle.
+
+The block end word has its own field on the broadcast link and takes no
+credit, so it goes out beside data beats and never takes a link cycle from
+them. With four frames interleaved the input can then take a beat in every
+cycle, and only the partial last beats of the frames keep it under 32 bytes a
+cycle.
 
 On the output side each lane sends at most one slot a cycle over a 64-bit row
 link, and the top sends one 512-bit beat (eight slots) a cycle. Rows are packed
