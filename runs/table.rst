@@ -242,3 +242,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (each of three full routes)
      - 6 router markers; 910 in the sign-off routing check (904 inside the lane edge bands)
      - 107,824 (77%)
+   * - 2026-12-25-end-field
+     - top
+     - RTL bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

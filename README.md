@@ -41,7 +41,7 @@ in `signoff/pending`.
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
 that commit on. The workload's throughput stays below the 32.0 bytes a cycle of
-its limit (31.47), which an average over a finite workload cannot reach, as
+its limit (31.77), which an average over a finite workload cannot reach, as
 `signoff/pending` explains.
 
 ## Targets against results
@@ -57,7 +57,7 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 | Lane cells (placed, no taps or fill) | about 24,000 | 17,699 | runs/2026-12-23-clean-place.rst |
 | Lane utilization at the floorplan | 52% | 51.9% (54% placed) | runs/2026-12-23-lane-place.rst |
 | Lane outline | about 2.5:1 | 172.4 x 68.9 um core (2.50:1) | runs/2026-12-23-clean-place.rst |
-| Input throughput, workload run | 32.0 bytes a cycle | 31.47 (pending) | runs/2026-12-23-throughput.rst |
+| Input throughput, workload run | 32.0 bytes a cycle | 31.77 (pending) | runs/2026-12-25-end-field.rst |
 | Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-23-bench.rst |
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
