@@ -71,8 +71,7 @@ Coverage and mutants on the same RTL
     PASS  mutants      2 of 2 items passed, 830 s
             note: all: 93.3% by the design's own bench alone, which is what binds at a release
             note: control: 95.0% by the design's own bench alone, which is what binds at a release
-            note: survivor 105 (control): rtl/lane/rdec_land.v:304: u_lane7.u_land.end_bank_q stuck at 0
-                  in 'queue_second_q <= end_bank_q;', in the logic of u_lane7.u_land.queue_second_q
+            note: survivor 105 (control): rtl/lane/rdec_land.v:304: u_lane7.u_land.end_bank_q stuck at 0 in 'queue_second_q <= end_bank_q;', in the logic of u_lane7.u_land.queue_second_q
 
 The 18 points that coverage misses are the TAP's pause states and two ingress
 lines, all missed before as well; none is in the new logic. Mutants are 28 of 30
@@ -83,6 +82,48 @@ waiting at once, the first held by data still landing, and in lane 7 the bench
 never has the second one for bank 1.
 
 The figure stays under the 32.0 of the limit, and the item stays open.
-The lane and the top were not synthesized or placed with the new ports in this
-run, so the lane's pin column, the port budgets and the cell counts are not yet
-measured.
+
+The lane was then synthesized, floorplanned and placed with the new ports,
+with the lane's own scripts run one by one outside make
+(``build/rdec_lane``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane figure
+     - Before
+     - After
+   * - synthesized cells
+     - 17,971
+     - 17,986
+   * - die
+     - 174.096 x 69.930 um
+     - 173.664 x 70.200 um (one row taller)
+   * - ports on the east edge
+     - 359, y 22.860 to 60.972 um
+     - 402, y 23.004 to 65.244 um
+   * - flops on the scan chains
+     - 796 and 797 a chain
+     - 806 a chain
+   * - setup at placement, func and bist at SS
+     - +39.2 ps (runs/2026-12-24-lane-route.rst)
+     - +20.0 ps
+   * - hold at placement, before the tree, FF
+     - -10.8 ps
+     - -12.6 ps
+
+The worst setup paths after placement are the landing slot's write data into
+the macros (``u_default`` and ``u_program`` ``wd_in``), logic this change does
+not touch. The four hold misses are on scan inputs, which the clock tree
+stage's repair is there for. The lane was not taken through its clock tree or
+routing.
+
+The lane scan simulation (shift, capture and unload of the four chains) passes
+on that placed lane, and the four-state power-up passes with the RTL top around
+the synthesized lane (91 control outputs, ``in_end_valid`` of every lane among
+them). The top was not synthesized or placed. A generic Yosys count of the
+top's RTL gives 221 fewer flops than before (14,887 against 15,108), since the
+queue goes and the end field's registers come. With the lane's chains at 806,
+19 top chains of about 763 flops would differ from them by about 5%, over the
+3% of the specification, while 18 chains would come to about 806. The scan
+chain count of the top is therefore to be set again when the top is built.
