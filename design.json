@@ -61,6 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=random_sizes",
       "+test=single",
       "+test=config",
       "+test=small",
@@ -70,8 +71,7 @@
       "+test=random +seed=1",
       "+test=bist",
       "+test=reset_core",
-      "+test=reset_tap",
-      "+test=reset_both"
+      "+test=reset_tap"
     ],
     "timescale": "1ns/1ps"
   },

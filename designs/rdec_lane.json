@@ -49,6 +49,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=random_sizes",
       "+test=single",
       "+test=config",
       "+test=small",
@@ -58,8 +59,7 @@
       "+test=random +seed=1",
       "+test=bist",
       "+test=reset_core",
-      "+test=reset_tap",
-      "+test=reset_both"
+      "+test=reset_tap"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

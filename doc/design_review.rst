@@ -68,7 +68,7 @@ The fixes are part of the plan and of *Record decoder engine: interface*.
      - medium
      - Reset synchronizer with asynchronous assertion; ``s_axis_tready`` and
        ``m_axis_tvalid`` gated by it at the ports.
-     - bench runs ``reset_core``, ``reset_tap``, ``reset_both``
+     - bench runs ``reset_core`` (alone and with ``trst_n``) and ``reset_tap``
    * - R8
      - BIST entered mid-traffic left a block half landed and every macro zeroed;
        later blocks decoded from zero programs with no error.

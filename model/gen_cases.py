@@ -6,8 +6,8 @@ import random
 import struct
 
 from rdec_model import (BEAT_BYTES, BOOLEAN, BYTES, DOUBLE, FLAG_BAD_VARINT, FLAG_DROPPED, FLAG_INVALID_SLOT,
-                        FLAG_MARKER, FLAG_MISMATCH, FLAG_OVERSIZE, FLAG_PAST_END, FLOAT, INT, LONG, NULL, STRING,
-                        Decoder, InputBeat)
+                        FLAG_MARKER, FLAG_MISMATCH, FLAG_OVERSIZE, FLAG_PAST_END, FLOAT, INT, LOAD_BEATS, LONG,
+                        MARKER_BYTES, NULL, STRING, Decoder, InputBeat)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -720,20 +720,69 @@ class Case:
               % (self.name, len(self.beats), input_bytes, len(self.decoder.outputs), output_beats, size))
 
 
+def workload_summary(case, schema, record_sets):
+    record_bytes = sum(len(record) for records in record_sets for record in records)
+    fields = sum(len(records) for records in record_sets) * len(schema.fields)
+    sizes = [len(header(len(records), sum(map(len, records)))) + sum(map(len, records)) for records in record_sets]
+    block_beats = case.beats[2 * LOAD_BEATS:]
+    frame_bytes = sum(bin(beat.keep).count("1") if beat.last else BEAT_BYTES for beat in block_beats)
+    partial = sum(1 for beat in block_beats if beat.last and beat.keep != FULL_KEEP)
+    print("%s: %d block frames, %d bytes in %d beats (%d ending in a partial beat), %d fields in %d record bytes, "
+          "%.3f bytes a field, %.2f fields a beat, H+S %d to %d"
+          % (case.name, len(record_sets), frame_bytes, len(block_beats), partial, fields, record_bytes,
+             record_bytes / fields, fields / len(block_beats), min(sizes), max(sizes)))
+
+
+# Records of the workload schema whose header and bytes come to exactly total. The records are
+# 44 to 85 bytes long and most are 50 to 80, so a drawn record is kept only where the bytes left
+# can still be closed by one such record or by two or more, and the last one is drawn until it fits.
+def records_filling(schema, rng, total, low=50, high=80, draws=100000):
+    records = []
+    size = 0
+    for _ in range(draws):
+        record = schema.record(rng)
+        left = total - len(header(len(records) + 1, size + len(record))) - size - len(record)
+        if left == 0:
+            return records + [record]
+        if low <= left <= high or left >= 2 * low:
+            records.append(record)
+            size += len(record)
+    raise ValueError("no records fill %d bytes" % total)
+
+
+# Four block frames at a time, interleaved beat by beat. Every frame is 61 to 64 whole beats, so
+# the input can carry 32 bytes in every cycle. Of four blocks drawn for each frame we keep the
+# one that brings the record bytes nearest four a field.
 def workload_case():
-    case = Case("workload", 101)
+    case = Case("workload", 112)
+    rng = case.rng
+    schema = workload_schema()
+    case.serial([load_frame(small_schema(), 1), load_frame(schema, 0, active=True, marker=MARKER)])
+
+    record_sets = []
+    excess = 0
+    for _ in range(128):
+        total = rng.randint(61, 64) * BEAT_BYTES - MARKER_BYTES
+        drawn = [records_filling(schema, rng, total) for _ in range(4)]
+        records = min(drawn, key=lambda records: abs(excess + sum(map(len, records))
+                                                     - 4 * len(records) * len(schema.fields)))
+        excess += sum(map(len, records)) - 4 * len(records) * len(schema.fields)
+        record_sets.append(records)
+    case.interleave([block_frame(records) for records in record_sets], [0, 1, 2, 3])
+    workload_summary(case, schema, record_sets)
+    return case
+
+
+# The same interleaving with blocks of any size, most of whose frames end in a partial beat
+def random_sizes_case():
+    case = Case("random_sizes", 101)
     rng = case.rng
     schema = workload_schema()
     case.serial([load_frame(small_schema(), 1), load_frame(schema, 0, active=True, marker=MARKER)])
 
     record_sets = [records_up_to(schema, rng, rng.randint(1950, 2048)) for _ in range(128)]
     case.interleave([block_frame(records) for records in record_sets], [0, 1, 2, 3])
-
-    record_bytes = sum(len(record) for records in record_sets for record in records)
-    fields = sum(len(records) for records in record_sets) * len(schema.fields)
-    sizes = [len(header(len(records), sum(map(len, records)))) + sum(map(len, records)) for records in record_sets]
-    print("workload: %d fields in %d record bytes, %.2f bytes a field, H+S %d to %d"
-          % (fields, record_bytes, record_bytes / fields, min(sizes), max(sizes)))
+    workload_summary(case, schema, record_sets)
     return case
 
 
@@ -1227,8 +1276,8 @@ def burst_case():
 
 
 def main():
-    for make in (workload_case, single_case, config_case, small_case, limits_case, errors_case, rows_case,
-                 random_case, reset_pre_case, post_case, burst_case):
+    for make in (workload_case, random_sizes_case, single_case, config_case, small_case, limits_case, errors_case,
+                 rows_case, random_case, reset_pre_case, post_case, burst_case):
         make().write()
 
 

@@ -14,6 +14,7 @@ string        case_name;
 int           in_count;
 int           in_cycles;
 int           block_frames;
+int           partial_ends;
 int           exp_count;
 int           exp_left;
 int           exp_first [SEQUENCES];
@@ -43,6 +44,7 @@ logic         frame_block [8] = '{default: 1'b0};
 int           block_frames_seen = 0;
 longint       block_bytes = 0;
 longint       window_bytes = 0;
+int           window_beats = 0;
 logic         window_on = 1'b0;
 int unsigned  window_start = 0;
 int unsigned  window_end = 0;
@@ -89,27 +91,35 @@ task automatic index_case(input string name);
   int sequence_number;
   int previous;
   logic open [8];
+  logic block [8];
+  logic [2:0] id;
 
   case_name = name;
 
   in_count = -1;
   in_cycles = 0;
   block_frames = 0;
-  for (int id = 0; id < 8; id++)
-    open[id] = 1'b0;
+  partial_ends = 0;
+  for (int frame_id = 0; frame_id < 8; frame_id++)
+    open[frame_id] = 1'b0;
   for (int i = 0; i < IN_DEPTH; i++) begin
     if (&in_beats[i]) begin
       in_count = i;
       break;
     end
     in_cycles += 1 + int'(in_beats[i][311:296]);
-    if (!open[in_beats[i][290:288]]) begin
-      open[in_beats[i][290:288]] = 1'b1;
-      if (!in_beats[i][292])
+    id = in_beats[i][290:288];
+    if (!open[id]) begin
+      open[id] = 1'b1;
+      block[id] = !in_beats[i][292];
+      if (block[id])
         block_frames++;
     end
-    if (in_beats[i][291])
-      open[in_beats[i][290:288]] = 1'b0;
+    if (in_beats[i][291]) begin
+      open[id] = 1'b0;
+      if (block[id] && !(&in_beats[i][287:256]))
+        partial_ends++;
+    end
   end
   if (in_count < 0)
     fail($sformatf("case %s: in.hex has no end line within %0d beats", name, IN_DEPTH));
@@ -143,8 +153,8 @@ task automatic index_case(input string name);
   exp_left = exp_count;
   if (name == "post" && (exp_stop[0] == 0 || !exp_beats[exp_stop[0] - 1][629]))
     fail("case post: its first block does not end with flag 5 (invalid schema slot)");
-  $display("case %s: %0d input beats, %0d block frames, %0d output beats in %0d blocks",
-           name, in_count, block_frames, exp_count, exp_sequences.size());
+  $display("case %s: %0d input beats, %0d block frames (%0d ending in a partial beat), %0d output beats in %0d blocks",
+           name, in_count, block_frames, partial_ends, exp_count, exp_sequences.size());
 endtask
 
 // Frames open at a reset are lost, and numbering starts again from 0
@@ -334,8 +344,10 @@ function automatic void input_accepted();
   end
   if (frame_block[id]) begin
     block_bytes += bytes;
-    if (window_on)
+    if (window_on) begin
       window_bytes += bytes;
+      window_beats++;
+    end
   end
   if (s_axis_tlast)
     frame_open[id] = 1'b0;

@@ -152,6 +152,21 @@ task automatic run_replay(input string name);
   finish_stream();
 endtask
 
+// Throughput workloads. The figure run's frames must fill every beat they use, since a partial
+// last beat would hold the window below 32 bytes a cycle whatever the engine does.
+task automatic run_workload(input string name, input string figure);
+  load_case(name);
+  if (name == "workload" && partial_ends > 0)
+    fail($sformatf("case %s: %0d block frames end in a partial beat", name, partial_ends));
+  start_stream(1'b0, CHECK_FULL);
+  finish_stream();
+  if (block_frames < WINDOW_FIRST_FRAME + 1 || window_end <= window_start)
+    fail($sformatf("case %s has %0d block frames, too few for the throughput window", name, block_frames));
+  $display("throughput window: %0d block bytes in %0d beats over %0d cycles, %.3f bytes a beat", window_bytes,
+           window_beats, window_end - window_start, real'(window_bytes) / real'(window_beats));
+  $display("FIGURE %s %.3f", figure, real'(window_bytes) / real'(window_end - window_start));
+endtask
+
 // Built frames after a core reset, so that their block numbers start at 0
 task automatic run_built(input string name);
   core_reset("", CHECK_OFF);
@@ -261,7 +276,7 @@ task automatic reset_at_point(input int kind, input int delay);
   core_reset_now("post", CHECK_FULL);
 endtask
 
-task automatic run_reset_core();
+task automatic reset_core_points();
   stall_percent = 10;
   stall_max = 4;
   for (int point = 0; point < RESET_POINTS; point++) begin
@@ -269,6 +284,7 @@ task automatic run_reset_core();
     reset_at_point(point % 3, random_below(in_cycles));
     finish_stream();
   end
+  stall_percent = 0;
 endtask
 
 // TAP resets during traffic, then against a BIST start at each clk offset from its TCK edge
@@ -363,7 +379,7 @@ task automatic tap_activity_loop();
   end
 endtask
 
-task automatic run_reset_both();
+task automatic reset_both();
   logic [127:0] captured;
 
   tap_reset();
@@ -396,15 +412,10 @@ task automatic run_reset_both();
   wait_ready("leaving BIST");
 endtask
 
-// Figures
-task automatic report_figures();
-  if (test_name == "workload") begin
-    if (block_frames < WINDOW_FIRST_FRAME + 1 || window_end <= window_start)
-      fail($sformatf("workload has %0d block frames, too few for the throughput window", block_frames));
-    $display("throughput window: %0d block bytes in %0d cycles", window_bytes, window_end - window_start);
-    $display("FIGURE input_bytes_per_cycle %.3f", real'(window_bytes) / real'(window_end - window_start));
-  end
-  $display("FIGURE cycles %0d", cycle);
+// rst_n alone at points of traffic, then together with trst_n
+task automatic run_reset_core();
+  reset_core_points();
+  reset_both();
 endtask
 
 task automatic report_single();
@@ -421,7 +432,11 @@ initial begin
   power_on();
 
   case (test_name)
-    "workload", "config", "small", "errors":
+    "workload":
+      run_workload("workload", "input_bytes_per_cycle");
+    "random_sizes":
+      run_workload("random_sizes", "input_bytes_per_cycle_random");
+    "config", "small", "errors":
       run_replay(test_name);
     "limits": begin
       run_replay("limits");
@@ -457,13 +472,11 @@ initial begin
       run_reset_core();
     "reset_tap":
       run_reset_tap();
-    "reset_both":
-      run_reset_both();
     default:
       fail($sformatf("unknown +test=%s", test_name));
   endcase
 
-  report_figures();
+  $display("FIGURE cycles %0d", cycle);
   if (failures == 0)
     $display("BENCH PASS");
   $finish;
