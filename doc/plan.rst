@@ -109,13 +109,23 @@ cycle. With 12 credits, as first built, the input register cut the workload
 figure from 31.47 to 30.06 bytes a cycle.
 
 The throughput figure ``input_bytes_per_cycle`` is measured by the workload run
-of the bench. It counts block-frame bytes accepted on the input over a window
-that opens when the first beat of the 17th block frame is accepted (all eight
-lanes have then received two blocks each, so the pipeline is full) and closes
-when the first beat of the last block frame is accepted. The window excludes
-the first blocks, which see idle lanes, and the drain after the last input
-beat, which no input can fill. The target is 4 bytes a cycle per lane, 32 at
-eight lanes. The same run gives the switching activity for power.
+of the bench. Its 128 block frames arrive four at a time, interleaved beat by
+beat at full rate, and their fields average exactly 4.00 bytes. Every frame is
+61 to 64 whole beats long, so the input can carry 32 bytes in every cycle and
+only the engine can hold the figure below that. The figure counts block-frame
+bytes accepted on the input over a window that opens when the first beat of the
+17th block frame is accepted (all eight lanes have then received two blocks
+each, so the pipeline is full) and closes when the first beat of the last block
+frame is accepted. The window excludes the first blocks, which see idle lanes,
+and the drain after the last input beat, which no input can fill. The target is
+4 bytes a cycle per lane, 32 at eight lanes. The same run gives the switching
+activity for power.
+
+The ``random_sizes`` run sends the same interleaving with blocks of any size up
+to the bank, and gives ``input_bytes_per_cycle_random`` over the same window.
+Most of its frames end in a partial beat, and its window holds 215,127 bytes in
+6,771 beats, so even with the input ready in every cycle it cannot pass 31.77
+bytes a cycle.
 
 Units
 -----
@@ -429,6 +439,11 @@ the RTL and gives the exact output beats of each block. The generator
 ``model/gen_cases.py`` writes the bench's test cases under ``tests/cases``. The
 self-checking top-level bench replays them and matches every output beat with
 the model's, by block sequence number, since blocks from different lanes may
-leave in any order. The lane is tested where it stands, through the top's bench.
+leave in any order. Two of its runs measure throughput: ``workload``, whose
+block frames all end on a beat boundary, gives ``input_bytes_per_cycle``, and
+``random_sizes``, with blocks of any size, gives
+``input_bytes_per_cycle_random``. The workload run refuses a case in which a
+block frame ends in a partial beat. The lane is tested where it stands, through
+the top's bench.
 Sign-off is the ``signoff`` command, configured for ``rdec_lane`` and
 ``rdec_top`` in ``signoff/``; the lane runs first.
