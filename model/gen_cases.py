@@ -764,8 +764,8 @@ def workload_case():
     for _ in range(128):
         total = rng.randint(61, 64) * BEAT_BYTES - MARKER_BYTES
         drawn = [records_filling(schema, rng, total) for _ in range(4)]
-        records = min(drawn, key=lambda records: abs(excess + sum(map(len, records))
-                                                     - 4 * len(records) * len(schema.fields)))
+        records = min(drawn, key=lambda candidate: abs(excess + sum(map(len, candidate))
+                                                       - 4 * len(candidate) * len(schema.fields)))
         excess += sum(map(len, records)) - 4 * len(records) * len(schema.fields)
         record_sets.append(records)
     case.interleave([block_frame(records) for records in record_sets], [0, 1, 2, 3])
