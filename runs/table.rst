@@ -242,3 +242,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (each of three full routes)
      - 6 router markers; 910 in the sign-off routing check (904 inside the lane edge bands)
      - 107,824 (77%)
+   * - 2026-12-25-bench-workloads
+     - top
+     - RTL bench, coverage, mutants (workload with whole beats)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

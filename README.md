@@ -40,9 +40,10 @@ in `signoff/pending`.
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
-that commit on. The workload's throughput stays below the 32.0 bytes a cycle of
-its limit (31.47), which an average over a finite workload cannot reach, as
-`signoff/pending` explains.
+that commit on. The workload run, whose block frames all end on a beat
+boundary, measures 31.48 bytes a cycle against the 32.0 of its limit. Every
+cycle that its window loses goes to block end beats, which take broadcast link
+cycles of their own (runs/2026-12-25-bench-workloads.rst).
 
 ## Targets against results
 
@@ -57,8 +58,8 @@ its limit (31.47), which an average over a finite workload cannot reach, as
 | Lane cells (placed, no taps or fill) | about 24,000 | 17,699 | runs/2026-12-23-clean-place.rst |
 | Lane utilization at the floorplan | 52% | 51.9% (54% placed) | runs/2026-12-23-lane-place.rst |
 | Lane outline | about 2.5:1 | 172.4 x 68.9 um core (2.50:1) | runs/2026-12-23-clean-place.rst |
-| Input throughput, workload run | 32.0 bytes a cycle | 31.47 (pending) | runs/2026-12-23-throughput.rst |
-| Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-23-bench.rst |
+| Input throughput, workload run | 32.0 bytes a cycle | 31.48 (pending); 31.47 on random block sizes, whose partial last beats cap it at 31.77 | runs/2026-12-25-bench-workloads.rst |
+| Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-25-bench-workloads.rst |
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
 | Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
