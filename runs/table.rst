@@ -251,3 +251,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 2026-12-25-bench-workloads
+     - top
+     - RTL bench, coverage, mutants (workload with whole beats)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
