@@ -39,6 +39,7 @@ signoff-lane: lane-final lane-views
 	signoff run signoff/rdec_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/rdec_lane
 
 signoff-top: top-final lane-final lane-views
+	$(PYTHON) flow/top/bump_sources.py build/rdec_top/bumps.csv --check signoff/rdec_top.toml
 	signoff run signoff/rdec_top.toml -j $(SIGNOFF_CORES) --out build/signoff/rdec_top
 
 FINAL_CHECKS := LANE_CHECK_DB=build/rdec_lane/6_final.odb TOP_CHECK_DB=build/rdec_top/6_final.odb \

@@ -56,8 +56,10 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_scan.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/2_scan.log flow/top/scan.tcl
 
+# The sign-off's drop analysis is fed at the bump points of signoff/rdec_top.toml, so a grid whose bumps differ fails here.
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_pdn.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/2_pdn.log flow/top/pdn.tcl
+	$(PYTHON) flow/top/bump_sources.py $(TOP_BUILD)/bumps.csv --check signoff/rdec_top.toml || { rm -f $@; exit 1; }
 
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 

@@ -1,4 +1,4 @@
-# Top power grid: rails and straps in the channels, M7 over everything, M8 and M9 meshes under the bumps
+# Top power grid: rails and straps in the channels, M7 down to the lanes, M8 mesh and M9 bundles under the bumps
 
 source flow/top/load.tcl
 load_top $::env(TOP_BUILD)/2_scan.odb
@@ -8,6 +8,9 @@ set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -16,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps
 # Each rail has a bump every 50 um both ways, and the VSS array is offset from the VDD array by half a pitch. The
-# arrays are centred on the die, and each bump sits where its rail's M9 and M8 straps cross.
+# arrays are centred on the die.
 set bump_pitch 50.0
 proc first_bump {length pitch} {
     set count [expr {int($length / ($pitch / 2))}]
@@ -25,12 +28,25 @@ proc first_bump {length pitch} {
 set bump_x [first_bump $die_width $bump_pitch]
 set bump_y [first_bump $die_height $bump_pitch]
 
-# Drop budget
-# 3% per rail at 1.25 times the higher load is 2.4% at the measured load. The lane's own grid takes 0.6% from its
-# M6 pins and this grid 1.8%, 12.6 mV of the 0.7 V typical supply. The straps follow the stock ASAP7 mesh that
-# dropped under 2% at this bump pitch: 0.544 um on M7, 1.6 um on M8 and M9.
-set mesh_width 1.6
-set strap_width 0.544
+# Lane columns
+# The drop analysis draws each lane's supply current at the middle of its M6 supply pins, so every lane column gets a
+# VSS and a VDD strap on M7 right beside that line.
+set lane_centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rdec_lane"} {
+        continue
+    }
+    set pins [[$inst findITerm VDD] getBBox]
+    set centre [expr {round(([$pins xMin] + [$pins xMax]) / 2.0) / double($dbu)}]
+    if {[lsearch -real $lane_centres $centre] < 0} {
+        lappend lane_centres $centre
+    }
+}
+set lane_centres [lsort -real $lane_centres]
+if {[llength $lane_centres] != 2} {
+    error "expected two lane columns, found centres at $lane_centres"
+}
+set column_pitch [expr {[lindex $lane_centres 1] - [lindex $lane_centres 0]}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
@@ -40,14 +56,46 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
 
-# M7 over channels and lanes, where it meets the lanes' M6 supply pins
-add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing [expr {5.4 - $strap_width}] -pitch 10.8 -offset 1.0
+# M7
+# A strap every 5.4 um, VDD and VSS in turn, and a VSS and VDD pair on each lane column's centre line. The regular
+# straps take the phase farthest from both pairs, so the two patterns keep apart.
+set m7_width 0.544
+set m7_pitch 10.8
+set pair_spacing 0.072
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $pair_spacing -pitch $column_pitch \
+    -offset [expr {[lindex $lane_centres 0] - ($m7_width + $pair_spacing) / 2 - $core_x}] -starts_with GROUND
+set step [expr {$m7_pitch / 2}]
+set phases [lsort -real [list [expr {fmod([lindex $lane_centres 0], $step)}] [expr {fmod([lindex $lane_centres 1], $step)}]]]
+set arc [expr {[lindex $phases 1] - [lindex $phases 0]}]
+if {$arc < $step / 2} {
+    set phase [expr {fmod([lindex $phases 1] + ($step - $arc) / 2, $step)}]
+} else {
+    set phase [expr {[lindex $phases 0] + $arc / 2}]
+}
+if {$phase < $core_x} {
+    set phase [expr {$phase + $step}]
+}
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$step - $m7_width}] -pitch $m7_pitch \
+    -offset [expr {$phase - $core_x}] -starts_with POWER
 
-# Meshes
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_y - $mesh_width / 2}] -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_x - $mesh_width / 2}] -starts_with POWER
+# M8 mesh
+# M8 alone carries current across the lanes, so it is filled: 1.8 um straps 1 um apart, VDD and VSS in turn, below
+# the layer's limit of 2 um.
+set mesh_width 1.8
+set mesh_gap 1.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_gap -pitch [expr {2 * ($mesh_width + $mesh_gap)}] \
+    -offset [expr {$bump_y - $core_y}] -starts_with POWER
+
+# M9 bundles
+# Five straps under each bump column, all of the bump's rail, so that a bump pad lands on its own rail only. pdngen
+# drops every second strap of a bundle whose straps are 1 to 2 um apart, so they keep 2.4 um.
+set bundle_straps 5
+set bundle_gap 2.4
+for {set strap 0} {$strap < $bundle_straps} {incr strap} {
+    set centre [expr {$bump_x + ($strap - ($bundle_straps - 1) / 2.0) * ($mesh_width + $bundle_gap)}]
+    add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
+        -pitch $bump_pitch -offset [expr {$centre - $core_x}] -starts_with POWER
+}
 
 # Vias
 # V6 and V8 arrays at the default pitch break the deck's cut spacing (45 nm on V6, and V8 in the GDS), so both
@@ -65,13 +113,47 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-# Bump list
+# Bump feed points
+# A bump pad of 16 um lands on the M9 straps of its own rail beneath it. Each crossing of such a strap with an M8
+# strap of the same rail under the pad is one feed point of the drop analysis.
+set pad 16.0
+proc strap_centres {net layer vertical} {
+    set centres {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+                continue
+            }
+            set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+            lappend centres [expr {$centre / 1000.0}]
+        }
+    }
+    return [lsort -real -unique $centres]
+}
 set bumps [open $::env(TOP_BUILD)/bumps.csv w]
-puts $bumps "net,layer,x_um,y_um"
-foreach {net offset} {VDD 0.0 VSS 0.5} {
+puts $bumps "bump,net,layer,x_um,y_um"
+foreach {name offset} {VDD 0.0 VSS 0.5} {
+    set net [$block findNet $name]
+    set columns [strap_centres $net M9 1]
+    set rows [strap_centres $net M8 0]
     for {set x [expr {$bump_x + $offset * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
         for {set y [expr {$bump_y + $offset * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-            puts $bumps [format "%s,M9,%.3f,%.3f" $net $x $y]
+            set bump [format "%s_%.0f_%.0f" $name $x $y]
+            set feeds 0
+            foreach column $columns {
+                if {abs($column - $x) > $pad / 2} {
+                    continue
+                }
+                foreach row $rows {
+                    if {abs($row - $y) <= $pad / 2} {
+                        puts $bumps [format "%s,%s,M9,%.3f,%.3f" $bump $name $column $row]
+                        incr feeds
+                    }
+                }
+            }
+            if {$feeds == 0} {
+                error "bump $bump has no $name strap crossing under its pad"
+            }
         }
     }
 }
