@@ -362,9 +362,178 @@ The BIST load is 48 macros (40 at 3 mW and 8 at 2 mW, 136 mW) plus the logic
 that runs the march. It is compared with the decode load measured by the
 sign-off's power check, and the drop is scaled to the higher of the two.
 
-Bumps on M9 sit on a 50 um grid for each rail, VSS offset by half a pitch. The
-top grid runs M8 and M9 meshes down to M7 straps, which join the lanes' M6
-supply pins.
+Loads
+~~~~~
+
+The final top's sign-off power check measured 248.3 mW at decode (run
+records, top detailed route, final stage and sign-off of both levels): 26.1 mW
+in each lane (17.0 mW of it in the lane's macros) and 39.3 mW in the top's own
+cells. The BIST load is the 136 mW of the macros plus the same logic (9.1 mW a
+lane and the top's 39.3 mW), 248.3 mW, so the two loads are equal and the
+factor is exactly 1.25. The sign-off solves the drop at the typical corner,
+0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Current per rail
+     - At the measured load
+     - At 1.25 times the higher load
+   * - Whole top
+     - 355 mA
+     - 443 mA
+   * - One lane
+     - 37.3 mA
+     - 46.6 mA
+   * - One VDD bump, die average (63 bumps)
+     - 5.6 mA
+     - 7.0 mA
+   * - One VSS bump, die average (48 bumps)
+     - 7.4 mA
+     - 9.2 mA
+   * - One bump over a lane (2,500 um2 at 2.14 W/mm2)
+     - 7.7 mA
+     - 9.6 mA
+
+The top's share of 1.8% is 12.6 mV at the measured load.
+
+Bumps
+~~~~~
+
+Each rail has a bump every 50 um both ways, and the VSS array is offset from
+the VDD array by half a pitch in both directions. Centred on the 428.2 x
+327.5 um die, VDD gets 9 columns and 7 rows (63 bumps) and VSS 8 columns and 6
+rows (48), with its outer rows and columns 39 um from the die edge where VDD's
+are 14 um. The specification gives no pad size. We take a pad of 16 um that
+lands on M9 straps of its own rail only, and the sign-off is fed at the nine
+crossings of those straps with M8 straps of the same rail under the pad.
+``flow/top/pdn.tcl`` finds these crossings on the built grid and writes them to
+``bumps.csv``, and the configuration's ``[power]`` sources are generated from
+that file.
+
+Path resistances
+~~~~~~~~~~~~~~~~
+
+The sign-off's drop analysis takes 0.40 ohm a square on M7, M8 and M9 and 0.38
+on M6, as its script in the run folder sets them (the sign-off command's notes
+on ASAP7 give M9 as 0.4 ohm a square). The vias are the kit's, 8.2 ohm a cut on
+V6 and V7 and 6.3 on V8. The extraction rules give M8 and M9 8.4e-3 and
+8.9e-3 kohm/um at their 0.04 um minimum width, which is 0.34 and 0.36 ohm a
+square, so the figures below are on the safe side for those two layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Size
+     - Resistance
+   * - M9 bundle under a bump column
+     - 5 straps of 1.8 um, 4.2 um apart
+     - 0.044 ohm/um along the column
+   * - M8 mesh of one rail
+     - 1.8 um straps every 5.6 um
+     - 0.22 ohm/um a strap, 1.24 ohm a square across the die
+   * - V8 array
+     - 16 x 16 cuts at 0.114 um
+     - 0.025 ohm
+   * - V7 array
+     - 7 x 23 cuts at 0.078 um
+     - 0.051 ohm
+   * - M7 strap
+     - 0.544 um
+     - 0.74 ohm/um
+   * - V6 array on a lane pin
+     - 7 x 4 cuts at 0.078 um
+     - 0.29 ohm
+   * - Lane M6 supply pin
+     - 0.288 um, 13 a rail, 172 um long
+     - 1.32 ohm/um
+
+Sizes
+~~~~~
+
+The drop analysis treats each lane as one load joined to the middle of each of
+its 13 M6 pins a rail, so a lane's whole 37.3 mA runs along the pins to the
+lane's centre line, 2.9 mA a pin. The current map of the final top's sign-off
+shows it: in ``u_lane6`` the current of every VDD pin converges on x 297.1 um.
+This sets the grid.
+
+* Pins. A VSS and a VDD strap on M7 stand 0.31 um either side of each lane
+  column's centre line (x 111.0 and 297.1 um). A pin's current then crosses
+  0.41 ohm of pin and 0.29 ohm of via, 2.0 mV. The stock straps stood 1.2 to
+  4.2 um from that line, up to 5.9 ohm and 17 mV a pin where one strap fed it.
+* M7. Every M7 strap meets an M8 strap of its own rail every 5.6 um, so no pin
+  is more than 2.8 um of M7 from the mesh, and the nearest regular straps of
+  each rail, 1.5 to 3.9 um away, share the load. Pin, vias and M7 together take
+  about 3 mV.
+* M8. A lane's current reaches its centre line sideways on M8 alone, since M7
+  and M9 run north to south. The nearest bump columns of the worse rail stand
+  22 and 28 um from the west lanes' centre line (VSS) and 17 and 33 um from the
+  east lanes' (VDD). M8 carries only power, so it is filled: 1.8 um straps
+  1 um apart, VDD and VSS in turn, 32% of the layer a rail, below the layer's
+  limit of 2 um. Over a row of lanes (81.8 um) the two nearest columns then
+  give 0.19 ohm in parallel, 7 mV at a lane's 37.3 mA.
+* M9. Each bump column gets a bundle of five 1.8 um straps of its rail,
+  18.6 um wide, which a 16 um pad covers without reaching the other rail's
+  bundle 6.4 um away. pdngen drops every second strap of a bundle whose straps
+  are 1 to 2 um apart, so they stand 2.4 um apart.
+
+These estimates add up to about 10 mV (1.4%), on the safe side, since they
+take no current from the farther columns. Every M7 strap is 0.544 um wide, the
+widest in the layer's width table. M7 keeps a strap every 5.4 um, VDD and VSS
+in turn, as the stock grid had, and the regular straps take the phase that
+stands farthest from the two pairs. V6 and V8 keep the cut pitches that the
+deck needs (0.078 and 0.114 um).
+
+A lane's real current is spread over its area, and the lane's own analysis
+takes it from ideal M6 pins. Between two top straps of a rail 10.8 um apart a
+pin's own share drops 0.3 mV more, which the top's analysis does not see and
+the margin covers.
+
+Cost on M7
+~~~~~~~~~~
+
+A 0.544 um strap blocks about 11 of M7's 0.064 um tracks, and a pair about 21.
+The grid has 79 regular straps and the two pairs, about 930 of the die's 6,690
+M7 tracks (13.9%), against 80 straps and 900 tracks (13.5%) in the stock grid.
+The pairs take 21 tracks in each lane column, over the lanes and the channels
+alike. With a regular strap every 10.8 um instead, about 500 tracks (7.5%)
+would do, at the cost of 0.3% of drop (below).
+
+Measured
+~~~~~~~~
+
+The grid was built on a copy of the routed final top, its old grid removed,
+and only the sign-off's drop check was run (run records, top power grid sized
+for the drop share). The top's signal wires were kept, so some overlap the new
+straps; that does not change the drop analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid and sources
+     - VDD
+     - VSS
+   * - Stock grid, whole M9 stripes (final top's sign-off)
+     - 5.59% (39.1 mV, ``u_lane6``)
+     - 6.64% (46.5 mV, ``u_lane3``)
+   * - Stock grid, one point a bump
+     - 5.60% (39.2 mV, ``u_lane6``)
+     - 6.66% (46.6 mV, ``u_lane3``)
+   * - This grid, 16 um pads
+     - 1.02% (7.15 mV, ``u_lane7``)
+     - 1.07% (7.50 mV, ``u_lane0``)
+   * - This grid, one point a bump
+     - 1.64% (11.5 mV, ``u_lane7``)
+     - 1.77% (12.4 mV, ``u_lane3``)
+   * - M7 every 10.8 um, 16 um pads
+     - 1.18% (8.25 mV, west strip)
+     - 1.37% (9.61 mV, west strip)
+
+Fed at one point a bump, as if the pad had no size, the same grid still meets
+the share, but with no margin on VSS. At 1.25 times the higher load the top's
+1.07% becomes 1.34% against its 2.25%. With the lane's own sign-off figures
+(0.51% on VDD, 0.42% on VSS) the two levels take 1.53% and 1.49% of the 2.4%.
 
 Clock tree
 ----------

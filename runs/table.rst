@@ -251,3 +251,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 2026-12-25-top-grid
+     - top
+     - power grid rebuilt on a copy of the routed final top, sign-off drop check only (VDD 1.02%, VSS 1.07% at the bump pads)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a

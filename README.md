@@ -68,7 +68,7 @@ its limit (31.77), which an average over a finite workload cannot reach, as
 | SLVT share (top) | under 25% | 11.78% | runs/2026-12-25-top-final.rst |
 | Scan chains (all) | within 3% | 775 to 797 flops (2.84%) on the final databases | runs/2026-12-25-top-final.rst |
 | Top sign-off | SIGNOFF PASS | see the status above (pending) | runs/2026-12-25-top-final.rst |
-| Top IR drop | 1.8% (top share) | 5.59% VDD, 6.64% VSS at sign-off; 8.30% at 1.25 times the higher of the decode and BIST loads, against 2.25% (pending) | runs/2026-12-25-top-final.rst |
+| Top IR drop | 1.8% (top share) | 5.59% VDD, 6.64% VSS at sign-off; 8.30% at 1.25 times the higher of the decode and BIST loads, against 2.25% (pending). The sized grid, built on a copy of the final top and fed at the bump pads: 1.02% VDD, 1.07% VSS (the top not yet rebuilt with it) | runs/2026-12-25-top-final.rst, runs/2026-12-25-top-grid.rst |
 | Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit (lane 5, macro 3, address 167) and four-state power-up pass; top scan stopped at its 30 minute limit in make signoff, passed in 2,732 s with a longer limit, now 5,400 s (pending) | runs/2026-12-25-top-final.rst |
 | Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +0.7 ps (44 um merge strip, target 0.5) | runs/2026-12-25-top-merge-density.rst |
 | Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 44 um (die 428.2 x 327.5 um) | runs/2026-12-25-top-merge-density.rst |
