@@ -370,7 +370,7 @@ records, top detailed route, final stage and sign-off of both levels): 26.1 mW
 in each lane (17.0 mW of it in the lane's macros) and 39.3 mW in the top's own
 cells. The BIST load is the 136 mW of the macros plus the same logic (9.1 mW a
 lane and the top's 39.3 mW), 248.3 mW, so the two loads are equal and the
-factor is exactly 1.25. The sign-off solves the drop at the typical corner,
+factor is 1.25. The sign-off solves the drop at the typical corner,
 0.7 V.
 
 .. list-table::

@@ -133,13 +133,28 @@ and its own sign-off figures stay 0.51% (VDD) and 0.42% (VSS) against its
 ``bump_sources.py --check`` passed on the updated ``rdec_top.toml`` and
 failed on the copy of ``ir_0``, whose 63 VDD points are not the grid's 540.
 
+The updated ``rdec_top.toml`` itself, run on the final top's own database
+(``ir_6``), cannot feed the old grid, and the check stays open under its row:
+
+.. code-block:: text
+
+   error drop/VDD: power.sources: ['M9', 9.883, 13.755] lies on no wire of VDD
+   error drop/VSS: power.sources: ['M9', 34.883, 33.355] lies on no wire of VSS
+   SIGNOFF PARTIAL rdec_top (not signed off): 0 passed; open: ir
+
 Not run
 -------
 
 The top was not rebuilt, so placement, routing, timing, DRC and LVS of a top
-with this grid are not known. DRC of the new straps was not checked: the M8
-and M9 widths and gaps (1.8 um, 1 um and 2.4 um) and the via pitches are
-within the deck's rules as read, but the copy's GDS was not written. The new
+with this grid are not known, and the sign-off's DRC was not run on the copy,
+whose GDS was not written. The kit's KLayout deck was run by hand on the
+supply shapes of M6 to M9 and V6 to V8 (the top's straps and vias and the
+lanes' M6 pins) in three windows of the copy: x 80 to 145 um by y 240 um to
+the north edge, the southeast corner (x 370 um on, y up to 60 um) and the
+spine from y 150 to 260 um. It found only V6.M7.AUX.2 and V7.M8.AUX.2, on
+every V6 and V7 cut (12,194 and 64,344), and the same windows of the stock
+grid gave only those two rules on every cut too (11,606 and 5,733), a grid
+that the sign-off's DRC passed. No M8, M9 or V8 rule fired. The new
 pairs and the moved M7 straps will change the M7 routing when the top is
 routed again. The committed ``rdec_top.toml`` now feeds the analysis at the
 new grid's pads, which do not lie on the final top's old M9 stripes, so its
