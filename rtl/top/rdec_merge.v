@@ -6,6 +6,9 @@
 // granted each cycle, round-robin, and its beat is read into the read-out register in the next
 // cycle, then into the output register and skid at the east pins. The read frees the beat's
 // entries, and they go back to the lane as credits, one a cycle.
+// The lanes' stores stand along the whole east strip, so the grant is registered in each store,
+// which pops its own columns and counts its own row starts. Only the read-out gather and the
+// grant's request and answer cross the strip, each once in its cycle.
 module rdec_merge #(
     parameter LANES = 8
 ) (
@@ -33,10 +36,11 @@ module rdec_merge #(
     output [55:0]         m_user
 );
 
-    // A lane has at most twelve entries here, its credits, from at most two blocks, because
-    // dispatch binds no third block to the lane until the older one has left the merge. Slot
-    // position 0 then holds up to three entries (a full beat and the next beat of one block,
-    // and the first beat of the other), positions 1 to 4 up to two, and positions 5 to 7 one.
+    // A lane has at most fourteen entries here, its credits, from at most two blocks, because
+    // dispatch binds no third block to the lane until the older one has left the merge. The
+    // older block's end entry holds a credit until its last beat is read. Slot positions 0 and 1
+    // then hold up to three entries (a full beat and the next beat of one block, and the first
+    // beat of the other), positions 2 to 5 up to two, and positions 6 and 7 one.
     localparam SLOTS = 16;
 
     // Slot entry, {row start, null, data}
@@ -47,7 +51,6 @@ module rdec_merge #(
 
     localparam BEAT = 577;
 
-    integer index;
     integer lane;
 
     // Slot columns within a lane's slot store
@@ -77,32 +80,22 @@ module rdec_merge #(
         end
     end
 
-    // Granted beat
+    // Grant and read-out handshake
     reg                beat_valid_q;
-    reg  [LANES-1:0]   beat_lanes_q;
-    reg  [3:0]         beat_slots_q;
-    reg  [7:0]         beat_mask_q;
-    reg                beat_last_q;
-    reg  [7:0]         beat_flags_q;
+    reg  [LANES-1:0]   grant_lanes;
     wire               beat_push;
     wire               beat_free;
+    reg                read_valid_q;
+    reg                skid_valid_q;
+    wire               read_push;
 
-    // Beat that left its lane last cycle
-    reg                popped_valid_q;
-    reg  [LANES-1:0]   popped_lanes_q;
-    reg  [7:0]         popped_starts_q;
-    reg                popped_last_q;
-    reg  [3:0]         popped_count;
-
-    // Per-lane state seen by the shared logic
+    // Slot entries and column heads
     wire [LANES*SLOTS*WORD-1:0]  store;
     wire [LANES*SLOTS-1:0]       head;
 
-    wire [LANES-1:0]             lane_ready;
-    wire [LANES*BEAT_INFO-1:0]   lane_beat;
-    wire [16*LANES-1:0]          lane_tag;
-    wire [16*LANES-1:0]          lane_rows;
-    wire [16*LANES-1:0]          lane_rows_before;
+    // Per-lane state seen by the shared logic
+    wire [LANES-1:0]             eligible;
+    wire [LANES*BEAT-1:0]        lane_read;
 
     // Row link input registers
     // The link crosses most of the die to reach the east strip, so every bit is registered here
@@ -149,6 +142,23 @@ module rdec_merge #(
             reg  [15:0]            rows_q;
             reg  [15:0]            rows_before_q;
             wire                   rows_clk;
+            reg                    granted_q;
+            reg  [3:0]             beat_slots_q;
+            reg  [7:0]             beat_mask_q;
+            reg                    beat_last_q;
+            reg  [7:0]             beat_flags_q;
+            reg                    popped_q;
+            reg  [7:0]             popped_starts_q;
+            reg                    popped_last_q;
+            reg  [3:0]             popped_count;
+            reg  [7:0]             head_mask;
+            wire [BEAT_INFO-1:0]   head_beat;
+            wire                   ready;
+            wire [7:0]             starts;
+            wire [15:0]            tag;
+            wire [15:0]            record;
+            integer                mask_slot;
+            integer                start_slot;
             wire                   slot_write;
             wire                   end_write;
             wire                   full_beat;
@@ -185,10 +195,15 @@ module rdec_merge #(
                 localparam [1:0] DEPTH = column_depth(column_index);
                 localparam [1:0] LAST = column_depth(column_index) - 2'd1;
 
-                reg  [1:0] write_q;
-                reg  [1:0] read_q;
-                reg  [1:0] count_q;
-                wire       write;
+                localparam integer FIRST = column_base(column_index);
+                localparam integer NEXT_FIRST = column_base(column_index + 1);
+
+                reg  [1:0]      write_q;
+                reg  [1:0]      read_q;
+                reg  [1:0]      count_q;
+                wire            write;
+                integer         read_entry;
+                reg  [WORD-1:0] word;
 
                 assign write = slot_write & (column == column_index);
                 assign column_pop[column_index] = pop & beat_mask_q[column_index];
@@ -235,6 +250,20 @@ module rdec_merge #(
                         assert (!(write && count_q == DEPTH && !column_pop[column_index]));
                     end
                 end
+
+                // Head entry, zero unless the column is in the granted beat
+                always @(*) begin
+                    word = {WORD{1'b0}};
+                    for (read_entry = FIRST; read_entry < NEXT_FIRST; read_entry = read_entry + 1) begin
+                        word = word | ({WORD{head[lane_index*SLOTS + read_entry]}} & store[(lane_index*SLOTS + read_entry)*WORD +: WORD]);
+                    end
+                    word = word & {WORD{beat_mask_q[column_index]}};
+                end
+
+                assign starts[column_index] = word[65];
+                assign lane_read[BEAT*lane_index + 64*column_index +: 64] = word[63:0];
+                assign lane_read[BEAT*lane_index + 552 + column_index] = word[64];
+                assign lane_read[BEAT*lane_index + 544 + column_index] = word[65];
             end
 
             // Complete beats
@@ -273,8 +302,42 @@ module rdec_merge #(
                 end
             end
 
+            // Granted beat
+            // The grant and the beat's slot mask are registered here, beside the lane's columns,
+            // because one shared copy fanned out to every store and the gather came back in the same
+            // cycle, twice across the strip. The mask is zero while another lane holds the grant.
+            // A beat completed by this cycle's entry can be granted at once.
+            assign ready = (beat_count_q != 2'd0) | beat_write;
+            assign head_beat = (beat_count_q != 2'd0) ? beats[BEAT_INFO*beat_read_q +: BEAT_INFO] : beat_info;
+            // The lane being read out is not granted again until its queue has moved on
+            assign eligible[lane_index] = ready & ~granted_q;
+
+            always @(*) begin
+                for (mask_slot = 0; mask_slot < 8; mask_slot = mask_slot + 1) begin
+                    head_mask[mask_slot] = mask_slot < head_beat[3:0];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    granted_q <= 1'b0;
+                end
+                else if (beat_free) begin
+                    granted_q <= grant_lanes[lane_index];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (beat_free) begin
+                    beat_slots_q <= head_beat[3:0];
+                    beat_mask_q <= grant_lanes[lane_index] ? head_mask : 8'd0;
+                    beat_last_q <= head_beat[4];
+                    beat_flags_q <= head_beat[12:5];
+                end
+            end
+
             // Credits owed to the lane, one pulse a cycle, the first in the cycle after the read
-            assign pop = beat_push & beat_lanes_q[lane_index];
+            assign pop = beat_push & granted_q;
             assign owed = owed_q + (pop ? beat_slots_q + {3'd0, beat_last_q} : 4'd0);
 
             always @(posedge clk) begin
@@ -322,11 +385,35 @@ module rdec_merge #(
                 end
             end
 
+            // Row starts of the beat read last cycle
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    popped_q <= 1'b0;
+                end
+                else begin
+                    popped_q <= pop;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (pop) begin
+                    popped_starts_q <= starts;
+                    popped_last_q <= beat_last_q;
+                end
+            end
+
+            always @(*) begin
+                popped_count = 4'd0;
+                for (start_slot = 0; start_slot < 8; start_slot = start_slot + 1) begin
+                    popped_count = popped_count + {3'd0, popped_starts_q[start_slot]};
+                end
+            end
+
             // Rows output so far in the current block, and that count less one for a beat
             // that starts inside a row
             rdec_clock_gate u_gate_rows (
                 .clk       (clk),
-                .enable    ((popped_valid_q & popped_lanes_q[lane_index]) | ~rst_n),
+                .enable    (popped_q | ~rst_n),
                 .scan_en   (scan_en),
                 .gated_clk (rows_clk)
             );
@@ -342,13 +429,18 @@ module rdec_merge #(
                 end
             end
 
+            // The lane's share of the read-out beat, zero unless it holds the grant
+            // A beat that starts inside a row carries the index of that row.
+            assign tag = tags[16*tag_read_q +: 16];
+            assign record = (beat_mask_q[0] & ~starts[0]) ? rows_before_q : rows_q;
+            assign lane_read[BEAT*lane_index + 512 +: 32] = granted_q ? {record, tag} : 32'd0;
+            assign lane_read[BEAT*lane_index + 560 +: 8] = (granted_q & beat_last_q) ? beat_flags_q : 8'd0;
+            assign lane_read[BEAT*lane_index + 568 +: 8] = beat_mask_q;
+            assign lane_read[BEAT*lane_index + 576] = granted_q & beat_last_q;
+
             assign lane_credit[lane_index] = credit_q;
-            // A beat completed by this cycle's entry can be granted at once
-            assign lane_ready[lane_index] = (beat_count_q != 2'd0) | beat_write;
-            assign lane_beat[BEAT_INFO*lane_index +: BEAT_INFO] = (beat_count_q != 2'd0) ? beats[BEAT_INFO*beat_read_q +: BEAT_INFO] : beat_info;
-            assign lane_tag[16*lane_index +: 16] = tags[16*tag_read_q +: 16];
-            assign lane_rows[16*lane_index +: 16] = rows_q;
-            assign lane_rows_before[16*lane_index +: 16] = rows_before_q;
+            // Blocks out of the merge, for the dispatch count
+            assign block_output[lane_index] = pop & beat_last_q;
 
             // Beat queue limit
             always @(posedge clk) begin
@@ -361,19 +453,10 @@ module rdec_merge #(
 
     // Round-robin grant
 
-    reg  [2:0]           pointer_q;
-    reg  [LANES-1:0]     eligible;
-    reg  [3:0]           grant;
-    reg  [LANES-1:0]     grant_lanes;
-    reg                  skid_valid_q;
-    reg                  read_valid_q;
-    wire                 read_push;
-    wire [BEAT_INFO-1:0] grant_beat;
-    reg  [7:0]           grant_mask;
+    reg  [2:0] pointer_q;
+    reg  [3:0] grant;
 
-    // The lane being read out is not granted again until its queue has moved on
     always @(*) begin
-        eligible = lane_ready & ~beat_lanes_q;
         grant = 4'd0;
         for (lane = LANES - 1; lane >= 0; lane = lane - 1) begin
             if (eligible[lane]) begin
@@ -388,12 +471,8 @@ module rdec_merge #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             grant_lanes[lane] = grant[3] & (grant[2:0] == lane[2:0]);
         end
-        for (index = 0; index < 8; index = index + 1) begin
-            grant_mask[index] = index < grant_beat[3:0];
-        end
     end
 
-    assign grant_beat = lane_beat[BEAT_INFO*grant[2:0] +: BEAT_INFO];
     assign read_push = read_valid_q & ~skid_valid_q;
     assign beat_push = beat_valid_q & (~read_valid_q | read_push);
     assign beat_free = ~beat_valid_q | beat_push;
@@ -401,119 +480,25 @@ module rdec_merge #(
     always @(posedge clk) begin
         if (!rst_n) begin
             beat_valid_q <= 1'b0;
-            beat_lanes_q <= {LANES{1'b0}};
             pointer_q <= LANES[2:0] - 3'd1;
         end
         else if (beat_free) begin
             beat_valid_q <= grant[3];
-            beat_lanes_q <= grant_lanes;
             if (grant[3]) begin
                 pointer_q <= grant[2:0];
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (beat_free) begin
-            beat_slots_q <= grant_beat[3:0];
-            beat_mask_q <= grant_mask;
-            beat_last_q <= grant_beat[4];
-            beat_flags_q <= grant_beat[12:5];
-        end
-    end
-
     // Beat read-out
+    // Every lane but the granted one gives zero.
 
-    reg  [15:0]       beat_tag;
-    reg  [15:0]       beat_rows;
-    reg  [15:0]       beat_rows_before;
-    wire [7:0]        slot_valid;
-    wire [8*WORD-1:0] columns;
-    wire [7:0]        beat_starts;
-    wire [15:0]       beat_record;
-    wire [BEAT-1:0]   beat;
+    reg  [BEAT-1:0] beat;
 
     always @(*) begin
-        beat_tag = 16'd0;
-        beat_rows = 16'd0;
-        beat_rows_before = 16'd0;
+        beat = {BEAT{1'b0}};
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            beat_tag = beat_tag | ({16{beat_lanes_q[lane]}} & lane_tag[16*lane +: 16]);
-            beat_rows = beat_rows | ({16{beat_lanes_q[lane]}} & lane_rows[16*lane +: 16]);
-            beat_rows_before = beat_rows_before | ({16{beat_lanes_q[lane]}} & lane_rows_before[16*lane +: 16]);
-        end
-    end
-
-    // Head entries of the granted lane's slot columns, zero past the beat's last slot
-    // Each column is gathered whole with constant entry numbers. A read-modify-write of a part
-    // select placed by a function call is miscompiled by Verilator 5.046 with line coverage.
-    genvar read_column;
-    generate
-        for (read_column = 0; read_column < 8; read_column = read_column + 1) begin : g_read
-            localparam integer FIRST = column_base(read_column);
-            localparam integer NEXT_FIRST = column_base(read_column + 1);
-
-            integer        read_lane;
-            integer        read_entry;
-            reg [WORD-1:0] word;
-
-            always @(*) begin
-                word = {WORD{1'b0}};
-                for (read_lane = 0; read_lane < LANES; read_lane = read_lane + 1) begin
-                    for (read_entry = FIRST; read_entry < NEXT_FIRST; read_entry = read_entry + 1) begin
-                        word = word | ({WORD{beat_lanes_q[read_lane] & head[read_lane*SLOTS + read_entry] & slot_valid[read_column]}} & store[(read_lane*SLOTS + read_entry)*WORD +: WORD]);
-                    end
-                end
-            end
-
-            assign slot_valid[read_column] = beat_mask_q[read_column];
-            assign columns[WORD*read_column +: WORD] = word;
-            assign beat_starts[read_column] = word[65];
-        end
-    endgenerate
-
-    // A beat that starts inside a row carries the index of that row
-    assign beat_record = (slot_valid[0] & ~beat_starts[0]) ? beat_rows_before : beat_rows;
-
-    genvar slot_index;
-    generate
-        for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin : g_slot
-            assign beat[64*slot_index +: 64] = columns[WORD*slot_index +: 64];
-            assign beat[552 + slot_index] = columns[WORD*slot_index + 64];
-            assign beat[544 + slot_index] = beat_starts[slot_index];
-        end
-    endgenerate
-
-    assign beat[543:512] = {beat_record, beat_tag};
-    assign beat[567:560] = beat_last_q ? beat_flags_q : 8'd0;
-    assign beat[575:568] = slot_valid;
-    assign beat[576] = beat_last_q;
-
-    // Blocks out of the merge, for the dispatch count
-    assign block_output = beat_lanes_q & {LANES{beat_push & beat_last_q}};
-
-    // Rows started in the beat, for the lane's row count
-    always @(*) begin
-        popped_count = 4'd0;
-        for (index = 0; index < 8; index = index + 1) begin
-            popped_count = popped_count + {3'd0, popped_starts_q[index]};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            popped_valid_q <= 1'b0;
-        end
-        else begin
-            popped_valid_q <= beat_push;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (beat_push) begin
-            popped_lanes_q <= beat_lanes_q;
-            popped_starts_q <= beat_starts;
-            popped_last_q <= beat_last_q;
+            beat = beat | lane_read[BEAT*lane +: BEAT];
         end
     end
 
@@ -550,8 +535,10 @@ module rdec_merge #(
     reg  [BEAT-1:0]  skid_beat_q;
     reg              out_last_q;
     reg  [7:0]       out_mask_q;
+    reg  [8:0]       skid_select_q;
     wire             out_take;
     wire             out_free;
+    wire             out_pending;
     wire             out_load;
     wire             skid_load;
     wire [BEAT-1:0]  out_next;
@@ -560,9 +547,34 @@ module rdec_merge #(
 
     assign out_take = out_valid_q & m_ready & port_enable;
     assign out_free = ~out_valid_q | out_take;
-    assign out_load = out_free & (skid_valid_q | read_push);
+    assign out_pending = skid_valid_q | read_valid_q;
     assign skid_load = ~out_free & read_push;
-    assign out_next = skid_valid_q ? skid_beat_q : read_beat_q;
+
+    // The output gate's clock runs ahead of its registers' clock, so m_ready comes into its
+    // enable through one gate.
+    assign out_load = (out_pending & ~out_valid_q) | (out_pending & port_enable & m_ready);
+
+    // Skid flag copies
+    // Each slot's part of the output register, and the tags' part, is steered by its own copy of
+    // skid_valid_q, because one flag's fanout of 577 over the height of the strip missed setup
+    // after routing. Each copy follows its own state, so synthesis does not merge the copies.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            skid_select_q <= 9'd0;
+        end
+        else begin
+            skid_select_q <= {9{~out_free}} & (skid_select_q | {9{read_valid_q}});
+        end
+    end
+
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin : g_slot
+            assign out_next[64*slot_index +: 64] = skid_select_q[slot_index] ? skid_beat_q[64*slot_index +: 64] : read_beat_q[64*slot_index +: 64];
+        end
+    endgenerate
+
+    assign out_next[BEAT-1:512] = skid_select_q[8] ? skid_beat_q[BEAT-1:512] : read_beat_q[BEAT-1:512];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -573,7 +585,7 @@ module rdec_merge #(
         end
         else begin
             if (out_free) begin
-                out_valid_q <= skid_valid_q | read_push;
+                out_valid_q <= out_pending;
             end
             skid_valid_q <= skid_valid_q ? ~out_free : skid_load;
             if (out_load) begin
