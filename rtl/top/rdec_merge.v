@@ -206,7 +206,7 @@ module rdec_merge #(
                 reg  [WORD-1:0] word;
 
                 assign write = slot_write & (column == column_index);
-                assign column_pop[column_index] = pop & beat_mask_q[column_index];
+                assign column_pop[column_index] = beat_push & beat_mask_q[column_index];
 
                 for (entry_index = 0; entry_index < column_depth(column_index); entry_index = entry_index + 1) begin : g_entry
                     wire            entry_clk;
@@ -303,9 +303,10 @@ module rdec_merge #(
             end
 
             // Granted beat
-            // The grant and the beat's slot mask are registered here, beside the lane's columns,
-            // because one shared copy fanned out to every store and the gather came back in the same
-            // cycle, twice across the strip. The mask is zero while another lane holds the grant.
+            // The grant and the beat's slot mask are registered for each lane, and each mask bit
+            // beside its column, because one shared copy fanned out over the whole strip and the
+            // gather came back in the same cycle. The mask is zero while another lane holds the
+            // grant, so a column pops on beat_push and its own mask bit alone.
             // A beat completed by this cycle's entry can be granted at once.
             assign ready = (beat_count_q != 2'd0) | beat_write;
             assign head_beat = (beat_count_q != 2'd0) ? beats[BEAT_INFO*beat_read_q +: BEAT_INFO] : beat_info;
@@ -386,6 +387,8 @@ module rdec_merge #(
             end
 
             // Row starts of the beat read last cycle
+            // The starts are taken every cycle, so each column's bit stays beside the column, and
+            // popped_q tells whether they belong to a read beat.
             always @(posedge clk) begin
                 if (!rst_n) begin
                     popped_q <= 1'b0;
@@ -396,10 +399,8 @@ module rdec_merge #(
             end
 
             always @(posedge clk) begin
-                if (pop) begin
-                    popped_starts_q <= starts;
-                    popped_last_q <= beat_last_q;
-                end
+                popped_starts_q <= starts;
+                popped_last_q <= beat_last_q;
             end
 
             always @(*) begin
