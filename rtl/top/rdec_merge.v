@@ -97,6 +97,18 @@ module rdec_merge #(
     wire [LANES-1:0]             eligible;
     wire [LANES*BEAT-1:0]        lane_read;
 
+    // Store reset
+    // The column and beat queue pointers, the fill counts and the row counts take the reset a
+    // cycle late from this register, because the unit reset reaching them across the strip
+    // missed setup. Nothing moves them in the cycle after a reset: the link valid bits, the beat
+    // counts and the grant are reset on time, so no entry is written or read and no beat is
+    // granted, and the state is reset before any of it is used.
+    reg store_rst_n_q;
+
+    always @(posedge clk) begin
+        store_rst_n_q <= rst_n;
+    end
+
     // Row link input registers
     // The link crosses most of the die to reach the east strip, so every bit is registered here
     // before any logic. Only the valid bits need a reset.
@@ -179,7 +191,7 @@ module rdec_merge #(
             assign beat_info = {end_write ? link_data_q[64*lane_index +: 8] : 8'd0, end_write, fill_q};
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!store_rst_n_q) begin
                     fill_q <= 4'd0;
                 end
                 else if (end_write) begin
@@ -228,7 +240,7 @@ module rdec_merge #(
                 end
 
                 always @(posedge clk) begin
-                    if (!rst_n) begin
+                    if (!store_rst_n_q) begin
                         write_q <= 2'd0;
                         read_q <= 2'd0;
                         count_q <= 2'd0;
@@ -286,10 +298,9 @@ module rdec_merge #(
             end
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!store_rst_n_q) begin
                     beat_write_q <= 2'd0;
                     beat_read_q <= 2'd0;
-                    beat_count_q <= 2'd0;
                 end
                 else begin
                     if (beat_write) begin
@@ -298,6 +309,14 @@ module rdec_merge #(
                     if (pop) begin
                         beat_read_q <= (beat_read_q == 2'd2) ? 2'd0 : beat_read_q + 2'd1;
                     end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    beat_count_q <= 2'd0;
+                end
+                else begin
                     beat_count_q <= beat_count_q + {1'b0, beat_write} - {1'b0, pop};
                 end
             end
@@ -414,13 +433,13 @@ module rdec_merge #(
             // that starts inside a row
             rdec_clock_gate u_gate_rows (
                 .clk       (clk),
-                .enable    (popped_q | ~rst_n),
+                .enable    (popped_q | ~store_rst_n_q),
                 .scan_en   (scan_en),
                 .gated_clk (rows_clk)
             );
 
             always @(posedge rows_clk) begin
-                if (!rst_n || popped_last_q) begin
+                if (!store_rst_n_q || popped_last_q) begin
                     rows_q <= 16'd0;
                     rows_before_q <= 16'hffff;
                 end
