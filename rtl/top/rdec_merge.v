@@ -514,11 +514,12 @@ module rdec_merge #(
     // Every lane but the granted one gives zero.
 
     reg  [BEAT-1:0] beat;
+    integer         read_lane;
 
     always @(*) begin
         beat = {BEAT{1'b0}};
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            beat = beat | lane_read[BEAT*lane +: BEAT];
+        for (read_lane = 0; read_lane < LANES; read_lane = read_lane + 1) begin
+            beat = beat | lane_read[BEAT*read_lane +: BEAT];
         end
     end
 
