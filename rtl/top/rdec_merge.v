@@ -6,9 +6,9 @@
 // granted each cycle, round-robin, and its beat is read into the read-out register in the next
 // cycle, then into the output register and skid at the east pins. The read frees the beat's
 // entries, and they go back to the lane as credits, one a cycle.
-// The lanes' stores stand along the whole east strip, so the grant is registered in each store,
-// which pops its own columns and counts its own row starts. Only the read-out gather and the
-// grant's request and answer cross the strip, each once in its cycle.
+// The merge spans the whole height of the east strip, so each lane keeps its own copy of the
+// granted beat's registers, and each beat carries the count of its row starts. Only the grant's
+// request and answer and the read-out gather cross the strip, each once in its cycle.
 module rdec_merge #(
     parameter LANES = 8
 ) (
@@ -46,8 +46,8 @@ module rdec_merge #(
     // Slot entry, {row start, null, data}
     localparam WORD = 66;
 
-    // Beat queue entry, {flags, last, slots}
-    localparam BEAT_INFO = 13;
+    // Beat queue entry, {first slot starts a row, row starts, flags, last, slots}
+    localparam BEAT_INFO = 18;
 
     localparam BEAT = 577;
 
@@ -159,18 +159,19 @@ module rdec_merge #(
             reg  [7:0]             beat_mask_q;
             reg                    beat_last_q;
             reg  [7:0]             beat_flags_q;
+            reg  [3:0]             starts_q;
+            reg                    first_start_q;
+            reg  [3:0]             beat_starts_q;
+            reg                    beat_first_start_q;
             reg                    popped_q;
-            reg  [7:0]             popped_starts_q;
+            reg  [3:0]             popped_starts_q;
             reg                    popped_last_q;
-            reg  [3:0]             popped_count;
             reg  [7:0]             head_mask;
             wire [BEAT_INFO-1:0]   head_beat;
             wire                   ready;
-            wire [7:0]             starts;
             wire [15:0]            tag;
             wire [15:0]            record;
             integer                mask_slot;
-            integer                start_slot;
             wire                   slot_write;
             wire                   end_write;
             wire                   full_beat;
@@ -188,7 +189,7 @@ module rdec_merge #(
             assign full_beat = fill_q == 4'd8;
             assign column = full_beat ? 3'd0 : fill_q[2:0];
             assign beat_write = end_write | (slot_write & full_beat);
-            assign beat_info = {end_write ? link_data_q[64*lane_index +: 8] : 8'd0, end_write, fill_q};
+            assign beat_info = {first_start_q, starts_q, end_write ? link_data_q[64*lane_index +: 8] : 8'd0, end_write, fill_q};
 
             always @(posedge clk) begin
                 if (!store_rst_n_q) begin
@@ -199,6 +200,24 @@ module rdec_merge #(
                 end
                 else if (slot_write) begin
                     fill_q <= full_beat ? 4'd1 : fill_q + 4'd1;
+                end
+            end
+
+            // Row starts of the beat being filled, counted as its slots arrive
+            // The count travels with the beat, so the row count is kept without gathering the
+            // start bits from every column of the strip.
+            always @(posedge clk) begin
+                if (!store_rst_n_q || end_write) begin
+                    starts_q <= 4'd0;
+                end
+                else if (slot_write) begin
+                    starts_q <= (full_beat ? 4'd0 : starts_q) + {3'd0, link_row_start_q[lane_index]};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (slot_write && column == 3'd0) begin
+                    first_start_q <= link_row_start_q[lane_index];
                 end
             end
 
@@ -272,7 +291,6 @@ module rdec_merge #(
                     word = word & {WORD{beat_mask_q[column_index]}};
                 end
 
-                assign starts[column_index] = word[65];
                 assign lane_read[BEAT*lane_index + 64*column_index +: 64] = word[63:0];
                 assign lane_read[BEAT*lane_index + 552 + column_index] = word[64];
                 assign lane_read[BEAT*lane_index + 544 + column_index] = word[65];
@@ -353,6 +371,8 @@ module rdec_merge #(
                     beat_mask_q <= grant_lanes[lane_index] ? head_mask : 8'd0;
                     beat_last_q <= head_beat[4];
                     beat_flags_q <= head_beat[12:5];
+                    beat_starts_q <= head_beat[16:13];
+                    beat_first_start_q <= head_beat[17];
                 end
             end
 
@@ -405,9 +425,9 @@ module rdec_merge #(
                 end
             end
 
-            // Row starts of the beat read last cycle
-            // The starts are taken every cycle, so each column's bit stays beside the column, and
-            // popped_q tells whether they belong to a read beat.
+            // Beat read last cycle
+            // The count and last flag are taken every cycle, and popped_q tells whether they
+            // belong to a read beat.
             always @(posedge clk) begin
                 if (!rst_n) begin
                     popped_q <= 1'b0;
@@ -418,15 +438,8 @@ module rdec_merge #(
             end
 
             always @(posedge clk) begin
-                popped_starts_q <= starts;
+                popped_starts_q <= beat_starts_q;
                 popped_last_q <= beat_last_q;
-            end
-
-            always @(*) begin
-                popped_count = 4'd0;
-                for (start_slot = 0; start_slot < 8; start_slot = start_slot + 1) begin
-                    popped_count = popped_count + {3'd0, popped_starts_q[start_slot]};
-                end
             end
 
             // Rows output so far in the current block, and that count less one for a beat
@@ -444,15 +457,15 @@ module rdec_merge #(
                     rows_before_q <= 16'hffff;
                 end
                 else begin
-                    rows_q <= rows_q + {12'd0, popped_count};
-                    rows_before_q <= rows_before_q + {12'd0, popped_count};
+                    rows_q <= rows_q + {12'd0, popped_starts_q};
+                    rows_before_q <= rows_before_q + {12'd0, popped_starts_q};
                 end
             end
 
             // The lane's share of the read-out beat, zero unless it holds the grant
             // A beat that starts inside a row carries the index of that row.
             assign tag = tags[16*tag_read_q +: 16];
-            assign record = (beat_mask_q[0] & ~starts[0]) ? rows_before_q : rows_q;
+            assign record = ((beat_slots_q != 4'd0) & ~beat_first_start_q) ? rows_before_q : rows_q;
             assign lane_read[BEAT*lane_index + 512 +: 32] = granted_q ? {record, tag} : 32'd0;
             assign lane_read[BEAT*lane_index + 560 +: 8] = (granted_q & beat_last_q) ? beat_flags_q : 8'd0;
             assign lane_read[BEAT*lane_index + 568 +: 8] = beat_mask_q;
@@ -569,11 +582,8 @@ module rdec_merge #(
     assign out_take = out_valid_q & m_ready & port_enable;
     assign out_free = ~out_valid_q | out_take;
     assign out_pending = skid_valid_q | read_valid_q;
+    assign out_load = out_free & out_pending;
     assign skid_load = ~out_free & read_push;
-
-    // The output gate's clock runs ahead of its registers' clock, so m_ready comes into its
-    // enable through one gate.
-    assign out_load = (out_pending & ~out_valid_q) | (out_pending & port_enable & m_ready);
 
     // Skid flag copies
     // Each slot's part of the output register, and the tags' part, is steered by its own copy of
