@@ -7,8 +7,8 @@
 // cycle, then into the output register and skid at the east pins. The read frees the beat's
 // entries, and they go back to the lane as credits, one a cycle.
 // The merge spans the whole height of the east strip, so each lane keeps its own copy of the
-// granted beat's registers, and each beat carries the count of its row starts. Only the grant's
-// request and answer and the read-out gather cross the strip, each once in its cycle.
+// granted beat's registers, and each beat carries the count of its row starts. Apart from the
+// grant's request to the arbiter and its answer, no path crosses the strip twice in a cycle.
 module rdec_merge #(
     parameter LANES = 8
 ) (
@@ -340,9 +340,9 @@ module rdec_merge #(
             end
 
             // Granted beat
-            // The grant and the beat's slot mask are registered for each lane, and each mask bit
-            // beside its column, because one shared copy fanned out over the whole strip and the
-            // gather came back in the same cycle. The mask is zero while another lane holds the
+            // The grant and the beat's slot mask are registered for each lane, one mask bit for
+            // each column, because one shared copy fanned out over the whole strip and the gather
+            // came back to it in the same cycle. The mask is zero while another lane holds the
             // grant, so a column pops on beat_push and its own mask bit alone.
             // A beat completed by this cycle's entry can be granted at once.
             assign ready = (beat_count_q != 2'd0) | beat_write;
