@@ -286,9 +286,8 @@ module rdec_merge #(
                 always @(*) begin
                     word = {WORD{1'b0}};
                     for (read_entry = FIRST; read_entry < NEXT_FIRST; read_entry = read_entry + 1) begin
-                        word = word | ({WORD{head[lane_index*SLOTS + read_entry]}} & store[(lane_index*SLOTS + read_entry)*WORD +: WORD]);
+                        word = word | ({WORD{head[lane_index*SLOTS + read_entry] & beat_mask_q[column_index]}} & store[(lane_index*SLOTS + read_entry)*WORD +: WORD]);
                     end
-                    word = word & {WORD{beat_mask_q[column_index]}};
                 end
 
                 assign lane_read[BEAT*lane_index + 64*column_index +: 64] = word[63:0];
