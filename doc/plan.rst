@@ -277,10 +277,9 @@ registers feed the logic) and the ``scan_en`` net itself, all at 10 ns and for
 hold.
 
 Full scan uses ``SDFHx1`` flops, which have only a QN output, so chains invert
-at every stage. Each lane has four chains stitched in placement order, of 796
-and 797 flops in the placed lane. The top's own flops, about 14,700, make 19
-chains of about 775, 2% shorter than a lane's. With 18 or 20 chains the lengths
-would differ by more than 3%. Lockup latches
+at every stage. Each lane has four chains stitched in placement order, of 806
+flops in the placed lane. The top's own flops, about 14,500, make 18 chains of
+about 807. With 17 or 19 chains the lengths would differ by more than 3%. Lockup latches
 (``DLLx1``) sit where a chain leaves a lane and where it crosses between clock
 branches. The registers that hold ``test_mode`` and ``bist_mode`` (the
 synchronizers in the top and the static registers at each lane's boundary),

@@ -2,7 +2,7 @@
 // lanes, the TAP with its clock crossings, and the core reset tree.
 module rdec_top #(
     parameter LANES = 8,
-    parameter TOP_CHAINS = 19
+    parameter TOP_CHAINS = 18
 ) (
     input                              clk,
     input                              rst_n,
@@ -101,6 +101,7 @@ module rdec_top #(
     reg core_rst_n_q;
     reg lane_rst_n_q;
     reg unit_rst_n_q;
+    reg merge_rst_n_q;
 
     rdec_reset_sync u_reset_sync (
         .clk        (clk),
@@ -113,6 +114,13 @@ module rdec_top #(
         core_rst_n_q <= rst_n_sync;
         lane_rst_n_q <= core_rst_n_q;
         unit_rst_n_q <= core_rst_n_q & ~bist_mode;
+    end
+
+    // The merge fills the east strip, so it gets a reset register of its own there. It takes the lanes' stage,
+    // a cycle after the other units, since its rows come only from the lanes, and an equal register would be
+    // merged with unit_rst_n_q in synthesis.
+    always @(posedge clk) begin
+        merge_rst_n_q <= lane_rst_n_q & ~bist_mode;
     end
 
     // Both stream handshakes close from the asynchronous edge of the reset
@@ -238,7 +246,7 @@ module rdec_top #(
         .LANES (LANES)
     ) u_merge (
         .clk            (clk),
-        .rst_n          (unit_rst_n_q),
+        .rst_n          (merge_rst_n_q),
         .scan_en        (scan_en),
         .port_enable    (rst_n_sync),
         .lane_valid     (row_valid),
