@@ -24,5 +24,16 @@ if {[file exists $lane_build/$lane_input.spef]} {
 file mkdir $lane_build/views
 write_timing_model -library_name rdec_lane_$corner -cell_name rdec_lane $lane_build/views/rdec_lane_$corner.lib
 if {$corner eq "ss"} {
+    # Keep-out over the whole outline
+    # Bloated alone, the obstruction ends at the lane's outermost shapes, 0.32 um inside its west edge and 0.07 and
+    # 0.34 um inside its south and north edges, and the top's routers and grid used those strips beside the lane's own
+    # metal. An obstruction over the die on every layer that the lane uses closes them, so the top needs no keep-out of
+    # its own. It is not written to the lane's database.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach name {M1 M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+            [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
     write_abstract_lef -bloat_occupied_layers $lane_build/views/rdec_lane.lef
 }

@@ -15,76 +15,13 @@ if {![dict exists $starts $resume]} {
     error "TOP_ROUTE_RESUME is '$resume'; only 'repaired' and 'grt' are known"
 }
 load_top $::env(TOP_BUILD)/[dict get $starts $resume] ""
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode flow
 
-# Lane edges
-# The lane's abstract leaves M1 to M6 open in a strip along its west edge (0.864 um wide in the first build's abstract,
-# 0.319 um in the current one) and a narrower one along its south and north edges. The first build ran top wires in
-# those strips: two groups of four nets along the south edges of u_lane5 and u_lane7 shorted through the lane's metal,
-# and an M6 wire at u_lane7's east edge (its west edge in the lane's own frame) stood 28 nm from the obstruction. The
-# south and north strips are obstructed on the layers that the abstract obstructs. With the whole 0.864 um west strip
-# closed as well, the global router overflowed 28 times on M4 to M7 at the east edges of u_lane4 to u_lane7, where the
-# merge's nets come down from M7, so that strip is closed only within 0.12 um of the abstract's obstruction. The lane's
-# pins stand on M4 inside the obstructed area, away from the strips. The strips keep the detailed router off the lane's
-# metal and are added just before it. In the global router they cost more than they keep: a band cuts every horizontal
-# track of the 0.57 um gcell that holds the east lanes' outer edges, so that gcell had no horizontal capacity, and the
-# first global route of the 44 um merge strip ended with 6 gcells over capacity there (x 383.6 um, beside u_lane5),
-# after 60 extra iterations. Without them in the global router, each full route of that build was clear after 8 to 10
-# extra iterations, against 37 to 60.
-proc lane_edge_obstructions {} {
-    set block [ord::get_db_block]
-    set band [expr {int(0.12 * [$block getDefUnits])}]
-    set lane_strips 0
-    foreach inst [$block getInsts] {
-        if {![$inst isBlock]} continue
-        set master [$inst getMaster]
-        set width [$master getWidth]
-        set height [$master getHeight]
-        set extents {}
-        foreach box [$master getObstructions] {
-            set layer [$box getTechLayer]
-            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-            set name [$layer getName]
-            if {[dict exists $extents $name]} {
-                lassign [dict get $extents $name] x1 y1 x2 y2
-                dict set extents $name [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-                    [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-            } else {
-                dict set extents $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        set outline [$inst getBBox]
-        set mirror_x [expr {[$inst getOrient] in {MY R180}}]
-        set mirror_y [expr {[$inst getOrient] in {MX R180}}]
-        dict for {name extent} $extents {
-            lassign $extent x1 y1 x2 y2
-            set strips [list \
-                [list [expr {max(0, $x1 - $band)}] 0 $x1 $height] [list $x2 0 [expr {min($width, $x2 + $band)}] $height] \
-                [list 0 0 $width $y1] [list 0 $y2 $width $height]]
-            foreach strip $strips {
-                lassign $strip left bottom right top
-                if {$right <= $left || $top <= $bottom} continue
-                if {$mirror_x} {
-                    lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
-                }
-                if {$mirror_y} {
-                    lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
-                }
-                odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $name] \
-                    [expr {[$outline xMin] + $left}] [expr {[$outline yMin] + $bottom}] \
-                    [expr {[$outline xMin] + $right}] [expr {[$outline yMin] + $top}]
-                incr lane_strips
-            }
-        }
-    }
-    puts "lane edge obstructions: $lane_strips"
-}
-
 # Layers
 # Signals on M2 to M7, with M1 for pin access only; M8 and M9 carry the grid, and the clock stays on M4 to M7. The
-# detailed router keeps the layers that it starts with at pin access.
+# detailed router reads the design once, here, and keeps these layers. The lanes' abstract obstructs M1 to M6 over
+# the whole outline, so pin access, the global route and the detailed route all see the same keep-out.
 set_routing_layers -signal M2-M7 -clock M4-M7
 pin_access
 
@@ -105,14 +42,13 @@ set_global_routing_layer_adjustment M7 0.05
 set_global_routing_layer_adjustment M8 1.0
 
 # Global route
-# On these lanes 30 iterations left one gcell over capacity (net16126 inside u_lane5's open edge, where the nets from
-# the u_lane4/u_lane5 channel climb to the merge's link_data_q column), and the first route was clear at the 34th.
-# The detailed route takes hours, so it starts only when the final full route, whose guides it follows, and the
-# incremental routes of the repairs after it have left no overflowed gcell. The first and the repaired full routes are
-# replaced by the final one, so their overflow is printed and does not stop the stage. The router writes a congestion
-# report only where a full route leaves overflow. An incremental route writes none, even with overflow
-# left in the grid, so the stage routes every net once more after the repairs and judges that route, which the
-# detailed router then follows.
+# With the lanes' outline closed, every net between the lanes' rows and the merge strip crosses into the strip at the
+# mouth of a row channel, and the first route's crowding lies there. The detailed route takes hours, so it starts only
+# when the final full route, whose guides it follows, and the incremental routes of the repairs after it have left no
+# overflowed gcell. The first and the repaired full routes are replaced by the final one, so their overflow is printed
+# and does not stop the stage. The router writes a congestion report only where a full route leaves overflow. An
+# incremental route writes none, even with overflow left in the grid, so the stage routes every net once more after
+# the repairs and judges that route, which the detailed router then follows.
 set congestion $::env(TOP_BUILD)/reports/5_route_congestion.rpt
 set overflows {}
 proc route_all {step {critical 0}} {
@@ -286,7 +222,6 @@ repair_antennas
 check_antennas
 
 # Detailed route
-lane_edge_obstructions
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -verbose 1 \
     -output_drc $::env(TOP_BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 5
