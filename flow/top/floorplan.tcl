@@ -108,6 +108,46 @@ foreach name $lanes {
 # Rows, cut around the lanes, and well taps
 set halo 0.54
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Mouths of the row channels at the merge strip
+# The lanes' abstract closes their whole outline, so every net between the lanes' rows and the merge strip enters the
+# strip at the east end of a row channel or of the south ring. The placer spilled about 250 of the strip's own
+# repeaters, every pin of them in the strip, into those ends, each of them taking two more nets through the mouth,
+# and the first global route overflowed there. The last 12 um of each channel therefore has no rows, which also keeps
+# the rails off its M1 and M2.
+set mouth [expr {12 * $dbu}]
+set mouths {}
+set below $margin
+for {set row 0} {$row < $rows} {incr row} {
+    set box [dict get $lane_boxes 1 $row]
+    lappend mouths [list [expr {[$box xMax] - $mouth}] $below [$box xMax] [$box yMin]]
+    set below [$box yMax]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach area $mouths {
+        lassign $area left bottom right top
+        if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMax] <= $left || [$box xMin] >= $right} continue
+        lassign [$row getOrigin] x y
+        set step [$row getSpacing]
+        set fields [list [$row getSite] [$row getOrient] [$row getDirection]]
+        set name [$row getName]
+        set west_sites [expr {max(0, ($left - $x) / $step)}]
+        set east_x [expr {max($x, $x + ($right - $x + $step - 1) / $step * $step)}]
+        set east_sites [expr {[$row getSiteCount] - ($east_x - $x) / $step}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west [lindex $fields 0] $x $y [lindex $fields 1] [lindex $fields 2] \
+                $west_sites $step
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east [lindex $fields 0] $east_x $y [lindex $fields 1] [lindex $fields 2] \
+                $east_sites $step
+        }
+        break
+    }
+}
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo
 
