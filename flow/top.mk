@@ -17,7 +17,7 @@ TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB
 TOP_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/top/image.tcl >$(TOP_BUILD)/image.log 2>&1
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final top-image
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final top-views top-image
 
 # Synthesis
 # The lane is read from its Liberty view as a black box; the rest of the top is flattened. The
@@ -140,6 +140,19 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_LANE_GDS)
 		-r $(FLOW_HOME)/util/def2stream.py >$(TOP_BUILD)/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }
 
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+
+# Views for the chip: one timing model a corner, each in a session of its own, and the abstract with the slow corner
+TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP_BUILD)/views/rdec_top_$(corner).lib)
+
+$(TOP_VIEW_LIBS): $(TOP_BUILD)/views/rdec_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
+		$(TOP_LANE_VIEWS)/rdec_lane_%.lib flow/top/corners.tcl flow/top/views.tcl $(TOP_SDC)
+	mkdir -p $(TOP_BUILD)/views
+	TOP_CORNER=$* $(TOP_STAGE_OPENROAD) flow/top/views.tcl >$(TOP_BUILD)/views_$*.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/views_$*.log; exit 1; }
+
+$(TOP_BUILD)/views/rdec_top.lef: $(TOP_BUILD)/views/rdec_top_ss.lib
+
+top-views: $(TOP_VIEW_LIBS) $(TOP_BUILD)/views/rdec_top.lef
 
 # Layout picture of the GDS for the records (runs/img/top_final.png is this, at 900 pixels)
 $(TOP_BUILD)/reports/6_final_gds.png: $(TOP_BUILD)/6_final.gds flow/common/gds_image.py

@@ -35,7 +35,10 @@ if {$scan_en ne "free"} {
 }
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driving cell, which write_timing_model would add to every arc.
+if {![info exists ::top_timing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
