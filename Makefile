@@ -12,6 +12,7 @@ include flow/top.mk
 include flow/check.mk
 include flow/signoff_checks.mk
 include flow/sim.mk
+include flow/handoff.mk
 
 # Reference model and generated test cases
 cases:
