@@ -242,3 +242,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (each of three full routes)
      - 6 router markers; 910 in the sign-off routing check (904 inside the lane edge bands)
      - 107,824 (77%)
+   * - 2026-12-25-handoff
+     - both
+     - hand-off views of the final databases of 2026-12-25-top-final, and the lane's timing model against flat timing (up to 153.7 ps optimistic for setup at SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

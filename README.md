@@ -86,7 +86,7 @@ Every target above has been measured on the final databases of one build.
 | `tb/` | Self-checking top-level bench and the memory models for BIST fault runs |
 | `flow/` | Constraints by mode (`flow/sdc`), ORFS synthesis settings and our own OpenROAD stages |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `doc/` | Plan, interface and design review |
+| `doc/` | Plan, interface, design review and integration notes |
 | `runs/` | Run table and records |
 
 ## Building
@@ -104,6 +104,7 @@ machine's `signoff` command, which the project needs and never wraps.
     make lane-scan-sim bist-netlist-sim reset-4state   # netlist simulations (Icarus)
     make signoff-checks # flat timing, clock skew and insertion, SLVT share, scaled IR drop, chain lengths
     make signoff        # both levels to GDS, the sign-off of each, then our own checks and simulations
+    make handoff        # views for chip integration from the final databases (below)
 
 Each stage saves its database, and make reruns a stage when the content of its
 inputs changes. The top's route stage saves `5_grt_repaired.odb` after its
@@ -115,6 +116,28 @@ antennas and the detailed route, and only where that log shows the gate passed.
 make sets neither.
 
 The test command that CI runs is `bash .ci/run`.
+
+## Hand-off
+
+`make handoff` (also `make all`) rebuilds whatever is stale up to the final
+stages and writes under `build/handoff`:
+
+| File | Contents |
+|---|---|
+| `rdec_lane/rdec_lane.gds`, `rdec_top/rdec_top.gds` | layout of each level; the top's holds the lane's, and the SRAMs are empty cells |
+| `rdec_lane/rdec_lane.lef`, `rdec_top/rdec_top.lef` | abstracts of the lane and of the top |
+| `rdec_lane/rdec_lane_{ss,tt,ff}.lib`, `rdec_top/rdec_top_{ss,tt,ff}.lib` | timing models at each corner, each written in a session of its own |
+| `rdec_lane/rdec_lane.v`, `rdec_top/rdec_top.v` | final netlists, without fill and tap cells |
+| `rdec_lane/rdec_lane.spef`, `rdec_top/rdec_top.spef` | extracted parasitics, one set for every corner |
+| `rdec_lane/rdec_lane_{func,shift,bist}.sdc`, `rdec_top/rdec_top_{func,shift,bist}.sdc` | constraints of each mode as the timer reads them on the final database |
+| `rdec_top/rdec_top_bumps.csv` | bump list of the top's grid |
+| `lane_model.txt` | the lane's timing model against flat timing in the top, by corner (`make lane-model`) |
+| `SHA256SUMS` | checksums of the views |
+
+The lane's abstract and models are the ones the top's stages read
+(`make lane-views`); the top's come from `make top-views`. What a chip team
+needs beyond the files is in *Record decoder engine: integration*; the first hand-off is
+recorded in runs/2026-12-25-handoff.rst.
 
 ## Open items
 
