@@ -242,9 +242,19 @@ The check was run once on a bad input, a lane SPEF cut off after 20 MB. It
 stopped with ``FAIL model.ff.check error "Error: 1670 build/try/bad_lane.spef
 line 753318, syntax error"`` and make returned 2.
 
+Read back
+---------
+
+The hand-off files alone were read into a fresh ``sta`` session at SS: the
+top's netlist, the lane's SS model, the top's SPEF and ``rdec_top_func.sdc``.
+It gave setup -75.3 ps and hold +20.2 ps, the final stage's figures, and
+``check_setup`` reported nothing. The top's constraints read with
+``::top_timing_views`` set carry no ``set_driving_cell``, against 353 in the
+hand-off SDC.
+
 Not run
 -------
 
-The views were not read back by the sign-off command, and no chip-level
-placement of two engines was tried. The top's SDC files were not read by
-another tool.
+The views were not read by the sign-off command, no chip-level placement of
+two engines was tried, and the abstracts and GDS were not loaded into another
+tool.
