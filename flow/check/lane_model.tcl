@@ -1,5 +1,4 @@
-# Lane timing model against the lane's netlist: slack of every lane port path in the top, func mode, one corner
-# (MODEL_CORNER), with the lanes as their Liberty model (MODEL_VIEW model) or as their netlist and SPEF (flat)
+# Lane timing model against the lane's netlist, on the lane port paths of the top in the func mode
 
 proc input_file {variable} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
