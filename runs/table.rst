@@ -269,3 +269,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - not run
      - n/a
+   * - 2026-12-25-handoff
+     - both
+     - hand-off views of the final databases of 2026-12-25-top-final, and the lane's timing model against flat timing (up to 153.7 ps optimistic for setup at SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
