@@ -41,6 +41,11 @@ if {![info exists ::top_timing_views]} {
 }
 set_load 5 [all_outputs]
 
+# Slew limit
+# The lane's timing model gives its pins no limit of their own, and without one the top left a broadcast net
+# reaching u_lane7's pins at 878 ps. The kit's cells have 320 ps.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set tap [at_mean_arrival tck]
