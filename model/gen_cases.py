@@ -953,7 +953,27 @@ def small_case():
         frame.gaps[2] = 300
         case.serial([frame], tids=[3])
     case.serial([one_beat() for _ in range(4)], tids=[3, 4])
+    both_banks_waiting(case, schema)
     return case
+
+
+# A block's end word waits in its lane while the block's last beat still lands, and behind it
+# comes the end word of a frame with no data beat, bound to the other bank of the same lane.
+# Seven one-beat blocks between the two take the other lanes, so each round moves one lane on.
+def both_banks_waiting(case, schema):
+    rng = case.rng
+    for _ in range(8):
+        while True:
+            first = block_frame(records_up_to(schema, rng, rng.randint(60, 120)))
+            if bin(first.chunks[-1][1]).count("1") > 16:
+                break
+        others = [block_frame(records_up_to(schema, rng, rng.randint(2, 16))) for _ in range(7)]
+        empty = Frame(header(0, 0) + MARKER[:12], intent=(FLAG_MISMATCH, 0))
+        for index in range(len(first.chunks) - 1):
+            case.send(first, index, 0, 200 if index == 0 else 0)
+        case.serial(others, tids=[1])
+        case.send(first, len(first.chunks) - 1, 0)
+        case.send(empty, 0, 1)
 
 
 def limits_case():
@@ -988,6 +1008,12 @@ def limits_case():
     case.serial([header_frame(2, active=True), block_frame([b""] * 8200), block_frame([b""] * 1)])
     case.serial([header_frame(3, active=True), block_frame([bytes([0x00])] * 1500)])
     case.serial([header_frame(0, active=True), block_exactly(schema, rng, 2048)])
+
+    # frames far past a bank, whose end words come long after their last data beat
+    over = [Frame(header(1, 1000) + bytes(4300) + MARKER, intent=(FLAG_MISMATCH, 0)),
+            block_exactly(schema, rng, 2040, tail=bytes(32 * 90), intent=(FLAG_MISMATCH, 0)),
+            Frame(header(2, 3000) + bytes(3000) + MARKER, intent=(FLAG_OVERSIZE, 0))]
+    case.interleave(over + [block_exactly(schema, rng, 2048) for _ in range(3)], [0, 1, 2, 3])
     return case
 
 
