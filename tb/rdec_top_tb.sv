@@ -333,8 +333,8 @@ endtask
 
 // trst_n while a bist_mode set by MODE crosses into clk, in mid-traffic. bist_mode reaches the
 // core for as many clk edges as come before trst_n, and resets it as a longer one does, so
-// nothing of the old traffic may show in the next case. A single edge is not tried, because
-// the lanes then leave reset a cycle before the top's units enter it and land a stray beat.
+// nothing of the old traffic may show in the next case. A single edge is the hardest case,
+// since the units, the merge and the lanes must all enter and leave that reset on one edge.
 task automatic mode_pulse(input int edges);
   logic [127:0] captured;
 
