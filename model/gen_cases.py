@@ -1081,6 +1081,14 @@ def errors_case():
                  header_frame(0, active=True),
                  Frame(frame, intent=(0, 5))])
     text_length_errors(case)
+
+    # A block frame of whole beats closed by a tlast beat with no byte. The frame holds exactly
+    # H + S + 16 bytes, so it decodes without a flag. It comes last, after a gap, because the
+    # ingress flags it (finding U1 of the design review) and the run stops at its beat.
+    frame = block_exactly(text_schema(), rng, 48)
+    frame.chunks.append((bytes(BEAT_BYTES), 0))
+    frame.gaps[0] = 3000
+    case.serial([frame])
     return case
 
 
