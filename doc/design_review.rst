@@ -5,8 +5,12 @@ The plan was reviewed before any design work by reviewers who had no part in
 it, with the requirements and the plan alone. Each finding below was worked
 through as a concrete case. A second review of the plan added findings S1 to S6,
 and the review of the changes that the first placements of the top called for
-added T1 to T3. A bench case added later found T4.
+added T1 to T3. A bench case added later found T4. The review of the change that
+gave the block end word a field of its own on the broadcast link and kept the
+granted beat's registers in each lane's part of the merge added U1 to U3, and
+its attacks that found nothing are listed after the table.
 The fixes are part of the plan and of *Record decoder engine: interface*.
+U1 and U3 are open.
 
 .. list-table::
    :header-rows: 1
@@ -173,4 +177,110 @@ The fixes are part of the plan and of *Record decoder engine: interface*.
      - ``bist_mode`` joins the units' reset one register after its
        synchronizer, as it does in each lane.
      - bench run ``reset_tap`` (``bist_mode`` of 1, 2 and 3 ``clk`` edges)
+   * - U1
+     - A block frame of two whole beats, which hold its 48 header and record
+       bytes and the marker, closed by a ``tlast`` beat with no byte
+       (``s_axis_tkeep`` 0), ends with flag 2 and no rows. The frame holds
+       exactly H + S + 16 bytes and the reference model decodes it. The ingress
+       looks for the marker's end in the ``tlast`` beat. In run ``errors`` that
+       beat leaves the issue stage in cycle 3925 with index 2 and 0 bytes,
+       against marker beat 1 and ``last_count`` 32, so ``length_ok`` is 0 and
+       the early flags are 04. The fault dates from the first RTL.
+     - medium
+     - Open. Either the interface forbids an empty ``tlast`` beat in a block
+       frame and the model flags it, or the ingress takes that beat as closing
+       the frame after the beat before it.
+     - bench run ``errors``, its last block (fails)
+   * - U2
+     - No run had two end words waiting in lane 7 with bank 1 the second, so
+       lane 7's ``queue_second_q`` held at 0 passed the whole bench (the control
+       survivor of the end field's mutant run).
+     - low
+     - Case ``small`` ends with eight rounds in which a block's end word waits
+       for its last beat to land and the end word of a frame with no data beat,
+       bound to the other bank of the same lane, comes behind it. With lane 7's
+       ``queue_second_q`` forced to 0 in a copy of the bench, the run fails at
+       seq 317, and the mutant run catches the mutant in run ``small`` (28 of
+       30 and 20 of 20; coverage 98.9% of lines and 97.0% of branches).
+     - bench run ``small``
+   * - U3
+     - The interface gives ``LANES`` as legal from 6 to 8, but the top
+       instantiates ``u_lane0`` to ``u_lane7`` by name, and at 6 the ports of
+       ``u_lane6`` select bits past the lane vectors (Verilator ``SELRANGE``
+       at the connections of ``u_lane6``). It dates from the first RTL.
+     - low
+     - Open. The interface gives 8 as the only value, or the lanes are
+       generated from ``LANES``.
+     - Verilator lint with ``-GLANES=6`` (no bench run)
 
+Attacks that found nothing
+--------------------------
+
+Each attack below was run on the RTL of the change, and none found a fault.
+The lane-level runs use a bench outside the repository that drives one
+``rdec_lane`` and compares its row link, entry by entry, with the reference
+model. The others are runs of the top-level bench through the sign-off, with
+new cases from the case generator or with output stalls set at run time, in a
+copy of the repository. The bench there forces ``bist_mode`` for the sweep,
+which a committed bench may not do, so those runs stay outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Attack
+     - Runs
+     - Result
+   * - End word in the cycle of its block's last data beat, beside a data beat
+       of the other bank, beside a configuration header, and 1 to 150 cycles
+       after the last beat; both banks queued; row credits back after 1 to 43
+       cycles
+     - Lane-level bench, 8 seeds of 60 rounds, each with four credit delays;
+       per seed 26 to 35 end words beside their own last beat and 13 to 23
+       beside the other bank's beat
+     - 17,494 to 25,494 entries a run, all equal to the model. With the
+       landing check removed from the parse queue the same run fails, so the
+       bench sees the hazard. The top never sends an end word before two
+       cycles after the last data beat, so only this bench reaches that case.
+   * - Frames past 2048 bytes: 4,300 bytes (the beat count saturates at 127),
+       tails of 90 and 150 beats, 3,000-byte headers sent whole, interleaved
+       with blocks that take the other banks
+     - Bench run ``limits``; case of 120 frames on eight tids, alone and with
+       ``m_axis_tready`` low two cycles in three
+     - Passes. End words come 2 to 363 cycles after their last data beat.
+   * - Error frames with no data beat, bound to the second bank of a lane whose
+       first bank parses; dropped configuration frames; invalid-slot blocks
+       during a loading frame
+     - Bench run ``small``; case of 345 blocks with 300-cycle output stalls
+     - Passes. 275 end words without a data beat, 159 of them with both banks
+       of the lane bound.
+   * - Back-pressure on ``m_axis_tready``: low every other cycle, two cycles in
+       three, 5,000 of every 6,000, and random stalls of up to 20 cycles
+     - Cases ``workload``, ``random`` and two of 500 random events each, with
+       input gaps
+     - Passes, with the skid full for up to 78,485 cycles of a run. The nine
+       skid flag copies have the next state of the one flag they replace.
+   * - ``bist_mode`` of 1, 2 and 3 ``clk`` edges at random points of traffic,
+       and ``rst_n`` of the minimum length at random points
+     - Bench run ``reset_tap``; 80 forced pulses and 40 resets, with and without
+       40% output stalls; ``reset_tap``, ``reset_core`` and ``bist`` with 40 to
+       60% stalls
+     - Passes. The units, the merge and the lanes take a one-edge pulse on the
+       same edge, and the store pointers a cycle later, when nothing moves
+       them.
+   * - Credit loops
+     - Every run above, with the dispatch's 8-cycle assertion and the merge's
+       column and beat queue assertions
+     - No assertion fired. Row credits were away for 6 cycles at least (an end
+       entry that closes its beat at once), and for 14 at least in the
+       workload run, as the plan's table gives.
+   * - Configuration frames interleaved with blocks: loads, malformed loads,
+       header frames, dropped frames, blocks on a slot being loaded
+     - Bench run ``config`` with 40% stalls and 30% input gaps; two cases of
+       500 random events
+     - Passes.
+
+Gate-level netlists, scan and capture, the TAP and BIST paths, the parser and
+the resolve units (which the change did not touch), ``LANES`` other than 8,
+timing of the new reset registers and a formal comparison of the merge with
+its previous version were not attacked.
