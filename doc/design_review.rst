@@ -219,9 +219,9 @@ Attacks that found nothing
 Each attack below was run on the RTL of the change, and none found a fault.
 The lane-level runs use a bench outside the repository that drives one
 ``rdec_lane`` and compares its row link, entry by entry, with the reference
-model. The others are runs of the top-level bench through the sign-off, with
-new cases from the case generator or with output stalls set at run time, in a
-copy of the repository. The bench there forces ``bist_mode`` for the sweep,
+model. The others are runs of the top-level bench, most of them through the
+sign-off, with new cases from the case generator or with output stalls set at
+run time, in a copy of the repository. The bench there forces ``bist_mode`` for the sweep,
 which a committed bench may not do, so those runs stay outside the repository.
 
 .. list-table::
