@@ -298,15 +298,17 @@ core, the definition used by the flow and the sign-off), the core needs
 The macros stand in one row along a long edge, in three pairs. The kit macros
 have all their pins on the west edge in M4, so each pair is mirrored and both
 pin edges face a shared channel. The row buffers are nearest the port edge,
-then the default table and program store, then the banks. The macro row is 42 um
-deep, which leaves a 31 um band of logic along the other long edge and a region
-at the port edge. The ports are on the short edge that faces the spine, in M4.
-Lane signals use M1 to M5. The grid uses M1 and M2 rails, M5 straps (which
-also meet the macros' M4 supply pins) and M6 straps, and the lane's supply pins
-are on M6. The M2 rails double the rails' conductance in the logic band above
-the macros, where the current runs along the rails between straps 5.4 um apart.
-With M1 rails alone, the lane's first sign-off run (2026-12-24) read 0.95% of drop
-against its 0.6% share.
+then the default table and program store, then the banks. The macro row is 42
+um deep, which leaves a 31 um band of logic along the other long edge and a
+region at the port edge. The ports are on the short edge that faces the spine,
+in M4. Lane signals use M1 to M5. The grid uses M1 and M2 rails, M5 straps
+(which also meet the macros' M4 supply pins) and M6 straps, and the lane's
+supply pins are on M6. The lane's abstract obstructs M1 to M6 over its whole
+outline, its pins included, so the top crosses a lane only on M7. The M2 rails
+double the rails' conductance in the logic band above the macros, where the
+current runs along the rails between straps 5.4 um apart. With M1 rails alone,
+the lane's first sign-off run (2026-12-24) read 0.95% of drop against its 0.6%
+share.
 
 Top
 ~~~
@@ -331,16 +333,19 @@ The sizes are those of the placed lane (174.1 x 69.9 um with its margins), so
 the die is 416.2 x 327.5 um. The spine, the row channels and the south ring are
 the channels between lanes, and each is at most 12 um wide. The two strips lie
 between the lanes and the die edge. The west strip holds the ingress and the
-dispatch in a band centred on the middle row channel, with the input pins spread
-along the band. Only the registered broadcast bus leaves the band, east along
-the middle row channel to the spine and then up and down it to the lanes' port
-edges. The east strip holds ``rdec_merge`` and the output register. With about
-8,800 flops the merge does not fit a channel, and at 24 um its gather from the
-eight row links overflowed the strip's vertical tracks. Row links leave the
-lanes at the spine and run east through the row channels and the south ring to
-the merge, and the output pins are spread along the east edge. JTAG and scan
-pins are on the south edge and the clock pin is at the southwest corner. Top
-signals use M2 to M7, and M7 may cross the lanes. M8 and M9 carry only power.
+dispatch in a band centred on the middle row channel, with the input pins
+spread along the band. Only the registered broadcast bus leaves the band, east
+along the middle row channel to the spine and then up and down it to the lanes'
+port edges. The east strip holds ``rdec_merge`` and the output register. With
+about 8,800 flops the merge does not fit a channel, and at 24 um its gather
+from the eight row links overflowed the strip's vertical tracks. Row links
+leave the lanes at the spine and run east through the row channels and the
+south ring to the merge, and the output pins are spread along the east edge.
+Every net between the lanes' rows and the merge enters the east strip at the
+end of a channel, so the last 12 um of each channel there has no rows, which
+keeps the strip's own cells out of those mouths. JTAG and scan pins are on the
+south edge and the clock pin is at the southwest corner. Top signals use M2 to
+M7, and M7 may cross the lanes. M8 and M9 carry only power.
 
 Power grid and IR drop
 ----------------------

@@ -242,3 +242,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (each of three full routes)
      - 6 router markers; 910 in the sign-off routing check (904 inside the lane edge bands)
      - 107,824 (77%)
+   * - 2026-12-25-top-keepout
+     - top
+     - scratch rebuild to the tree on the lane abstract closed over its outline, channel mouths without rows; pin access and global route
+     - +3.2 (after the tree)
+     - 0
+     - +10.0 (FF, after the tree)
+     - 0 (first global route, clear after 3 extra iterations); 37 gcells with the outline closed on the main build's placement
+     - n/a (no detailed route)
+     - 107,568 (77%)

@@ -19,10 +19,10 @@ and through the sign-off command and our own checks
 endpoint (-22.2 ps), one hold endpoint at FF (-3.0 ps), 54 slew pins and five
 router markers, each listed in `signoff/pending`; its ECO stage
 (`flow/lane/eco.tcl`) stays out of the chain
-(runs/2026-12-25-lane-eco-reroute.rst). The top was routed on the current flow
+(runs/2026-12-25-lane-eco-reroute.rst). The top was routed on the flow of that run
 (44 um merge strip, placement target 0.5). Its detailed route ended with 6
 markers, wires against a lane's abstract obstruction, but the lane edge bands
-that keep top wires out of the lanes' open edges were added after the detailed
+that kept top wires out of the lanes' open edges were added after the detailed
 router had read the design, so it never saw them, and the sign-off routing
 check finds 904 wires inside them. The top's sign-off in that run failed only
 on open rows that no longer failed; run again on the same databases with the
@@ -37,6 +37,15 @@ checks pass; flat timing, skew and insertion across the partitions, the top's
 scaled IR drop and the top's scan simulation, which its 30 minute limit
 stopped (it passed in 46 minutes in a run by hand), do not. Every miss stands
 in `signoff/pending`.
+
+The flow has changed since that run. The lane's abstract now obstructs M1 to M6
+over its whole outline, so the route stage adds no bands, and the last 12 um of
+each row channel at the merge strip has no rows, which keeps the strip's own
+repeaters out of the channels' mouths. A scratch rebuild of the top from the
+floorplan on this flow reached the clock tree at +3.2 ps of setup, and its first
+global route was clear after 3 extra iterations
+(runs/2026-12-25-top-keepout.rst). No top has yet been routed in detail on this
+flow.
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
