@@ -105,7 +105,7 @@ foreach name $lanes {
     dict set lane_boxes $column $row [$inst getBBox]
 }
 
-# Rows, cut around the lanes, and well taps
+# Rows, cut around the lanes
 set halo 0.54
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
@@ -148,6 +148,7 @@ foreach row [$block getRows] {
     }
 }
 
+# Well taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo
 
