@@ -206,10 +206,48 @@ Stage times at four threads: placement 847 s, scan stitching 36 s, tree
 424 s. The mouths' horizontal use at x 383.0 um in the rebuild's first route
 was 277, 546, 600 and 628 from the ring up, against the capacities above.
 
+Route stage to its gate (rebuild)
+---------------------------------
+
+A copy of the committed ``flow/top/route.tcl`` that ends before the antennas
+then ran on the rebuild's tree database (19:32 to 19:55, four threads):
+
+.. code-block:: text
+
+   global route, first: 0 gcells over capacity      (clear after 3 extra iterations, 92 s)
+   [INFO RSZ-0038] Inserted 482 buffers in 421 nets.
+   [INFO RSZ-0032] Inserted 371 hold buffers.
+   global route, repaired: 0 gcells over capacity   (2, 46 s)
+   [INFO RSZ-0038] Inserted 56 buffers in 157 nets.
+   [INFO RSZ-0032] Inserted 68 hold buffers.
+   global route, final: 0 gcells over capacity      (2, 49 s)
+   global route, repair 1: 0 congestion warnings
+   repair 1 on the final route: setup 3.8 ps at SS, 0 pins over the slew limit
+   global route meets the closure targets
+
+Gate report (``reports/5_grt_timing.rpt``):
+
+.. code-block:: text
+
+   func   ss  setup      3.8 ps  tns        0.0 ps  hold     44.5 ps
+   func   ff  setup    183.6 ps  tns        0.0 ps  hold     12.8 ps
+   func   tt  setup    120.0 ps  tns        0.0 ps  hold     27.5 ps
+   shift  ss  setup    390.5 ps  tns        0.0 ps  hold     23.5 ps
+   bist   ss  setup      3.8 ps  tns        0.0 ps  hold     44.5 ps
+
+The main build's stage needed 38, 27 and 40 extra iterations for the same
+three routes and two repair rounds on the final route (-24.0, then
+-9.5 ps), and its gate read -9.5 ps of setup at SS and +9.8 ps of hold at FF
+(runs/2026-12-25-top-final.rst). Design area after the stage:
+107,733 um2 (77%).
+
 Not run
 -------
 
-The detailed route, the route stage's repairs and gate, and a ``make`` from
-synthesis on the new abstract were not run. The stand-in for the abstract is
-an obstruction on the lane master in the session, not the written LEF. The
-sign-off routing check on a top built this way has not been seen.
+The detailed route was not run, so neither its markers nor the sign-off
+routing check of a top built this way are known. The rebuild reused the main
+build's synthesized netlist and ran its stages by hand at four threads, not
+through ``make``, and made neither the placement reports of the shift and
+bist modes nor the pictures. The trials on the main build's tree database put
+the obstruction on the lane master in the session instead of reading the
+written LEF, and judged the mouths by legalizing, not by a new placement.

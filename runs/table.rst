@@ -244,10 +244,10 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 107,824 (77%)
    * - 2026-12-25-top-keepout
      - top
-     - scratch rebuild to the tree on the lane abstract closed over its outline, channel mouths without rows; pin access and global route
-     - +3.2 (after the tree)
+     - scratch rebuild from the floorplan on the lane abstract closed over its outline, channel mouths without rows; route stage to its gate, no detailed route
+     - +3.8 (global route)
      - 0
-     - +10.0 (FF, after the tree)
-     - 0 (first global route, clear after 3 extra iterations); 37 gcells with the outline closed on the main build's placement
+     - +12.8 (FF, global route)
+     - 0 on each of three full routes (3, 2 and 2 extra iterations); 37 gcells with the outline closed on the main build's placement
      - n/a (no detailed route)
-     - 107,568 (77%)
+     - 107,733 (77%)

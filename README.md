@@ -42,10 +42,10 @@ The flow has changed since that run. The lane's abstract now obstructs M1 to M6
 over its whole outline, so the route stage adds no bands, and the last 12 um of
 each row channel at the merge strip has no rows, which keeps the strip's own
 repeaters out of the channels' mouths. A scratch rebuild of the top from the
-floorplan on this flow reached the clock tree at +3.2 ps of setup, and its first
-global route was clear after 3 extra iterations
-(runs/2026-12-25-top-keepout.rst). No top has yet been routed in detail on this
-flow.
+floorplan on this flow passed the route stage's gate with every full global
+route clear after 2 or 3 extra iterations, setup +3.8 ps at SS and hold +12.8 ps
+at FF (runs/2026-12-25-top-keepout.rst). No top has yet been routed in detail on
+this flow.
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
