@@ -169,7 +169,10 @@ build folder. The rows of the channels' last 12 um are gone (157 rows split,
 314 more end caps, 1,764 taps against 1,929), no supply shape on M1 to M6
 lies inside a lane, none on M1 or M2 in the mouths (322 in the main build),
 and the grid's shapes are all connected. The top's floorplan and scan check
-(``flow/check/floorplan.tcl``) passed 23 of 23 items on its ``3_scan.odb``.
+(``flow/check/floorplan.tcl``) passed 23 of 23 items on its ``3_scan.odb``,
+and ``signoff run signoff/rdec_top.toml --early`` on the same database passed
+the tap rule (2 of 2 items, every one of 43,554 cells within the kit's
+distance), constrained, exceptions and sdc.
 
 .. list-table::
    :header-rows: 1
