@@ -278,3 +278,13 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+     - 107,824 (77%)
+   * - 2026-12-25-top-keepout
+     - top
+     - scratch rebuild from the floorplan on the lane abstract closed over its outline, channel mouths without rows; route stage to its gate, no detailed route
+     - +3.8 (global route)
+     - 0
+     - +12.8 (FF, global route)
+     - 0 on each of three full routes (3, 2 and 2 extra iterations); 37 gcells with the outline closed on the main build's placement
+     - n/a (no detailed route)
+     - 107,733 (77%)
