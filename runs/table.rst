@@ -278,7 +278,6 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - n/a
      - n/a
-     - 107,824 (77%)
    * - 2026-12-25-top-keepout
      - top
      - scratch rebuild from the floorplan on the lane abstract closed over its outline, channel mouths without rows; route stage to its gate, no detailed route
