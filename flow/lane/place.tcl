@@ -12,9 +12,9 @@ set_global_routing_layer_adjustment M2-M5 0.25
 
 # Macro channels
 # Nothing can cross a macro sideways: M2 and M4 are blocked over it and M5, the lane's top signal
-# layer, runs north and south. So the cells on each macro's pins (the wrapper's BIST select, read
-# select and bypass register) are held in the channel that the pins face, and other logic may
-# share it.
+# layer, runs north and south. So the cells on each macro's pins (the wrapper's BIST select and
+# read select) are held in the channel that the pins face, and other logic may share it. The
+# wrapper's bypass registers join by name and leave after global placement.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp {^(u_[a-z0-9]+)[./]u_macro$} [$inst getName] -> unit]} {
@@ -69,6 +69,68 @@ foreach {west east} {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
 # third full.
 set_max_fanout 24 [current_design]
 global_placement -timing_driven -routability_driven -density 0.60
+
+# Bypass registers to the band
+# The wrapper's bypass registers and their clock gate have no pin on a macro: their data is the
+# write data that the bank and table channels share, and their outputs go to the read logic in the
+# band. Left in a channel they sank down its wall, and their nets crossed the macros to the other
+# channel, where global routing overflowed. They stay in the groups for global placement, since
+# the placer steps its timing and routability passes on the overflow averaged over all regions,
+# and with lighter channels it ran them at the first iteration and stopped on divergence
+# (GPL-0307). Each register then moves to the centre of the other cells on its data and output
+# nets, and each gate to the centre of its registers.
+proc centre {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc move_to {inst point} {
+    set master [$inst getMaster]
+    lassign $point x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $inst
+    }
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_[a-z0-9]+\.u_gate_bypass\.} $name]} {
+        lappend gates $inst
+        continue
+    }
+    if {![regexp {^u_[a-z0-9]+\.bypass_q} $name]} continue
+    set others {}
+    foreach pin {D QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![string match *bypass_q* [[$iterm getInst] getName]]} {
+                lappend others [$iterm getInst]
+            }
+        }
+    }
+    if {[llength $others]} {
+        move_to $inst [centre $others]
+    }
+}
+foreach gate $gates {
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            lappend registers [$iterm getInst]
+        }
+    }
+    move_to $gate [centre $registers]
+}
 
 # Scan chains
 # Four chains in placement order, equal to one flop. The flops are cut into four bands by
