@@ -269,3 +269,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - not run
      - n/a
+   * - 2026-12-25-lane-congestion
+     - lane
+     - global route and its repairs (scratch, no detailed route)
+     - -3.5
+     - -4.9
+     - +5.3 (FF)
+     - 0
+     - not run
+     - 6,669 (56%) after the tree
