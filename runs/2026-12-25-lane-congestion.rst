@@ -157,5 +157,14 @@ placement ran for 11 minutes.
 Not run
 -------
 
-``make lane-route`` was not run. The detailed route, the final stage, the
-per-mode reports after routing and sign-off have not seen this placement.
+``make lane-route`` was not run. A scratch run of the whole of ``route.tcl``
+on four threads repeated the figures above through the antenna check (no
+violation), and we stopped it when its detailed route reached 6.5 GB in the
+first iteration. The detailed route of the lane before the end field took 8 to
+11 GB on eight threads. The detailed route, the final stage, the per-mode
+reports after routing and sign-off have not seen this placement.
+
+On the placed database, the floorplan check (``make lane-check``) and the
+placement gate (``make lane-gate``) pass, and the lane scan simulation (``make
+lane-scan-sim``) passes on all four chains of 806 flops, with the bypass
+registers of all six macros captured.
