@@ -287,3 +287,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 on each of three full routes (3, 2 and 2 extra iterations); 37 gcells with the outline closed on the main build's placement
      - n/a (no detailed route)
      - 107,733 (77%)
+   * - 2026-12-25-lane-congestion
+     - lane
+     - global route and its repairs (scratch, no detailed route)
+     - -3.5
+     - -4.9
+     - +5.3 (FF)
+     - 0
+     - not run
+     - 6,669 (56%) after the tree
