@@ -10,7 +10,7 @@ gave the block end word a field of its own on the broadcast link and kept the
 granted beat's registers in each lane's part of the merge added U1 to U3, and
 its attacks that found nothing are listed after the table.
 The fixes are part of the plan and of *Record decoder engine: interface*.
-U1 and U3 are open.
+U1 and U3 were fixed after that review.
 
 .. list-table::
    :header-rows: 1
@@ -187,10 +187,9 @@ U1 and U3 are open.
        against marker beat 1 and ``last_count`` 32, so ``length_ok`` is 0 and
        the early flags are 04. The fault dates from the first RTL.
      - medium
-     - Open. Either the interface forbids an empty ``tlast`` beat in a block
-       frame and the model flags it, or the ingress takes that beat as closing
-       the frame after the beat before it.
-     - bench run ``errors``, its last block (fails)
+     - The ingress takes an empty ``tlast`` beat as closing the frame when the
+       marker ended exactly at the boundary of the beat before it.
+     - bench run ``errors``, its last block
    * - U2
      - No run had two end words waiting in lane 7 with bank 1 the second, so
        lane 7's ``queue_second_q`` held at 0 passed the whole bench (the control
@@ -209,8 +208,7 @@ U1 and U3 are open.
        ``u_lane6`` select bits past the lane vectors (Verilator ``SELRANGE``
        at the connections of ``u_lane6``). It dates from the first RTL.
      - low
-     - Open. The interface gives 8 as the only value, or the lanes are
-       generated from ``LANES``.
+     - The interface gives 8 as the only legal value.
      - Verilator lint with ``-GLANES=6`` (no bench run)
 
 Attacks that found nothing

@@ -128,7 +128,8 @@ Top-level ports
      - clk
      - Scan chain outputs, numbered as ``scan_in``
 
-The top has two parameters: ``LANES`` (default 8, legal 6 to 8) and
+The top has two parameters: ``LANES`` (8, the only legal value, since the top
+places its eight lanes by name) and
 ``TOP_CHAINS`` (default 18), the number of the top's own scan chains.
 ``SCAN_CHAINS`` is ``4*LANES + TOP_CHAINS``, 50 at the defaults.
 

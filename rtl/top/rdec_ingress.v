@@ -548,7 +548,9 @@ module rdec_ingress #(
     assign last_count = marker_split ? {2'b00, marker_offset[3:0]} : (marker_offset[4] ? 6'd32 : {2'b01, marker_offset[3:0]});
     assign marker_here = issue_index_q == marker_beat;
     assign marker_next = marker_split & (issue_before_q == marker_beat);
-    assign length_ok = (marker_split ? marker_next : marker_here) & (issue_count_q == last_count);
+    // An empty tlast beat closes a frame whose marker ended the beat before, exactly on its boundary
+    assign length_ok = (issue_count_q == 6'd0) ? ((last_count == 6'd32) & (issue_before_q == marker_beat))
+                                               : ((marker_split ? marker_next : marker_here) & (issue_count_q == last_count));
 
     // Error flags known by the last beat, in the order of priority
     always @(*) begin
