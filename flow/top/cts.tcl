@@ -757,7 +757,7 @@ puts [format "port registers: %d, %d moved, arrival %.1f to %.1f ps around a mea
     [tcl::mathfunc::max {*}$port_arrivals] $port_mean]
 
 # Legal placement of the tree
-detailed_placement
+legalize
 estimate_parasitics -placement
 write_db $::env(TOP_BUILD)/4_cts_tree.odb
 
@@ -798,7 +798,7 @@ close $report
 # estimates to the first global route, so a hold buffer here leaves 100 ps of setup, and the hold endpoints that it
 # cannot mend then are repaired at global route.
 repair_modes 10 100
-detailed_placement
+legalize
 check_placement -verbose
 
 # Supplies of the new cells

@@ -124,3 +124,45 @@ proc size_slew_drivers {} {
         }
     }
 }
+
+# Legal placement after repair
+# repair_design puts a long net's repeaters on the straight line between its pins, which can fall deep inside a lane,
+# further from any row than the legalizer searches (wire18009 at 234.9, 40.7 um stopped the scan stage with DPL-0036).
+# Such a cell is first moved across the nearest edge of its lane.
+proc legalize {} {
+    set block [ord::get_db_block]
+    set clearance [expr {round(0.6 * [$block getDefUnits])}]
+    set lanes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend lanes [$inst getBBox]
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach lane $lanes {
+            if {$x <= [$lane xMin] || $x >= [$lane xMax] || $y <= [$lane yMin] || $y >= [$lane yMax]} continue
+            set exits [list \
+                [expr {$x - [$lane xMin]}] [list [expr {[$lane xMin] - $clearance - [$box getDX]}] [$box yMin]] \
+                [expr {[$lane xMax] - $x}] [list [expr {[$lane xMax] + $clearance}] [$box yMin]] \
+                [expr {$y - [$lane yMin]}] [list [$box xMin] [expr {[$lane yMin] - $clearance - [$box getDY]}]] \
+                [expr {[$lane yMax] - $y}] [list [$box xMin] [expr {[$lane yMax] + $clearance}]]]
+            set best ""
+            foreach {distance location} $exits {
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set target $location
+                }
+            }
+            $inst setLocation {*}$target
+            incr moved
+            break
+        }
+    }
+    puts "cells moved out of the lanes before legal placement: $moved"
+    detailed_placement
+}

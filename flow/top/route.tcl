@@ -82,7 +82,7 @@ proc route_all {step {critical 0}} {
 proc route_changes {step} {
     utl::teeStringBegin
     global_route -start_incremental
-    detailed_placement
+    legalize
     global_route -end_incremental -allow_congestion
     set messages [utl::teeStringEnd]
     if {![regexp {DPL-} $messages]} {
@@ -106,7 +106,7 @@ if {$resume eq ""} {
     # detoured nets fell from -17.1 to -838.2 ps at SS (u_merge.read_beat_q[53]) with 270 slew violations. A full
     # route takes 3 to 13 minutes here.
     repair_modes 15 0
-    detailed_placement
+    legalize
     route_all repaired
 
     # Repeaters that the repair added get their routes only in the next route. In the first build seven of them ran
@@ -116,7 +116,7 @@ if {$resume eq ""} {
     read_mode flow
     repair_timing -setup -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin 15 -verbose
-    detailed_placement
+    legalize
     write_db $::env(TOP_BUILD)/5_grt_repaired.odb
 }
 

@@ -342,7 +342,7 @@ read_sdc flow/sdc/rdec_top_flow.sdc
 unset_case_analysis $mode_pins
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 size_slew_drivers
-detailed_placement
+legalize
 check_placement -verbose
 
 # Supplies of the latches and buffers
