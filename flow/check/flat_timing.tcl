@@ -80,11 +80,38 @@ set status [catch {
         read_spef -path $instance $lane_spef
     }
 
+    # Lane clocks cut while the constraints are read
+    # The SDC places its port budgets at the register nearest the mean clock arrival. Sign-off reads each lane as its
+    # Liberty view, whose clock pin that mean leaves out, so its budgets count from the top's own registers. Here the
+    # lanes' registers and SRAMs would join the mean and move the reference: on the first final top it moved from
+    # 368.4 to 356.1 ps at FF, and hold at scan_in[32] read 12 ps worse than sign-off's. So each lane's clock is cut
+    # at the top cell that drives it until the SDC has placed its budgets.
+    set lane_drivers {}
+    foreach instance $instances {
+        set net [get_nets -of_objects [get_pins $instance/clk]]
+        foreach pin [get_pins -of_objects $net] {
+            set pin_name [get_full_name $pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend lane_drivers [get_full_name [get_cells -of_objects $pin]]
+            } elseif {![regexp {^u_lane\d+/clk$} $pin_name]} {
+                error "the clock net of $instance also reaches $pin_name"
+            }
+        }
+    }
+    set lane_drivers [lsort -unique $lane_drivers]
+    if {![llength $lane_drivers]} {
+        error "no driver of the lanes' clock pins"
+    }
+    set_disable_timing [get_cells $lane_drivers]
+
     # Modes and clocks
-    # The SDC places its port budgets at the mean arrival of the built tree, which here takes in the lanes' registers.
     set ::clock_tree_built 1
     read_sdc flow/sdc/rdec_top_$mode.sdc
     set_propagated_clock [all_clocks]
+    foreach label [lsort [array names ::clock_arrival::chosen]] {
+        puts "  port budgets of [lindex [split $label ,] 0] count from [lindex [split $label ,] 1]"
+    }
+    unset_disable_timing [get_cells $lane_drivers]
 
     # Lane test controls
     # Each lane passes test_mode and bist_mode through a static register at its boundary, which case analysis does
