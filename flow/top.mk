@@ -17,7 +17,7 @@ TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB
 TOP_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/top/image.tcl >$(TOP_BUILD)/image.log 2>&1
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final top-image
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final top-image
 
 # Synthesis
 # The lane is read from its Liberty view as a black box; the rest of the top is flattened. The
@@ -112,9 +112,21 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
 
 top-route: $(TOP_BUILD)/5_route.odb
 
+# ECO: slew, setup and hold repaired on the routed top's extracted parasitics; only the changed nets are routed again
+# The stage runs at a fixed thread count, since the detailed router's result can depend on it.
+TOP_ECO_OPENROAD := TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) TOP_BUILD=$(TOP_BUILD) TOP_LANE_LEF=$(TOP_LANE_LEF) \
+	TOP_LANE_LIB=$(TOP_LANE_LIB) openroad -no_init -no_splash -threads 4 -exit
+$(eval $(call stamp,$(TOP_BUILD)/5_eco.stamp,$(TOP_BUILD)/5_route.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/extract.tcl $(TOP_SDC),))
+$(TOP_BUILD)/5_eco.stamp: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco.stamp
+	$(TOP_ECO_OPENROAD) -log $(TOP_BUILD)/5_eco.log flow/top/eco.tcl
+
+top-eco: $(TOP_BUILD)/5_eco.odb
+
 # Final stage: fill, DEF, netlist and parasitics, then the GDS with the lane's layout
-$(eval $(call stamp,$(TOP_BUILD)/6_final.stamp,$(TOP_BUILD)/5_route.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/final.tcl $(TOP_SDC),))
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_route.odb
+$(eval $(call stamp,$(TOP_BUILD)/6_final.stamp,$(TOP_BUILD)/5_eco.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/final.tcl $(TOP_SDC),))
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_eco.odb
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	$(TOP_STAGE_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl

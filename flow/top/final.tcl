@@ -3,7 +3,7 @@
 set top_corners {ss ff tt}
 source flow/top/corners.tcl
 source flow/top/repair.tcl
-load_top $::env(TOP_BUILD)/5_route.odb ""
+load_top $::env(TOP_BUILD)/5_eco.odb ""
 set block [ord::get_db_block]
 
 # Fill

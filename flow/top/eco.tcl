@@ -1,0 +1,258 @@
+# Top ECO on the routed database: slew, setup and hold repaired on its extracted parasitics, then only the nets that
+# changed are routed again
+
+set top_corners {ss ff tt}
+source flow/top/corners.tcl
+source flow/top/repair.tcl
+load_top $::env(TOP_BUILD)/5_route.odb ""
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set eco_dir $::env(TOP_BUILD)/eco
+file mkdir $eco_dir $::env(TOP_BUILD)/reports
+set report_file $::env(TOP_BUILD)/reports/5_eco.rpt
+set report [open $report_file w]
+
+# Extracted parasitics
+# A child session extracts the routed database. The kit has one set of extraction rules, so the one SPEF serves every
+# corner, but each corner reads it: read once for all of them, fast-corner hold came out 6 ps off sign-off's.
+set spef $eco_dir/5_route.spef
+exec env TOP_EXTRACT_DB=$::env(TOP_BUILD)/5_route.odb TOP_EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/top/extract.tcl >& $eco_dir/extract.log
+foreach corner $top_corners {
+    read_spef -corner $corner $spef
+}
+
+# Slack before the ECO
+report_modes $eco_dir/before.rpt
+set before [open $eco_dir/before.rpt]
+puts $report "5_route, extracted:\n[read $before]"
+close $before
+read_mode flow
+
+# Cell and net state
+# A cell keeps its wires when it keeps its place and footprint; the three threshold voltages share one layout. The
+# master comes last, so that a change of threshold voltage alone can be told apart.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+        dict set states [$inst getName] [list $footprint {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $states
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        set names [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set cells_before [cell_states]
+set pins_before [net_pins]
+
+# Layers, as at the route stage's global route
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M8 1.0
+global_route -start_incremental
+
+# Nets that the resizer changes get placement estimates; every other net keeps its extracted parasitics.
+est::set_parasitics_src placement
+
+# Worst setup at SS and hold at FF of the mode read last, into the log
+proc print_slack {step} {
+    puts [format "%s: setup %.1f ps at SS, hold %.1f ps at FF" $step \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
+}
+print_slack "flow mode, extracted"
+
+# Slew
+# On extracted wires the estimates' 30% margin is not needed, and would reroute every net over 224 ps, so the ECO
+# keeps 10%.
+foreach mode {shift bist flow} {
+    read_mode $mode
+    unset_case_analysis [get_pins {u_test_sync.u_sync_test_mode.*/QN u_test_sync.u_sync_bist_mode.*/QN}]
+    repair_design -slew_margin 10 -cap_margin 10
+}
+print_slack "flow mode, after the slew repair"
+
+# Setup, then hold
+# Buffer removal stays off, since each removed buffer reroutes its nets. Setup keeps 10 ps for the changed nets, whose
+# placement estimates read low. Hold keeps 5 ps, so that the flat view, which times the lanes from their netlists,
+# meets it too.
+foreach mode {flow bist} {
+    read_mode $mode
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+}
+foreach mode {flow bist} {
+    read_mode $mode
+    repair_timing -hold -hold_margin 5 -verbose
+}
+repair_shift_hold 5
+read_mode flow
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+print_slack "flow mode, after the repairs"
+
+# Legal placement of the new and resized cells
+# Every other cell is locked, so that its wires stay valid.
+set cells_repaired [cell_states]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [lindex [dict get $cells_repaired $name] 0]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again
+# New nets, nets whose pins changed, and every net of a cell that moved or changed its footprint
+set cells_after [cell_states]
+set pins_after [net_pins]
+set changed {}
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set changed $name 1
+    }
+}
+set new_cells 0
+set moved_cells 0
+set swapped_cells 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr new_cells
+    } elseif {[lrange [dict get $cells_before $name] 0 3] eq [lrange $state 0 3]} {
+        if {[dict get $cells_before $name] ne $state} {
+            incr swapped_cells
+        }
+        continue
+    } else {
+        incr moved_cells
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+set unwired 0
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+set removed [expr {[dict size $cells_before] - ([dict size $cells_after] - $new_cells)}]
+puts $report [format "cells: %d new, %d moved or resized, %d of another threshold voltage only, %d removed" \
+    $new_cells $moved_cells $swapped_cells $removed]
+puts $report [format "nets: %d changed, %d of them lost their wires" [dict size $changed] $unwired]
+flush $report
+
+# Incremental global route of the changed nets
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_BUILD)/reports/5_eco_congestion.rpt
+
+# Supplies of the new cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Lane edge bands left out of the detailed route
+# The route stage adds the lane edge bands after the detailed router has read the design, so the routed top has 904
+# wires inside them, each of which this route would take for a violation to mend. The bands are taken out for the
+# route and put back as they were, so that the route changes only the nets of this ECO.
+set bands {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set outline [$inst getBBox]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] &&
+            [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+            lappend bands [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+}
+puts "lane edge bands taken out: [llength $bands]"
+
+# Detailed route
+# A pin left without an access point (DRT-1231), on a net that the ECO did not touch, loses its net's wires and the
+# route starts again. The router's messages are captured, since the stage's log file is written in blocks.
+set_routing_layers -signal M2-M7 -clock M4-M7
+proc route_detail {} {
+    global block
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter 30 -verbose 1 \
+            -output_drc $::env(TOP_BUILD)/reports/5_eco_drc.rpt} message]
+        set messages [utl::teeStringEnd]
+        if {!$failed} return
+        if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin_name]} {
+            error $message
+        }
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            error "$message (pin $pin_name)"
+        }
+        puts "detailed route, attempt $attempt: $pin_name has no access point, its net is routed again"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+}
+route_detail
+
+# Antennas of the new wires
+if {[repair_antennas]} {
+    route_detail
+}
+check_antennas
+
+foreach band $bands {
+    lassign $band layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
+}
+
+# Router markers and nets without wires
+set markers 0
+if {[file exists $::env(TOP_BUILD)/reports/5_eco_drc.rpt]} {
+    set drc [open $::env(TOP_BUILD)/reports/5_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+}
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+puts $report "router markers: $markers"
+puts $report "nets without wires: [llength $unrouted] [lrange $unrouted 0 20]"
+close $report
+if {[llength $unrouted] || $markers} {
+    write_db $eco_dir/5_eco_unclean.odb
+    error "the ECO left [llength $unrouted] nets without wires and $markers router markers"
+}
+report_design_area
+
+write_db $::env(TOP_BUILD)/5_eco.odb
