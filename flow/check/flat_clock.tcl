@@ -128,9 +128,40 @@ if {[llength $tap_sinks]} {
         $name [llength $tap_sinks] $early $late $early_pin $late_pin]
 }
 
-# Skew between registers that exchange data
+# Spread over every sink, for the record
+set all_sinks [concat {*}[dict values $sinks]]
+set sink_pins {}
+foreach sink $all_sinks {
+    dict set sink_pins [lindex $sink 2] 1
+}
+lassign [lindex [lsort -real -index 0 $all_sinks] 0] early unused early_pin
+lassign [lindex [lsort -real -index 1 $all_sinks] end] unused late late_pin
+puts [format "NOTE flat.%s.clock_spread %.1f ps over %d sinks, %.1f ps (%s) to %.1f ps (%s)" $name [expr {$late - $early}] \
+    [llength $all_sinks] $early $early_pin $late $late_pin]
+
+# Skew between sinks that exchange data
+# report_clock_skew takes every check on a clock pin, and a clock gate's enable check is one. The gate's clock pin
+# comes a whole subtree before its registers, so the first final top read 235.6 ps between u_merge.m_valid and the
+# output gate. The report does not honour disabled arcs or pins, so each gate's enable and test pins are taken
+# off their nets here, once the slack has been read, which leaves only register, latch and SRAM clock pins.
 # report_clock_skew -clocks stops on an unset variable in this OpenSTA, so every clock is reported and the core
 # clock's section is read.
+set gates 0
+foreach cell [get_cells -hierarchical *] {
+    if {![string match ICG* [get_property $cell ref_name]]} continue
+    foreach enable {ENA SE} {
+        set pin [get_pins [get_full_name $cell]/$enable]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+            disconnect_pin $net $pin
+        }
+    }
+    incr gates
+}
+if {!$gates} {
+    error "no clock gate in the design"
+}
+puts "  $gates clock gates taken out of the skew"
 set skews {}
 foreach side {setup hold} {
     sta::redirect_string_begin
@@ -146,6 +177,12 @@ foreach side {setup hold} {
     }
     if {![dict exists $figures source] || ![dict exists $figures target] || ![dict exists $figures $side]} {
         error "no $side skew of clk in the report"
+    }
+    foreach end {source target} {
+        set pin [lindex [dict get $figures $end] 1]
+        if {![dict exists $sink_pins $pin]} {
+            error "the $side skew's $end pin $pin is no register, latch or SRAM clock pin"
+        }
     }
     lassign [dict get $figures $side] skew
     lappend skews [expr {abs($skew)}]
