@@ -63,53 +63,7 @@ set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 set_global_routing_layer_adjustment M8 1.0
-
-# Markers of the route stage
-# The route stage's detailed route left wires against a lane's own obstruction: M6 stubs under M7 vias in the gcell
-# column that holds a lane's edge, where the global route turns the net from M7 to M6 and the lane obstructs part of
-# the column's M6. Left on those guides, all six stayed through 30 more iterations of this stage's route. So each
-# marker's nets are routed again, with M6 closed to the global router in a column 0.6 um either side of the marker
-# over the lane's height.
-set inherited {}
-set marker_nets {}
-set drc [open $::env(TOP_BUILD)/reports/5_route_drc.rpt]
-foreach line [split [read $drc] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
-        set lanes [lmap {match name} [regexp -all -inline {inst:(\S+)} $sources] {set name}]
-    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-        lappend inherited [list $nets $lanes $x1 $y1 $x2 $y2 $layer]
-        lappend marker_nets {*}$nets
-    }
-}
-close $drc
-set dbu [$block getDefUnits]
-foreach marker $inherited {
-    lassign $marker nets lanes x1 y1 x2 y2 layer
-    foreach lane $lanes {
-        set inst [$block findInst $lane]
-        if {$inst eq "NULL" || ![$inst isBlock]} continue
-        set outline [$inst getBBox]
-        set_global_routing_region_adjustment [list [expr {$x1 - 0.6}] [expr {double([$outline yMin]) / $dbu}] \
-            [expr {$x2 + 0.6}] [expr {double([$outline yMax]) / $dbu}]] -layer $layer -adjustment 1.0
-    }
-}
-set marker_nets [lsort -unique $marker_nets]
-puts $report "route stage markers: [llength $inherited], on [llength $marker_nets] nets routed again"
 global_route -start_incremental
-
-# A net whose pins stay as they are is routed again by the incremental route only once one of its pins is joined to it
-# anew.
-foreach name $marker_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "net $name of a route stage marker is not in the database"
-    }
-    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set sink [lindex $sinks 0]
-    $sink disconnect
-    $sink connect $net
-}
 
 # Nets that the resizer changes get placement estimates; every other net keeps its extracted parasitics.
 est::set_parasitics_src placement
@@ -196,9 +150,6 @@ dict for {name state} $cells_after {
             dict set changed [$net getName] 1
         }
     }
-}
-foreach name $marker_nets {
-    dict set changed $name 1
 }
 set unwired 0
 foreach name [dict keys $changed] {
