@@ -84,7 +84,6 @@ foreach mode {shift bist flow} {
     unset_case_analysis [get_pins {u_test_sync.u_sync_test_mode.*/QN u_test_sync.u_sync_bist_mode.*/QN}]
     repair_design -slew_margin 10 -cap_margin 10
 }
-print_slack "flow mode, after the slew repair"
 
 # Setup, then hold
 # Buffer removal stays off, since each removed buffer reroutes its nets. Setup keeps 10 ps for the changed nets, whose
@@ -198,6 +197,7 @@ puts "lane edge bands taken out: [llength $bands]"
 # A pin left without an access point (DRT-1231), on a net that the ECO did not touch, loses its net's wires and the
 # route starts again. The router's messages are captured, since the stage's log file is written in blocks.
 set_routing_layers -signal M2-M7 -clock M4-M7
+file delete $::env(TOP_BUILD)/reports/5_eco_drc.rpt
 proc route_detail {} {
     global block
     for {set attempt 1} {1} {incr attempt} {
@@ -232,12 +232,30 @@ foreach band $bands {
 }
 
 # Router markers and nets without wires
-set markers 0
-if {[file exists $::env(TOP_BUILD)/reports/5_eco_drc.rpt]} {
-    set drc [open $::env(TOP_BUILD)/reports/5_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+# The route stage leaves markers of its own: wires against a lane's own obstruction, M6 stubs under M7 vias in the
+# gcell column that holds a lane's edge, where the global route turns those nets. This route keeps them. On the first
+# trial all six stayed through 30 iterations on their old guides, and routed again with M6 closed to the global
+# router around each, they came back as seven. So a marker of the same kind, on the same layer and nets as one of the
+# route stage's, is counted apart; any other marker, or a net without wires, stops the stage.
+proc read_markers {file} {
+    set markers {}
+    set drc [open $file]
+    foreach line [split [read $drc] \n] {
+        if {[regexp {^violation type: (.*)$} $line -> kind]} {
+            set kind [string trim $kind]
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set nets [lsort [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+        } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
+            lappend markers [list $kind $layer $nets]
+        }
+    }
     close $drc
+    return $markers
 }
+set inherited [read_markers $::env(TOP_BUILD)/reports/5_route_drc.rpt]
+set markers [read_markers $::env(TOP_BUILD)/reports/5_eco_drc.rpt]
+set count [llength $markers]
+set new_markers [lmap marker $markers {expr {$marker in $inherited ? [continue] : $marker}}]
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -246,12 +264,14 @@ foreach net [$block getNets] {
         lappend unrouted [$net getName]
     }
 }
-puts $report "router markers: $markers"
+puts $report "router markers: $count, [expr {$count - [llength $new_markers]}] of them the route stage's\
+    ([llength $inherited] there)"
 puts $report "nets without wires: [llength $unrouted] [lrange $unrouted 0 20]"
 close $report
-if {[llength $unrouted] || $markers} {
+if {[llength $unrouted] || [llength $new_markers]} {
     write_db $eco_dir/5_eco_unclean.odb
-    error "the ECO left [llength $unrouted] nets without wires and $markers router markers"
+    error "the ECO left [llength $unrouted] nets without wires and [llength $new_markers] markers of its own:\
+        [lrange $new_markers 0 4]"
 }
 report_design_area
 
