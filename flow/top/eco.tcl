@@ -85,6 +85,25 @@ foreach mode {shift bist flow} {
     repair_design -slew_margin 10 -cap_margin 10
 }
 
+# Drivers sized down
+# repair_design also sizes drivers to its target slew, and on the first trial it took two of the broadcast's in_data
+# inverters from INVx6 to INVx5, which then read 338 and 341 ps once extracted. A cell that it made weaker gets its
+# master back.
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set master_before [lindex [dict get $cells_before $name] 4]
+    set master_now [[$inst getMaster] getName]
+    if {$master_now eq $master_before} continue
+    if {[regexp {x(\d+)} $master_before -> drive_before] && [regexp {x(\d+)} $master_now -> drive_now]
+        && $drive_now < $drive_before} {
+        $inst swapMaster [[ord::get_db] findMaster $master_before]
+        incr restored
+    }
+}
+puts "drivers sized down by the slew repair and restored: $restored"
+
 # Setup, then hold
 # Buffer removal stays off, since each removed buffer reroutes its nets. Setup keeps 10 ps for the changed nets, whose
 # placement estimates read low. Hold keeps 5 ps, so that the flat view, which times the lanes from their netlists,
