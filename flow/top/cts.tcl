@@ -527,9 +527,9 @@ foreach side {min max} {
 set lane_clock_pins [lmap iterm $lane_pins {get_pins [[$iterm getInst] getName]/clk}]
 
 # Delay in front of a group of loads: a buffer on their net, which then drives them alone
-proc add_delay {name net loads} {
+proc add_delay {name net loads {master BUFx4f_ASAP7_75t_SL}} {
     global block
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$inst findITerm A] connect $net
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
@@ -598,8 +598,11 @@ set lane_delays [expr {max(0, int(ceil(-$median_gap / $step)), int(ceil(($top_la
 set loads [lmap iterm [$centre_net getITerms] {
     expr {[$iterm isInputSignal] && [string match clock_tree_* [[$iterm getInst] getName]] ? $iterm : [continue]}
 }]
+# The lanes' delay drives both halves of the H-tree, about 80 um of wire each way along the spine. A BUFx4f there took
+# 50.9 ps at SS once extracted, and its 111 ps of slew slowed the first H-tree buffer by another 18 ps, so it is a
+# root buffer.
 for {set index 0} {$index < $lane_delays} {incr index} {
-    add_delay clock_tree_delay_$index $centre_net $loads
+    add_delay clock_tree_delay_$index $centre_net $loads $root_master
     set loads [list [[$block findInst clock_tree_delay_$index] findITerm A]]
 }
 lassign [gaps] target gaps
