@@ -242,3 +242,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (each of three full routes)
      - 6 router markers; 910 in the sign-off routing check (904 inside the lane edge bands)
      - 107,824 (77%)
+   * - 2026-12-25-top-eco
+     - top
+     - ECO stage on a copy of the routed top, then the final stage; tree stage trial with a root buffer as the lanes' delay
+     - -24.3 (final stage, extracted)
+     - -681.4
+     - +6.8 (FF, final stage)
+     - n/a (incremental route)
+     - 6 router markers, the route stage's own
+     - 107,829 (77%)
