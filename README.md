@@ -41,7 +41,8 @@ in `signoff/pending`. Measured again since on the same databases
 latch and SRAM clock pins only, passes at 87.2 ps, and flat hold at FF reads
 sign-off's -4.9 ps once its port budgets count from the top's own registers.
 The top's new ECO stage, run on a copy of the routed top, met hold and took
-setup at SS from -75.3 to -24.3 ps at the final stage; no make signoff has run with it yet.
+setup at SS from -75.3 to -24.3 ps at the final stage; no make signoff has
+run with it yet.
 
 The RTL is frozen at commit 74f1c05. Later commits change the flow, the
 constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
