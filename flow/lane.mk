@@ -94,18 +94,19 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.stamp
 
 lane-route: $(LANE_BUILD)/5_route.odb
 
-# ECO on the routed database: slew, setup and hold on extracted parasitics, and the changed nets
-# routed again. Not yet in the chain to the final stage, since its detailed route has not yet
-# converged on this lane.
+# ECO on the routed database: slew, setup and hold on extracted parasitics, and only the changed
+# nets routed again. The detailed router's threads are set apart, since they take most of the
+# memory (9 to 10 GB at four threads).
+LANE_ROUTE_THREADS ?= 8
 $(eval $(call stamp,$(LANE_BUILD)/5_eco.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_SDC),))
 
 $(LANE_BUILD)/5_eco.odb: $(LANE_BUILD)/5_eco.stamp
-	$(call LANE_OPENROAD,flow/lane/eco.tcl,$(LANE_BUILD)/5_eco.log)
+	LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS) $(call LANE_OPENROAD,flow/lane/eco.tcl,$(LANE_BUILD)/5_eco.log)
 
 lane-eco: $(LANE_BUILD)/5_eco.odb
 
 # Final stage: fill, DEF, netlist and parasitics, then the GDS and the timing of each mode
-$(eval $(call stamp,$(LANE_BUILD)/6_final.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/final.tcl,))
+$(eval $(call stamp,$(LANE_BUILD)/6_final.stamp,$(LANE_BUILD)/5_eco.odb $(LANE_SETUP) flow/lane/final.tcl,))
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.stamp
 	$(call LANE_OPENROAD,flow/lane/final.tcl,$(LANE_BUILD)/6_final.log)

@@ -1,5 +1,5 @@
-# Lane ECO on the routed database: slew, setup and hold repaired on extracted parasitics, then
-# the lane's wires routed again along the incremental global route
+# Lane ECO on the routed database: slew, capacitance, setup and hold repaired on extracted
+# parasitics, and only the changed nets routed again
 
 set lane_input 5_route
 set lane_corners {ss tt ff}
@@ -16,6 +16,44 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.20
 
+# Via keep-outs beside the macros' side edges
+# The macros' M4 obstruction covers the whole macro, pins included, so it counts as wide metal,
+# and any other M4 shape needs 72 nm from it. A via from M4 to a track of M3 or M5 closer than
+# that to a side edge leaves its M4 enclosure in the gap, and the route stage's last markers are
+# such vias at the pin edges of u_default and u_row1. Each such track gets a blockage of the
+# layer's own width along the edge, so the next track stays usable and the blockage never counts
+# as wide itself. Tracks whose wire overlaps the macro, which the pin vias use, stay open. The
+# nets of the route stage's markers lose their wires in the first round.
+set dbu [$block getDbUnitsPerMicron]
+set wide_spacing [expr {round(0.072 * $dbu)}]
+foreach {layer_name via_name} {M3 VIA34 M5 VIA45} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set enclosure 0
+    foreach via_box [[[ord::get_db_tech] findVia $via_name] getBoxes] {
+        if {[[$via_box getTechLayer] getName] eq "M4"} {
+            set enclosure [expr {[$via_box xMax]}]
+        }
+    }
+    set half_width [expr {[$layer getWidth] / 2}]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set bottom [expr {max(0, [$box yMin] - $wide_spacing)}]
+        set top [expr {[$box yMax] + $wide_spacing}]
+        foreach x $tracks {
+            set gap [expr {max([$box xMin] - $x, $x - [$box xMax]) - $enclosure}]
+            set over_macro [expr {$x + $half_width > [$box xMin] && $x - $half_width < [$box xMax]}]
+            if {$over_macro || $gap >= $wide_spacing || [dict exists $keepouts $x]} continue
+            odb::dbObstruction_create $block $layer [expr {$x - $half_width}] $bottom \
+                [expr {$x + $half_width}] $top
+            dict set keepouts $x 1
+        }
+    }
+    puts "via keep-outs beside the macros on $layer_name: [dict size $keepouts]"
+}
+
 # Extracted parasitics
 # Extraction changes the routed wires of its own session, and a detailed route after it started
 # from 378,000 markers. So a child session extracts a written copy, and this one reads the SPEF.
@@ -30,15 +68,32 @@ proc read_extracted {name} {
     }
 }
 
-# Slew, setup and hold of every mode at every corner
-# Returns the count of slew misses and the worst setup and hold slack over all of them.
+# Slew, capacitance, setup and hold of every mode at every corner
+# Returns the count of slew and capacitance misses and the worst setup and hold slack over all of
+# them.
 set report_file $lane_build/reports/5_eco.rpt
 close [open $report_file w]
+proc count_violators {check corner} {
+    global lane_build
+    report_check_types $check -violators -scenes $corner -max_count 100000 > $lane_build/eco/check.txt
+    set count 0
+    set worst 0
+    set lines [open $lane_build/eco/check.txt]
+    foreach line [split [read $lines] "\n"] {
+        if {[string match "*VIOLATED*" $line]} {
+            incr count
+            set worst [expr {max($worst, [lindex $line 2])}]
+        }
+    }
+    close $lines
+    return [list $count $worst]
+}
+
 proc report_figures {title} {
     global lane_build lane_corners report_file
     set report [open $report_file a]
     puts $report "$title"
-    puts $report [format "%-6s %-6s %10s %10s %10s %10s" mode corner setup hold "slew pins" "worst slew"]
+    puts $report [format "%-6s %-6s %10s %10s %10s %10s %10s" mode corner setup hold "slew pins" "worst slew" "cap pins"]
     set misses 0
     set setup_worst 1e9
     set hold_worst 1e9
@@ -48,29 +103,20 @@ proc report_figures {title} {
             set scene [sta::find_scene $corner]
             set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
             set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-            report_check_types -max_slew -violators -scenes $corner -max_count 100000 \
-                > $lane_build/eco/slew.txt
-            set count 0
-            set worst 0
-            set slews [open $lane_build/eco/slew.txt]
-            foreach line [split [read $slews] "\n"] {
-                if {[string match "*VIOLATED*" $line]} {
-                    incr count
-                    set worst [expr {max($worst, [lindex $line 2])}]
-                }
-            }
-            close $slews
-            puts $report [format "%-6s %-6s %10.1f %10.1f %10d %10.1f" $mode $corner $setup $hold $count $worst]
-            set misses [expr {$misses + $count}]
+            lassign [count_violators -max_slew $corner] slew_count slew_worst
+            lassign [count_violators -max_capacitance $corner] cap_count cap_worst
+            puts $report [format "%-6s %-6s %10.1f %10.1f %10d %10.1f %10d" $mode $corner $setup $hold \
+                $slew_count $slew_worst $cap_count]
+            set misses [expr {$misses + $slew_count + $cap_count}]
             set setup_worst [expr {min($setup_worst, $setup)}]
             set hold_worst [expr {min($hold_worst, $hold)}]
         }
     }
     read_mode func
-    report_check_types -max_slew -violators -scenes ss -max_count 20 > $lane_build/eco/slew.txt
-    set slews [open $lane_build/eco/slew.txt]
-    puts $report [read $slews]
-    close $slews
+    report_check_types -max_slew -violators -scenes ss -max_count 20 > $lane_build/eco/check.txt
+    set lines [open $lane_build/eco/check.txt]
+    puts $report [read $lines]
+    close $lines
     close $report
     read_mode flow
     return [list $misses $setup_worst $hold_worst]
@@ -103,13 +149,13 @@ proc net_pins {} {
     return $pins
 }
 
-# Nets still over the slew limit in any mode
+# Nets still over the slew or capacitance limit in any mode
 proc slew_nets {} {
     global lane_build
     set nets {}
     foreach mode {shift bist func} {
         read_mode $mode
-        report_check_types -max_slew -violators -max_count 100000 > $lane_build/eco/slew.txt
+        report_check_types -max_slew -max_capacitance -violators -max_count 100000 > $lane_build/eco/slew.txt
         set slews [open $lane_build/eco/slew.txt]
         foreach line [split [read $slews] "\n"] {
             if {![string match "*VIOLATED*" $line]} continue
@@ -190,7 +236,7 @@ proc strip_wires {names} {
     set unwired 0
     foreach name $names {
         set net [$block findNet $name]
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -200,11 +246,92 @@ proc strip_wires {names} {
     return $unwired
 }
 
+# Detailed route of the changed nets
+# Every other net keeps its wires. A pin of an untouched net can come out without an access
+# point (DRT-1231) once new cells stand beside it; that net loses its wires too and the route
+# starts again. The error names the pin only among the router's messages, which are captured
+# here, since the stage's log file is written in blocks. Markers left at the end take their nets'
+# wires with them for one more route, twice at most.
+proc marker_nets {report} {
+    set nets {}
+    set count 0
+    set lines [open $report]
+    foreach line [split [read $lines] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+        foreach word [regexp -all -inline {net:\S+} $line] {
+            dict set nets [string range $word 4 end] 1
+        }
+    }
+    close $lines
+    return [list $count [dict keys $nets]]
+}
+
+proc route_changed_nets {} {
+    global lane_build
+    set block [ord::get_db_block]
+    set drc_report $lane_build/reports/5_eco_drc.rpt
+    set_thread_count $::env(LANE_ROUTE_THREADS)
+
+    # The first DRT-1231 came 25 minutes into the route (u_resolve.input_ones_q[2]/D), so the
+    # pins are given their access points first, and a routed net with a cell pin left without one
+    # loses its wires before the route. Macro pins keep their access points elsewhere.
+    pin_access
+    set blind {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            if {[llength [$iterm getPrefAccessPoints]] == 0} {
+                lappend blind [$net getName]
+                break
+            }
+        }
+    }
+    puts "pins without an access point on [llength $blind] routed nets: [lrange $blind 0 9]"
+    strip_wires $blind
+    for {set pass 1} {1} {incr pass} {
+        for {set attempt 1} {1} {incr attempt} {
+            utl::teeStringBegin
+            set failed [catch {detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_report} message]
+            set messages [utl::teeStringEnd]
+            if {!$failed} break
+            set pin_name ""
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin_name
+            if {$attempt >= 4 || $pin_name eq ""} {
+                error $message
+            }
+            # The database keeps the netlist's escaped brackets in instance names, as the error does
+            set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "$message (pin $pin_name not found)"
+            }
+            set iterm [$inst findITerm [file tail $pin_name]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "$message (pin $pin_name has no net)"
+            }
+            puts "detailed route, attempt $attempt: $pin_name has no access point, its net is routed again"
+            strip_wires [list [[$iterm getNet] getName]]
+        }
+        lassign [marker_nets $drc_report] markers nets
+        puts "detailed route, pass $pass: $markers markers on [llength $nets] nets"
+        if {$markers == 0 || $pass >= 3} {
+            return $markers
+        }
+        strip_wires $nets
+    }
+}
+
 # One round of repair and routing
 # Nets that the resizer changes get placement estimates; the others keep their extracted
 # parasitics. Global route estimates failed on this database (RSZ-0074, a route that reached one
 # of two pins).
-proc eco_round {round slew_margin setup_margin hold_margin} {
+proc eco_round {round slew_margin setup_margin hold_margin marked} {
     global lane_build
     set block [ord::get_db_block]
     set cells_before [cell_states]
@@ -212,9 +339,8 @@ proc eco_round {round slew_margin setup_margin hold_margin} {
     global_route -start_incremental
     est::set_parasitics_src placement
 
-    # Slew, then setup and hold
+    # Slew and capacitance, then setup and hold
     # Buffer removal is left out, since taking a slew buffer out for setup brings the slew back.
-    # Setup keeps a margin for the changed nets, whose estimates read low.
     repair_design_modes $slew_margin
     strengthen_slew_drivers
     foreach mode {bist flow} {
@@ -247,7 +373,8 @@ proc eco_round {round slew_margin setup_margin hold_margin} {
     check_placement -verbose
 
     # Nets to route again
-    # New nets, nets whose pins changed, and every net of a cell that moved or changed its footprint
+    # New nets, nets whose pins changed, and every net of a cell that moved or changed its
+    # footprint lose their wires ahead of the incremental global route, which routes them again.
     set cells_after [cell_states]
     set pins_after [net_pins]
     set changed {}
@@ -265,22 +392,12 @@ proc eco_round {round slew_margin setup_margin hold_margin} {
             }
         }
     }
-    # Wires
-    # The changed nets lose their wires ahead of the incremental global route, which routes them again. After it every
-    # other signal net loses its wires too and keeps its guides, so the detailed router routes the whole lane again
-    # along the global route. The first version stripped only the changed nets and every net of a cell within two sites
-    # or one row of a changed cell (776 nets): its route stopped twice on a pin without an access point (DRT-1231) on
-    # an untouched net, and after that net was stripped too it stalled near 1,000 markers at up to ten minutes an
-    # iteration. Stripped ahead of the incremental route, every net was routed again there, and it stopped on
-    # congestion (GRT-0232).
+    foreach name $marked {
+        dict set changed $name 1
+    }
     set unwired [strip_wires [dict keys $changed]]
     puts "round $round: [dict size $changed] nets changed, $unwired of them lost their wires"
     global_route -end_incremental -congestion_report_file $lane_build/reports/5_eco_congestion.rpt
-    set names {}
-    foreach net [$block getNets] {
-        lappend names [$net getName]
-    }
-    puts "round $round: [strip_wires $names] more nets lost their wires"
 
     # Supplies of the new cells
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -288,59 +405,31 @@ proc eco_round {round slew_margin setup_margin hold_margin} {
     global_connect
 
     # Detailed route, then antennas
-    # A pin still left without an access point loses its net's wires, and the route starts again. The error names the
-    # pin only among the router's messages, which are captured here: the stage's log file is written in blocks.
-    # Eight threads, as at the route stage
-    set_thread_count 8
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -droute_end_iter 30 -verbose 1 \
-                -output_drc $lane_build/reports/5_eco_drc.rpt} message]
-        set messages [utl::teeStringEnd]
-        if {!$failed} break
-        set pin_name ""
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin_name
-        if {$attempt >= 3 || $pin_name eq ""} {
-            error $message
-        }
-        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "$message (pin $pin_name not found)"
-        }
-        set iterm [$inst findITerm [file tail $pin_name]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "$message (pin $pin_name has no net)"
-        }
-        puts "detailed route, attempt $attempt: $pin_name has no access point, its net is routed again"
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    set markers [route_changed_nets]
     if {[repair_antennas]} {
-        detailed_route -droute_end_iter 30 -verbose 1 -output_drc $lane_build/reports/5_eco_drc.rpt
+        set markers [route_changed_nets]
     }
     check_antennas
+    return $markers
 }
 
 # Before
 read_extracted 5_route
 lassign [report_figures "5_route, extracted"] misses setup hold
+lassign [marker_nets $lane_build/reports/5_route_drc.rpt] markers marked
 
 # Repair rounds
-# One round, since its detailed route takes about an hour; what it leaves stands in the report.
-# Slew is repaired to 70% of the limit, since the resizer's own estimates of the nets it changes
-# read low, setup to 15 ps and hold to 3 ps.
+# Slew is repaired to 70% of the limit, since the resizer's estimates of the nets it changes read
+# low, and setup to 10 ps. Hold is repaired to 6 ps at every corner, since the lane's hold reads
+# 4 to 6 ps worse in the flat top than alone; a round that leaves less than 4 ps is followed by
+# another. Three rounds at most.
 set round 0
-while {($misses > 0 || $setup < 0 || $hold < 0) && $round < 1} {
+while {($misses > 0 || $setup < 0 || $hold < 4 || $markers > 0) && $round < 3} {
     incr round
-    eco_round $round 30 15 3
+    set markers [eco_round $round 30 10 6 $marked]
+    set marked {}
     read_extracted round$round
-    lassign [report_figures "round $round, extracted"] misses setup hold
+    lassign [report_figures "round $round, extracted, $markers router markers"] misses setup hold
 }
 
 # Nets without wires
@@ -354,7 +443,7 @@ foreach net [$block getNets] {
     }
 }
 set report [open $report_file a]
-puts $report "rounds: $round"
+puts $report "rounds: $round, router markers: $markers"
 puts $report "nets without wires: [llength $unrouted] [lrange $unrouted 0 20]"
 close $report
 if {[llength $unrouted] > 0} {
