@@ -96,7 +96,8 @@ lane-route: $(LANE_BUILD)/5_route.odb
 
 # ECO on the routed database: slew, setup and hold on extracted parasitics, and only the changed
 # nets routed again. The detailed router's threads are set apart, since they take most of the
-# memory (9 to 10 GB at four threads).
+# memory (9 to 10 GB at four threads). Out of the chain to the final stage while its detailed
+# route stalls (near 870 markers on this lane).
 LANE_ROUTE_THREADS ?= 8
 $(eval $(call stamp,$(LANE_BUILD)/5_eco.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_SDC),))
 
@@ -106,7 +107,7 @@ $(LANE_BUILD)/5_eco.odb: $(LANE_BUILD)/5_eco.stamp
 lane-eco: $(LANE_BUILD)/5_eco.odb
 
 # Final stage: fill, DEF, netlist and parasitics, then the GDS and the timing of each mode
-$(eval $(call stamp,$(LANE_BUILD)/6_final.stamp,$(LANE_BUILD)/5_eco.odb $(LANE_SETUP) flow/lane/final.tcl,))
+$(eval $(call stamp,$(LANE_BUILD)/6_final.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/final.tcl,))
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.stamp
 	$(call LANE_OPENROAD,flow/lane/final.tcl,$(LANE_BUILD)/6_final.log)

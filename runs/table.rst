@@ -242,3 +242,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (each of three full routes)
      - 6 router markers; 910 in the sign-off routing check (904 inside the lane edge bands)
      - 107,824 (77%)
+   * - 2026-12-25-lane-eco-changed-nets
+     - lane
+     - ECO stage routing only the changed nets (out of the chain): repairs done, detailed route stalled near 870 markers; route stage trial with via keep-outs and closed margin bands, stopped in its detailed route
+     - -22.2 (sign-off, unchanged); +10.5 (ECO, estimated before its route)
+     - not read
+     - -3.0 (FF, sign-off); +6.0 (ECO, estimated before its route)
+     - 0 (trial global route)
+     - 5 at sign-off; ECO route 869 after its retry's ninth iteration; trial route 154 after sixteen
+     - 6,734 (57%)

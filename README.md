@@ -17,9 +17,10 @@ The design is not signed off. One `make signoff` has taken both levels to GDS
 and through the sign-off command and our own checks
 (runs/2026-12-25-top-final.rst). The lane ends SIGNOFF OPEN: one setup
 endpoint (-22.2 ps), one hold endpoint at FF (-3.0 ps), 54 slew pins and five
-router markers, each listed in `signoff/pending`; its ECO stage
-(`flow/lane/eco.tcl`) stays out of the chain
-(runs/2026-12-25-lane-eco-reroute.rst). The top was routed on the current flow
+router markers, each listed in `signoff/pending`. Its ECO stage
+(`flow/lane/eco.tcl`) now routes only the nets that its repairs change, but
+its detailed route stalls near 870 markers on this lane, so it stays out of
+the chain (runs/2026-12-25-lane-eco-changed-nets.rst). The top was routed on the current flow
 (44 um merge strip, placement target 0.5). Its detailed route ended with 6
 markers, wires against a lane's abstract obstruction, but the lane edge bands
 that keep top wires out of the lanes' open edges were added after the detailed
