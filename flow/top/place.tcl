@@ -42,38 +42,6 @@ unset_clock_latency [get_pins u_lane*/clk]
 
 write_db $::env(TOP_BUILD)/3_place_global.odb
 
-# Cells over the lanes
-# The resizer puts repeaters along a net's straight path, over the lanes too. Each one left there moves to the
-# nearest edge of its lane inside the core, into the channel, before legalization.
-set core [$block getCoreArea]
-set lane_boxes [lmap inst [$block getInsts] {expr {[$inst isBlock] ? [$inst getBBox] : [continue]}}]
-set moved 0
-foreach inst [$block getInsts] {
-    if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    foreach lane $lane_boxes {
-        if {$x + $width <= [$lane xMin] || $x >= [$lane xMax] || $y + $height <= [$lane yMin] || $y >= [$lane yMax]} continue
-        set best {}
-        foreach spot [list \
-            [list [expr {[$lane xMin] - $width - 1000}] $y] [list [expr {[$lane xMax] + 1000}] $y] \
-            [list $x [expr {[$lane yMin] - $height - 1000}]] [list $x [expr {[$lane yMax] + 1000}]]] {
-            lassign $spot new_x new_y
-            if {$new_x < [$core xMin] || $new_y < [$core yMin] ||
-                $new_x + $width > [$core xMax] || $new_y + $height > [$core yMax]} continue
-            set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
-            if {![llength $best] || $distance < [lindex $best 0]} {
-                set best [list $distance $new_x $new_y]
-            }
-        }
-        $inst setLocation {*}[lrange $best 1 2]
-        incr moved
-        break
-    }
-}
-puts "cells moved off the lanes: $moved"
-
 # Legalization
 # The legalizer of this OpenROAD stops inside fences (DPL-0017), so the fences, which have served global
 # placement, are dropped first. Legalization then moves cells by a fraction of a micron on average.
@@ -83,7 +51,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
-detailed_placement
+legalize
 
 # Repair after the moves
 # The resizer's repeaters on the dispatch's broadcast stand over the lanes, and moving them to the lanes' edges left

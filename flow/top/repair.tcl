@@ -126,43 +126,39 @@ proc size_slew_drivers {} {
 }
 
 # Legal placement after repair
-# repair_design puts a long net's repeaters on the straight line between its pins, which can fall deep inside a lane,
-# further from any row than the legalizer searches (wire18009 at 234.9, 40.7 um stopped the scan stage with DPL-0036).
-# Such a cell is first moved across the nearest edge of its lane.
+# The resizer puts repeaters along a net's straight path, over the lanes too, and one deep inside a lane lies further
+# from any row than the legalizer searches (wire18009 at 234.9, 40.7 um stopped the scan stage with DPL-0036). Each one
+# there moves across the nearest edge of its lane inside the core, into the channel, before legalization.
 proc legalize {} {
     set block [ord::get_db_block]
-    set clearance [expr {round(0.6 * [$block getDefUnits])}]
-    set lanes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend lanes [$inst getBBox]
-        }
-    }
+    set core [$block getCoreArea]
+    set lane_boxes [lmap inst [$block getInsts] {expr {[$inst isBlock] ? [$inst getBBox] : [continue]}}]
     set moved 0
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach lane $lanes {
-            if {$x <= [$lane xMin] || $x >= [$lane xMax] || $y <= [$lane yMin] || $y >= [$lane yMax]} continue
-            set exits [list \
-                [expr {$x - [$lane xMin]}] [list [expr {[$lane xMin] - $clearance - [$box getDX]}] [$box yMin]] \
-                [expr {[$lane xMax] - $x}] [list [expr {[$lane xMax] + $clearance}] [$box yMin]] \
-                [expr {$y - [$lane yMin]}] [list [$box xMin] [expr {[$lane yMin] - $clearance - [$box getDY]}]] \
-                [expr {[$lane yMax] - $y}] [list [$box xMin] [expr {[$lane yMax] + $clearance}]]]
-            set best ""
-            foreach {distance location} $exits {
-                if {$best eq "" || $distance < $best} {
-                    set best $distance
-                    set target $location
+        if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        foreach lane $lane_boxes {
+            if {$x + $width <= [$lane xMin] || $x >= [$lane xMax] || $y + $height <= [$lane yMin] ||
+                $y >= [$lane yMax]} continue
+            set best {}
+            foreach spot [list \
+                [list [expr {[$lane xMin] - $width - 1000}] $y] [list [expr {[$lane xMax] + 1000}] $y] \
+                [list $x [expr {[$lane yMin] - $height - 1000}]] [list $x [expr {[$lane yMax] + 1000}]]] {
+                lassign $spot new_x new_y
+                if {$new_x < [$core xMin] || $new_y < [$core yMin] ||
+                    $new_x + $width > [$core xMax] || $new_y + $height > [$core yMax]} continue
+                set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+                if {![llength $best] || $distance < [lindex $best 0]} {
+                    set best [list $distance $new_x $new_y]
                 }
             }
-            $inst setLocation {*}$target
+            $inst setLocation {*}[lrange $best 1 2]
             incr moved
             break
         }
     }
-    puts "cells moved out of the lanes before legal placement: $moved"
+    puts "cells moved off the lanes: $moved"
     detailed_placement
 }

@@ -243,6 +243,12 @@ if {[llength [$tie_net getITerms]] > 1} {
 odb::dbInst_destroy [$block findInst scan_tie]
 odb::dbNet_destroy $tie_net
 
+# Tie cells, one for each load
+# Synthesis leaves one tie cell on each constant bit, and repair does not buffer its net, so the end word's unused
+# flag bits reached all eight lanes from one cell at 906 ps of slew. The scan stage's own tie is gone by now.
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+
 # Chain list and lengths
 # A line holds the chain (the scan_in and scan_out bit), then a flop, a lockup latch or a lane with its chain. The
 # lane's own list gives the flops of a lane chain.
