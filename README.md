@@ -13,55 +13,54 @@ engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 
 ![Routed top, M1 to M7 of its GDS](runs/img/top_final.png)
 
-The design is not signed off. One `make signoff` has taken both levels to GDS
-and through the sign-off command and our own checks
-(runs/2026-12-25-top-final.rst). The lane ends SIGNOFF OPEN: one setup
-endpoint (-22.2 ps), one hold endpoint at FF (-3.0 ps), 54 slew pins and five
-router markers, each listed in `signoff/pending`. Its ECO stage
-(`flow/lane/eco.tcl`) now routes only the nets that its repairs change, but
-its detailed route stalls near 870 markers on this lane, so it stays out of
-the chain (runs/2026-12-25-lane-eco-changed-nets.rst). The top was routed on the current flow
-(44 um merge strip, placement target 0.5). Its detailed route ended with 6
-markers, wires against a lane's abstract obstruction, but the lane edge bands
-that kept top wires out of the lanes' open edges were added after the detailed
-router had read the design, so it never saw them, and the sign-off routing
-check finds 904 wires inside them. The top's sign-off in that run failed only
-on open rows that no longer failed; run again on the same databases with the
-rows updated, it ends SIGNOFF OPEN. It passes structure, equivalence, the RTL
-comparison, gate simulation of the final netlist, crossings, LVS, DRC, power,
-parasitics and clocks (skew 74.5 ps, port skew 46.0 ps), and leaves open setup
--75.3 ps at SS (106 endpoints in the merge), hold -4.9 ps at FF (one
-endpoint), one slew pin at 320.6 ps, IR drop of 5.59% and 6.64% against 1.8%,
-the router markers, the lane's verdict and the throughput goal. Of our own
-checks, the floorplan, scan chain, SLVT, lane IR, lane scan, BIST and power-up
-checks pass; flat timing, skew and insertion across the partitions, the top's
-scaled IR drop and the top's scan simulation, which its 30 minute limit
-stopped (it passed in 46 minutes in a run by hand), do not. Every miss stands
-in `signoff/pending`. Measured again since on the same databases
-(runs/2026-12-25-top-eco.rst), the flat clock skew, taken now between register,
-latch and SRAM clock pins only, passes at 87.2 ps, and flat hold at FF reads
-sign-off's -4.9 ps once its port budgets count from the top's own registers.
-The top's new ECO stage, run on a copy of the routed top, met hold and took
-setup at SS from -75.3 to -24.3 ps at the final stage; no make signoff has
-run with it yet.
+The design is not signed off. The last `make signoff` took both levels to GDS
+and through the sign-off command and our own checks on the RTL of commit
+74f1c05 (runs/2026-12-25-top-final.rst). The lane ended SIGNOFF OPEN (setup
+-22.2 ps, hold -3.0 ps at FF, 54 slew pins, five router markers). The top ended
+SIGNOFF OPEN once its open rows were brought up to date, with setup -75.3 ps at
+SS in the merge, hold -4.9 ps at FF, one slew pin, IR drop of 5.59% and 6.64%
+against 1.8%, and 910 routing markers, 904 of them inside lane edge bands that
+its detailed router never read. It passed structure, equivalence, the RTL
+comparison, gate simulation, crossings, LVS, DRC, power, parasitics and clocks.
+Of our own checks, flat timing, flat insertion, the top's scaled IR drop and the
+top's scan simulation (stopped by its time limit) failed there.
 
-The flow has changed since that run. The lane's abstract now obstructs M1 to M6
-over its whole outline, so the route stage adds no bands, and the last 12 um of
-each row channel at the merge strip has no rows, which keeps the strip's own
-repeaters out of the channels' mouths. A scratch rebuild of the top from the
-floorplan on this flow passed the route stage's gate with every full global
-route clear after 2 or 3 extra iterations, setup +3.8 ps at SS and hold +12.8 ps
-at FF (runs/2026-12-25-top-keepout.rst). No top has yet been routed in detail on
-this flow.
+The RTL then changed in one batch, for the throughput, the merge's long paths
+and the design review, and is frozen again at commit 8da3dcb (`git log
+8da3dcb..HEAD -- rtl/` is empty). The block end word now travels on its own
+field of the broadcast link, so the workload run, whose block frames all end on
+a beat boundary, reaches the specification's 32.0 bytes a cycle; the
+random-size workload reaches 31.77, the ceiling of its partial last beats
+(runs/2026-12-25-end-field.rst, runs/2026-12-25-bench-workloads.rst). The merge
+keeps its granted beat's control in each lane's store and takes its reset from a
+register of its own, which removes the cause of all 106 failing setup endpoints
+except a lane credit path and the output gate's enable (the figures are from a
+placement trial). The top has 18 scan chains. The design review of these
+changes (doc/design_review.rst, U1 to U3) found an empty `tlast` beat flagged
+wrongly, an old fault now fixed and covered by run `errors`. On 8da3dcb the bench
+passes 16 of 16 items, coverage is 99.5% of lines and 97.6% of branches, and the
+mutant draws are caught 28 of 30 and 20 of 20 (runs/2026-12-25-rebuild-trial.rst).
 
-The RTL is frozen at commit 74f1c05. Later commits change the flow, the
-constraints, the checks and the documents, not `rtl/`. Coverage runs in CI from
-that commit on. The workload run, whose block frames all end on a beat
-boundary, measures 32.0 bytes a cycle, the specification's rate, since block
-end words now travel on their own field of the broadcast link
-(runs/2026-12-25-end-field.rst, runs/2026-12-25-bench-workloads.rst). The
-random-size workload measures 31.77, the ceiling that its partial last beats
-set.
+The flow changed with it. The lane's abstract obstructs M1 to M6 over its whole
+outline, and the last 12 um of each row channel at the merge strip has no rows
+(runs/2026-12-25-top-keepout.rst). The top's grid is sized for the measured load
+and the sign-off feeds it at the bump pads; built on a copy of the last routed top
+it read 1.02% and 1.07% (runs/2026-12-25-top-grid.rst). The top's constraints put
+a 320 ps slew limit on the lanes' pins, which their timing model lacks. A new
+top ECO stage, in the chain, took a copy of the last routed top from -75.3 to
+-24.3 ps of setup with hold met (runs/2026-12-25-top-eco.rst). The flat checks
+now use sign-off's port references and measure skew between sinks only. The
+lane's placement moves the macro wrappers' bypass registers to their nets
+(runs/2026-12-25-lane-congestion.rst). The lane's ECO stage routes only the
+changed nets, but stalls near 870 markers and stays out of the chain
+(runs/2026-12-25-lane-eco-changed-nets.rst). `make handoff` writes the views for
+chip integration (runs/2026-12-25-handoff.rst).
+
+A first build of the new RTL is under way (runs/2026-12-25-rebuild-trial.rst).
+The lane's detailed route converges more slowly than the last lane's, and the
+top, built on the lane's tree-stage views as a trial, passed its route stage's
+gate at -54.5 ps of setup. No figure of the table below comes from the new RTL
+unless its run says so. Every miss stands in `signoff/pending`.
 
 ## Targets against results
 
@@ -77,9 +76,9 @@ set.
 | Lane utilization at the floorplan | 52% | 51.9% (54% placed) | runs/2026-12-23-lane-place.rst |
 | Lane outline | about 2.5:1 | 172.4 x 68.9 um core (2.50:1) | runs/2026-12-23-clean-place.rst |
 | Input throughput, workload run | 32.0 bytes a cycle | 32.0 (whole-beat frames); 31.77 on random block sizes, whose partial last beats cap it at 31.77 | runs/2026-12-25-bench-workloads.rst |
-| Bench on the RTL | all runs pass | 12 of 12 | runs/2026-12-25-bench-workloads.rst |
-| Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 (runs/2026-12-24-mutants.rst); lane draw 28 of 30, 19 of 20 | runs/2026-12-24-lane-closure.rst |
-| Coverage | 90% lines and branches | 99.4%, 97.2% | runs/2026-12-23-bench.rst |
+| Bench on the RTL | all runs pass | 12 runs, 16 of 16 items on the RTL of 8da3dcb | runs/2026-12-25-rebuild-trial.rst |
+| Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 on the RTL of 8da3dcb; lane draw 28 of 30, 19 of 20 before the end field (runs/2026-12-25-bench-workloads.rst) | runs/2026-12-25-rebuild-trial.rst |
+| Coverage | 90% lines and branches | 99.5%, 97.6% on the RTL of 8da3dcb | runs/2026-12-25-rebuild-trial.rst |
 | Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
 | Top route | no overflow, no router marker | global route: 0 on each of three full routes; detailed route: 6 markers; sign-off routing check: 910, of which 904 lie inside the lane edge bands that the router never read (pending) | runs/2026-12-25-top-final.rst |
 | Clock skew and insertion over all partitions (flat, extracted) | skew under 100 ps, insertion under 600 ps | 87.2 ps skew between register, latch and SRAM clock pins, 614.6 ps insertion at a lane's program macro (pending); the sign-off figure for clock skew is 74.5 ps | runs/2026-12-25-top-eco.rst |
@@ -91,9 +90,10 @@ set.
 | Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit (lane 5, macro 3, address 167) and four-state power-up pass; top scan stopped at its 30 minute limit in make signoff, passed in 2,732 s with a longer limit, now 5,400 s (pending) | runs/2026-12-25-top-final.rst |
 | Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +0.7 ps (44 um merge strip, target 0.5) | runs/2026-12-25-top-merge-density.rst |
 | Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 44 um (die 428.2 x 327.5 um) | runs/2026-12-25-top-merge-density.rst |
-| Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 37,714 | runs/2026-12-23-top-strips.rst |
+| Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 38,836 on the RTL of 8da3dcb (37,714 before) | runs/2026-12-25-rebuild-trial.rst |
+| Die area | lane at most 12,300 um2, top at most 141,500 um2 | lane 173.664 x 70.200 um (12,191 um2), top 427.302 x 329.130 um (140,637 um2), floorplans of the new RTL | runs/2026-12-25-rebuild-trial.rst |
 
-Every target above has been measured on the final databases of one build.
+Each row names the run that gave its figure. Rows that name runs/2026-12-25-top-final.rst or earlier come from the last full build, on the RTL of 74f1c05.
 
 ## Layout of the repository
 
