@@ -314,3 +314,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (trial global route)
      - 5 at sign-off; ECO route 869 after its retry's ninth iteration; trial route 154 after sixteen
      - 6,734 (57%)
+   * - 2026-12-25-rebuild-trial
+     - both
+     - new RTL: lane through its route stage's repairs (detailed route running); top on the lane's tree-stage views to its route stage's gate (detailed route running)
+     - -54.5 (top, global route)
+     - not recorded
+     - +41.4 (top, global route)
+     - 0 (lane and top)
+     - lane 545 markers at iteration 11, top 36,868 after iteration 0, both still routing
+     - top die 140,637, lane die 12,191
