@@ -64,7 +64,9 @@ Its detailed route converges more slowly than the last lane's:
      - 1,103
      - 545
 
-It was still routing when this record was written. The lane's ECO stage now
+At iteration 17 it had 484 markers, up from 310 at iteration 16, and its late
+iterations took about ten minutes each. It was still routing when this record was
+written. The lane's ECO stage now
 routes only the changed nets but stalls near 870 markers, so it stays out of the
 chain (runs/2026-12-25-lane-eco-changed-nets.rst).
 
@@ -112,9 +114,17 @@ no slew violator. The tree stage was run before the merge of the root buffer
 change (runs/2026-12-25-top-eco.rst), and the gate's -54.5 ps was not traced to
 its paths here.
 
-The top's detailed route started from this gate. Its first pass left 36,868
-markers, against 36,567 on the last build. It was still running when this record
-was written; it can be judged only when it ends.
+The top's detailed route started from this gate, on lane views whose abstract
+closes the whole outline. It converges as the last build's did, without the bands
+that build never read:
+
+.. code-block:: text
+
+   iteration   0      1     2    3    4    5   ...  14   ...  43   44   45
+   markers     36,868 9,333 7,891 689 231  181 ...  63   ...  16   16   16
+
+It was still running when this record was written; it can be judged only when it
+ends, and the sign-off routing check has not read it.
 
 Not run
 -------

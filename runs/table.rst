@@ -321,5 +321,5 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - not recorded
      - +41.4 (top, global route)
      - 0 (lane and top)
-     - lane 545 markers at iteration 11, top 36,868 after iteration 0, both still routing
+     - lane 484 markers at iteration 17, top 16 at iteration 45, both still routing
      - top die 140,637, lane die 12,191

@@ -59,7 +59,8 @@ chip integration (runs/2026-12-25-handoff.rst).
 A first build of the new RTL is under way (runs/2026-12-25-rebuild-trial.rst).
 The lane's detailed route converges more slowly than the last lane's, and the
 top, built on the lane's tree-stage views as a trial, passed its route stage's
-gate at -54.5 ps of setup. No figure of the table below comes from the new RTL
+gate at -54.5 ps of setup; its detailed route, the first to see the closed lane
+outline, had 16 markers at iteration 45. No figure of the table below comes from the new RTL
 unless its run says so. Every miss stands in `signoff/pending`.
 
 ## Targets against results
