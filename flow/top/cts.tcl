@@ -800,6 +800,22 @@ close $report
 # tree's repair keeps 10 ps and the routing stage's 15. The worst setup paths lost about 150 ps from these placement
 # estimates to the first global route, so a hold buffer here leaves 100 ps of setup, and the hold endpoints that it
 # cannot mend then are repaired at global route.
+# The tree is kept out of repair
+# In a trial build the tree stage's timing repair cloned clock_spine_zone_5, the root of a one-register zone, and fed the
+# clone from the trunk ahead of the zone's delay buffers: core_rst_n_q then took its clock 280 ps early, and the lockup
+# latch ahead of it on the scan path missed setup by 54.5 ps at global route. Every cell that drives a clock net is
+# therefore left alone by the resizer from here on; the flag is kept in the database for the later stages.
+set tree_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr tree_cells
+        }
+    }
+}
+puts "clock tree cells kept out of repair: $tree_cells"
 repair_modes 10 100
 legalize
 check_placement -verbose

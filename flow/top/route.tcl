@@ -222,8 +222,10 @@ repair_antennas
 check_antennas
 
 # Detailed route
+# In the trial build on the closed lane outline the router left 17 markers at its 21st iteration and 13 at its 55th,
+# and iterations 30 to 55 took 40 minutes, so it stops at 30; the ECO stage's detailed route goes on with what is left.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -verbose 1 \
+detailed_route -droute_end_iter 30 -verbose 1 \
     -output_drc $::env(TOP_BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 5
 check_antennas
 report_design_area
