@@ -297,6 +297,26 @@ foreach name [dict keys $zone_nets] {
     delete_clock [get_clocks $name]
 }
 
+# Clones of zone roots
+# The tree builder cloned clock_spine_zone_5, the root of a one-register zone, and fed the clone from the trunk. The
+# delay that balances the zone then went in front of the original alone, and core_rst_n_q took its clock 280 ps early,
+# so the lockup latch ahead of it on the scan path missed setup by 54.5 ps at global route. Each clone's loads go back
+# to the root that it was cloned from.
+foreach inst [$block getInsts] {
+    if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> root_name] || ![dict exists $zone_nets $root_name]} continue
+    set root_net [[[$block findInst $root_name] findITerm Y] getNet]
+    set clone_net [[$inst findITerm Y] getNet]
+    foreach iterm [$clone_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+    puts "clone of $root_name removed"
+}
+
 # TAP clock leaves
 # The TAP's registers lie along the lanes' BIST pins, and the tree builder left tck leaves of up to 150 um on M2 and M3:
 # 262 ps of clock slew at TT against a limit of 60. A second clock_tree_synthesis for tck alone stops with CTS-0065 in
@@ -800,22 +820,6 @@ close $report
 # tree's repair keeps 10 ps and the routing stage's 15. The worst setup paths lost about 150 ps from these placement
 # estimates to the first global route, so a hold buffer here leaves 100 ps of setup, and the hold endpoints that it
 # cannot mend then are repaired at global route.
-# The tree is kept out of repair
-# In a trial build the tree stage's timing repair cloned clock_spine_zone_5, the root of a one-register zone, and fed the
-# clone from the trunk ahead of the zone's delay buffers: core_rst_n_q then took its clock 280 ps early, and the lockup
-# latch ahead of it on the scan path missed setup by 54.5 ps at global route. Every cell that drives a clock net is
-# therefore left alone by the resizer from here on; the flag is kept in the database for the later stages.
-set tree_cells 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-            [$iterm getInst] setDoNotTouch 1
-            incr tree_cells
-        }
-    }
-}
-puts "clock tree cells kept out of repair: $tree_cells"
 repair_modes 10 100
 legalize
 check_placement -verbose
