@@ -119,6 +119,7 @@ foreach mode {flow bist} {
 repair_shift_hold 5
 read_mode flow
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+swap_gate_vt
 print_slack "flow mode, after the repairs"
 
 # Legal placement of the new and resized cells
@@ -194,28 +195,58 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Detailed route
-# A pin left without an access point (DRT-1231), on a net that the ECO did not touch, loses its net's wires and the
-# route starts again. The router's messages are captured, since the stage's log file is written in blocks.
+# A pin left without an access point (DRT-1231) stops the router. The nets on its cell and the cells around it then lose
+# their wires and the route starts again. The router's messages are captured, since the stage's log file is written in
+# blocks.
 set_routing_layers -signal M2-M7 -clock M4-M7
 file delete $::env(TOP_BUILD)/reports/5_eco_drc.rpt
 proc route_detail {} {
     global block
+    set reach [expr {[$block getDbUnitsPerMicron] * 2}]
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -droute_end_iter 30 -verbose 1 \
             -output_drc $::env(TOP_BUILD)/reports/5_eco_drc.rpt} message]
         set messages [utl::teeStringEnd]
         if {!$failed} return
-        if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin_name]} {
+        set pin_names [lmap {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+            set name
+        }]
+        if {$attempt >= 4 || ![llength $pin_names]} {
             error $message
         }
-        set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-            error "$message (pin $pin_name)"
+
+        # The pins' own nets often have no wires left, since the ECO changed them, so the wires of every net on the
+        # cell and on its neighbours within 2 um come off too.
+        set nets {}
+        foreach pin_name $pin_names {
+            set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+            if {$inst eq "NULL"} {
+                error "$message (pin $pin_name)"
+            }
+            set box [$inst getBBox]
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+                    [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach ||
+                    [$other isBlock]} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
         }
-        puts "detailed route, attempt $attempt: $pin_name has no access point, its net is routed again"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
+        set unwired 0
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr unwired
+            }
+        }
+        puts "detailed route, attempt $attempt: [llength $pin_names] pins without an access point, $unwired nets around\
+            them routed again"
     }
 }
 route_detail

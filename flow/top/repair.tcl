@@ -162,3 +162,20 @@ proc legalize {} {
     puts "cells moved off the lanes: $moved"
     detailed_placement
 }
+
+# Clock gates on late enables
+# The merge's output and skid gates take their enables from m_axis_tready, and they sit at the top of their branches,
+# about 200 ps of tree ahead of their registers. The cell list keeps ICGs out of repair, so a gate whose enable misses
+# setup in the mode at hand takes the SLVT flavour of its cell, whose setup at SS is about 20 ps shorter. The footprint
+# is the same, so no wire changes.
+proc swap_gate_vt {} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(ICGx\d+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} continue
+        set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+        if {$slack eq "INF" || $slack >= 0.0} continue
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        incr swapped
+    }
+    puts "clock gates moved to SLVT: $swapped"
+}
