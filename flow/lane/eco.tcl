@@ -16,44 +16,6 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.20
 
-# Via keep-outs beside the macros' side edges
-# The macros' M4 obstruction covers the whole macro, pins included, so it counts as wide metal,
-# and any other M4 shape needs 72 nm from it. A via from M4 to a track of M3 or M5 closer than
-# that to a side edge leaves its M4 enclosure in the gap, and the route stage's last markers are
-# such vias at the pin edges of u_default and u_row1. Each such track gets a blockage of the
-# layer's own width along the edge, so the next track stays usable and the blockage never counts
-# as wide itself. Tracks whose wire overlaps the macro, which the pin vias use, stay open. The
-# nets of the route stage's markers lose their wires in the first round.
-set dbu [$block getDbUnitsPerMicron]
-set wide_spacing [expr {round(0.072 * $dbu)}]
-foreach {layer_name via_name} {M3 VIA34 M5 VIA45} {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set enclosure 0
-    foreach via_box [[[ord::get_db_tech] findVia $via_name] getBoxes] {
-        if {[[$via_box getTechLayer] getName] eq "M4"} {
-            set enclosure [expr {[$via_box xMax]}]
-        }
-    }
-    set half_width [expr {[$layer getWidth] / 2}]
-    set tracks [[$block findTrackGrid $layer] getGridX]
-    set keepouts {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set bottom [expr {max(0, [$box yMin] - $wide_spacing)}]
-        set top [expr {[$box yMax] + $wide_spacing}]
-        foreach x $tracks {
-            set gap [expr {max([$box xMin] - $x, $x - [$box xMax]) - $enclosure}]
-            set over_macro [expr {$x + $half_width > [$box xMin] && $x - $half_width < [$box xMax]}]
-            if {$over_macro || $gap >= $wide_spacing || [dict exists $keepouts $x]} continue
-            odb::dbObstruction_create $block $layer [expr {$x - $half_width}] $bottom \
-                [expr {$x + $half_width}] $top
-            dict set keepouts $x 1
-        }
-    }
-    puts "via keep-outs beside the macros on $layer_name: [dict size $keepouts]"
-}
-
 # Extracted parasitics
 # Extraction changes the routed wires of its own session, and a detailed route after it started
 # from 378,000 markers. So a child session extracts a written copy, and this one reads the SPEF.
@@ -247,11 +209,11 @@ proc strip_wires {names} {
 }
 
 # Detailed route of the changed nets
-# Every other net keeps its wires. A pin of an untouched net can come out without an access
-# point (DRT-1231) once new cells stand beside it; that net loses its wires too and the route
-# starts again. The error names the pin only among the router's messages, which are captured
-# here, since the stage's log file is written in blocks. Markers left at the end take their nets'
-# wires with them for one more route, twice at most.
+# Every other net keeps its wires. A pin of an untouched net can still come out without an
+# access point in the route (DRT-1231); that net loses its wires too and the route starts again.
+# The error names the pin only among the router's messages, which are captured here, since the
+# stage's log file is written in blocks. While more markers stand at the end than the route stage
+# left, their nets lose their wires for one more route, twice at most.
 proc marker_nets {report} {
     set nets {}
     set count 0
@@ -268,33 +230,69 @@ proc marker_nets {report} {
     return [list $count [dict keys $nets]]
 }
 
+proc preferred_access {} {
+    set points {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            set point {}
+            foreach access [$iterm getPrefAccessPoints] {
+                lappend point [$access getPoint] [[$access getLayer] getName]
+            }
+            dict set points $iterm [list [$net getName] $point]
+        }
+    }
+    return $points
+}
+
 proc route_changed_nets {} {
-    global lane_build
+    global lane_build route_markers
     set block [ord::get_db_block]
     set drc_report $lane_build/reports/5_eco_drc.rpt
     set_thread_count $::env(LANE_ROUTE_THREADS)
 
-    # The first DRT-1231 came 25 minutes into the route (u_resolve.input_ones_q[2]/D), so the
-    # pins are given their access points first, and a routed net with a cell pin left without one
-    # loses its wires before the route. Macro pins keep their access points elsewhere.
+    # Access points
+    # New cells change the access patterns of their rows, and a routed net whose wire still ends
+    # at a pin's old access point loses its wires before the route, as does one with a cell pin
+    # left without any. Macro pins keep their access points elsewhere.
+    set access_before [preferred_access]
     pin_access
-    set blind {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} continue
-            if {[llength [$iterm getPrefAccessPoints]] == 0} {
-                lappend blind [$net getName]
-                break
-            }
+    set moved {}
+    dict for {iterm state} $access_before {
+        lassign $state name point
+        set now [$iterm getPrefAccessPoints]
+        set point_now {}
+        foreach access $now {
+            lappend point_now [$access getPoint] [[$access getLayer] getName]
+        }
+        if {$point_now ne $point} {
+            dict set moved $name 1
         }
     }
-    puts "pins without an access point on [llength $blind] routed nets: [lrange $blind 0 9]"
-    strip_wires $blind
+    puts "routed nets with a pin whose access point moved: [dict size $moved] [lrange [dict keys $moved] 0 9]"
+    strip_wires [dict keys $moved]
+
+    # Clock nets under a spacing rule
+    # Read back from the database, the routed clock nets break their rule's double spacing at
+    # their own pin vias, beside the M1 and M2 rails and inside the clock gates, which the router
+    # had placed as access vias and then cannot mend (170 of the 670 markers after the second
+    # iteration, 154 of them on the nets' routed wires; the 25 on M1 stood through every later
+    # iteration). Taking the rule off the nets left them as they were. These nets lose their
+    # wires before every route and are routed again under their rule.
+    set ruled {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend ruled [$net getName]
+        }
+    }
+
     for {set pass 1} {1} {incr pass} {
         for {set attempt 1} {1} {incr attempt} {
+            puts "clock nets under a spacing rule routed again: [strip_wires $ruled]"
             utl::teeStringBegin
-            set failed [catch {detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_report} message]
+            set failed [catch {detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_report \
+                -drc_report_iter_step 5} message]
             set messages [utl::teeStringEnd]
             if {!$failed} break
             set pin_name ""
@@ -320,11 +318,12 @@ proc route_changed_nets {} {
         }
         lassign [marker_nets $drc_report] markers nets
         puts "detailed route, pass $pass: $markers markers on [llength $nets] nets"
-        if {$markers == 0 || $pass >= 3} {
-            return $markers
+        if {$markers <= $route_markers || $pass >= 3} {
+            break
         }
         strip_wires $nets
     }
+    return $markers
 }
 
 # One round of repair and routing
@@ -416,15 +415,16 @@ proc eco_round {round slew_margin setup_margin hold_margin marked} {
 # Before
 read_extracted 5_route
 lassign [report_figures "5_route, extracted"] misses setup hold
-lassign [marker_nets $lane_build/reports/5_route_drc.rpt] markers marked
+lassign [marker_nets $lane_build/reports/5_route_drc.rpt] route_markers marked
+set markers $route_markers
 
 # Repair rounds
 # Slew is repaired to 70% of the limit, since the resizer's estimates of the nets it changes read
 # low, and setup to 10 ps. Hold is repaired to 6 ps at every corner, since the lane's hold reads
-# 4 to 6 ps worse in the flat top than alone; a round that leaves less than 4 ps is followed by
-# another. Three rounds at most.
+# 4 to 6 ps worse in the flat top than alone; a round that leaves less than 4 ps, or more router
+# markers than the route stage, is followed by another. Three rounds at most.
 set round 0
-while {($misses > 0 || $setup < 0 || $hold < 4 || $markers > 0) && $round < 3} {
+while {($misses > 0 || $setup < 0 || $hold < 4 || $markers > $route_markers) && $round < 3} {
     incr round
     set markers [eco_round $round 30 10 6 $marked]
     set marked {}
@@ -443,12 +443,16 @@ foreach net [$block getNets] {
     }
 }
 set report [open $report_file a]
-puts $report "rounds: $round, router markers: $markers"
+puts $report "rounds: $round, router markers: $markers (route stage: $route_markers)"
 puts $report "nets without wires: [llength $unrouted] [lrange $unrouted 0 20]"
 close $report
 if {[llength $unrouted] > 0} {
     write_db $lane_build/eco/unrouted.odb
     error "[llength $unrouted] nets without wires, first [lindex $unrouted 0]"
+}
+if {$markers > $route_markers} {
+    write_db $lane_build/eco/markers.odb
+    error "$markers router markers, against $route_markers left by the route stage"
 }
 report_design_area
 
