@@ -372,8 +372,9 @@ proc eco_round {round slew_margin setup_margin hold_margin marked} {
     check_placement -verbose
 
     # Nets to route again
-    # New nets, nets whose pins changed, and every net of a cell that moved or changed its
-    # footprint lose their wires ahead of the incremental global route, which routes them again.
+    # New nets, nets whose pins changed, every net of a cell that moved or changed its footprint
+    # and, in the first round, the nets of the route stage's markers lose their wires ahead of the
+    # incremental global route, which routes them again.
     set cells_after [cell_states]
     set pins_after [net_pins]
     set changed {}
