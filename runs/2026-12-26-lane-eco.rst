@@ -6,8 +6,8 @@ routed lane on extracted parasitics and routes only the nets that its repairs
 change. Its detailed route had stalled near 870 markers (record "Lane ECO
 that routes only the changed nets"), so the final stage reads
 ``5_route.odb``. This record traces the stall to its causes and covers one run
-of the stage with the fixes, which converged far below the stall but had not
-reached the route stage's five markers when this record was written.
+of the stage with the fixes, whose first route converged far below the stall
+but not to the route stage's five markers.
 
 Every figure here comes from the previous RTL's lane: a copy of its routed
 database (``5_route.odb``, whose route stage left 5 markers) with the lane
@@ -194,9 +194,10 @@ mouth of the ``u_row0`` and ``u_row1`` channel (x 108.7 to 109.4 um, y 42.5
 to 45.5 um): three shorts between signal nets on M2 to M4, and ``net3762`` on
 the M4 strip and the top edge of ``u_row1``, against VDD and against another
 net's via. Since more markers stood than the route stage left, the stage took
-the 13 nets' wires off and began a second route at 02:05, which was still
-running when this record was written, so no ECO database exists yet and the
-extracted figures after the ECO were not read.
+the 13 nets' wires off and began a second route at 02:05. That route read 222
+markers 30% into its first iteration and was stopped at 02:08 for want of
+time, so no ECO database exists and the extracted figures after the ECO were
+not read.
 
 Results
 -------
@@ -251,5 +252,5 @@ Not run
 No ECO database was finished, so the extracted timing after the ECO, the
 antenna check after its route, the final stage, the GDS and the lane's
 sign-off were not run on it. The second route of the marked nets had not
-ended, and the loop over rounds and the stage's failure on markers above the
+ended when it was stopped, and the loop over rounds and the stage's failure on markers above the
 route stage's count were not exercised. The frozen RTL's lane was not run through the stage.

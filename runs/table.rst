@@ -325,10 +325,10 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - top die 140,637, lane die 12,191
    * - 2026-12-26-lane-eco
      - lane (previous RTL)
-     - ECO stage routing only the changed nets, with the clock nets under a spacing rule routed again and the via keep-outs gone (out of the chain): repairs done, first detailed route at 14 markers, second route of the marked nets running
+     - ECO stage routing only the changed nets, with the clock nets under a spacing rule routed again and the via keep-outs gone (out of the chain): repairs done, first detailed route at 14 markers, second route of the marked nets stopped in its first iteration
      - -22.2 (before the ECO, extracted); +10.5 (ECO, estimated before its route)
      - not read
      - -3.0 (FF, before the ECO); +6.0 (ECO, estimated before its route)
      - n/a (incremental route)
-     - ECO route 14 after its first route of 30 iterations, second route running; 869 in the stalled run; route stage 5
+     - ECO route 14 after its first route of 30 iterations; 869 in the stalled run; route stage 5
      - not read
