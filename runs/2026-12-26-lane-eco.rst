@@ -251,6 +251,7 @@ Not run
 
 No ECO database was finished, so the extracted timing after the ECO, the
 antenna check after its route, the final stage, the GDS and the lane's
-sign-off were not run on it. The second route of the marked nets had not
-ended when it was stopped, and the loop over rounds and the stage's failure on markers above the
-route stage's count were not exercised. The frozen RTL's lane was not run through the stage.
+sign-off were not run on it. The second route of the marked nets was stopped,
+and the loop over rounds and the stage's failure on markers above the route
+stage's count were not exercised. The frozen RTL's lane was not run through
+the stage.
