@@ -220,7 +220,10 @@ proc route_detail {} {
         # cell and on its neighbours within 2 um come off too.
         set nets {}
         foreach pin_name $pin_names {
-            set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+            set inst [$block findInst [file dirname $pin_name]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+            }
             if {$inst eq "NULL"} {
                 error "$message (pin $pin_name)"
             }
