@@ -58,7 +58,8 @@ set status [catch {
     read_verilog $lane_netlist
     link_design -no_black_boxes rdec_top
 
-    set instances [lsort -dictionary [lmap cell [get_cells -quiet u_lane*] {get_full_name $cell}]]
+    # The lanes by their cell, since the scan stage's tie cells for a lane's pins take the lane's name as a prefix
+    set instances [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name == rdec_lane" *] {get_full_name $cell}]]
     set expected {}
     for {set index 0} {$index < $lanes} {incr index} {
         lappend expected u_lane$index

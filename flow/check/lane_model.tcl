@@ -78,7 +78,7 @@ set status [catch {
         link_design -no_black_boxes rdec_top
     }
 
-    set instances [lsort -dictionary [lmap cell [get_cells -quiet u_lane*] {get_full_name $cell}]]
+    set instances [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name == rdec_lane" *] {get_full_name $cell}]]
     set expected {}
     for {set index 0} {$index < $lanes} {incr index} {
         lappend expected u_lane$index
