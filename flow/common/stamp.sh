@@ -1,6 +1,7 @@
 #!/bin/sh
 # Rewrites STAMP only when the content of its inputs or the settings text changes, so make
-# reruns a stage on a real change and not on a newer date.
+# reruns a stage on a real change and not on a newer date. Two makes may check one stamp at
+# once, so each writes its own next file.
 # Usage: stamp.sh STAMP [-s SETTINGS] FILE...
 
 set -e
@@ -14,7 +15,7 @@ if [ "$1" = "-s" ]; then
 fi
 
 mkdir -p "$(dirname "$stamp")"
-next="$stamp.next"
+next="$stamp.next.$$"
 {
     printf 'settings %s\n' "$settings"
     for file in "$@"; do

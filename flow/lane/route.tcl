@@ -88,13 +88,12 @@ global_connect
 repair_antennas
 check_antennas
 
-# Detailed route, on eight threads
+# Detailed route
 # The last markers sit on the macros' pin edges and stand from about the twentieth iteration on,
 # at over two minutes an iteration, so the router stops at 30 and the markers left stand open.
 # Taking the wires off the marked nets and routing again restarted from 133 markers and ended
 # with 29, against the 16 that the first run left. A marker report every five iterations shows
 # where the markers stand while the router runs.
-set_thread_count 8
 detailed_route -droute_end_iter 30 -verbose 1 -output_drc $lane_build/reports/5_route_drc.rpt \
     -drc_report_iter_step 5
 check_antennas

@@ -1,7 +1,6 @@
 # Libraries, corners, the previous stage's database, parasitics and cell restrictions for every
 # lane stage; the stage names its input database in lane_input first
 
-set_thread_count 6
 set lane_build build/rdec_lane
 set kit $::env(FLOW_HOME)/platforms/asap7
 

@@ -21,8 +21,13 @@ if {[file exists $lane_build/$lane_input.spef]} {
     estimate_parasitics -placement
 }
 
-file mkdir $lane_build/views
-write_timing_model -library_name rdec_lane_$corner -cell_name rdec_lane $lane_build/views/rdec_lane_$corner.lib
+# Output folder, the lane's views folder unless LANE_VIEWS_DIR names another
+set views $lane_build/views
+if {[info exists ::env(LANE_VIEWS_DIR)]} {
+    set views $::env(LANE_VIEWS_DIR)
+}
+file mkdir $views
+write_timing_model -library_name rdec_lane_$corner -cell_name rdec_lane $views/rdec_lane_$corner.lib
 if {$corner eq "ss"} {
     # Keep-out over the whole outline
     # Bloated alone, the obstruction ends at the lane's outermost shapes, 0.32 um inside its west edge and 0.07 and
@@ -35,5 +40,5 @@ if {$corner eq "ss"} {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
             [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
-    write_abstract_lef -bloat_occupied_layers $lane_build/views/rdec_lane.lef
+    write_abstract_lef -bloat_occupied_layers $views/rdec_lane.lef
 }
