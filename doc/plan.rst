@@ -626,3 +626,91 @@ block frame ends in a partial beat. The lane is tested where it stands, through
 the top's bench.
 Sign-off is the ``signoff`` command, configured for ``rdec_lane`` and
 ``rdec_top`` in ``signoff/``; the lane runs first.
+
+Build schedule
+--------------
+
+``make signoff`` builds both levels from an empty ``build/`` and signs them
+off in one make run with three job slots. Since make counts jobs and not
+threads, the thread count of each job is set so that the jobs which can run at
+the same time ask for at most the machine's 15 threads.
+
+The top's stages up to scan stitching need only the lane's outline, pins and
+an approximate timing model. They read views written from the lane's tree
+stage (``build/rdec_lane/views_early``), so they run while the lane routes. The
+tree stage and everything after it (route, ECO, final stage, GDS merge, the
+top's views and sign-off) read the final views, and the tree balances the top's
+clock against the lane's latency in them. The early stages hash only the early
+views, so the arrival of the final views does not rerun them.
+
+The abstract is the same in both sets. We wrote it with ``flow/lane/views.tcl``
+from copies of the last full build's ``4_cts.odb`` and ``6_final.odb``, and the
+two files were byte for byte identical (runs/2026-12-25-early-views.rst). The abstract obstructs M1 to M6 over
+the whole outline, and the pins do not move after the floorplan. Only the
+timing models differ. Note that the top's database keeps the abstract that its
+floorplan read, because ``read_db`` replaces a LEF read before it, so the later
+stages work on the early abstract in any case. The tree stage therefore
+compares the two files and stops if they differ. The top must then be rebuilt
+from synthesis with ``TOP_EARLY_VIEWS=build/rdec_lane/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Jobs side by side (threads)
+     - Threads at most
+     - Wall time (estimate)
+   * - Lane synthesis to clock tree
+     - lane stage (13)
+     - 13
+     - 25 min
+   * - Lane route
+     - lane route (13); early lane view (1), then the top's synthesis to scan
+       stitching (2)
+     - 15
+     - 2 h
+   * - Lane final stage and views
+     - final stage (13), then three view sessions (1 each); the top's early
+       stages (2) if still running
+     - 15
+     - 18 min
+   * - Top tree, route, ECO and final stages
+     - top stage (13, ECO 4); the lane's final reports and GDS merge (1 each,
+       two at a time), then the lane's sign-off (2)
+     - 15
+     - 2 h 50 min
+   * - Top sign-off
+     - top sign-off (11); top scan simulation (1); our other checks and
+       simulations, one at a time (2 or 1)
+     - 14
+     - 46 min
+   * - Scaled drop check
+     - one session (1)
+     - 1
+     - under a minute
+
+The wall times are the stage times measured on this machine in earlier builds,
+at those builds' thread counts. No ``make signoff`` has yet run on this
+schedule; dry runs on stand-in tools checked its order and thread counts
+(runs/2026-12-25-early-views.rst). The top's detailed route is counted at one
+hour (30 iterations), and the sign-off step lasts as long as the top's scan
+simulation, which took 2,732 s (runs/2026-12-25-top-final.rst). At these times
+the run takes about 6 h 20 min, against about 8 h 20 min for the same stages
+one after the other. The lane's sign-off, the top's early stages and all our
+checks except the top's scan simulation now run beside a longer job.
+
+Five hours needs the two routes, now at 13 threads instead of 8 and 7, to be
+about 80 minutes shorter between them. The lane's detailed route may come
+close, since in the last full build its first iteration took 48 min 44 s of
+CPU in 6 min 37 s, 7.4 of its 8 threads. The top's is less likely to, since it
+averaged 4.3 busy threads at seven (runs/2026-12-25-top-final.rst). Every stage
+and sign-off part appends its name, start and end time (UTC) and wall time to
+``build/stage_times.log``, so the first run on this schedule will show where
+the time goes.
+
+Memory has not been measured at these thread counts. The lane's detailed route
+took 8 to 11 GB at eight threads (runs/2026-12-25-lane-congestion.rst) and the
+top's up to 16.9 GB at seven (runs/2026-12-25-top-final.rst). Even if each grew
+in full proportion to its threads, the lane's would take 18 GB beside the top's
+early stages, and the top's 31 GB beside the lane's sign-off on two cores,
+which leaves about 9 GB of the 40 GB that the schedule allows.

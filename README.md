@@ -123,7 +123,7 @@ machine's `signoff` command, which the project needs and never wraps.
     make lane-check top-check   # floorplan and scan targets on the placed databases
     make lane-scan-sim bist-netlist-sim reset-4state   # netlist simulations (Icarus)
     make signoff-checks # flat timing, clock skew and insertion, SLVT share, scaled IR drop, chain lengths
-    make signoff        # both levels to GDS, the sign-off of each, then our own checks and simulations
+    make signoff        # both levels to GDS, the sign-off of each and our own checks and simulations, side by side
     make handoff        # views for chip integration from the final databases (below)
 
 Each stage saves its database, and make reruns a stage when the content of its
@@ -134,6 +134,18 @@ final global route; with `TOP_ROUTE_RESUME=grt` and `TOP_ROUTE_GATE_LOG` naming
 the log of the run that wrote `5_grt.odb`, it starts from the second at the
 antennas and the detailed route, and only where that log shows the gate passed.
 make sets neither.
+
+`make signoff` runs as one make with three job slots, and it sets each job's
+threads so that the jobs running together ask for at most the machine's 15.
+The top's stages up to scan stitching start from lane views written from the
+lane's tree stage (`make lane-views-early`, in `build/rdec_lane/views_early`)
+while the lane routes, and the stages from the clock tree on wait for the
+final views. The lane's sign-off runs beside the top's tree and route stages,
+and our own checks beside the top's sign-off. A part that fails is printed as
+`FAIL signoff-lane`, `FAIL signoff-top` or `FAIL signoff-own`, and the other
+parts go on. Every stage and sign-off part appends its name, start and end
+time (UTC) and wall time to `build/stage_times.log`. The schedule and its
+expected times are in *Record decoder engine: plan*, section Build schedule.
 
 The top's ECO stage (`make top-eco`, `flow/top/eco.tcl`) follows the route
 stage: it repairs slew, setup and hold on the routed top's extracted
@@ -159,8 +171,9 @@ stages and writes under `build/handoff`:
 | `lane_model.txt` | the lane's timing model against flat timing in the top, by corner (`make lane-model`) |
 | `SHA256SUMS` | checksums of the views |
 
-The lane's abstract and models are the ones the top's stages read
-(`make lane-views`); the top's come from `make top-views`. What a chip team
+The lane's abstract and models are the final views, which the top's stages
+read from the clock tree on (`make lane-views`); the top's come from
+`make top-views`. What a chip team
 needs beyond the files is in *Record decoder engine: integration*; the first hand-off is
 recorded in runs/2026-12-25-handoff.rst.
 
