@@ -1,7 +1,8 @@
 name,figure,value
-rdec_lane,bench_cycles,9040
-rdec_lane,bench_input_bytes_per_cycle,31.47
-rdec_lane,bench_single_frame_bytes_per_cycle,7.973
+rdec_lane,bench_cycles,9035
+rdec_lane,bench_input_bytes_per_cycle,32
+rdec_lane,bench_input_bytes_per_cycle_random,31.772
+rdec_lane,bench_single_frame_bytes_per_cycle,7.952
 rdec_lane,cell_area_um2,2805
 rdec_lane,core_area_um2,11867.5
 rdec_lane,die_area_um2,12174.5

@@ -332,3 +332,21 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a (incremental route)
      - ECO route 14 after its first route of 30 iterations; 869 in the stalled run; route stage 5
      - not read
+   * - 2026-12-26-lane-build
+     - lane
+     - GDS and full sign-off on the frozen RTL (8da3dcb)
+     - -26.1 (sign-off, 26 endpoints)
+     - -268.4
+     - -12.9 (FF, every mode, sign-off)
+     - 0
+     - 34 router markers, 9 LVS shorts and 2 DRC bends at the mouth of the u_row0 and u_row1 channel
+     - 6,756 (57%), die 12,191
+   * - 2026-12-26-top-build
+     - top
+     - staged build on the lane's tree-stage views, GDS and full sign-off without the ECO stage (frozen RTL, 8da3dcb)
+     - -54.4 (sign-off, 64 endpoints)
+     - -1,311 (sign-off)
+     - -0.9 (FF, sign-off, one endpoint)
+     - 0 (three full routes)
+     - 26 router markers at the lanes' edge pins, 1 LVS short, DRC clean (sampled)
+     - 140,638 die, 10,030 cells (76.9%)

@@ -13,65 +13,59 @@ engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 
 ![Routed top, M1 to M7 of its GDS](runs/img/top_final.png)
 
-The design is not signed off. The last `make signoff` took both levels to GDS
-and through the sign-off command and our own checks on the RTL of commit
-74f1c05 (runs/2026-12-25-top-final.rst). The lane ended SIGNOFF OPEN (setup
--22.2 ps, hold -3.0 ps at FF, 54 slew pins, five router markers). The top ended
-SIGNOFF OPEN once its open rows were brought up to date, with setup -75.3 ps at
-SS in the merge, hold -4.9 ps at FF, one slew pin, IR drop of 5.59% and 6.64%
-against 1.8%, and 910 routing markers, 904 of them inside lane edge bands that
-its detailed router never read. It passed structure, equivalence, the RTL
-comparison, gate simulation, crossings, LVS, DRC, power, parasitics and clocks.
-Of our own checks, flat timing, flat insertion, the top's scaled IR drop and the
-top's scan simulation (stopped by its time limit) failed there.
+The design is not signed off. The RTL is frozen at commit 8da3dcb (`git log
+8da3dcb..HEAD -- rtl/` is empty). Its last change, in one batch, put the block
+end word on its own field of the broadcast link, so the workload run, whose
+block frames all end on a beat boundary, reaches the specification's 32.0 bytes
+a cycle and the random-size workload 31.77, the ceiling of its partial last
+beats (runs/2026-12-25-end-field.rst, runs/2026-12-25-bench-workloads.rst). It
+also moved the merge's control into each lane's store, gave the top 18 scan
+chains and fixed an empty `tlast` beat that the design review found
+(doc/design_review.rst, U1 to U3).
 
-The RTL then changed in one batch, for the throughput, the merge's long paths
-and the design review, and is frozen again at commit 8da3dcb (`git log
-8da3dcb..HEAD -- rtl/` is empty). The block end word now travels on its own
-field of the broadcast link, so the workload run, whose block frames all end on
-a beat boundary, reaches the specification's 32.0 bytes a cycle; the
-random-size workload reaches 31.77, the ceiling of its partial last beats
-(runs/2026-12-25-end-field.rst, runs/2026-12-25-bench-workloads.rst). The merge
-keeps its granted beat's control in each lane's store and takes its reset from a
-register of its own, which removes the cause of all 106 failing setup endpoints
-except a lane credit path and the output gate's enable (the figures are from a
-placement trial). The top has 18 scan chains. The design review of these
-changes (doc/design_review.rst, U1 to U3) found an empty `tlast` beat flagged
-wrongly, an old fault now fixed and covered by run `errors`. On 8da3dcb the bench
-passes 16 of 16 items, coverage is 99.5% of lines and 97.6% of branches, and the
-mutant draws are caught 28 of 30 and 20 of 20 (runs/2026-12-25-rebuild-trial.rst).
+Both levels of this RTL have been built to GDS and through the sign-off
+command, in a staged build and not yet in one clean `make signoff`
+(runs/2026-12-26-lane-build.rst, runs/2026-12-26-top-build.rst):
 
-The flow changed with it. The lane's abstract obstructs M1 to M6 over its whole
-outline, and the last 12 um of each row channel at the merge strip has no rows
-(runs/2026-12-25-top-keepout.rst). The top's grid is sized for the measured load
-and the sign-off feeds it at the bump pads; built on a copy of the last routed top
-it read 1.02% and 1.07% (runs/2026-12-25-top-grid.rst). The top's constraints put
-a 320 ps slew limit on the lanes' pins, which their timing model lacks. A new
-top ECO stage, in the chain, took a copy of the last routed top from -75.3 to
--24.3 ps of setup with hold met (runs/2026-12-25-top-eco.rst). The flat checks
-now use sign-off's port references and measure skew between sinks only. The
-lane's placement moves the macro wrappers' bypass registers to their nets
-(runs/2026-12-25-lane-congestion.rst). The lane's ECO stage routes only the
-changed nets, but stalls near 870 markers and stays out of the chain
-(runs/2026-12-25-lane-eco-changed-nets.rst). `make handoff` writes the views for
-chip integration (runs/2026-12-25-handoff.rst).
+- The lane ended SIGNOFF FAIL. Its detailed route left 34 markers, all at the
+  mouth of the channel between `u_row0` and `u_row1`, which also give the nine
+  LVS shorts and two DRC bends. Setup is -26.1 ps at SS, hold -12.9 ps at FF and
+  15 pins are over the slew limit, since the ECO stage that repairs on extracted
+  parasitics is not in the chain yet. Structure, equivalence, crossings, grid,
+  IR drop, power, bench, gate simulation and mutants passed.
+- The top was built on the lane's tree-stage views and signed off without its ECO
+  stage. It ended SIGNOFF FAIL
+  on one LVS short and two items since put right (the record of figures, and a
+  stale pending row for IR drop, which now passes at 1.02% and 1.09%), with
+  routing, slack, electrical and levels open. Its detailed route left 26
+  markers, all where the router reached the lanes' M4 edge pins with a via.
+  Setup is -54.4 ps at SS and hold -0.9 ps at FF, and 20 pins are up to 16 ps
+  over the slew limit. The ECO stage's repairs met timing on their estimates
+  with the lane's final views, but its detailed route stopped on pins without
+  an access point. DRC, structure, equivalence, crossings, the scaled IR drop
+  (1.364%) and the flat insertion (596.6 ps) passed. The flat skew (319.9 ps)
+  comes from one register left on a clone of its zone root, which the tree
+  stage now takes back.
 
-A first build of the new RTL is under way (runs/2026-12-25-rebuild-trial.rst).
-The lane's detailed route converges more slowly than the last lane's, and the
-top, built on the lane's tree-stage views as a trial, passed its route stage's
-gate at -54.5 ps of setup; its detailed route, the first to see the closed lane
-outline, had 16 markers at iteration 45. No figure of the table below comes from the new RTL
-unless its run says so. Every miss stands in `signoff/pending`.
+The flow changes of this build are in its two records: the tree stage takes back
+a clone that the tree builder made of a zone root, the top's ECO stage moves
+clock gates whose enable misses setup to SLVT and retries after a pin without
+an access point, the top's detailed route stops at 30 iterations, and `make
+signoff` runs its parts side by side with each stage's wall time in
+`build/stage_times.log`. The lane's ECO stage now converges on the previous
+RTL's lane to 14 markers, but in two hours on four threads
+(runs/2026-12-26-lane-eco.rst). Every miss stands in `signoff/pending`. No
+figure of the table below comes from the new RTL unless its run says so.
 
 ## Targets against results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -22.2 ps at sign-off, one endpoint (pending) | runs/2026-12-24-lane-eco.rst |
-| Hold at every corner (lane) | at least 0 | -3.0 ps at FF in every mode at sign-off, one endpoint (pending) | runs/2026-12-24-lane-eco.rst |
-| Lane sign-off | SIGNOFF PASS | OPEN: slack (setup -22.2 ps, hold -3.0 ps), 54 slew pins, 5 router markers, each on its listed row (pending) | runs/2026-12-25-top-final.rst |
-| Lane IR drop | 0.6% (lane share) | 0.53% VDD, 0.43% VSS at sign-off | runs/2026-12-24-lane-closure.rst |
-| Lane SLVT share | under 25% | 9.38% | runs/2026-12-25-top-final.rst |
+| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -26.1 ps at sign-off, 26 endpoints, without the ECO stage (pending) | runs/2026-12-26-lane-build.rst |
+| Hold at every corner (lane) | at least 0 | -12.9 ps at FF in every mode at sign-off, 64 endpoints in func (pending) | runs/2026-12-26-lane-build.rst |
+| Lane sign-off | SIGNOFF PASS | FAIL: drc and lvs (the route's 34 markers at the mouth of the u_row0 and u_row1 channel), record (the random workload's new figure, since recorded); open: slack, electrical (15 slew pins), routing (pending) | runs/2026-12-26-lane-build.rst |
+| Lane IR drop | 0.6% (lane share) | 0.33% VDD, 0.36% VSS at sign-off; 0.45% scaled to 1.25 times the higher load | runs/2026-12-26-lane-build.rst, runs/2026-12-26-top-build.rst |
+| Lane SLVT share | under 25% | 12.15% | runs/2026-12-26-top-build.rst |
 | Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func and bist +39.2 ps | runs/2026-12-24-lane-route.rst |
 | Lane cells (placed, no taps or fill) | about 24,000 | 17,699 | runs/2026-12-23-clean-place.rst |
 | Lane utilization at the floorplan | 52% | 51.9% (54% placed) | runs/2026-12-23-lane-place.rst |
@@ -80,21 +74,21 @@ unless its run says so. Every miss stands in `signoff/pending`.
 | Bench on the RTL | all runs pass | 12 runs, 16 of 16 items on the RTL of 8da3dcb | runs/2026-12-25-rebuild-trial.rst |
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 on the RTL of 8da3dcb; lane draw 28 of 30, 19 of 20 before the end field (runs/2026-12-25-bench-workloads.rst) | runs/2026-12-25-rebuild-trial.rst |
 | Coverage | 90% lines and branches | 99.5%, 97.6% on the RTL of 8da3dcb | runs/2026-12-25-rebuild-trial.rst |
-| Scan chains (lane) | within 3% | 796 to 797 flops; shift, capture and unload pass on the final netlist | runs/2026-12-24-lane-route.rst |
-| Top route | no overflow, no router marker | global route: 0 on each of three full routes; detailed route: 6 markers; sign-off routing check: 910, of which 904 lie inside the lane edge bands that the router never read (pending) | runs/2026-12-25-top-final.rst |
-| Clock skew and insertion over all partitions (flat, extracted) | skew under 100 ps, insertion under 600 ps | 87.2 ps skew between register, latch and SRAM clock pins, 614.6 ps insertion at a lane's program macro (pending); the sign-off figure for clock skew is 74.5 ps | runs/2026-12-25-top-eco.rst |
-| Top setup and hold after routing | at least 0 | sign-off: setup -75.3 ps at SS (106 endpoints), hold -4.9 ps at FF (one endpoint); flat across the partitions: -75.3 ps and -4.9 ps; after the ECO stage on a copy, final stage's timing: -24.3 ps and +6.8 ps (pending) | runs/2026-12-25-top-eco.rst |
-| SLVT share (top) | under 25% | 11.78% | runs/2026-12-25-top-final.rst |
-| Scan chains (all) | within 3% | 775 to 797 flops (2.84%) on the final databases | runs/2026-12-25-top-final.rst |
-| Top sign-off | SIGNOFF PASS | see the status above (pending) | runs/2026-12-25-top-final.rst |
-| Top IR drop | 1.8% (top share) | 5.59% VDD, 6.64% VSS at sign-off; 8.30% at 1.25 times the higher of the decode and BIST loads, against 2.25% (pending). The sized grid, built on a copy of the final top and fed at the bump pads: 1.02% VDD, 1.07% VSS (the top not yet rebuilt with it) | runs/2026-12-25-top-final.rst, runs/2026-12-25-top-grid.rst |
+| Scan chains (lane) | within 3% | 4 chains of 806 flops; shift, capture and unload pass on the final netlist | runs/2026-12-26-top-build.rst |
+| Top route | no overflow, no router marker | global route: 0 on each of three full routes; detailed route: 26 markers, all at the lanes' edge pins, which the sign-off routing check reads as its 26 violations and one LVS short (pending) | runs/2026-12-26-top-build.rst |
+| Clock skew and insertion over all partitions (flat, extracted) | skew under 100 ps, insertion under 600 ps | insertion 596.6 ps (pass); skew 319.9 ps from the one register that the tree builder left on a clone of its zone root, which the tree stage now takes back (pending, not rebuilt) | runs/2026-12-26-top-build.rst |
+| Top setup and hold after routing | at least 0 | sign-off without the ECO stage: setup -54.4 ps at SS (64 endpoints), hold -0.9 ps at FF (one endpoint); flat: -54.4 ps and -12.9 ps (inside the lanes); the ECO stage's repairs reached +4.3 ps and +4.8 ps on their estimates but its detailed route did not finish (pending) | runs/2026-12-26-top-build.rst |
+| SLVT share (top) | under 25% | 10.37% | runs/2026-12-26-top-build.rst |
+| Scan chains (all) | within 3% | 806 to 828 flops (2.73%) on the final databases | runs/2026-12-26-top-build.rst |
+| Top sign-off | SIGNOFF PASS | FAIL: lvs (one short at a lane pin), record (since recorded), ir (a stale pending row, since removed; the drop passes); open: slack, electrical (20 slew pins), routing, levels (pending) | runs/2026-12-26-top-build.rst |
+| Top IR drop | 1.8% (top share) | 1.02% VDD, 1.09% VSS at sign-off, fed at the bumps; 1.364% scaled to 1.25 times the higher load, against 2.25% | runs/2026-12-26-top-build.rst |
 | Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit (lane 5, macro 3, address 167) and four-state power-up pass; top scan stopped at its 30 minute limit in make signoff, passed in 2,732 s with a longer limit, now 5,400 s (pending) | runs/2026-12-25-top-final.rst |
 | Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +0.7 ps (44 um merge strip, target 0.5) | runs/2026-12-25-top-merge-density.rst |
 | Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 44 um (die 428.2 x 327.5 um) | runs/2026-12-25-top-merge-density.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 38,836 on the RTL of 8da3dcb (37,714 before) | runs/2026-12-25-rebuild-trial.rst |
-| Die area | lane at most 12,300 um2, top at most 141,500 um2 | lane 173.664 x 70.200 um (12,191 um2), top 427.302 x 329.130 um (140,637 um2), floorplans of the new RTL | runs/2026-12-25-rebuild-trial.rst |
+| Die area | lane at most 12,300 um2, top at most 141,500 um2 | lane 173.664 x 70.200 um (12,191 um2), top 427.302 x 329.130 um (140,638 um2) | runs/2026-12-26-lane-build.rst, runs/2026-12-26-top-build.rst |
 
-Each row names the run that gave its figure. Rows that name runs/2026-12-25-top-final.rst or earlier come from the last full build, on the RTL of 74f1c05.
+Each row names the run that gave its figure. Rows that name runs/2026-12-26-lane-build.rst or runs/2026-12-26-top-build.rst come from the staged build of the frozen RTL (8da3dcb); rows that name runs/2026-12-25-top-final.rst or earlier come from the last full build, on the RTL of 74f1c05.
 
 ## Layout of the repository
 
