@@ -101,8 +101,9 @@ again and took back the clone:
      - final
      - setup -54.4 ps, hold -1.9 ps
      - setup +4.3 ps, hold +4.8 ps, with two clock gates moved to SLVT
-     - stopped on DRT-1231 again, at other pins, on its second and third
-       attempts (below)
+     - its first retry passed the two SE pins and stopped at another; its second
+       retry went 11,304, 5,054, 4,810 ... and stood at 4,561 markers from
+       iteration 9 to 14, and was stopped by hand
 
 The lane's final views did not move the worst paths, which lie in the merge.
 With the clock gates of ``u_merge.u_gate_output`` and ``u_gate_skid`` in SLVT,
@@ -115,9 +116,12 @@ In a new session the router finds no access point for a few pins (DRT-1231),
 and stops. The stage's retry now strips the wires of every net on the named cell
 and its neighbours within 2 um and routes again. That passes the named pins, but
 run 3 then met another pin (``u_merge.g_lane[4].g_column[1].g_entry[2].entry_q[41]/D``)
-after its first iteration, each retry costs a full first iteration (about 10
-minutes here, with 4,080 markers at 80% of it), and the stage did not finish in
-the session. A trial that routed the 12 nets of the route stage's lane-edge
+after its first iteration, and the route after the second retry stalled at 4,561
+markers. The stripped nets are not new to the global router's incremental route,
+which has already ended when the retry strips them, so they may have been left
+without guides; that is a reading of the counts, not checked in the router. The
+retry as written therefore does not serve, and the stage did not finish in the
+session. A trial that routed the 12 nets of the route stage's lane-edge
 markers again with no via inside an M4 pin stopped the same way
 (``place14572/Y``).
 
