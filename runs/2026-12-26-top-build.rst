@@ -197,6 +197,22 @@ rebuild the databases):
      - every item of ``lane-check`` and ``top-check`` passes
    * - Lane scan simulation
      - 4 chains, 3,224 flops, shift, capture and unload pass
+   * - Top scan simulation
+     - 50 chains, 40,685 flops, shift, capture and unload pass, in about 46 minutes
+       against its 5,400 s limit
+   * - BIST simulation with a stuck bit
+     - pass: lane 5 reports macro 3, address 167, the other lanes pass
+   * - Four-state reset run
+     - pass: control outputs known after ``rst_n`` (8 clk) and ``trst_n`` (one tck)
+
+From the top scan simulation's log:
+
+.. code-block:: text
+
+   chain 49: 828 flops, the unknown bit reached scan_out after 828 shifts
+   PASS top scan: 50 chains, 40685 flops, shift, capture and unload
+   PASS bist: lane 5 reports macro 3 address 167, the other lanes pass
+   PASS reset: control outputs known after rst_n (8 clk) and trst_n (one tck)
 
 The first flat run counted 24 cells under ``u_lane*``: the scan stage names the
 tie cells of a lane's pins after the lane. The check now finds the lanes by their

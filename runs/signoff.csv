@@ -15,20 +15,21 @@ rdec_lane,setup_slack_ns,-0.022224
 rdec_lane,synth_cells,17965
 rdec_lane,timed_endpoints,22143
 rdec_lane,wire_length_um,188770
-rdec_top,bench_cycles,9040
-rdec_top,bench_input_bytes_per_cycle,31.47
-rdec_top,bench_single_frame_bytes_per_cycle,7.973
+rdec_top,bench_cycles,9035
+rdec_top,bench_input_bytes_per_cycle,32
+rdec_top,bench_input_bytes_per_cycle_random,31.772
+rdec_top,bench_single_frame_bytes_per_cycle,7.952
 rdec_top,cell_area_um2,10178.1
 rdec_top,core_area_um2,139821
 rdec_top,die_area_um2,140229
-rdec_top,excepted_endpoints,954
+rdec_top,excepted_endpoints,950
 rdec_top,exceptions,11
-rdec_top,hold_slack_ns,-0.004871
+rdec_top,hold_slack_ns,-0.000873
 rdec_top,max_delays_ns,1
 rdec_top,multicycles,19
 rdec_top,period_ns,1
 rdec_top,power_mw,248.349
-rdec_top,setup_slack_ns,-0.075337
+rdec_top,setup_slack_ns,-0.054421
 rdec_top,synth_cells,37972
 rdec_top,timed_endpoints,113182
 rdec_top,wire_length_um,1.09217e+06
