@@ -194,7 +194,9 @@ rebuild the databases):
    * - Chains
      - 50 chains, 806 to 828 flops (2.73%), 14,893 of 14,893 top flops (pass)
    * - Floorplan and scan targets
-     - every item of ``lane-check`` and ``top-check`` passes
+     - every item of ``lane-check`` and ``top-check`` passes: spine 11.988 um,
+       row channels 11.976 um, south ring 11.904 um, west strip 23.976 um, east
+       strip 44.010 um, lane aspect 2.474, lane utilization 56.85%
    * - Lane scan simulation
      - 4 chains, 3,224 flops, shift, capture and unload pass
    * - Top scan simulation

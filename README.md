@@ -83,8 +83,8 @@ figure of the table below comes from the new RTL unless its run says so.
 | Top sign-off | SIGNOFF PASS | FAIL: lvs (one short at a lane pin), record (since recorded), ir (a stale pending row, since removed; the drop passes); open: slack, electrical (20 slew pins), routing, levels (pending) | runs/2026-12-26-top-build.rst |
 | Top IR drop | 1.8% (top share) | 1.02% VDD, 1.09% VSS at sign-off, fed at the bumps; 1.364% scaled to 1.25 times the higher load, against 2.25% | runs/2026-12-26-top-build.rst |
 | Scan and BIST on the final netlists | pass | on the staged build's final netlists: lane scan (4 chains, 3,224 flops), top scan (50 chains, 40,685 flops, shift, capture and unload, inside its 5,400 s limit), BIST with a stuck bit (lane 5 reports macro 3, address 167) and four-state power-up all pass | runs/2026-12-26-top-build.rst |
-| Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +0.7 ps (44 um merge strip, target 0.5) | runs/2026-12-25-top-merge-density.rst |
-| Top channels between lanes | at most 12 um | 11.86 to 11.99 um; west strip 24 um, east strip 44 um (die 428.2 x 327.5 um) | runs/2026-12-25-top-merge-density.rst |
+| Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +7.8 ps | runs/2026-12-26-top-build.rst |
+| Top channels between lanes | at most 12 um | spine 11.988 um, row channels 11.976 um, south ring 11.904 um; west strip 23.976 um, east strip 44.010 um (die 427.302 x 329.130 um) | runs/2026-12-26-top-build.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 38,836 on the RTL of 8da3dcb (37,714 before) | runs/2026-12-25-rebuild-trial.rst |
 | Die area | lane at most 12,300 um2, top at most 141,500 um2 | lane 173.664 x 70.200 um (12,191 um2), top 427.302 x 329.130 um (140,638 um2) | runs/2026-12-26-lane-build.rst, runs/2026-12-26-top-build.rst |
 
