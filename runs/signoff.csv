@@ -30,6 +30,6 @@ rdec_top,multicycles,19
 rdec_top,period_ns,1
 rdec_top,power_mw,248.349
 rdec_top,setup_slack_ns,-0.054421
-rdec_top,synth_cells,37972
+rdec_top,synth_cells,38828
 rdec_top,timed_endpoints,113182
-rdec_top,wire_length_um,1.09217e+06
+rdec_top,wire_length_um,1.03763e+06
