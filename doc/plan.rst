@@ -313,7 +313,11 @@ core, the definition used by the flow and the sign-off), the core needs
 The macros stand in one row along a long edge, in three pairs. The kit macros
 have all their pins on the west edge in M4, so each pair is mirrored and both
 pin edges face a shared channel. The row buffers are nearest the port edge,
-then the default table and program store, then the banks. The macro row is 42
+then the default table and program store, then the banks. The bank channel and
+the program and table channel are 10.8 um wide; the row buffers' channel is
+16.2 um, since its nets turn east at its mouth into the band where the row link
+runs to the ports, and the lane of the frozen RTL kept nearly all its detailed
+route markers there at 10.8 um (runs/2026-12-26-lane-build.rst). The macro row is 42
 um deep, which leaves a 31 um band of logic along the other long edge and a
 region at the port edge. The ports are on the short edge that faces the spine,
 in M4. Lane signals use M1 to M5. The grid uses M1 and M2 rails, M5 straps
@@ -675,7 +679,7 @@ from synthesis with ``TOP_EARLY_VIEWS=build/rdec_lane/views``.
      - 15
      - 18 min
    * - Top tree, route, ECO and final stages
-     - top stage (13, ECO 4); the lane's final reports and GDS merge (1 each,
+     - top stage (13); the lane's final reports and GDS merge (1 each,
        two at a time), then the lane's sign-off (2)
      - 15
      - 2 h 50 min

@@ -143,8 +143,9 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
 top-route: $(TOP_BUILD)/5_route.odb
 
 # ECO: slew, setup and hold repaired on the routed top's extracted parasitics; only the changed nets are routed again
-# The stage runs at a fixed thread count, since the detailed router's result can depend on it.
-TOP_ECO_OPENROAD := TOP_BUILD=$(TOP_BUILD) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) openroad -no_init -no_splash -threads 4 -exit
+# The stage runs at the top's thread count, like the route stage, since its detailed route may have to route the whole
+# top again.
+TOP_ECO_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 $(eval $(call stamp,$(TOP_BUILD)/5_eco.stamp,$(TOP_BUILD)/5_route.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/eco.tcl flow/top/extract.tcl $(TOP_SDC),))
 $(TOP_BUILD)/5_eco.stamp: $(TOP_BUILD)/5_route.odb
 

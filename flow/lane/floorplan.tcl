@@ -69,9 +69,14 @@ proc place_on_grid {inst x orientation} {
     return [ord::dbu_to_microns [[$inst getBBox] xMax]]
 }
 
-set channel 10.8
+# The row buffers' channel is half as wide again as the others. Its macros' write data, read
+# data and the row buffers' bypass registers turn east at its mouth into the band, where the
+# row link runs to the ports; at 10.8 um the detailed route of the frozen RTL's lane kept
+# nearly all its markers there through 30 iterations (3 h 30 min,
+# runs/2026-12-26-lane-build.rst). u_row1 had 47 um of free
+# core to its east, so the die does not change.
 set x $margin_x
-foreach {west east} {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
+foreach {west east channel} {u_bank0 u_bank1 10.8 u_program u_default 10.8 u_row0 u_row1 16.2} {
     set x [place_on_grid [dict get $macros $west] $x MY]
     set x [place_on_grid [dict get $macros $east] [expr {$x + $channel}] R0]
 }
