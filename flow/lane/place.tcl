@@ -79,6 +79,11 @@ global_placement -timing_driven -routability_driven -density 0.60
 # and with lighter channels it ran them at the first iteration and stopped on divergence
 # (GPL-0307). Each register then moves to the centre of the other cells on its data and output
 # nets, and each gate to the centre of its registers.
+# The row buffers' registers stay in their channel. Both row buffers' write data and read data
+# meet in that one channel, and their outputs go east, so the centres of their nets fell over
+# u_row1 or east of it: legalizing then split each row buffer's registers between the channel's
+# east wall and the core east of u_row1, and the leaf nets of their gated clock ran round the
+# macro (174 ps of slew and 72 ps of hold at global route in the shift mode).
 proc centre {insts} {
     set x 0
     set y 0
@@ -103,6 +108,7 @@ proc move_to {inst point} {
 set gates {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[regexp {^u_row[01]\.} $name]} continue
     if {[regexp {^u_[a-z0-9]+\.u_gate_bypass\.} $name]} {
         lappend gates $inst
         continue
