@@ -47,7 +47,26 @@ command, in a staged build and not yet in one clean `make signoff`
   comes from one register left on a clone of its zone root, which the tree
   stage now takes back.
 
-The flow changes of this build are in its two records: the tree stage takes back
+A first `make signoff` from a clean checkout, of commit 52f0bc8, started at
+05:17 UTC on 2026-12-26 (runs/2026-12-26-signoff-run.rst). Its record holds the
+lane in full and the top up to its route stage; the rest of that run was still
+going when it was written. Before it, the row buffers' channel was widened to
+16.2 um and their bypass registers kept inside it, which took the lane's
+markers out of that channel's mouth and its hold from -12.9 ps to +1.2 ps, but
+left 104 markers at the bank channel's mouth instead
+(runs/2026-12-26-row-channel.rst):
+
+- The lane ended SIGNOFF FAIL on IR drop (VSS 0.635% against its 0.6% share,
+  at a clock buffer east of `u_row1`), DRC (five errors at the bank channel's
+  mouth) and two figures of record (since recorded). Routing (104 markers), LVS
+  (17 shorts at those markers), slack (setup -34.9 ps at SS, 7 endpoints) and
+  electrical (5 slew pins, worst 515.7 ps) stood open. The detailed route took
+  2 h 46 min on thirteen threads. Hold passed at +1.2 ps at FF.
+- The top's ECO stage now routes the whole top again on its guides when a pin
+  has no access point; a trial on the staged build's route repeated the route
+  stage's first iteration (runs/2026-12-26-top-eco-reroute.rst).
+
+The flow changes of the staged build are in its two records: the tree stage takes back
 a clone that the tree builder made of a zone root, the top's ECO stage moves
 clock gates whose enable misses setup to SLVT and retries after a pin without
 an access point, the top's detailed route stops at 30 iterations, and `make
@@ -61,10 +80,10 @@ figure of the table below comes from the new RTL unless its run says so.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -26.1 ps at sign-off, 26 endpoints, without the ECO stage (pending) | runs/2026-12-26-lane-build.rst |
-| Hold at every corner (lane) | at least 0 | -12.9 ps at FF in every mode at sign-off, 64 endpoints in func (pending) | runs/2026-12-26-lane-build.rst |
-| Lane sign-off | SIGNOFF PASS | FAIL: drc and lvs (the route's 34 markers at the mouth of the u_row0 and u_row1 channel), record (the random workload's new figure, since recorded); open: slack, electrical (15 slew pins), routing (pending) | runs/2026-12-26-lane-build.rst |
-| Lane IR drop | 0.6% (lane share) | 0.33% VDD, 0.36% VSS at sign-off; 0.45% scaled to 1.25 times the higher load | runs/2026-12-26-lane-build.rst, runs/2026-12-26-top-build.rst |
+| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -34.9 ps at sign-off, 7 endpoints (TNS -80.9 ps), without the ECO stage (pending) | runs/2026-12-26-signoff-run.rst |
+| Hold at every corner (lane) | at least 0 | +1.2 ps at FF in every mode at sign-off | runs/2026-12-26-signoff-run.rst |
+| Lane sign-off | SIGNOFF PASS | FAIL: ir (VSS 0.635%), drc (4 M4 spacing, 1 V4 spacing at the bank channel's mouth), record (cell area and wire length, since recorded); open: routing (104 markers), lvs (17 shorts), slack, electrical (5 slew pins, worst 515.7 ps) (pending) | runs/2026-12-26-signoff-run.rst |
+| Lane IR drop | 0.6% (lane share) | 0.509% VDD, 0.635% VSS at sign-off, both at a clock buffer at (135.2, 25.9) um east of u_row1 (pending); 0.45% scaled on the staged build | runs/2026-12-26-signoff-run.rst, runs/2026-12-26-top-build.rst |
 | Lane SLVT share | under 25% | 12.15% | runs/2026-12-26-top-build.rst |
 | Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func and bist +39.2 ps | runs/2026-12-24-lane-route.rst |
 | Lane cells (placed, no taps or fill) | about 24,000 | 17,699 | runs/2026-12-23-clean-place.rst |
@@ -88,7 +107,7 @@ figure of the table below comes from the new RTL unless its run says so.
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 38,836 on the RTL of 8da3dcb (37,714 before) | runs/2026-12-25-rebuild-trial.rst |
 | Die area | lane at most 12,300 um2, top at most 141,500 um2 | lane 173.664 x 70.200 um (12,191 um2), top 427.302 x 329.130 um (140,638 um2) | runs/2026-12-26-lane-build.rst, runs/2026-12-26-top-build.rst |
 
-Each row names the run that gave its figure. Rows that name runs/2026-12-26-lane-build.rst or runs/2026-12-26-top-build.rst come from the staged build of the frozen RTL (8da3dcb); rows that name runs/2026-12-25-top-final.rst or earlier come from the last full build, on the RTL of 74f1c05.
+Each row names the run that gave its figure. Rows that name runs/2026-12-26-signoff-run.rst come from the clean `make signoff` of 52f0bc8; rows that name runs/2026-12-26-lane-build.rst or runs/2026-12-26-top-build.rst come from the staged build of the frozen RTL (8da3dcb); rows that name runs/2026-12-25-top-final.rst or earlier come from the last full build, on the RTL of 74f1c05.
 
 ## Layout of the repository
 
