@@ -145,3 +145,21 @@ the 711 lie at x 24 to 30 um and y 42.5 to 52 um, the east half of the bank
 channel's mouth by ``u_bank1``'s top corner, with the bank buffers' clock root
 (``clknet_0_u_bank1.bypass_clk``) among their nets; 74 lie at ``u_row1``'s top
 east corner and 52 at the row channel's mouth.
+
+At the route stage's end, after 30 iterations in 2 h 46 min, 94 of the 104
+markers stood in that bank mouth (runs/2026-12-26-signoff-run.rst).
+
+Trial: bypass registers out of the channel mouths
+-------------------------------------------------
+
+A scratch copy of ``place.tcl`` (``/var/cache/lmouth``, four threads, from the
+run's ``2_pdn.odb``) moved every bypass register whose centre fell within 10 um
+above a channel, or 4 um beyond its walls, up to 10 um above the macros' top
+edge, before the clock gates moved to their registers' centre. It raised 138
+registers. The tree stage read setup +9.5 ps and hold +6.0 ps (+16.9 ps and
++6.0 ps without it), and the route stage's first global route ended without
+overflow (demand 329,742). Its first setup repair on the global route's
+parasitics then stopped on ``GRT-0183`` (heap underflow during 3D maze routing)
+at ``clknet_0_u_bank0.bypass_clk``, the root net of the bank buffers' gated
+clock, which carries the tree's non-default rule. The trial was not taken
+further, and the change is not in the flow.
