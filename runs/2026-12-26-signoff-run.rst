@@ -8,8 +8,8 @@ new folder under /var/cache), started at 05:16:56 UTC. An earlier start on
 (runs/2026-12-26-row-channel.rst).
 
 This record was written while the run's top stages were still running: it
-holds the lane in full, with its sign-off, and the top up to its route stage.
-The top's route, ECO, final stage and sign-off, and our own checks and
+holds the lane in full, with its sign-off, and the top through its route
+stage. The top's ECO, final stage and sign-off, and our own checks and
 simulations on the final databases, are not in it.
 
 Stage times
@@ -56,6 +56,9 @@ From the run's ``build/stage_times.log``:
    * - lane sign-off (two cores)
      - 08:24:25
      - 27 min 54 s
+   * - top route (thirteen threads)
+     - 08:29:00
+     - 1 h 7 min 13 s
 
 The lane's detailed route took 2 h 46 min of its 2 h 53 min, with 6 h 37 min
 of CPU time: on thirteen threads it kept 2.4 busy on average, since its late
@@ -160,5 +163,22 @@ while the lane routed. Its tree stage, on the lane's final views, read setup
 +10.1 ps at FF in every mode, with an estimated insertion of 621.0 ps and skew
 of 91.4 ps over all partitions (``reports/4_cts_tree.rpt``). The lanes'
 registers read 207.3 to 267.1 ps after the lane's clock pin. The route stage's
-first repairs ended at setup -20.0 ps on that same enable, with the global
-route clear of overflow.
+repairs ended at setup -20.0 ps at SS (TNS -30.1 ps, two endpoints on that same
+enable) and hold +12.2 ps at FF in every mode, with the global route clear of
+overflow (``reports/5_grt_timing.rpt``); the last build's gate read -61.6 ps.
+
+The route stage took 1 h 7 min (08:29:00 to 09:36:13 UTC), its detailed route
+33 min on thirteen threads (4 h 33 min of CPU). It ran its 30 iterations:
+
+.. code-block:: text
+
+   iteration  0      1     2     3   4   5  6  7  8  9  10 ... 29
+   markers    34,212 8,760 7,249 505 108 95 85 81 78 45 17 ... 8
+
+All eight markers lie at the lanes' edges, against 26 in the last build: seven
+shorts with a lane's obstruction (a via stack from M2 to M6 on net ``_11116_``
+at ``u_lane1``'s edge at x 24.0 um, and M6 at x 197.6 um on ``u_lane1`` and
+``u_lane3``) and one M6 spacing at ``u_lane5``. The ECO stage's extraction of
+the routed top read setup -12.8 ps at SS (TNS -41.8 ps) and hold -2.8 ps at
+FF in every mode (``eco/before.rpt``), against -54.4 ps and -1.9 ps on the
+last build's route.

@@ -49,8 +49,11 @@ command, in a staged build and not yet in one clean `make signoff`
 
 A first `make signoff` from a clean checkout, of commit 52f0bc8, started at
 05:17 UTC on 2026-12-26 (runs/2026-12-26-signoff-run.rst). Its record holds the
-lane in full and the top up to its route stage; the rest of that run was still
-going when it was written. Before it, the row buffers' channel was widened to
+lane in full and the top through its route stage; the rest of that run was
+still going when it was written. The top's route stage left 8 router markers,
+all at the lanes' edges (26 in the staged build), and its extraction read setup
+-12.8 ps at SS and hold -2.8 ps at FF before the ECO stage (-54.4 ps and -1.9 ps
+in the staged build). Before it, the row buffers' channel was widened to
 16.2 um and their bypass registers kept inside it, which took the lane's
 markers out of that channel's mouth and its hold from -12.9 ps to +1.2 ps, but
 left 104 markers at the bank channel's mouth instead
@@ -94,7 +97,7 @@ figure of the table below comes from the new RTL unless its run says so.
 | Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 on the RTL of 8da3dcb; lane draw 28 of 30, 19 of 20 before the end field (runs/2026-12-25-bench-workloads.rst) | runs/2026-12-25-rebuild-trial.rst |
 | Coverage | 90% lines and branches | 99.5%, 97.6% on the RTL of 8da3dcb | runs/2026-12-25-rebuild-trial.rst |
 | Scan chains (lane) | within 3% | 4 chains of 806 flops; shift, capture and unload pass on the final netlist | runs/2026-12-26-top-build.rst |
-| Top route | no overflow, no router marker | global route: 0 on each of three full routes; detailed route: 26 markers, all at the lanes' edge pins, which the sign-off routing check reads as its 26 violations and one LVS short (pending) | runs/2026-12-26-top-build.rst |
+| Top route | no overflow, no router marker | route stage of the clean run: global route clear of overflow, detailed route 8 markers after 30 iterations, all at the lanes' edges (pending); the staged build's 26 markers read as 26 routing violations and one LVS short at its sign-off | runs/2026-12-26-signoff-run.rst, runs/2026-12-26-top-build.rst |
 | Clock skew and insertion over all partitions (flat, extracted) | skew under 100 ps, insertion under 600 ps | insertion 596.6 ps (pass); skew 319.9 ps from the one register that the tree builder left on a clone of its zone root, which the tree stage now takes back (pending, not rebuilt) | runs/2026-12-26-top-build.rst |
 | Top setup and hold after routing | at least 0 | sign-off without the ECO stage: setup -54.4 ps at SS (64 endpoints), hold -0.9 ps at FF (one endpoint); flat: -54.4 ps and -12.9 ps (inside the lanes); the ECO stage's repairs reached +4.3 ps and +4.8 ps on their estimates but its detailed route did not finish (pending) | runs/2026-12-26-top-build.rst |
 | SLVT share (top) | under 25% | 10.37% | runs/2026-12-26-top-build.rst |
