@@ -9,8 +9,8 @@ new folder under /var/cache), started at 05:16:56 UTC. An earlier start on
 
 This record was written while the run's top stages were still running: it
 holds the lane in full, with its sign-off, and the top through its route
-stage. The top's ECO, final stage and sign-off, and our own checks and
-simulations on the final databases, are not in it.
+stage and its ECO stage. The top's final stage and sign-off, and our own
+checks and simulations on the final databases, are not in it.
 
 Stage times
 -----------
@@ -59,6 +59,9 @@ From the run's ``build/stage_times.log``:
    * - top route (thirteen threads)
      - 08:29:00
      - 1 h 7 min 13 s
+   * - top ECO (thirteen threads)
+     - 09:36:13
+     - 25 min 33 s
 
 The lane's detailed route took 2 h 46 min of its 2 h 53 min, with 6 h 37 min
 of CPU time: on thirteen threads it kept 2.4 busy on average, since its late
@@ -182,3 +185,11 @@ at ``u_lane1``'s edge at x 24.0 um, and M6 at x 197.6 um on ``u_lane1`` and
 the routed top read setup -12.8 ps at SS (TNS -41.8 ps) and hold -2.8 ps at
 FF in every mode (``eco/before.rpt``), against -54.4 ps and -1.9 ps on the
 last build's route.
+
+The ECO stage repaired on those extracted parasitics to setup +12.3 ps at SS and
+hold +5.3 ps at FF on its estimates, with 14 new cells, one resized and nine of
+another threshold voltage only; 32 nets changed and 16 of them lost their
+wires. Its detailed route of the changed nets ran in the new session without a
+pin lacking an access point, so no full route was needed, and ended with nine
+markers: the route stage's eight and one short of its own on M6
+(``net21370``). No net was left without wires (``reports/5_eco.rpt``).

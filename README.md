@@ -53,7 +53,8 @@ lane in full and the top through its route stage; the rest of that run was
 still going when it was written. The top's route stage left 8 router markers,
 all at the lanes' edges (26 in the staged build), and its extraction read setup
 -12.8 ps at SS and hold -2.8 ps at FF before the ECO stage (-54.4 ps and -1.9 ps
-in the staged build). Before it, the row buffers' channel was widened to
+in the staged build). Its ECO stage repaired to +12.3 ps and +5.3 ps on
+estimates and routed the changed nets in 25 min, with one marker of its own. Before it, the row buffers' channel was widened to
 16.2 um and their bypass registers kept inside it, which took the lane's
 markers out of that channel's mouth and its hold from -12.9 ps to +1.2 ps, but
 left 104 markers at the bank channel's mouth instead
