@@ -49,7 +49,7 @@ command, in a staged build and not yet in one clean `make signoff`
 
 A first `make signoff` from a clean checkout, of commit 52f0bc8, started at
 05:17 UTC on 2026-12-26 (runs/2026-12-26-signoff-run.rst). Its record holds the
-lane in full and the top through its route stage; the rest of that run was
+lane in full and the top through its ECO stage; the rest of that run was
 still going when it was written. The top's route stage left 8 router markers,
 all at the lanes' edges (26 in the staged build), and its extraction read setup
 -12.8 ps at SS and hold -2.8 ps at FF before the ECO stage (-54.4 ps and -1.9 ps
