@@ -9,8 +9,9 @@ new folder under /var/cache), started at 05:16:56 UTC. An earlier start on
 
 This record was written while the run's top stages were still running: it
 holds the lane in full, with its sign-off, and the top through its route
-stage and its ECO stage. The top's final stage and sign-off, and our own
-checks and simulations on the final databases, are not in it.
+stage, its ECO stage and its final stage's wall time. The top's sign-off, and
+our own checks and simulations on the final databases, which started at 10:10
+UTC, are not in it.
 
 Stage times
 -----------
@@ -62,6 +63,9 @@ From the run's ``build/stage_times.log``:
    * - top ECO (thirteen threads)
      - 09:36:13
      - 25 min 33 s
+   * - top final stage, GDS merge
+     - 10:01:46
+     - 8 min 48 s
 
 The lane's detailed route took 2 h 46 min of its 2 h 53 min, with 6 h 37 min
 of CPU time: on thirteen threads it kept 2.4 busy on average, since its late
