@@ -197,3 +197,7 @@ wires. Its detailed route of the changed nets ran in the new session without a
 pin lacking an access point, so no full route was needed, and ended with nine
 markers: the route stage's eight and one short of its own on M6
 (``net21370``). No net was left without wires (``reports/5_eco.rpt``).
+
+``runs/img/lane_final.png`` is this run's lane GDS at 900 pixels, drawn by
+``flow/common/gds_image.py`` (the ``lane-image`` target's command); the top's
+picture is still the staged build's.
