@@ -55,7 +55,10 @@ signoff-lane-run: lane-views lane-final
 		echo $$? >$(SIGNOFF_STATUS)/lane
 	$(call stage_end,signoff.rdec_lane)
 
-signoff-top-run: top-final lane-views lane-final
+# The top's power and IR drop count each lane with the power of the lane's own sign-off run, which they read from
+# build/signoff/rdec_lane, and a run empties its folder when it starts. So the top's run waits for the lane's: a
+# resumed make signoff that started both at once counted the lanes at 0 mW.
+signoff-top-run: top-final lane-views lane-final signoff-lane-run
 	$(call stage_begin,signoff.rdec_top)
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(PYTHON) flow/top/bump_sources.py build/rdec_top/bumps.csv --check signoff/rdec_top.toml \
