@@ -11,19 +11,20 @@ in *Record decoder engine: plan*.
 
 ``make handoff`` writes the views under ``build/handoff`` from the final
 databases of both levels (the README lists them). The engine is not signed
-off. Every figure below names the run that made it (the records in ``runs/``),
-and each build changes them: after a new ``make handoff`` the figures are
-taken again from that build's records. Figures that rest on the SRAMs'
+off. Every figure below names the run that made it (the records in ``runs/``):
+release 1.0, the clean ``make signoff`` of run 2026-12-26-signoff-run and its
+hand-off, run 2026-12-26-handoff. Each build changes them: after a new ``make
+handoff`` the figures are taken again from that build's records. Figures that rest on the SRAMs'
 typical-only timing views are estimates.
 
 Outline and pins
 ----------------
 
-The engine is 428.166 x 327.51 um. Its abstract (``rdec_top.lef``) obstructs
+The engine is 427.302 x 329.130 um. Its abstract (``rdec_top.lef``) obstructs
 every layer from M1 to M9 over the whole outline, so the chip routes nothing
 across it. Signals inside use M2 to M7, and M8 and M9 carry the engine's own
-power mesh. The north edge has no pins (run 2026-12-25-handoff, abstract of the
-final top of run 2026-12-25-top-final).
+power mesh. The north edge has no pins (run 2026-12-26-handoff, abstract of the
+final top of run 2026-12-26-signoff-run).
 
 .. list-table::
    :header-rows: 1
@@ -37,34 +38,35 @@ final top of run 2026-12-25-top-final).
        ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
        (295 pins)
      - M4
-     - y 113.1 to 226.0
+     - y 120.9 to 219.7
    * - East
      - For slots 0 to 3, each slot's ``m_axis_tdata`` bits and then its
        ``m_axis_tkeep`` bits; then ``m_axis_tvalid``, ``m_axis_tready``,
        ``m_axis_tlast``, ``m_axis_tuser[55:0]``; then slots 4 to 7 (635 pins)
      - M4
-     - y 11.6 to 315.9 (controls at 149.8 to 177.7)
+     - y 12.4 to 316.7 (controls at 150.6 to 178.5)
    * - South
      - ``clk``, ``rst_n``
      - M5
-     - x 1.0 and 2.9
+     - x 0.97 and 2.94
    * - South
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - M5
-     - x 6.0 to 9.8
+     - x 5.96 to 9.80
    * - South
      - ``scan_en``, then ``scan_in`` and ``scan_out`` of the top's own chains
-       (bits 50:32), in pairs
+       (bits 49:32), in pairs
      - M5
-     - x 27.9 to 398.5, spread under the lanes
+     - x 27.9, then 37.5 to 397.5, spread under the lanes
    * - South
      - ``scan_in`` and ``scan_out`` of the lanes' chains (bits 31:0), in pairs
      - M5
-     - x 201.0 to 207.1, at the spine's south end
+     - x 200.6 to 206.7, at the spine's south end
    * - Top face
      - ``VDD``, ``VSS``
      - M9
-     - straps 1.6 um wide, one of each rail every 50 um
+     - a bundle of five 1.8 um straps under each bump column, one column of
+       each rail every 50 um
 
 The west edge faces the host DMA and the east edge the row engine, as the
 stream budgets below assume. Two engines therefore stack north and south, both
@@ -78,7 +80,8 @@ Supplies and power
 
 The engine has one supply pair, ``VDD`` and ``VSS``, at 0.63 V (SS, 100 C),
 0.70 V (TT) or 0.77 V (FF). Bumps on M9 sit where the rail's M8 and M9 straps
-cross, and ``rdec_top_bumps.csv`` lists them in engine coordinates.
+cross, and ``rdec_top_bumps.csv`` lists each bump's feed points, the crossings
+of its rail's M8 and M9 straps under a 16 um pad, in engine coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +92,11 @@ cross, and ``rdec_top_bumps.csv`` lists them in engine coordinates.
      - Array
    * - ``VDD``
      - 63
-     - 14.083, 13.755
+     - about 14, 15
      - 9 columns by 7 rows, 50 um pitch both ways
    * - ``VSS``
      - 48
-     - 39.083, 38.755
+     - about 39, 40
      - 8 columns by 6 rows, offset by half a pitch
 
 The specification allows 3% of static drop on each rail at 1.25 times the
@@ -101,7 +104,7 @@ higher of two loads, full-rate decode on all lanes or BIST on all 48 macros at
 once (*Record decoder engine: plan*, Power grid and IR drop). At the measured
 load that is 2.4%, shared as 0.6% in the lane and 1.8% in the top, since the
 drops of the two levels add. The figures are from the sign-off reports of run
-2026-12-25-top-final, gathered in run 2026-12-25-handoff.
+2026-12-26-signoff-run and its scaled IR check (``flow/check/ir_scaled.py``).
 
 .. list-table::
    :header-rows: 1
@@ -110,14 +113,14 @@ drops of the two levels add. The figures are from the sign-off reports of run
      - Engine power
      - How it is found
    * - Full-rate decode
-     - 248.3 mW (8 lanes of 26.1 mW, 17.0 mW of it in each lane's macros)
+     - 246.5 mW (8 lanes of 26.1 mW, 17.0 mW of it in each lane's macros)
      - sign-off power on the workload run's activity
    * - BIST on all 48 macros
-     - 248.3 mW (136 mW of macros, 112.3 mW of logic)
+     - 246.4 mW
      - 40 macros of 256x64 at 3 mW and 8 of 256x32 at 2 mW, with the decode
        run's logic power as the bound for the logic
    * - Design load
-     - 310.4 mW
+     - 308.1 mW
      - 1.25 times the higher load
 
 .. list-table::
@@ -130,14 +133,14 @@ drops of the two levels add. The figures are from the sign-off reports of run
      - Limit there
    * - Lane
      - 0.6%
-     - 0.515%
-     - 0.643%
-     - 0.75%
+     - 0.509% on ``VDD``, 0.635% on ``VSS``
+     - 0.794%
+     - 0.75% (open)
    * - Top
      - 1.8%
-     - 5.59% on ``VDD``, 6.64% on ``VSS``
-     - 8.30%
-     - 2.25% (open)
+     - 1.02% on ``VDD``, 1.08% on ``VSS``
+     - 1.355%
+     - 2.25%
 
 The engine's drop counts from its own bumps, so the drop in the package and
 the bump connections comes on top of it.
@@ -146,46 +149,53 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner, the pin nearest the ASIC's PLL, and
-has 2.40 fF at SS (the top's timing model, run 2026-12-25-handoff). A trunk runs along the south ring
-to the spine and an H-tree serves the lanes (*Record decoder engine: plan*,
-Clock tree). ``tck`` is asynchronous to ``clk`` and needs no balancing.
+has 2.40 fF at SS (the top's timing model, run 2026-12-26-handoff). A trunk
+runs along the south ring to the spine and an H-tree serves the lanes (*Record
+decoder engine: plan*, Clock tree). ``tck`` is asynchronous to ``clk`` and
+needs no balancing.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean arrival at the registers
-     - Earliest to latest sink, flat
+     - Mean arrival at the top's registers
+     - Earliest to latest sink, flat: top
+     - Earliest to latest sink, flat: lanes and SRAMs
      - ``tck`` sinks, flat
    * - SS
-     - 560.7 ps
-     - 518.3 to 614.6 ps
-     - 304.9 to 362.2 ps
+     - 524.1 ps
+     - 462.7 to 613.9 ps
+     - 489.3 to 572.4 ps
+     - 289.4 to 355.4 ps
    * - TT
-     - 452.5 ps
+     - 424.7 ps
+     - not measured
      - not measured
      - not measured
    * - FF
-     - 397.0 ps
-     - 345.6 to 427.5 ps
-     - 215.8 to 245.4 ps
+     - 374.5 ps
+     - 323.2 to 443.3 ps
+     - 327.5 to 400.0 ps
+     - 207.6 to 248.9 ps
 
 The mean arrivals are the sign-off command's, and the ranges come from flat
 timing with every lane's netlist and parasitics, both of run
-2026-12-25-top-final. The sign-off command reads 74.5 ps of skew and 46.0 ps of
-port skew; flat, the skew between related sinks is 235.6 ps at SS. To balance
-the two engines, the chip's tree delivers ``clk`` to both pins with equal delay
+2026-12-26-signoff-run. The sign-off command reads 123.0 ps of skew and 74.2
+ps of port skew among the top's own registers; flat, the skew between related
+sinks is 117.5 ps at SS and 92.1 ps at FF, both inside the merge strip, and the
+latest sink stands at 613.9 ps, over the specification's 600 ps. To balance the
+two engines, the chip's tree delivers ``clk`` to both pins with equal delay
 from the PLL, and any chip register that exchanges data with an engine is timed
-against that engine's mean arrival. The SS clock tree values in the top's
-timing model are not consistent (the rise minimum lies above the rise maximum,
-run 2026-12-25-handoff), so balancing uses the table above.
+against that engine's mean arrival. The top's timing model gives
+``min_clock_tree_path`` and ``max_clock_tree_path`` of 454.9 and 604.5 ps
+(rise) at SS (run 2026-12-26-handoff).
 
 Port timing budgets
 -------------------
 
 Each budget is the delay outside the engine, counted from the clock's mean
 arrival at the engine's registers. The hand-off SDC files name the register
-that stands for it (``u_merge.g_lane[1].g_column[3].g_entry[0].entry_q[63]``)
+that stands for it (``u_merge.g_lane[3].g_column[4].g_entry[0].entry_q[22]``)
 as ``-reference_pin``. Inputs are driven by a ``BUFx4`` and outputs see 5 fF.
 Uncertainty is 30 ps for setup and 10 ps for hold, with 5% OCV.
 
@@ -321,13 +331,13 @@ then returns its bypass register, and a BIST run reports a failure at address
      - Flops a chain
    * - Lane ``k``, its chains 0 to 3 (32 chains)
      - ``4k+3`` to ``4k``
-     - 796 or 797
-   * - The top's own (19 chains)
-     - 50 to 32
-     - 775
+     - 806
+   * - The top's own (18 chains)
+     - 49 to 32
+     - 827 or 828
 
-The 51 chains hold 40,205 flops and their lengths lie within 2.84% of each
-other (run 2026-12-25-top-final). The scan flops (``SDFHx1``) have only an
+The 50 chains hold 40,685 flops and their lengths lie within 2.73% of each
+other (run 2026-12-26-signoff-run). The scan flops (``SDFHx1``) have only an
 inverted output, so the data inverts at every stage. A lockup latch
 (``DLLx1``, transparent while ``clk`` is low) sits where a chain leaves a lane
 and where it steps between clock branches, 34 in all (``scan_lockup_*``). The
@@ -336,8 +346,7 @@ output budget allows for. The TAP, the mode and reset synchronizers, the
 static mode registers at each lane's boundary and the nine ``tck`` registers
 that record which lanes a BIST run started are off the chains. Clock gates
 take ``scan_en`` on their test enable. Shift, capture and unload of every chain
-passed on the final netlists (run 2026-12-25-top-final, in a run by hand with
-a longer time limit).
+passed on the final netlists (run 2026-12-26-signoff-run).
 
 Memory BIST
 -----------
@@ -376,7 +385,7 @@ The first failing read is reported, and where macros fail in the same cycle the
 lowest number wins. The field keeps its value until the next start, ``rst_n``
 or ``trst_n``. On the final netlists a stuck bit in lane 5, macro 3, address
 167 was reported as such, and the other lanes passed (run
-2026-12-25-top-final).
+2026-12-26-signoff-run).
 
 Open items
 ----------
@@ -388,38 +397,35 @@ Open items
      - Figure
      - Run
    * - Sign-off of both levels
-     - SIGNOFF OPEN at both levels
-     - 2026-12-25-top-final
-   * - Top timing
-     - setup -75.3 ps at SS (106 endpoints in the merge), hold -4.9 ps at FF;
-       flat hold -17.1 ps
-     - 2026-12-25-top-final
+     - lane SIGNOFF OPEN; top SIGNOFF FAIL on its record of figures (since
+       recorded), open on routing and levels
+     - 2026-12-26-signoff-run
    * - Lane timing and layout
-     - setup -22.2 ps, hold -3.0 ps, 54 slew pins, 5 router markers
-     - 2026-12-25-top-final
-   * - Top static drop
-     - 8.30% at 1.25 times the load, against 2.25%
-     - 2026-12-25-top-final
-   * - Clock tree across the partitions
-     - insertion 614.6 ps against 600, flat skew 235.6 ps against 100
-     - 2026-12-25-top-final
+     - setup -34.9 ps at SS (7 endpoints, SRAM write data), 5 pins over the
+       slew limit (worst 515.7 ps), 104 router markers, 17 LVS shorts and 5
+       DRC errors at the bank channel's mouth
+     - 2026-12-26-signoff-run
+   * - Lane static drop
+     - 0.635% on ``VSS`` against 0.6%, 0.794% at 1.25 times the load
+     - 2026-12-26-signoff-run
    * - Top routing
-     - 910 markers in the sign-off check, 904 inside the lane edge bands
-     - 2026-12-25-top-final
+     - 9 router markers where the top's wires meet the lanes' edges
+     - 2026-12-26-signoff-run
+   * - Clock tree across the partitions
+     - insertion 613.9 ps against 600, flat skew 117.5 ps against 100, both in
+       the merge strip
+     - 2026-12-26-signoff-run
    * - Lane timing model
-     - optimistic by up to 153.7 ps of setup at SS where the top drives a lane
-       pin with a slow slew (878 ps at lane 7's ``in_data[137]``), and by up to
-       24.3 ps of hold on outputs; its pins carry no slew limit
-     - 2026-12-25-handoff
+     - optimistic by up to 70.6 ps of setup at SS on the link inputs
+       (``in_end_data[0]`` of lane 7) and by up to 36.8 ps of hold on its
+       outputs; its pins carry no slew limit
+     - 2026-12-26-handoff
    * - SRAMs
      - typical-only timing, so every figure that rests on them is an
        estimate; the kit has no layout for them, so they are empty cells in
        both GDS files
-     - 2026-12-25-handoff
+     - 2026-12-26-handoff
    * - Timing models
-     - ``VDD`` and ``VSS`` are plain input pins without timing; the top's SS
-       clock tree values are not consistent
-     - 2026-12-25-handoff
-   * - Throughput
-     - 31.47 bytes a cycle against 32.0 in the workload run
-     - 2026-12-23-throughput
+     - ``VDD`` and ``VSS`` are plain input pins without timing in both levels'
+       models (``rdec_top_ss.lib``, ``rdec_lane_ss.lib``)
+     - 2026-12-26-handoff

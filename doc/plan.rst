@@ -694,9 +694,16 @@ from synthesis with ``TOP_EARLY_VIEWS=build/rdec_lane/views``.
      - under a minute
 
 The wall times are the stage times measured on this machine in earlier builds,
-at those builds' thread counts. No ``make signoff`` has yet run on this
-schedule; dry runs on stand-in tools checked its order and thread counts
-(runs/2026-12-25-early-views.rst). The top's detailed route is counted at one
+at those builds' thread counts. The first ``make signoff`` on this schedule
+(runs/2026-12-26-signoff-run.rst) took 4 h 53 min from an empty ``build/`` to
+the top's GDS: the lane's route 2 h 53 min, the top's tree 7 min, route 1 h 7
+min, ECO 26 min and final stage 9 min. Its sign-off parts, run again side by
+side after the session that started them ended, took 55 min. In that second
+run the top's sign-off started with the lane's and read the lanes' power as
+0 mW, since the top's power counts each lane with the power that the lane's
+own run reports and a run empties its folder first. The top's sign-off
+therefore waits for the lane's; in a run from an empty ``build/`` the lane's
+sign-off ends long before the top's final stage, so the wait costs nothing. The top's detailed route is counted at one
 hour (30 iterations), and the sign-off step lasts as long as the top's scan
 simulation, which took 2,732 s (runs/2026-12-25-top-final.rst). At these times
 the run takes about 6 h 20 min, against about 8 h 20 min for the same stages

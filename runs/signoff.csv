@@ -24,12 +24,12 @@ rdec_top,core_area_um2,139821
 rdec_top,die_area_um2,140229
 rdec_top,excepted_endpoints,950
 rdec_top,exceptions,11
-rdec_top,hold_slack_ns,-0.000873
+rdec_top,hold_slack_ns,0.004519
 rdec_top,max_delays_ns,1
 rdec_top,multicycles,19
 rdec_top,period_ns,1
-rdec_top,power_mw,248.349
-rdec_top,setup_slack_ns,-0.054421
+rdec_top,power_mw,246.514
+rdec_top,setup_slack_ns,0.004775
 rdec_top,synth_cells,38828
 rdec_top,timed_endpoints,113182
 rdec_top,wire_length_um,1.03763e+06

@@ -350,3 +350,66 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (three full routes)
      - 26 router markers at the lanes' edge pins, 1 LVS short, DRC clean (sampled)
      - 140,638 die, 10,030 cells (76.9%)
+   * - 2026-12-26-row-channel
+     - lane
+     - scratch placement and global route with the row channel at 16.2 um and the row buffers' registers kept in it
+     - +16.9 (tree estimate)
+     - 0
+     - -39.3 (shift, first global route)
+     - 0
+     - n/a
+     - die 12,191
+   * - 2026-12-26-top-eco-reroute
+     - top
+     - ECO stage on the staged build's route, stopped in the full reroute's first iteration
+     - +4.0 (estimate)
+     - n/a
+     - +4.8 (estimate)
+     - 0
+     - 35,462 markers after the first iteration (stopped)
+     - n/a
+   * - 2026-12-26-signoff-run
+     - lane
+     - clean ``make signoff`` of 52f0bc8: GDS and full sign-off (SIGNOFF OPEN)
+     - -34.9 (sign-off, 7 endpoints)
+     - -80.9 (sign-off)
+     - +1.2 (FF, sign-off)
+     - 0
+     - 104 router markers (98 in the sign-off's count), 17 LVS shorts, 5 DRC errors, all but a few at the bank channel's mouth
+     - 2,869.5 cells (57.1%), die 12,191
+   * - 2026-12-26-signoff-run
+     - top
+     - clean ``make signoff`` of 52f0bc8: GDS, ECO stage and full sign-off (SIGNOFF FAIL on its record of figures; routing and levels open)
+     - +4.8 (sign-off); flat -30.1 inside the lanes
+     - 0 (sign-off); flat -464.3
+     - +4.5 (FF, sign-off); flat +2.5
+     - 0
+     - 9 router markers at the lanes' edges, LVS clean, DRC clean (sampled)
+     - 10,107 cells, die 140,638
+   * - 2026-12-26-handoff
+     - both
+     - ``make handoff`` on the clean run's build; lane model against flat timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 2026-12-26-lane-mouth (trial A)
+     - lane
+     - scratch route with the bypass registers under a density cap and out of the channels' mouths
+     - -14.1 (estimate at the route stage's end)
+     - -14.1 (estimate)
+     - +5.1 (estimate)
+     - 0
+     - 3 router markers at u_row1's corner after 30 iterations
+     - die 12,191
+   * - 2026-12-26-lane-mouth (trial B)
+     - lane
+     - scratch route as trial A with an M5 pair where the rows start east of u_row1, final stage and lane sign-off (SIGNOFF FAIL on stale rows; slack and electrical open)
+     - -2.2 (sign-off, one endpoint)
+     - -2.2 (sign-off)
+     - -2.2 (FF, sign-off, two endpoints)
+     - 0
+     - 0 router markers, LVS and DRC clean (sampled), IR 0.54% VDD, 0.48% VSS
+     - die 12,191

@@ -13,105 +13,106 @@ engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 
 ![Routed top, M1 to M7 of its GDS](runs/img/top_final.png)
 
-The design is not signed off. The RTL is frozen at commit 8da3dcb (`git log
-8da3dcb..HEAD -- rtl/` is empty). Its last change, in one batch, put the block
-end word on its own field of the broadcast link, so the workload run, whose
-block frames all end on a beat boundary, reaches the specification's 32.0 bytes
-a cycle and the random-size workload 31.77, the ceiling of its partial last
-beats (runs/2026-12-25-end-field.rst, runs/2026-12-25-bench-workloads.rst). It
-also moved the merge's control into each lane's store, gave the top 18 scan
-chains and fixed an empty `tlast` beat that the design review found
-(doc/design_review.rst, U1 to U3).
+## Release 1.0
 
-Both levels of this RTL have been built to GDS and through the sign-off
-command, in a staged build and not yet in one clean `make signoff`
-(runs/2026-12-26-lane-build.rst, runs/2026-12-26-top-build.rst):
+This is release 1.0 of the engine: the design as built and checked by one
+`make signoff` from a clean checkout of commit 52f0bc8, with an empty
+`build/` (runs/2026-12-26-signoff-run.rst). Every figure in the table below
+comes from that run unless its row names another record. The RTL is frozen at
+commit 8da3dcb (`git log 8da3dcb..HEAD -- rtl/` is empty). The flow, the
+constraints and the sign-off configurations of the release commit are those of
+52f0bc8, except that `make signoff` now starts the top's sign-off only once
+the lane's has ended (below). `make handoff` on the same build wrote every
+view for chip integration (runs/2026-12-26-handoff.rst), and
+*Record decoder engine: integration* gives their figures.
 
-- The lane ended SIGNOFF FAIL. Its detailed route left 34 markers, all at the
-  mouth of the channel between `u_row0` and `u_row1`, which also give the nine
-  LVS shorts and two DRC bends. Setup is -26.1 ps at SS, hold -12.9 ps at FF and
-  15 pins are over the slew limit, since the ECO stage that repairs on extracted
-  parasitics is not in the chain yet. Structure, equivalence, crossings, grid,
-  IR drop, power, bench, gate simulation and mutants passed.
-- The top was built on the lane's tree-stage views and signed off without its ECO
-  stage. It ended SIGNOFF FAIL
-  on one LVS short and two items since put right (the record of figures, and a
-  stale pending row for IR drop, which now passes at 1.02% and 1.09%), with
-  routing, slack, electrical and levels open. Its detailed route left 26
-  markers, all where the router reached the lanes' M4 edge pins with a via.
-  Setup is -54.4 ps at SS and hold -0.9 ps at FF, and 20 pins are up to 16 ps
-  over the slew limit. The ECO stage's repairs met timing on their estimates
-  with the lane's final views, but its detailed route stopped on pins without
-  an access point. DRC, structure, equivalence, crossings, the scaled IR drop
-  (1.364%) and the flat insertion (596.6 ps) passed. The flat skew (319.9 ps)
-  comes from one register left on a clone of its zone root, which the tree
-  stage now takes back.
+**The engine is not signed off.** Neither level reaches SIGNOFF PASS, and two
+of our own checks fail:
 
-A first `make signoff` from a clean checkout, of commit 52f0bc8, started at
-05:17 UTC on 2026-12-26 (runs/2026-12-26-signoff-run.rst). Its record holds the
-lane in full and the top through its ECO stage; the rest of that run was
-still going when it was written. The top's route stage left 8 router markers,
-all at the lanes' edges (26 in the staged build), and its extraction read setup
--12.8 ps at SS and hold -2.8 ps at FF before the ECO stage (-54.4 ps and -1.9 ps
-in the staged build). Its ECO stage repaired to +12.3 ps and +5.3 ps on
-estimates and routed the changed nets in 25 min, with one marker of its own. Before it, the row buffers' channel was widened to
-16.2 um and their bypass registers kept inside it, which took the lane's
-markers out of that channel's mouth and its hold from -12.9 ps to +1.2 ps, but
-left 104 markers at the bank channel's mouth instead
-(runs/2026-12-26-row-channel.rst):
+- `rdec_lane`: SIGNOFF OPEN, 22 items passed. Open on routing (104 router
+  markers after 30 iterations, 94 of them at the mouth of the channel between
+  `u_bank0` and `u_bank1`), LVS (17 shorts at those markers), DRC (4 M4 and 1
+  V4 spacing errors there), IR drop (VSS 0.635% against the lane's 0.6% share,
+  VDD 0.509%), slack (setup -34.9 ps at SS in func and bist, 7 endpoints, TNS
+  -80.9 ps) and electrical (5 pins over the 320 ps slew limit, worst 515.7
+  ps). Hold passes at +1.2 ps at FF. The lane's ECO stage, which repairs on
+  extracted parasitics, is not in the chain.
+- `rdec_top`: SIGNOFF FAIL, 26 items passed, failed on its record alone: the setup
+  slack of record was the staged build's -54.4 ps, and this run's was
+  recorded after it. Its setup (+4.8 ps at SS) and hold (+4.5 ps at
+  FF), slew, LVS, DRC and IR drop (1.02% on VDD, 1.08% on VSS against 1.8%)
+  pass. Routing stays open on 9 router markers, all where the top's wires meet
+  a lane's edge, and levels stays open since the lane is not signed off.
+- Our own checks: flat timing over both levels fails on setup at SS (-30.1 ps
+  at `u_program.u_macro/wd_in[0]` of each lane, the lane's own miss), on clock
+  skew (117.5 ps against 100, inside the merge strip) and on insertion (613.9
+  ps against 600, at a merge register); hold passes in every mode. The scan
+  simulations of both final netlists (4 chains and 3,224 flops in the lane; 50
+  chains and 40,685 flops in the top, shift, capture and unload), the BIST run
+  with a stuck bit (lane 5 reports macro 3, address 167), the four-state reset
+  run, chain lengths (806 to 828 flops, 2.73%), SLVT shares (12.04% and
+  10.38%), the floorplan checks and the top's scaled IR drop (1.355% against
+  2.25%) pass. The lane's scaled IR drop fails: 0.794% against 0.75%, from its
+  0.635% on VSS.
 
-- The lane ended SIGNOFF FAIL on IR drop (VSS 0.635% against its 0.6% share,
-  at a clock buffer east of `u_row1`), DRC (five errors at the bank channel's
-  mouth) and two figures of record (since recorded). Routing (104 markers), LVS
-  (17 shorts at those markers), slack (setup -34.9 ps at SS, 7 endpoints) and
-  electrical (5 slew pins, worst 515.7 ps) stood open. The detailed route took
-  2 h 46 min on thirteen threads. Hold passed at +1.2 ps at FF.
-- The top's ECO stage now routes the whole top again on its guides when a pin
-  has no access point; a trial on the staged build's route repeated the route
-  stage's first iteration (runs/2026-12-26-top-eco-reroute.rst).
+Every miss stands in `signoff/pending` with its figure and cause. The release
+record fails these bars of the specification: both levels signed off in one
+full run, the clock tree's skew and insertion across the partitions, setup at
+SS and the slew limit inside the lane, no router marker at either level, no DRC
+or LVS error in the lane, and the lane's share of the IR drop.
 
-The flow changes of the staged build are in its two records: the tree stage takes back
-a clone that the tree builder made of a zone root, the top's ECO stage moves
-clock gates whose enable misses setup to SLVT and retries after a pin without
-an access point, the top's detailed route stops at 30 iterations, and `make
-signoff` runs its parts side by side with each stage's wall time in
-`build/stage_times.log`. The lane's ECO stage now converges on the previous
-RTL's lane to 14 markers, but in two hours on four threads
-(runs/2026-12-26-lane-eco.rst). Every miss stands in `signoff/pending`. No
-figure of the table below comes from the new RTL unless its run says so.
+The run's stages, from an empty `build/` to the top's GDS, took 4 h 53 min
+(05:16:56 to 10:10:34 UTC on 2026-12-26), the lane's detailed route 2 h 46 min
+of it. The session that ran it ended during the sign-off parts, and `make
+signoff` was started again in the same clone, at 9df29c3, whose changes since
+52f0bc8 were records only: make found every stage's inputs unchanged and ran
+only the sign-off parts, 54 min 47 s side by side. In that resumed run the
+lane's and the top's sign-offs started together, and since a run empties its
+folder first, the top's power and IR drop read the lanes at 0 mW, which our
+scaled IR check caught. The top's sign-off was therefore run once more on the
+same build after the lane's, in 1 h 30 min 39 s on four cores, and its figures are
+the ones quoted; `make signoff` now orders the two.
+
+Scratch builds after the run point at the lane's next changes, which the
+release does not contain: with the bypass registers kept under a density cap
+and out of the channels' mouths, the lane's detailed route ended with 3
+markers, and with an M5 pair added where the rows start east of `u_row1` as
+well, with none (runs/2026-12-26-lane-mouth.rst).
 
 ## Targets against results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -34.9 ps at sign-off, 7 endpoints (TNS -80.9 ps), without the ECO stage (pending) | runs/2026-12-26-signoff-run.rst |
+| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | func and bist -34.9 ps at sign-off, 7 endpoints (TNS -80.9 ps), all but one on SRAM write data, without the ECO stage (pending) | runs/2026-12-26-signoff-run.rst |
 | Hold at every corner (lane) | at least 0 | +1.2 ps at FF in every mode at sign-off | runs/2026-12-26-signoff-run.rst |
-| Lane sign-off | SIGNOFF PASS | FAIL: ir (VSS 0.635%), drc (4 M4 spacing, 1 V4 spacing at the bank channel's mouth), record (cell area and wire length, since recorded); open: routing (104 markers), lvs (17 shorts), slack, electrical (5 slew pins, worst 515.7 ps) (pending) | runs/2026-12-26-signoff-run.rst |
-| Lane IR drop | 0.6% (lane share) | 0.509% VDD, 0.635% VSS at sign-off, both at a clock buffer at (135.2, 25.9) um east of u_row1 (pending); 0.45% scaled on the staged build | runs/2026-12-26-signoff-run.rst, runs/2026-12-26-top-build.rst |
-| Lane SLVT share | under 25% | 12.15% | runs/2026-12-26-top-build.rst |
-| Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func and bist +39.2 ps | runs/2026-12-24-lane-route.rst |
-| Lane cells (placed, no taps or fill) | about 24,000 | 17,699 | runs/2026-12-23-clean-place.rst |
-| Lane utilization at the floorplan | 52% | 51.9% (54% placed) | runs/2026-12-23-lane-place.rst |
-| Lane outline | about 2.5:1 | 172.4 x 68.9 um core (2.50:1) | runs/2026-12-23-clean-place.rst |
-| Input throughput, workload run | 32.0 bytes a cycle | 32.0 (whole-beat frames); 31.77 on random block sizes, whose partial last beats cap it at 31.77 | runs/2026-12-25-bench-workloads.rst |
-| Bench on the RTL | all runs pass | 12 runs, 16 of 16 items on the RTL of 8da3dcb | runs/2026-12-25-rebuild-trial.rst |
-| Mutants caught | 85% and 70% | top draw 28 of 30, 20 of 20 on the RTL of 8da3dcb; lane draw 28 of 30, 19 of 20 before the end field (runs/2026-12-25-bench-workloads.rst) | runs/2026-12-25-rebuild-trial.rst |
-| Coverage | 90% lines and branches | 99.5%, 97.6% on the RTL of 8da3dcb | runs/2026-12-25-rebuild-trial.rst |
-| Scan chains (lane) | within 3% | 4 chains of 806 flops; shift, capture and unload pass on the final netlist | runs/2026-12-26-top-build.rst |
-| Top route | no overflow, no router marker | route stage of the clean run: global route clear of overflow, detailed route 8 markers after 30 iterations, all at the lanes' edges (pending); the staged build's 26 markers read as 26 routing violations and one LVS short at its sign-off | runs/2026-12-26-signoff-run.rst, runs/2026-12-26-top-build.rst |
-| Clock skew and insertion over all partitions (flat, extracted) | skew under 100 ps, insertion under 600 ps | insertion 596.6 ps (pass); skew 319.9 ps from the one register that the tree builder left on a clone of its zone root, which the tree stage now takes back (pending, not rebuilt) | runs/2026-12-26-top-build.rst |
-| Top setup and hold after routing | at least 0 | sign-off without the ECO stage: setup -54.4 ps at SS (64 endpoints), hold -0.9 ps at FF (one endpoint); flat: -54.4 ps and -12.9 ps (inside the lanes); the ECO stage's repairs reached +4.3 ps and +4.8 ps on their estimates but its detailed route did not finish (pending) | runs/2026-12-26-top-build.rst |
-| SLVT share (top) | under 25% | 10.37% | runs/2026-12-26-top-build.rst |
-| Scan chains (all) | within 3% | 806 to 828 flops (2.73%) on the final databases | runs/2026-12-26-top-build.rst |
-| Top sign-off | SIGNOFF PASS | FAIL: lvs (one short at a lane pin), record (since recorded), ir (a stale pending row, since removed; the drop passes); open: slack, electrical (20 slew pins), routing, levels (pending) | runs/2026-12-26-top-build.rst |
-| Top IR drop | 1.8% (top share) | 1.02% VDD, 1.09% VSS at sign-off, fed at the bumps; 1.364% scaled to 1.25 times the higher load, against 2.25% | runs/2026-12-26-top-build.rst |
-| Scan and BIST on the final netlists | pass | on the staged build's final netlists: lane scan (4 chains, 3,224 flops), top scan (50 chains, 40,685 flops, shift, capture and unload, inside its 5,400 s limit), BIST with a stuck bit (lane 5 reports macro 3, address 167) and four-state power-up all pass | runs/2026-12-26-top-build.rst |
-| Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +7.8 ps | runs/2026-12-26-top-build.rst |
-| Top channels between lanes | at most 12 um | spine 11.988 um, row channels 11.976 um, south ring 11.904 um; west strip 23.976 um, east strip 44.010 um (die 427.302 x 329.130 um) | runs/2026-12-26-top-build.rst |
-| Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 38,836 on the RTL of 8da3dcb (37,714 before) | runs/2026-12-25-rebuild-trial.rst |
-| Die area | lane at most 12,300 um2, top at most 141,500 um2 | lane 173.664 x 70.200 um (12,191 um2), top 427.302 x 329.130 um (140,638 um2) | runs/2026-12-26-lane-build.rst, runs/2026-12-26-top-build.rst |
+| Lane sign-off | SIGNOFF PASS | OPEN: routing (104 markers), lvs (17 shorts), drc (4 M4.S.2, 1 V4.S.1-2-3), ir (VSS 0.635%), slack, electrical (5 slew pins, worst 515.7 ps), all at their pending rows | runs/2026-12-26-signoff-run.rst |
+| Lane IR drop | 0.6% (lane share) | 0.509% VDD, 0.635% VSS at sign-off, both at a clock buffer at (135.2, 25.9) um east of `u_row1` (pending); 0.794% scaled to 1.25 times the higher load, against 0.75% (fails) | runs/2026-12-26-signoff-run.rst |
+| Lane SLVT share | under 25% | 12.04% | runs/2026-12-26-signoff-run.rst |
+| Core clock, setup at SS after placement (lane) | 1.0 GHz, slack at least -50 ps at placement | func +35.8 ps | runs/2026-12-26-signoff-run.rst |
+| Lane cells | about 24,000 | 17,980 synthesized, 20,387 placed with the tree and repair buffers (sign-off's size and placement figures) | runs/2026-12-26-signoff-run.rst |
+| Lane utilization at the floorplan | 52% | 51.9% (57.1% in the sign-off's placement figure) | runs/2026-12-26-signoff-run.rst |
+| Lane outline | about 2.5:1 | core 171.936 x 69.120 um (2.49:1), die 173.664 x 70.200 um | runs/2026-12-26-signoff-run.rst |
+| Input throughput, workload run | 32.0 bytes a cycle | 32.0 (whole-beat frames); 31.77 on random block sizes, whose partial last beats cap it at 31.77 | runs/2026-12-26-signoff-run.rst |
+| Bench on the RTL | all runs pass | 15 of 15 items at both levels | runs/2026-12-26-signoff-run.rst |
+| Mutants caught | 85% and 70% | lane 93.3% of its draw, 95.0% of control mutants; top 93.3% and 100% | runs/2026-12-26-signoff-run.rst |
+| Coverage | 90% lines and branches | lane 98.8% and 98.9%; top 99.5% and 97.6% | runs/2026-12-26-signoff-run.rst |
+| Scan chains (lane) | within 3% | 4 chains of 806 flops; shift, capture and unload pass on the final netlist | runs/2026-12-26-signoff-run.rst |
+| Top route | no overflow, no router marker | global route clear of overflow; 9 router markers, all at the lanes' edges (pending) | runs/2026-12-26-signoff-run.rst |
+| Clock skew and insertion over all partitions (flat, extracted) | skew under 100 ps, insertion under 600 ps | func at SS: insertion 613.9 ps and skew 117.5 ps, both inside the merge strip (pending); at FF 443.3 ps and 92.1 ps | runs/2026-12-26-signoff-run.rst |
+| Top setup and hold after routing | at least 0 | sign-off: setup +4.8 ps at SS, hold +4.5 ps at FF; flat: setup -30.1 ps inside the lanes (pending), hold +2.5 ps at FF | runs/2026-12-26-signoff-run.rst |
+| SLVT share (top) | under 25% | 10.38% | runs/2026-12-26-signoff-run.rst |
+| Scan chains (all) | within 3% | 50 chains of 806 to 828 flops (2.73%) | runs/2026-12-26-signoff-run.rst |
+| Top sign-off | SIGNOFF PASS | FAIL on its record alone (the setup slack of record was the staged build's; since recorded); open: routing (9 markers), levels (the lane is OPEN); LVS, DRC, slack, electrical, IR drop and the other items pass | runs/2026-12-26-signoff-run.rst |
+| Top IR drop | 1.8% (top share) | 1.02% VDD, 1.08% VSS at sign-off, fed at the bumps; 1.355% scaled to 1.25 times the higher load, against 2.25% | runs/2026-12-26-signoff-run.rst |
+| Scan and BIST on the final netlists | pass | lane scan (4 chains, 3,224 flops), top scan (50 chains, 40,685 flops; shift, capture and unload), BIST with a stuck bit (lane 5 reports macro 3, address 167) and four-state power-up all pass | runs/2026-12-26-signoff-run.rst |
+| Core clock, setup at SS after placement (top, with scan flops) | slack at least -50 ps at placement | func +11.2 ps | runs/2026-12-26-signoff-run.rst |
+| Top channels between lanes | at most 12 um | spine 11.988 um, row channels 11.976 um, south ring 11.904 um; west strip 23.976 um, east strip 44.010 um | runs/2026-12-26-signoff-run.rst |
+| Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 38,828 | runs/2026-12-26-signoff-run.rst |
+| Die area | lane at most 12,300 um2, top at most 141,500 um2 | lane 173.664 x 70.200 um (12,191 um2), top 427.302 x 329.130 um (140,638 um2) | runs/2026-12-26-signoff-run.rst |
 
-Each row names the run that gave its figure. Rows that name runs/2026-12-26-signoff-run.rst come from the clean `make signoff` of 52f0bc8; rows that name runs/2026-12-26-lane-build.rst or runs/2026-12-26-top-build.rst come from the staged build of the frozen RTL (8da3dcb); rows that name runs/2026-12-25-top-final.rst or earlier come from the last full build, on the RTL of 74f1c05.
+Each row names the run that gave its figure: the clean `make signoff` of
+52f0bc8 and its records. Figures that rest on the SRAMs' typical-only timing
+views are estimates.
 
 ## Layout of the repository
 
@@ -191,8 +192,9 @@ stages and writes under `build/handoff`:
 The lane's abstract and models are the final views, which the top's stages
 read from the clock tree on (`make lane-views`); the top's come from
 `make top-views`. What a chip team
-needs beyond the files is in *Record decoder engine: integration*; the first hand-off is
-recorded in runs/2026-12-25-handoff.rst.
+needs beyond the files is in *Record decoder engine: integration*. The hand-off
+of release 1.0 is recorded in runs/2026-12-26-handoff.rst (19 min on one job
+slot, on the clean run's build).
 
 ## Open items
 
