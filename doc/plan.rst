@@ -327,7 +327,20 @@ outline, its pins included, so the top crosses a lane only on M7. The M2 rails
 double the rails' conductance in the logic band above the macros, where the
 current runs along the rails between straps 5.4 um apart. With M1 rails alone,
 the lane's first sign-off run (2026-12-24) read 0.95% of drop against its 0.6%
-share.
+share. The M5 pairs stand where they keep clear of the macros' pin edges, so
+the rows that start beside ``u_row1``'s back edge get one more pair over their
+first microns; without it those rails drew on a pair 5 um in, and the lane of
+the first clean ``make signoff`` read 0.635% on VSS there
+(runs/2026-12-26-lane-mouth.rst).
+
+The wrappers' bypass registers have no pin on a macro. The row buffers' stay in
+their channel. The bank and table buffers' move after global placement to the
+centres of their nets, but no further than the nearest 2.16 um bin whose cells
+stay within 55% of its area, and never into a channel, over a macro or into the
+8 um above a channel's mouth, where the channel's nets turn into the band. At
+their nets' centres they had filled the bank channel's mouth to 75 to 90%, and
+the detailed route kept 94 markers there; under the cap a scratch route of the
+same lane ended with none (runs/2026-12-26-lane-mouth.rst).
 
 Top
 ~~~

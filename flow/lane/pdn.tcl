@@ -64,6 +64,37 @@ if {$best_clearance < 800} {
 }
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 \
     -offset [expr {$best_offset / 1000.0}]
+# Rows that start beside a macro's back edge
+# The pairs above keep clear of the pin edges, and east of u_row1 the first of them stood 0.3 um west of where the
+# rows start, beside the macro's back edge, with only its M6 vias; the rails then drew on the next pair, 5 um east,
+# and the lane's worst VSS drop, 0.635%, was at a clock buffer on that stretch (runs/2026-12-26-lane-mouth.rst). So
+# such rows get a pair of their own, its first strap 300 nm inside them: with 50 nm, pdngen dropped that strap
+# beside the periodic pair's VDD strap. Only the R0 macros' back edges (east) can have rows beside them here; an MY
+# macro's back edge abuts its neighbour or the core's edge, and a floorplan where it does not stops the stage.
+set row_ends {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} continue
+        if {[$inst getOrient] eq "MY"} {
+            if {[$row_box xMax] < [$box xMin] && [$box xMin] - [$row_box xMax] < [ord::microns_to_dbu 2.5]} {
+                error "rows end beside the back edge of [$inst getName], which has no M5 pair of its own"
+            }
+        } elseif {[$row_box xMin] > [$box xMax] && [$row_box xMin] - [$box xMax] < [ord::microns_to_dbu 2.5]} {
+            dict set row_ends [$inst getName] [$row_box xMin]
+        }
+    }
+}
+dict for {name row_start} $row_ends {
+    # The first strap reaches 60 nm left of the pair's offset
+    set step [expr {int(ceil(($row_start / $nm - $core_x + 60 + 300 - 9) / 36.0))}]
+    set offset [expr {9 + $step * 36}]
+    puts "M5 pair at the start of the rows east of $name: [expr {($core_x + $offset) / 1000.0}] um"
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 \
+        -offset [expr {$offset / 1000.0}] -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -77,8 +77,8 @@ global_placement -timing_driven -routability_driven -density 0.60
 # channel, where global routing overflowed. They stay in the groups for global placement, since
 # the placer steps its timing and routability passes on the overflow averaged over all regions,
 # and with lighter channels it ran them at the first iteration and stopped on divergence
-# (GPL-0307). Each register then moves to the centre of the other cells on its data and output
-# nets, and each gate to the centre of its registers.
+# (GPL-0307). Each register then moves towards the centre of the other cells on its data and output
+# nets, as far as the room below allows, and each gate to the centre of its registers.
 # The row buffers' registers stay in their channel. Both row buffers' write data and read data
 # meet in that one channel, and their outputs go east, so the centres of their nets fell over
 # u_row1 or east of it: legalizing then split each row buffer's registers between the channel's
@@ -106,6 +106,7 @@ proc move_to {inst point} {
 }
 
 set gates {}
+set targets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_row[01]\.} $name]} continue
@@ -125,9 +126,125 @@ foreach inst [$block getInsts] {
         }
     }
     if {[llength $others]} {
-        move_to $inst [centre $others]
+        lappend targets $inst [centre $others]
     }
 }
+
+# Room for the registers
+# At their nets' centres the bank buffers' registers piled into the 8 um above the bank channel's mouth, 70 of them
+# at 75 to 90% cell density, where the channel's nets turn into the band, and the detailed route left 94 of its 104
+# markers there (runs/2026-12-26-signoff-run.rst). So each register goes to the nearest bin of 8 rows by 8 rows whose
+# cells, with the registers placed before it, stay within 55% of the bin's area. No register goes into a channel's
+# mouth (the 8 um above the macros, from 4 um west of the channel to 4 um east of it), into a channel or over a
+# macro and its halo: the legalizer takes a cell there into the channel's group, and registers placed in bins that
+# straddled a macro's top edge went back into the mouth that way (runs/2026-12-26-lane-mouth.rst).
+set bin [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set core [$block getCoreArea]
+set bins_x [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
+set bins_y [expr {([$core yMax] - [$core yMin] + $bin - 1) / $bin}]
+proc bin_of {x y} {
+    set core [$::block getCoreArea]
+    return [list [expr {($x - [$core xMin]) / $::bin}] [expr {($y - [$core yMin]) / $::bin}]]
+}
+set load {}
+set room {}
+for {set i 0} {$i < $bins_x} {incr i} {
+    for {set j 0} {$j < $bins_y} {incr j} {
+        dict set load $i,$j 0.0
+        dict set room $i,$j [expr {0.55 * $bin * $bin}]
+    }
+}
+
+# Bins closed to the registers: those whose centre lies in an area (centre), or that overlap it (overlap)
+proc close_bins {area rule} {
+    global bin bins_x bins_y core room
+    lassign $area x1 y1 x2 y2
+    set closed 0
+    for {set i 0} {$i < $bins_x} {incr i} {
+        for {set j 0} {$j < $bins_y} {incr j} {
+            set bx [expr {[$core xMin] + $i * $bin}]
+            set by [expr {[$core yMin] + $j * $bin}]
+            if {$rule eq "centre"} {
+                set inside [expr {$bx + $bin / 2 >= $x1 && $bx + $bin / 2 <= $x2
+                    && $by + $bin / 2 >= $y1 && $by + $bin / 2 <= $y2}]
+            } else {
+                set inside [expr {$bx < $x2 && $bx + $bin > $x1 && $by < $y2 && $by + $bin > $y1}]
+            }
+            if {$inside} {
+                dict set room $i,$j 0.0
+                incr closed
+            }
+        }
+    }
+    return $closed
+}
+set macro_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set macro_top [expr {max($macro_top, [$box yMax])}]
+        close_bins [list [expr {[$box xMin] - [ord::microns_to_dbu 1.5]}] [$box yMin] \
+            [expr {[$box xMax] + [ord::microns_to_dbu 1.5]}] [expr {[$box yMax] + [ord::microns_to_dbu 1.0]}]] overlap
+    }
+}
+set mouths 0
+foreach {group box pair} $channels {
+    lassign $box x1 y1 x2 y2
+    close_bins $box overlap
+    incr mouths [close_bins [list [expr {$x1 - [ord::microns_to_dbu 4.0]}] $macro_top \
+        [expr {$x2 + [ord::microns_to_dbu 4.0]}] [expr {$macro_top + [ord::microns_to_dbu 8.0]}]] centre]
+}
+puts "bins closed to the registers at the channels' mouths: $mouths"
+
+set moved_registers {}
+foreach {inst point} $targets {
+    dict set moved_registers $inst 1
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[dict exists $moved_registers $inst]} continue
+    lassign [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] i j
+    if {$i < 0 || $j < 0 || $i >= $bins_x || $j >= $bins_y} continue
+    dict set load $i,$j [expr {[dict get $load $i,$j] + double([$box getDX]) * [$box getDY]}]
+}
+set displaced 0
+foreach {inst point} [lsort -stride 2 -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $targets] {
+    lassign $point x y
+    set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    lassign [bin_of $x $y] i0 j0
+    set best ""
+    for {set ring 0} {$ring < 12 && $best eq ""} {incr ring} {
+        set best_distance ""
+        for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
+            for {set j [expr {$j0 - $ring}]} {$j <= $j0 + $ring} {incr j} {
+                if {max(abs($i - $i0), abs($j - $j0)) != $ring} continue
+                if {$i < 0 || $j < 0 || $i >= $bins_x || $j >= $bins_y} continue
+                if {[dict get $load $i,$j] + $area > [dict get $room $i,$j]} continue
+                # The point of the bin nearest the target
+                set bx [expr {[$core xMin] + $i * $bin}]
+                set by [expr {[$core yMin] + $j * $bin}]
+                set px [expr {min(max($x, $bx + $bin / 8), $bx + $bin * 7 / 8)}]
+                set py [expr {min(max($y, $by + $bin / 8), $by + $bin * 7 / 8)}]
+                set distance [expr {hypot($px - $x, $py - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $i $j $px $py]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no bin with room within 12 bins of [$inst getName]"
+    }
+    lassign $best i j px py
+    if {$i != $i0 || $j != $j0} {
+        incr displaced
+    }
+    dict set load $i,$j [expr {[dict get $load $i,$j] + $area}]
+    move_to $inst [list $px $py]
+}
+puts "bypass registers moved: [expr {[llength $targets] / 2}], outside their target's bin: $displaced"
 foreach gate $gates {
     set registers {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
