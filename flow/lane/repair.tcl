@@ -61,14 +61,19 @@ proc read_mode {mode} {
 # Slew and capacitance in every mode
 # A net that case analysis holds in one mode is left alone there, so every mode has its turn.
 # The static test registers' outputs are held in every mode, so their nets get a pass with the
-# case analysis off. The margin is in percent of the slew limit.
-proc repair_design_modes {{slew_margin 0}} {
+# case analysis off. The margin is in percent of the slew limit; a wire length limit, in um, is
+# applied as well when one is given.
+proc repair_design_modes {{slew_margin 0} {max_wire_length 0}} {
+    set options [list -slew_margin $slew_margin]
+    if {$max_wire_length > 0} {
+        lappend options -max_wire_length $max_wire_length
+    }
     foreach mode {shift bist flow} {
         read_mode $mode
-        repair_design -slew_margin $slew_margin
+        repair_design {*}$options
     }
     unset_case_analysis [get_pins u_static_*/QN]
-    repair_design -slew_margin $slew_margin
+    repair_design {*}$options
     read_mode flow
 }
 
@@ -76,16 +81,16 @@ proc repair_design_modes {{slew_margin 0}} {
 # Both corners are loaded throughout, so hold repair keeps setup at SS in the mode at hand. Hold
 # buffers for shift and BIST can land on a path that is also functional, so the flow mode
 # (functional, scan_en free) comes last, and its last setup repair keeps every buffer.
-proc repair_timing_modes {hold_margin} {
+proc repair_timing_modes {hold_margin {setup_margin 0}} {
     foreach mode {bist flow} {
         read_mode $mode
-        repair_timing -setup -verbose
+        repair_timing -setup -setup_margin $setup_margin -verbose
     }
     foreach mode {shift bist flow} {
         read_mode $mode
         repair_timing -hold -hold_margin $hold_margin -verbose
     }
-    repair_timing -setup -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
     report_modes
 }
 

@@ -64,14 +64,21 @@ global_route -congestion_iterations 30 -verbose \
 # so that timing repair sees the slew buffers where they will stay.
 # Slew is repaired to 70% of the limit. Nets of the bypass registers (SDFHx1, five loads across a
 # channel) read up to 1.9 times their global-route slew once extracted, and up to 369 ps at SS.
+# Wires are also cut at 80 um: x1 drivers in the row channel whose loads lie east of u_row1 go round
+# the macro, about 115 um, and read 440 to 490 ps of slew once extracted after the repair had passed
+# them on their global-route parasitics (runs/2026-12-26-lane-mouth.rst, trial B). On trial B's
+# tree stage the cut took the repair from 663 to 1,057 buffers (trial C).
 estimate_parasitics -global_routing
-repair_design_modes 30
+repair_design_modes 30 80
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $lane_build/reports/5_route_congestion_design.rpt
 
+# Setup and hold are repaired with 10 and 12 ps of margin: trial B's lane met +1.0 and +5.5 ps here
+# and read -2.2 ps of setup at SS and -2.2 ps of hold at FF at its sign-off, and a lane's hold reads
+# a few ps worse again in the flat timing of the top.
 estimate_parasitics -global_routing
-repair_timing_modes 6
+repair_timing_modes 12 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $lane_build/reports/5_route_congestion_timing.rpt
