@@ -159,3 +159,24 @@ Neither change is in release 1.0; both are committed after it, and the next
 clean ``make signoff`` runs on them. The three markers of trial A at
 ``u_row1``'s corner did not recur in trial B, but nothing in the two changes
 explains why, so they may come back in a later build.
+
+Trial C: the route stage's repairs with a wire limit and margins
+----------------------------------------------------------------
+
+Trial B's last misses are on nets that its route stage repaired on global-route
+parasitics and that read far worse once extracted. ``_26766_`` (``AO21x1`` in
+the row channel at x 111.4 um, y 7.0 um) drives ``_26772_`` east of ``u_row1``
+at x 145.5 um, so the net goes up the channel, over the macro's top and down
+its east side, about 115 um, and reads 487 ps of slew at SS; three more such
+nets leave the channel's foot the same way. Trial C ran the route stage again on
+trial B's tree-stage database with three changes in ``flow/lane/route.tcl`` and
+``flow/lane/repair.tcl``: wires cut at 80 um in the slew repair, and setup and
+hold repaired with 10 and 12 ps of margin.
+
+The slew repair found 458 long wires and inserted 1,057 buffers in four passes,
+against 663 in trial B, and warned that wires under 151 um raise wire delay
+(RSZ-0065). The repairs ended at setup +10.5 ps and hold +12.0 ps on their
+estimates. The detailed route had finished its first iteration (12,180 markers,
+against 12,318 in trial B) when trial C was stopped to free its six threads for
+the next clean ``make signoff``, which carries all three changes of this record
+(started 13:29:27 UTC at b458ae3); that run is the test of trial C's route.
