@@ -413,3 +413,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 0 router markers, LVS and DRC clean (sampled), IR 0.54% VDD, 0.48% VSS
      - die 12,191
+   * - 2026-12-26-top-tree-zones
+     - top
+     - scratch tree stage with gated and plain sinks in zones of their own, on the clean run's scan database
+     - -36.2 (tree estimate)
+     - -36.2 (tree estimate)
+     - +10.1 (FF, tree estimate)
+     - n/a
+     - n/a
+     - n/a

@@ -79,6 +79,16 @@ and out of the channels' mouths, the lane's detailed route ended with 3
 markers, and with an M5 pair added where the rows start east of `u_row1` as
 well, with none (runs/2026-12-26-lane-mouth.rst).
 
+### After release 1.0
+
+The commits after the `v1.0` tag change the flow and are not in the release:
+`make signoff` orders the top's sign-off after the lane's; the lane places its
+bypass registers under the density cap and adds the row-start M5 pair of the
+scratch trials; and the lane's route stage cuts wires at 80 um and repairs
+setup and hold with 10 and 12 ps of margin (runs/2026-12-26-lane-mouth.rst).
+No full run of these commits has ended yet, so the figures below are still the
+release's.
+
 ## Targets against results
 
 | Target | Limit | Result | Run |
