@@ -422,3 +422,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 2026-12-26-signoff-run2
+     - lane
+     - clean ``make signoff`` of b458ae3: lane GDS and sign-off (top still building when recorded)
+     - -0.024 (sign-off, one endpoint)
+     - -0.024 (sign-off)
+     - +6.0 (sign-off)
+     - 0
+     - 0 router markers, LVS and DRC clean (sampled), IR 0.54% VDD, 0.49% VSS
+     - 3,020.4 cells (58.4%), die 12,191

@@ -1,0 +1,123 @@
+make signoff from a clean checkout of b458ae3 (partial)
+=======================================================
+
+The second ``make signoff`` from a clean clone, with an empty ``build/`` (a
+link to a new folder under /var/cache), ran on commit b458ae3, which carries the
+lane's changes of runs/2026-12-26-lane-mouth.rst: the bypass registers under a
+density cap and out of the channels' mouths, the row-start M5 pair, and the
+route stage's 80 um wire limit with 10 and 12 ps of setup and hold margin. It
+started at 13:29:27 UTC.
+
+This record was written while the run's top stages were still running. It
+holds the lane through its final stage and its sign-off; the top's stages from
+the clock tree on, the top's sign-off and our own checks had not ended.
+
+Stage times
+-----------
+
+From the run's ``build/stage_times.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start (UTC)
+     - Wall time
+   * - lane synthesis, floorplan, scan swap, grid
+     - 13:29:28
+     - 1 min 40 s
+   * - lane placement
+     - 13:31:08
+     - 4 min 35 s
+   * - lane clock tree
+     - 13:35:43
+     - 1 min 56 s
+   * - top synthesis to scan stitching, on the lane's tree-stage views
+     - 13:37:50
+     - 15 min 21 s
+   * - lane route (thirteen threads)
+     - 13:37:39
+     - 1 h 18 min 59 s
+   * - lane final stage, views of three corners, GDS merge
+     - 14:56:38
+     - 50 s
+
+The lane reached its GDS 1 h 28 min after the start, against 3 h 5 min in the
+clean run of 52f0bc8. Its detailed route took 1 h 8 min (5 h 11 min of CPU)
+and ended with no marker after 29 iterations:
+
+.. code-block:: text
+
+   iteration  0      1     2     3    4    5    6    7    8    9    10
+   markers    12,176 3,554 2,689 675  396  253  208  183  161  154  128
+   iteration  11   12   13   14   15   16   17   18   19   20   21 ... 26  27  28  29
+   markers    108  105  90   66   49   44   133  29   17   15   12 ... 12  2   2   0
+
+At the tenth iteration 58 of the 128 markers were at the bank channel's mouth
+and 36 at the row channel's; trial B of runs/2026-12-26-lane-mouth.rst had 84
+then and ended at the 21st iteration. The wire limit's buffers (the slew repair
+found 458 long wires and inserted 1,035 buffers in its first two passes) made
+the route slower to converge.
+
+Lane
+----
+
+The route stage's repairs ended at setup +10.5 ps and hold +12.0 ps in every
+mode on global-route parasitics. Extracted, in the final stage's reports
+(``build/rdec_lane/reports/6_final_*.rpt``): setup -0.0 ps at SS in func (one
+endpoint, ``u_default.u_macro/wd_in[8]``, slack under 0.05 ps), hold +7.2 ps at
+FF, and in shift hold +6.0 ps at FF.
+
+``make signoff`` ran the lane's sign-off (``signoff run signoff/rdec_lane.toml
+-j 2``) from 15:00:21 to 15:29:08 UTC, beside the top's tree and route stages,
+with the pending rows of release 1.0:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed
+           fail pending/shorts: nothing fails under the pending row rdec_lane:lvs:shorts: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row rdec_lane:routing:*: remove the row
+   FAIL  electrical   19 of 20 items passed
+           fail pending/slew/*: nothing fails under the pending row rdec_lane:electrical:slew/*: remove the row
+   OPEN  slack        52 of 54 items passed
+           fail setup/func/SS: -2.4e-05 ns (at least 0), _31533_/QN to u_default.u_macro/wd_in[8]; 1 of 6093 endpoints miss
+           fail setup/bist/SS: -2.4e-05 ns (at least 0), _31533_/QN to u_default.u_macro/wd_in[8]; 1 of 5932 endpoints miss
+   FAIL  ir           2 of 3 items passed
+           fail pending/drop/VSS: nothing fails under the pending row rdec_lane:ir:drop/VSS: remove the row
+   FAIL  drc          3 of 5 items passed
+           fail pending/rule/M4.S.2: nothing fails under the pending row rdec_lane:drc:rule/M4.S.2: remove the row
+           fail pending/rule/V4.S.1-2-3: nothing fails under the pending row rdec_lane:drc:rule/V4.S.1-2-3: remove the row
+   FAIL  record       16 of 18 items passed
+           fail cell_area_um2: 3020.4, recorded as 2869.5 (within 57.4)
+           fail setup_slack_ns: -2.4e-05, recorded as -0.022224 (within 0.02)
+   SIGNOFF FAIL rdec_lane (not signed off): 21 passed; failed: routing, ir, drc, lvs, electrical,
+     record; open: slack
+
+Routing, LVS, DRC, slew and IR drop now pass: each of those items fails only on
+a pending row of release 1.0 that has nothing left under it. The static drop is
+0.54% on VDD and 0.49% on VSS. Hold passes at +6.0 ps. One miss is left: setup
+at SS in func and bist by 0.024 ps at one endpoint, ``_31533_/QN`` to
+``u_default.u_macro/wd_in[8]``, an SRAM write data pin, whose timing rests on
+the SRAM's typical-only view. The other figures: cell area 3,020.4 um2 (2,869.5
+in release 1.0, the 80 um wire limit's buffers), 21,710 placed cells, 200,870
+um of wire, power 26.34 mW, clock latency 281.1 ps (265.8) and skew 59.8 ps
+(67.9) at SS, coverage and mutants as in release 1.0.
+
+Top, so far
+-----------
+
+The top's tree stage ran from 14:57:25 to 15:06:07 UTC on the new lane's final
+views. Its estimates: the lanes' clock pins at 304.9 ps and their registers
+212.6 to 281.7 ps after them (207.3 to 267.1 in release 1.0), insertion 605.5
+ps and skew 116.4 ps over all partitions (the spine group alone spans 489.1 to
+596.1 ps), setup -21.0 ps at SS (TNS -37.7 ps) and hold +10.0 ps at FF. The
+route stage started at 15:06:07.
+
+Where the run is
+----------------
+
+The clone is /var/cache/rel2 at b458ae3, with its build in /var/cache/rel2_build
+and its log in /var/cache/rel2_make.log. When it ends, or is resumed with
+``make signoff`` in that clone after the session that runs it ends, this record
+is completed from its build.

@@ -86,8 +86,14 @@ The commits after the `v1.0` tag change the flow and are not in the release:
 bypass registers under the density cap and adds the row-start M5 pair of the
 scratch trials; and the lane's route stage cuts wires at 80 um and repairs
 setup and hold with 10 and 12 ps of margin (runs/2026-12-26-lane-mouth.rst).
-No full run of these commits has ended yet, so the figures below are still the
-release's.
+The figures below are still the release's. A second clean `make signoff`, of
+b458ae3, has taken the lane through its sign-off (runs/2026-12-26-signoff-run2.rst):
+the lane reached its GDS in 1 h 28 min (3 h 5 min for the release), its
+detailed route ended with no marker, and routing, LVS, DRC, slew and IR drop
+(0.54% VDD, 0.49% VSS) pass. One miss is left, setup at SS by 0.024 ps at one
+SRAM write data pin, and the lane's clock latency grew from 265.8 to 281.1 ps.
+`signoff/pending` now lists the lane's rows from that run; its top was still
+building when this was written.
 
 ## Targets against results
 
