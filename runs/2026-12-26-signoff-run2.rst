@@ -102,7 +102,10 @@ at SS in func and bist by 0.024 ps at one endpoint, ``_31533_/QN`` to
 the SRAM's typical-only view. The other figures: cell area 3,020.4 um2 (2,869.5
 in release 1.0, the 80 um wire limit's buffers), 21,710 placed cells, 200,870
 um of wire, power 26.34 mW, clock latency 281.1 ps (265.8) and skew 59.8 ps
-(67.9) at SS, coverage and mutants as in release 1.0.
+(67.9) at SS, coverage and mutants as in release 1.0. Runs of ``signoff run
+signoff/rdec_lane.toml --only size,slack``, ``--only routing`` and ``--only
+placement``, each with ``--record``, on this build wrote the new cell area,
+wire length and slacks to runs/signoff.csv.
 
 Top, so far
 -----------
