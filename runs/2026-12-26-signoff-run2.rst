@@ -115,7 +115,12 @@ views. Its estimates: the lanes' clock pins at 304.9 ps and their registers
 212.6 to 281.7 ps after them (207.3 to 267.1 in release 1.0), insertion 605.5
 ps and skew 116.4 ps over all partitions (the spine group alone spans 489.1 to
 596.1 ps), setup -21.0 ps at SS (TNS -37.7 ps) and hold +10.0 ps at FF. The
-route stage started at 15:06:07.
+route stage started at 15:06:07. Its global routes were clear of congestion,
+and its gate after the repairs on the final route read setup -70.2 ps at SS
+(TNS -139.6 ps, 3 endpoints, worst ``u_lane7/scan_in[2]`` in func) and hold
++6.9 ps at FF (``reports/5_grt_timing.rpt``), against -20.0 ps in release 1.0.
+That misses the stage's closure targets but not its stop limit, so the detailed
+route went on; it was running when this record was written (16:06 UTC).
 
 Where the run is
 ----------------
