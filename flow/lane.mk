@@ -16,7 +16,7 @@ LANE_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/common/image.tcl >$(LANE_BUILD)/image.log 2>&1 \
 	&& convert $(2) -colors 32 PNG8:$(2)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views lane-views-early lane-image
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-vt lane-final lane-views lane-views-early lane-image
 
 # Synthesis
 # The platform sets DONT_USE_CELLS itself, so our list goes on make's command line. DFFHQx4 is
@@ -127,8 +127,20 @@ $(LANE_BUILD)/5_eco.odb: $(LANE_BUILD)/5_eco.stamp
 
 lane-eco: $(LANE_BUILD)/5_eco.odb
 
+# Threshold-voltage ECO on the routed database: cells on setup paths under the margin at SS take the fastest threshold
+# voltage of their footprint, on extracted parasitics; no cell moves and no wire changes
+$(eval $(call stamp,$(LANE_BUILD)/5_vt.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/vt.tcl flow/lane/extract.tcl $(LANE_SDC),))
+
+$(LANE_BUILD)/5_vt.odb: $(LANE_BUILD)/5_vt.stamp
+	$(call stage_begin,rdec_lane.5_vt)
+	$(call LANE_OPENROAD,flow/lane/vt.tcl,$(LANE_BUILD)/5_vt.log)
+	head -30 $(LANE_BUILD)/reports/5_vt.rpt
+	$(call stage_end,rdec_lane.5_vt)
+
+lane-vt: $(LANE_BUILD)/5_vt.odb
+
 # Final stage: fill, DEF, netlist and parasitics, then the GDS and the timing of each mode
-$(eval $(call stamp,$(LANE_BUILD)/6_final.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/final.tcl,))
+$(eval $(call stamp,$(LANE_BUILD)/6_final.stamp,$(LANE_BUILD)/5_vt.odb $(LANE_SETUP) flow/lane/final.tcl,))
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.stamp
 	$(call stage_begin,rdec_lane.6_final)

@@ -1,6 +1,6 @@
 # Lane final stage: fill, database, DEF and netlist, extracted parasitics
 
-set lane_input 5_route
+set lane_input 5_vt
 source flow/lane/setup.tcl
 set block [ord::get_db_block]
 
