@@ -23,53 +23,6 @@ read_mode flow
 # detailed router reads the design once, here, and keeps these layers. The lanes' abstract obstructs M1 to M6 over
 # the whole outline, so pin access, the global route and the detailed route all see the same keep-out.
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# No via at a lane's edge
-# In release 1.0 the router left nine markers at the lanes' edges. Eight were M6 pads of V6 vias that dropped from M7
-# tracks 8 to 50 nm outside a lane's east edge (an M7 track at x 197.648 um beside u_lane1's edge at 197.640), whose
-# pads reached 7 to 19 nm into the lane's obstruction or within spacing of it; the ninth, a via stack 0.2 um inside
-# u_lane1's west edge. M7 runs over the lanes, and the obstruction on M1 to M6 stops no via whose pad only overlaps it.
-# So each via layer from V2 to V6 is closed in a ring from 0.5 um inside each lane's outline to 0.15 um outside it:
-# half a V6 pad and the M6 spacing to the obstruction (the marker of net15182 stood 52 nm off it), with margin. Inside
-# the ring every metal layer up to M6 is closed already. The lanes' M4 pins at their edges keep planar access on M4,
-# which the route used for them in release 1.0. The rings are written to the database, so the ECO stage's route keeps
-# them; neither the GDS nor the netlist carries an obstruction.
-set ring_out 0.15
-set ring_in 0.5
-set tech [ord::get_db_tech]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set out [expr {round($ring_out * $dbu)}]
-set in [expr {round($ring_in * $dbu)}]
-set rings 0
-# A database that an earlier run of this stage saved for a resume has its rings already.
-set ringed 0
-foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V6"} {
-        set ringed 1
-    }
-}
-foreach inst [$block getInsts] {
-    if {$ringed || [[$inst getMaster] getName] ne "rdec_lane"} continue
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $out}]
-    set y1 [expr {[$box yMin] - $out}]
-    set x2 [expr {[$box xMax] + $out}]
-    set y2 [expr {[$box yMax] + $out}]
-    set sides [list \
-        [list $x1 $y1 $x2 [expr {[$box yMin] + $in}]] \
-        [list $x1 [expr {[$box yMax] - $in}] $x2 $y2] \
-        [list $x1 $y1 [expr {[$box xMin] + $in}] $y2] \
-        [list [expr {[$box xMax] - $in}] $y1 $x2 $y2]]
-    foreach name {V2 V3 V4 V5 V6} {
-        set layer [$tech findLayer $name]
-        foreach side $sides {
-            odb::dbObstruction_create $block $layer {*}$side
-        }
-    }
-    incr rings
-}
-puts "via rings on V2 to V6 around $rings lanes"
 pin_access
 
 # The global router takes the layer above a block's obstruction as half blocked over the block, and wholly blocked
