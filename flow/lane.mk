@@ -86,7 +86,7 @@ $(LANE_PLACE_REPORTS): $(LANE_BUILD)/reports/3_place_%.rpt: $(LANE_BUILD)/3_plac
 lane-place: $(LANE_BUILD)/3_place.odb $(LANE_PLACE_REPORTS)
 
 # Clock tree and timing repair in every mode
-$(eval $(call stamp,$(LANE_BUILD)/4_cts.stamp,$(LANE_BUILD)/3_place.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/cts.tcl $(LANE_SDC),))
+$(eval $(call stamp,$(LANE_BUILD)/4_cts.stamp,$(LANE_BUILD)/3_place.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/cts.tcl flow/lane/clock_sinks.tcl $(LANE_SDC),))
 
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.stamp
 	$(call stage_begin,rdec_lane.4_cts)

@@ -137,5 +137,9 @@ report_clock_latency -scenes ss -digits 1 > $report
 report_clock_latency -scenes ff -digits 1 >> $report
 report_clock_skew -scenes ss -digits 1 >> $report
 report_clock_skew -scenes ff -digits 1 >> $report
+source flow/lane/clock_sinks.tcl
+set file [open $lane_build/reports/4_cts_sinks.rpt w]
+report_clock_sinks $file
+close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
