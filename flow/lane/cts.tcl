@@ -14,14 +14,30 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_pins u_static_test*/QN]
 
+# Clock gates in SLVT
+# The builder hangs the gates on its macro tree, three buffers deep, and each gate drives a subtree
+# of its own, so a gated register is six or seven cells from the clock pin against four for a plain
+# one. The builder then delays the plain registers and the SRAMs to the latest gated ones. The
+# gate's delay is on that path: ICGx1 in RVT takes 33 to 45 ps at SS, ICGx2 in SLVT about 20.
+# ICGx2 is one site wider, and the legalisation after the tree places it.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # Tree
-# LVT buffers on M5 (set_wire_rc in the setup) keep the lane's insertion near 300 ps at SS under
-# the top's H-tree; RVT gave 360. The SRAMs stay on the tree builder's macro branch with the clock
-# gates, which lands them among the registers.
+# SLVT buffers on M5 (set_wire_rc in the setup). At the end of this stage the latest sink came at
+# 241 ps at SS, against 322 ps with LVT buffers and RVT gates; RVT buffers gave 360. The SRAMs stay
+# on the tree builder's macro branch with the clock gates: hung on the register tree instead, the
+# two west SRAMs, 26 and 37 um from the nearest register leaf, became the latest sinks. Without
+# dummy loads at the leaves the latest sink came 10 ps earlier and hold took 180 fewer buffers.
 clock_tree_synthesis \
-    -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+    -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable \
+    -dont_use_dummy_load \
     -repair_clock_nets
 
 # Land input branch
