@@ -66,5 +66,41 @@ if 'split' in changes:
         lappend group_zones {*}[zones [dict get $kinds $kind]]
     }
 ''')
+if 'recount' in changes:
+    replace('''for {set index 0} {$index < $lane_delays} {incr index} {
+    add_delay clock_tree_delay_$index $centre_net $loads $root_master
+    set loads [list [[$block findInst clock_tree_delay_$index] findITerm A]]
+}
+lassign [gaps] target gaps
+''', '''set lane_start $target
+for {set index 0} {$index < $lane_delays} {incr index} {
+    add_delay clock_tree_delay_$index $centre_net $loads $root_master
+    set loads [list [[$block findInst clock_tree_delay_$index] findITerm A]]
+}
+lassign [gaps] target gaps
+set lane_target $target
+set lane_loads $loads
+set lane_step [expr {$lane_delays ? max(10.0, ($lane_target - $lane_start) / $lane_delays) : $step}]
+''')
+    replace('''for {set round 0} {$round < 10} {incr round} {
+    set places {}
+''', '''for {set round 0} {$round < 10} {incr round} {
+    # Lanes after the first round
+    # The first round's group delays take the branches off the centre net, and the H-tree then comes about 20 ps
+    # earlier, which undoes part of the lanes' delay. The lanes get it back once, and the zones follow the new target.
+    if {$round == 1 && $lane_delays > 0 && $lane_target - $target > $lane_step / 2} {
+        set extra [expr {int(round(($lane_target - $target) / $lane_step))}]
+        for {set index $lane_delays} {$index < $lane_delays + $extra} {incr index} {
+            add_delay clock_tree_delay_$index $centre_net $lane_loads $root_master
+            set lane_loads [list [[$block findInst clock_tree_delay_$index] findITerm A]]
+        }
+        set before_lanes $target
+        lassign [gaps] target gaps
+        puts [format "lanes delayed by %d more buffers: target %.1f ps after the first round, now %.1f ps" $extra \\
+            $before_lanes $target]
+        set lane_delays [expr {$lane_delays + $extra}]
+    }
+    set places {}
+''')
 open(path, 'w').write(text)
 print('variant', dest, changes)
