@@ -156,11 +156,16 @@ proc sink_weight {iterm} {
 }
 
 # Zones of at most zone_height and zone_registers, halved at the median register by height
+# The spine group takes sinks from the row channels too, which run across the lanes. A zone is first halved by width
+# while its sinks spread wider than zone_height: one zone held scan_lockup_22_0 beside the spine and core_rst_n_q 183 um
+# to the west, and its root, left at the latch, reached the register over 235 um of bare wire (108 ps, 327 ps of slew).
 proc zones {iterms} {
     global zone_height zone_registers
-    set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [sink_point $iterm] 1] [sink_weight $iterm]}]]
+    set xs [lmap iterm $iterms {lindex [sink_point $iterm] 0}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $zone_height ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [sink_point $iterm] $axis] [sink_weight $iterm]}]]
     set total [tcl::mathop::+ {*}[lmap item $sorted {lindex $item 2}]]
-    if {([lindex $sorted end 1] - [lindex $sorted 0 1] <= $zone_height && $total <= $zone_registers)
+    if {($axis == 1 && [lindex $sorted end 1] - [lindex $sorted 0 1] <= $zone_height && $total <= $zone_registers)
         || [llength $iterms] < 2} {
         return [list $iterms]
     }
@@ -277,6 +282,17 @@ foreach inst $wide_gates {
     puts [format "gate %s: %d registers in %d zones" [$inst getName] [llength $iterms] [llength $gate_zones]]
 }
 
+# Clock gates in SLVT
+# The merge's entry registers, behind their gates, are the latest of the top, and the tree builder pads the plain
+# registers of their zones to match. The entry gate on that path took 43 ps at SS as ICGx1 in RVT and 24 ps as ICGx2
+# in SLVT. ICGx2 is one site wider, and the legalisation after the tree places it.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # Subtrees
 # A clock at each zone root lets the tree builder grow that zone alone, through its clock gates, and leave the trunk,
 # the H-tree and the lines as they are. SLVT buffers took the latest zones from 592 to 570 ps against LVT. The tree
@@ -292,6 +308,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 30 \
     -apply_ndr none \
+    -dont_use_dummy_load \
     -repair_clock_nets
 foreach name [dict keys $zone_nets] {
     delete_clock [get_clocks $name]
@@ -621,14 +638,33 @@ set loads [lmap iterm [$centre_net getITerms] {
 # The lanes' delay drives both halves of the H-tree, about 80 um of wire each way along the spine. A BUFx4f there took
 # 50.9 ps at SS once extracted, and its 111 ps of slew slowed the first H-tree buffer by another 18 ps, so it is a
 # root buffer.
+set lane_start $target
 for {set index 0} {$index < $lane_delays} {incr index} {
     add_delay clock_tree_delay_$index $centre_net $loads $root_master
     set loads [list [[$block findInst clock_tree_delay_$index] findITerm A]]
 }
 lassign [gaps] target gaps
+set lane_target $target
+set lane_loads $loads
+set lane_step [expr {$lane_delays ? max(10.0, ($lane_target - $lane_start) / $lane_delays) : $step}]
 puts [format "lanes delayed by %d buffers: median register %.1f ps after the lanes' middle, top's last register %.1f ps\
     after the lanes' last, target now %.1f ps" $lane_delays [expr {-$median_gap}] [expr {$top_latest - $lane_latest}] $target]
 for {set round 0} {$round < 10} {incr round} {
+    # Lanes after the first round
+    # The first round's group delays take the branches off the centre net, and the H-tree then comes 20 to 40 ps
+    # earlier, which undid most of the lanes' delay. Delayed lanes get it back once, and the zones follow the new target.
+    if {$round == 1 && $lane_delays > 0 && $lane_target - $target > $lane_step / 2} {
+        set extra [expr {int(round(($lane_target - $target) / $lane_step))}]
+        for {set index $lane_delays} {$index < $lane_delays + $extra} {incr index} {
+            add_delay clock_tree_delay_$index $centre_net $lane_loads $root_master
+            set lane_loads [list [[$block findInst clock_tree_delay_$index] findITerm A]]
+        }
+        set before_lanes $target
+        lassign [gaps] target gaps
+        puts [format "lanes delayed by %d more buffers: target %.1f ps after the first round, now %.1f ps" $extra \
+            $before_lanes $target]
+        set lane_delays [expr {$lane_delays + $extra}]
+    }
     set places {}
     foreach group {west spine east} {
         set group_gaps [lmap zone [dict keys $gaps] {
