@@ -206,9 +206,35 @@ took 1,706 hold buffers and run 6 1,464, against 1,161 in run 5. Hold closed at
 
 The lanes' pins move from 304.9 ps to 374.8 ps in run 6, and the lane's
 registers sit 50 to 75 ps closer to its pin than before. The lane's port budgets
-count from its pin, so its input paths lose that time inside the lane. The
-lane's tree stage closed setup at +3.7 ps in every mode with that tree, on
-placement parasitics only.
+count from the mean arrival of its own registers, so they move with its tree,
+and its input paths keep their 470 ps inside. The lane's tree stage closed setup
+at +3.7 ps in every mode with that tree, on placement parasitics only. On the
+top's side, the worst paths across the lanes' pins (``study/lane_ports.tcl``,
+``func``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Into the lanes, setup at SS
+     - Into the lanes, hold at FF
+     - Out of the lanes, setup at SS
+     - Out of the lanes, hold at FF
+   * - 1
+     - +40.3 ps (``u_lane1/in_end_valid``)
+     - +11.6 ps (``u_lane0/scan_in[1]``)
+     - +311.1 ps
+     - +48.2 ps
+   * - 6
+     - +61.9 ps (``u_lane1/in_end_valid``)
+     - +14.3 ps (``u_lane1/bist_start``)
+     - +379.0 ps
+     - +67.1 ps
+   * - 7
+     - +3.8 ps (``u_lane1/in_end_valid``)
+     - +16.5 ps (``u_lane0/scan_in[2]``)
+     - +352.7 ps
+     - +41.9 ps
 
 The 204 SLVT gates add about 3.7 uW of leakage at TT (18.3 nW a gate against
 0.16 nW in RVT, the mean over the library's states). The top's SLVT share by
