@@ -107,8 +107,62 @@ signoff/rdec_lane.toml --only size,slack``, ``--only routing`` and ``--only
 placement``, each with ``--record``, on this build wrote the new cell area,
 wire length and slacks to runs/signoff.csv.
 
-Top, so far
------------
+Threshold-voltage stage and the lane's sign-off
+-----------------------------------------------
+
+The session that ran the build ended during the top's detailed route. The next
+session added the lane's threshold-voltage stage (``flow/lane/vt.tcl``, commit
+9122f7b) between the route and the final stage, fast-forwarded the clone to
+it, and ran ``make lane-final lane-views`` with the build's GDS there
+(``LANE_THREADS=4``). make reran only the new stage and the stages after it.
+
+The stage extracted the routed lane and timed it in func, bist and shift at
+SS, TT and FF (``build/rdec_lane/reports/5_vt.rpt``). It read setup -0.02 ps
+at SS, the sign-off's figure, and swapped 11 cells on the one failing path to
+SLVT of the same footprint, in 3 min 41 s:
+
+.. code-block:: text
+
+   round 1: 11 swapped, 0 undone for hold, 11 swapped in all, worst setup at SS 6.11 ps
+   round 2: 0 swapped, 0 undone for hold, 11 swapped in all, worst setup at SS 6.11 ps
+
+   _18726_ OR2x2_ASAP7_75t_R -> OR2x2_ASAP7_75t_SL      place1265 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
+   _18728_ OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_SL  place1423 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL
+   _18729_ OR3x1_ASAP7_75t_R -> OR3x1_ASAP7_75t_SL      place1698 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+   _18735_ AND3x1_ASAP7_75t_R -> AND3x1_ASAP7_75t_SL    place1700 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
+   _18749_ INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL      wire3475, wire3476 BUFx12f_ASAP7_75t_R -> _SL
+
+The path is then SLVT from end to end, so the stage stopped at +6.1 ps, under
+its 10 ps margin. Hold stayed as it was (+6.0 ps at FF in shift). No cell
+moved and no wire changed. The lane's three timing models and its abstract
+came out byte for byte as before, since the swapped cells lie on no port's
+path, so the top's stages kept their inputs.
+
+``make signoff`` was then started again in the clone at bfff72d (the top's
+route stage with via rings, below). Its lane sign-off (16:43 to 17:10 UTC)
+passed every item but slack, which failed only on the pending row of the
+0.024 ps miss: nothing was left under it. With that row and the top's levels
+row removed (e552467), the lane's sign-off was run once more on the same
+build, the same command that make runs, from 17:12 to 17:41 UTC:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS rdec_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +6.1 ps at SS in func and bist, hold +6.0 ps at FF in
+shift, IR drop 0.536%, power 26.34 mW, cell area 3,020.4 um2, 21,710 placed
+cells, 200,870 um of wire, no router marker, no DRC error, clock latency 281.1
+ps and skew 59.8 ps at SS.
+
+Top
+---
 
 The top's tree stage ran from 14:57:25 to 15:06:07 UTC on the new lane's final
 views. Its estimates: the lanes' clock pins at 304.9 ps and their registers

@@ -82,18 +82,29 @@ well, with none (runs/2026-12-26-lane-mouth.rst).
 ### After release 1.0
 
 The commits after the `v1.0` tag change the flow and are not in the release:
-`make signoff` orders the top's sign-off after the lane's; the lane places its
-bypass registers under the density cap and adds the row-start M5 pair of the
-scratch trials; and the lane's route stage cuts wires at 80 um and repairs
-setup and hold with 10 and 12 ps of margin (runs/2026-12-26-lane-mouth.rst).
-The figures below are still the release's. A second clean `make signoff`, of
-b458ae3, has taken the lane through its sign-off (runs/2026-12-26-signoff-run2.rst):
-the lane reached its GDS in 1 h 28 min (3 h 5 min for the release), its
-detailed route ended with no marker, and routing, LVS, DRC, slew and IR drop
-(0.54% VDD, 0.49% VSS) pass. One miss is left, setup at SS by 0.024 ps at one
-SRAM write data pin, and the lane's clock latency grew from 265.8 to 281.1 ps.
-`signoff/pending` now lists the lane's rows from that run; its top was still
-building when this was written.
+
+- `make signoff` orders the top's sign-off after the lane's.
+- The lane places its bypass registers under a density cap and out of the
+  channels' mouths, and adds an M5 pair where the rows start east of `u_row1`
+  (runs/2026-12-26-lane-mouth.rst).
+- The lane's route stage cuts wires at 80 um and repairs setup and hold with
+  10 and 12 ps of margin.
+- A threshold-voltage stage (`make lane-vt`, `flow/lane/vt.tcl`) follows the
+  lane's route. On extracted parasitics it swaps each cell on a setup path
+  under 10 ps at SS to the SLVT cell of its footprint, and undoes a swap that
+  brings a hold path under its floor. No cell moves and no wire changes, so
+  the final stage only fills, extracts and writes the GDS.
+
+The table below still gives the release's figures. A second clean
+`make signoff`, of b458ae3, has built the lane with the first three changes;
+the threshold-voltage stage was then added to the same build, since make
+reruns only the stages whose inputs change (runs/2026-12-26-signoff-run2.rst).
+On that build **the lane is signed off: SIGNOFF PASS**, 28 items passed. Its
+detailed route ended with no marker, setup is +6.1 ps at SS (11 cells swapped
+to SLVT on the one failing path), hold +6.0 ps at FF, IR drop 0.536%, and LVS,
+DRC and slew pass. Its clock latency grew from 265.8 to 281.1 ps. The top of
+that build was still being routed when this was written; the record gives
+where it stands.
 
 ## Targets against results
 
@@ -142,6 +153,7 @@ views are estimates.
 | `signoff/` | Sign-off configurations and the locked limits |
 | `doc/` | Plan, interface, design review and integration notes |
 | `runs/` | Run table and records |
+| `study/` | Scripts of the scratch tree-stage runs that runs/2026-12-26-top-tree-lane-depth.rst records |
 
 ## Building
 
