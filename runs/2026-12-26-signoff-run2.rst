@@ -8,9 +8,9 @@ density cap and out of the channels' mouths, the row-start M5 pair, and the
 route stage's 80 um wire limit with 10 and 12 ps of setup and hold margin. It
 started at 13:29:27 UTC.
 
-This record was written while the run's top stages were still running. It
-holds the lane through its final stage and its sign-off; the top's stages from
-the clock tree on, the top's sign-off and our own checks had not ended.
+The lane was taken to SIGNOFF PASS on this build, with a threshold-voltage
+stage added after its route. The top was routed, but its ECO stage was stopped
+before the final stage, so the top has no sign-off here; the record says why.
 
 Stage times
 -----------
@@ -174,12 +174,49 @@ and its gate after the repairs on the final route read setup -70.2 ps at SS
 (TNS -139.6 ps, 3 endpoints, worst ``u_lane7/scan_in[2]`` in func) and hold
 +6.9 ps at FF (``reports/5_grt_timing.rpt``), against -20.0 ps in release 1.0.
 That misses the stage's closure targets but not its stop limit, so the detailed
-route went on; it was running when this record was written (16:06 UTC).
+route went on. The session ended during it.
 
-Where the run is
-----------------
+In the next session the route stage ran three more times on the same tree
+stage, each time from its start:
 
-The clone is /var/cache/rel2 at b458ae3, with its build in /var/cache/rel2_build
-and its log in /var/cache/rel2_make.log. When it ends, or is resumed with
-``make signoff`` in that clone after the session that runs it ends, this record
-is completed from its build.
+* at 16:18 UTC on ten threads, as ``make build/rdec_top/5_route.odb``, for
+  its figures alone. It was stopped at its global route once the
+  threshold-voltage stage had shown that the lane's views stayed the same.
+* at 16:43 UTC on thirteen threads inside ``make signoff`` at bfff72d, with
+  the via rings of runs/2026-12-26-top-edge-vias.rst. Its gate read as before
+  (setup -70.2 ps, hold +6.9 ps). Its detailed route stood at 249 to 301
+  markers from the 10th to the 17th iteration, and it was stopped at 18:14.
+* at 18:15 UTC on nine threads inside ``make signoff`` at f40c2dc, with the
+  rings taken out and four threads left for the scratch trial of M7 bands. It
+  ended at 19:47:52 (1 h 32 min) with the same gate and 13 markers after 30
+  iterations, all at the lanes' edges: 11 M6 shorts and spacings of V6 pads
+  at the east edges of u_lane1, u_lane5 and u_lane6 and beside u_lane1's west
+  edge, and an M4 and an M2 spacing to the lanes' obstruction beside their
+  pins (``reports/5_route_drc.rpt``). Release 1.0's route stage had left 8.
+
+The top's ECO stage followed at 19:47. On the extracted route it read setup
+-25.3 ps at SS (TNS -476.6 ps) and hold -11.5 ps at SS and -11.0 ps at FF, in
+func and bist alike. Its repairs added 15 cells and swapped 8 to another
+threshold voltage, after which hold met (+8.0 ps) but setup stayed at -23.4
+ps at one endpoint, ``u_merge.u_gate_output.u_icg/ENA``, the enable of the
+merge's output clock gate, which the tree stage had already read as its worst
+(``reports/5_eco.rpt`` and the stage's log). Its detailed route found a pin
+without an access point (DRT-1231, the SE pin of
+``u_merge.g_lane[1].g_column[1].g_entry[1].entry_q[34]``), so the stage took
+the wires off all 50,326 routed signal nets and routed the top again on its
+guides.
+
+That run was stopped at 20:16 UTC, during the ECO stage's full route, to free
+the machine for a third clean ``make signoff`` with the tree changes of
+runs/2026-12-26-top-tree-lane-depth.rst, whose tree stage estimates put that
+gate's enable at +4.5 ps. So this build's top has no final stage and no
+sign-off.
+
+Where the run ended
+-------------------
+
+The clone is /var/cache/rel2, its build /var/cache/rel2_build, and its logs
+/var/cache/rel2_make.log (the first session), /var/cache/rel2_make3.log (the
+ring trial) and /var/cache/rel2_make4.log (the last route and ECO stages). The
+lane's databases, views, GDS and sign-off (SIGNOFF PASS) are complete; the
+top's last complete stage is its route stage.

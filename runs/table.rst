@@ -424,10 +424,37 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
    * - 2026-12-26-signoff-run2
      - lane
-     - clean ``make signoff`` of b458ae3: lane GDS and sign-off (top still building when recorded)
-     - -0.024 (sign-off, one endpoint)
-     - -0.024 (sign-off)
+     - clean ``make signoff`` of b458ae3, then the threshold-voltage stage on the same build: GDS and sign-off, SIGNOFF PASS
+     - +6.1 (sign-off)
+     - 0
      - +6.0 (sign-off)
      - 0
-     - 0 router markers, LVS and DRC clean (sampled), IR 0.54% VDD, 0.49% VSS
+     - 0 router markers, LVS and DRC clean, IR 0.536%
      - 3,020.4 cells (58.4%), die 12,191
+   * - 2026-12-26-signoff-run2
+     - top
+     - route stage (nine threads) and the ECO stage's repairs; stopped in the ECO stage's full reroute
+     - -23.4 (ECO repairs, extracted; ``u_merge.u_gate_output.u_icg/ENA``)
+     - -62.8 (ECO repairs)
+     - +8.0 (ECO repairs)
+     - 0
+     - 13 router markers after the route stage, all at the lanes' edges
+     - n/a
+   * - 2026-12-26-top-edge-vias
+     - top
+     - detailed route: via rings (stopped at iteration 17), M7 bands (scratch, 30 iterations)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - rings 249 to 301 markers from iteration 10 to 17; bands 13, as without them
+     - n/a
+   * - 2026-12-26-top-tree-lane-depth
+     - top
+     - tree stage, scratch, seven variants on the second clean run's placed top; best run's estimates insertion 564.6 ps, skew 41.7 ps
+     - +4.5 (best run, estimate)
+     - n/a
+     - +10.0 (estimate)
+     - n/a
+     - n/a
+     - n/a

@@ -94,6 +94,13 @@ The commits after the `v1.0` tag change the flow and are not in the release:
   under 10 ps at SS to the SLVT cell of its footprint, and undoes a swap that
   brings a hold path under its floor. No cell moves and no wire changes, so
   the final stage only fills, extracts and writes the GDS.
+- The clock trees (runs/2026-12-26-top-tree-lane-depth.rst): the lane's tree
+  uses SLVT buffers, its clock gates become `ICGx2_ASAP7_75t_SL` and it has
+  no dummy loads. The top's tree does the same for its gates, cuts its spine
+  zones by width as well as height, and delays the lanes once more after the
+  first balance round. On the tree stage's estimates this took the top from
+  605.5 to 564.6 ps of insertion and from 116.4 to 41.7 ps of skew. None of
+  it has been routed yet.
 
 The table below still gives the release's figures. A second clean
 `make signoff`, of b458ae3, has built the lane with the first three changes;
@@ -103,8 +110,15 @@ On that build **the lane is signed off: SIGNOFF PASS**, 28 items passed. Its
 detailed route ended with no marker, setup is +6.1 ps at SS (11 cells swapped
 to SLVT on the one failing path), hold +6.0 ps at FF, IR drop 0.536%, and LVS,
 DRC and slew pass. Its clock latency grew from 265.8 to 281.1 ps. The top of
-that build was still being routed when this was written; the record gives
-where it stands.
+that build was routed (13 router markers, all at the lanes' edges), and its
+ECO stage left setup at -23.4 ps on the enable of the merge's output clock
+gate. That run was stopped during the ECO stage's reroute, so its top has no
+sign-off. Two ways of keeping the top's vias off the lanes' edges did not
+remove the markers (runs/2026-12-26-top-edge-vias.rst).
+
+A third clean `make signoff`, of 05a53d8 with all the changes above, started
+at 20:18 UTC on 2026-12-26 (clone /var/cache/rel3, build /var/cache/rel3_build,
+log /var/cache/rel3_make.log). It had not ended when this was written.
 
 ## Targets against results
 
