@@ -11,7 +11,7 @@ rdec_lane,exceptions,5
 rdec_lane,hold_slack_ns,0.006015
 rdec_lane,period_ns,1
 rdec_lane,power_mw,26.124
-rdec_lane,setup_slack_ns,-2.4e-05
+rdec_lane,setup_slack_ns,0.006115
 rdec_lane,synth_cells,17980
 rdec_lane,timed_endpoints,22143
 rdec_lane,wire_length_um,200870
