@@ -458,3 +458,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 2026-12-26-signoff-run3
+     - lane
+     - clean ``make signoff`` of 05a53d8 with the SLVT trees: lane route (run still going when recorded)
+     - +3.7 (tree stage, estimate)
+     - 0 (tree stage)
+     - +6.0 (tree stage)
+     - 0
+     - 18 router markers at u_row1's north corners
+     - n/a

@@ -117,8 +117,13 @@ sign-off. Two ways of keeping the top's vias off the lanes' edges did not
 remove the markers (runs/2026-12-26-top-edge-vias.rst).
 
 A third clean `make signoff`, of 05a53d8 with all the changes above, started
-at 20:18 UTC on 2026-12-26 (clone /var/cache/rel3, build /var/cache/rel3_build,
-log /var/cache/rel3_make.log). It had not ended when this was written.
+at 20:18 UTC on 2026-12-26 (runs/2026-12-26-signoff-run3.rst, partial; clone
+/var/cache/rel3, build /var/cache/rel3_build, log /var/cache/rel3_make.log). It had not ended when this was written. Its
+lane tree stage reproduced the study's tree (latest sink 240.9 ps at SS, skew
+58.3 ps), but its lane route ended after 30 iterations with 18 router markers,
+all at the north corners of `u_row1` (x 114.8 and 131.6 um, y 42.4 to 43.2
+um), against none in the second run. So that lane will not pass its routing,
+LVS and DRC as it stands.
 
 ## Targets against results
 
