@@ -11,7 +11,7 @@ thread counts. The clone is /var/cache/rel3, the build /var/cache/rel3_build
 and the log /var/cache/rel3_make.log.
 
 This record was written while the run was still going. It holds the stages up
-to the lane's route.
+to the top's clock tree.
 
 Stage times
 -----------
@@ -80,3 +80,36 @@ scratch trial (trial A of runs/2026-12-26-lane-mouth.rst) had 3 markers at
 the north-east corner, which did not come back in trial B or the second run.
 As it stands, this lane fails routing at its sign-off, and probably LVS and
 DRC too.
+
+Lane threshold-voltage stage
+----------------------------
+
+Extracted, the routed lane read setup -0.25 ps at SS in func and bist and
+hold +2.71 ps at FF in shift (``reports/5_vt.rpt``). The stage swapped 9
+cells to SLVT and ended at +0.24 ps, with no cell left to swap on the path;
+the hold floor was the lane's own 2.71 ps. The lane's GDS and views were
+written at 21:44.
+
+Top tree stage
+--------------
+
+The top's tree stage ran from 21:44:49 to 21:52:47 UTC on the routed lane's
+views (``reports/4_cts_tree.rpt`` and ``reports/4_cts_timing.rpt``, estimates
+on placement parasitics):
+
+.. code-block:: text
+
+   lane registers: clock pin plus 158.6 to 215.8 ps inside
+   u_lane0/clk                   359.9   registers  518.6 to  575.8
+   group west                    2494   527.2  547.9  561.7
+   group spine                     60   530.1  537.0  544.7
+   group east                   12381   523.7  547.6  583.4
+   all partitions: insertion 583.4 ps, skew 65.2 ps
+   func   ss  setup      1.3 ps  tns        0.0 ps  hold     32.0 ps
+   func   ff  setup    177.2 ps  tns        0.0 ps  hold      9.9 ps
+
+Against the second run's tree stage (605.5 ps of insertion, 116.4 ps of skew,
+setup -21.0 ps), insertion falls by 22.1 ps and skew by 51.2 ps, and setup
+after the stage's repairs now meets (+1.3 ps). The lanes are delayed by three
+buffers, and their clock pins arrive at 359.9 ps against 304.9 ps. The stage
+added 1,390 hold buffers.

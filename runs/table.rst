@@ -467,3 +467,12 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 18 router markers at u_row1's north corners
      - n/a
+   * - 2026-12-26-signoff-run3
+     - top
+     - clean ``make signoff`` of 05a53d8: tree stage on the routed SLVT lane; estimates insertion 583.4 ps, skew 65.2 ps
+     - +1.3 (tree stage, estimate)
+     - 0 (tree stage)
+     - +9.9 (tree stage)
+     - n/a
+     - n/a
+     - n/a

@@ -123,7 +123,9 @@ lane tree stage reproduced the study's tree (latest sink 240.9 ps at SS, skew
 58.3 ps), but its lane route ended after 30 iterations with 18 router markers,
 all at the north corners of `u_row1` (x 114.8 and 131.6 um, y 42.4 to 43.2
 um), against none in the second run. So that lane will not pass its routing,
-LVS and DRC as it stands.
+LVS and DRC as it stands. Its top tree stage, on the new trees, estimated
+583.4 ps of insertion and 65.2 ps of skew over all partitions (605.5 and 116.4
+ps in the second run), with setup +1.3 ps and hold +9.9 ps after its repairs.
 
 ## Targets against results
 
