@@ -63,6 +63,26 @@ foreach {west east} {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
     puts "channel of $west and $east: $count cells"
 }
 
+# Room at the macros' north corners
+# The channels' nets turn over each macro's top edge at its corners, through the 1 um strip above the macro that has
+# no rows. In the third clean run the detailed route left 18 markers at u_row1's two north corners (M2 and M3
+# shorts, M4 spacing to the macro, V4 cut spacing), with wire buffers of up to x16 placed right at the corner; taking
+# the wires off the 215 nets there and routing them again ended with 141 markers, all in the same places
+# (runs/2026-12-26-lane-corners.rst). So no cell stands within 2 um of a corner in the first 2.6 um above the macro,
+# which leaves the corner to the wires. The blockages stay in the database for every later legalization.
+set core [$block getCoreArea]
+set reach [ord::microns_to_dbu 2.0]
+set corner_blockages 0
+foreach unit [dict keys $macros] {
+    set box [[dict get $macros $unit] getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+        odb::dbBlockage_create $block [expr {max($x - $reach, [$core xMin])}] [$box yMax] \
+            [expr {min($x + $reach, [$core xMax])}] [expr {[$box yMax] + [ord::microns_to_dbu 2.6]}]
+        incr corner_blockages
+    }
+}
+puts "placement blockages at the macros' north corners: $corner_blockages"
+
 # Global placement
 # The fanout limit makes repair build trees, not chains, for scan_en and the other wide nets.
 # 0.60 leaves the logic near the ports and the macro channels; the free area is about a

@@ -19,6 +19,26 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.20
 
+# The macros' north corners
+# The global route counted room for the nets that turn at a macro's north corner, and the detailed route could not fit
+# them there: its last markers stood at u_row1's two north corners (runs/2026-12-26-lane-corners.rst). Half of M2 to
+# M4 is taken off within 2 um of each corner, from 0.5 um below the macro's top edge to 2.6 um above it, where the
+# placement keeps cells out, so that the global route spreads those turns.
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+        set region [list [ord::dbu_to_microns [expr {max($x - [ord::microns_to_dbu 2.0], [$die xMin])}]] \
+            [ord::dbu_to_microns [expr {[$box yMax] - [ord::microns_to_dbu 0.5]}]] \
+            [ord::dbu_to_microns [expr {min($x + [ord::microns_to_dbu 2.0], [$die xMax])}]] \
+            [ord::dbu_to_microns [expr {[$box yMax] + [ord::microns_to_dbu 2.6]}]]]
+        foreach layer {M2 M3 M4} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
+        }
+    }
+}
+
 # Blockages at the macro edges
 # The M2 track 3 nm above the macros' top edge overlaps their obstruction, an M4 track touches it,
 # and a via on the last M3 track beside a side edge leaves its M2 and M4 line ends 13 nm from the

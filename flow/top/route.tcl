@@ -121,6 +121,41 @@ if {$resume eq ""} {
 }
 
 if {$resume ne "grt"} {
+    # M7 in the gcell columns that hold a lane's east or west edge
+    # The lanes leave M7 free, so the global router counts a whole column of M7 in the gcell that holds a lane's edge,
+    # and turns nets there from M7 to M6, which is free only in the part of the column outside the lane. The detailed
+    # router must then put the via in that part, 0.036 um wide at the west column's west edges, 0.15 um at its east
+    # edges, 0.318 um at the east column's east edges and 0.438 um at its west edges. The route stage's markers stood
+    # at the first three edges and none at the fourth: V6 pads and M6 stubs up to 0.2 um inside a lane
+    # (runs/2026-12-26-top-edge-columns.rst). So the final route gets no M7 in those columns, and turns to M6 in
+    # columns wholly outside a lane. The grid is the one that the first route set.
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "no gcell grid in the database, so the columns at the lanes' edges cannot be found"
+    }
+    set columns [$grid getGridX]
+    set edge_columns 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match u_lane* [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach edge [list [$box xMin] [$box xMax]] {
+            set left [lindex $columns 0]
+            foreach x $columns {
+                if {$x > $edge} break
+                set left $x
+            }
+            set right [lindex $columns [expr {[lsearch -exact $columns $left] + 1}]]
+            if {$left == $edge || $right eq ""} continue
+            # The region stays 10 nm inside the column, so that it covers no neighbour
+            set_global_routing_region_adjustment [list [ord::dbu_to_microns [expr {$left + 10}]] \
+                [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [expr {$right - 10}]] \
+                [ord::dbu_to_microns [$box yMax]]] -layer M7 -adjustment 1.0
+            incr edge_columns
+        }
+    }
+    puts "gcell columns at the lanes' east and west edges closed to M7 in the global route: $edge_columns"
+
     # Final route
     # Every full route leaves no overflow after 35 to 40 extra iterations, but resolves the crowding where the row
     # channels meet the merge strip by detouring a few dozen nets, and different nets each time. In the current build's
