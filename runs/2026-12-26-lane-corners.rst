@@ -52,13 +52,22 @@ Change
 ------
 
 - ``flow/lane/place.tcl``: a placement blockage at each of the six macros'
-  north corners, 2 um to each side of the corner and 2.6 um above the macro's
-  top edge, before global placement. The blockages stay in the database, so
-  every later legalization keeps the corners free.
+  north corners, 2 um to each side of the corner, from the first row above the
+  macro's halo (1 um) to 2.6 um above the macro's top edge, before global
+  placement. The blockages stay in the database, so every later legalization
+  keeps the corners free.
 - ``flow/lane/route.tcl``: M2, M3 and M4 lose half their global-route capacity
-  in the same boxes, from 0.5 um below the macro's top edge, so that the global
-  route spreads the turns.
+  at the same corners, from 0.5 um below the macro's top edge, so that the
+  global route spreads the turns.
 
-A scratch run of the placement stage with the blockages (4 threads, from the
-third run's grid database) placed without error and reported 12 blockages.
-The effect on the route is judged by the next clean run.
+The first form of the blockages (20aa8ec) started at the macro's top edge and
+reached into the channels' placement regions. The fourth clean run stopped on
+it in the placement stage, where the detailed placer left 55 cells outside
+its rows (DPL-0004, then DPL-0033): an end cap of a row that the halo cuts, and
+cells of the row channel's group, which had lost room at its north-east
+corner. The blockages now start at the first row above the halo, stop at the
+edge of a channel's region, and a blockage that would cover a tap or end cap
+is left out: 11 placed, 1 left out at u_bank0's west corner on the die's edge.
+A scratch run of the placement and its repair at 13 threads from the third
+run's grid database then passed its placement check (worst setup slack 25.7
+ps after placement, 35.7 ps in the third run).

@@ -68,20 +68,53 @@ foreach {west east} {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
 # no rows. In the third clean run the detailed route left 18 markers at u_row1's two north corners (M2 and M3
 # shorts, M4 spacing to the macro, V4 cut spacing), with wire buffers of up to x16 placed right at the corner; taking
 # the wires off the 215 nets there and routing them again ended with 141 markers, all in the same places
-# (runs/2026-12-26-lane-corners.rst). So no cell stands within 2 um of a corner in the first 2.6 um above the macro,
-# which leaves the corner to the wires. The blockages stay in the database for every later legalization.
+# (runs/2026-12-26-lane-corners.rst). So no cell stands within 2 um of a corner in the first rows above the macro's
+# halo, up to 2.6 um above the macro, which leaves the corner to the wires. The blockages stay in the database for
+# every later legalization. They leave out the channels' regions, whose groups need all their room, and the rows
+# that the halo cuts, whose end caps stand there; a blockage that would cover a tap is left out and counted.
 set core [$block getCoreArea]
 set reach [ord::microns_to_dbu 2.0]
 set corner_blockages 0
+set corners_skipped 0
 foreach unit [dict keys $macros] {
     set box [[dict get $macros $unit] getBBox]
+    set bottom ""
+    foreach row [$block getRows] {
+        set y [[$row getBBox] yMin]
+        if {$y >= [$box yMax] + [ord::microns_to_dbu 1.0] && ($bottom eq "" || $y < $bottom)} {
+            set bottom $y
+        }
+    }
+    set top [expr {[$box yMax] + [ord::microns_to_dbu 2.6]}]
     foreach x [list [$box xMin] [$box xMax]] {
-        odb::dbBlockage_create $block [expr {max($x - $reach, [$core xMin])}] [$box yMax] \
-            [expr {min($x + $reach, [$core xMax])}] [expr {[$box yMax] + [ord::microns_to_dbu 2.6]}]
+        set left [expr {max($x - $reach, [$core xMin])}]
+        set right [expr {min($x + $reach, [$core xMax])}]
+        foreach {group channel pair} $channels {
+            lassign $channel x1 y1 x2 y2
+            if {$x == $x2} {
+                set left $x
+            } elseif {$x == $x1} {
+                set right $x
+            }
+        }
+        set covered 0
+        foreach inst [$block getInsts] {
+            if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
+                set covered 1
+                break
+            }
+        }
+        if {$covered} {
+            incr corners_skipped
+            continue
+        }
+        odb::dbBlockage_create $block $left $bottom $right $top
         incr corner_blockages
     }
 }
-puts "placement blockages at the macros' north corners: $corner_blockages"
+puts "placement blockages at the macros' north corners: $corner_blockages, left out over a tap: $corners_skipped"
 
 # Global placement
 # The fanout limit makes repair build trees, not chains, for scan_en and the other wide nets.
