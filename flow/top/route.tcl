@@ -57,7 +57,16 @@ proc route_all {step {critical 0}} {
     if {$critical > 0} {
         set options [list -critical_nets_percentage $critical]
     }
+    utl::teeStringBegin
     global_route -allow_congestion -congestion_iterations 60 -verbose -congestion_report_file $::congestion {*}$options
+    set messages [utl::teeStringEnd]
+    if {![regexp {GRT-0053} $messages]} {
+        error "the $step global route's messages were not captured, so its capacity warnings cannot be counted"
+    }
+    if {[regexp -all {GRT-011[34]} $messages]} {
+        error "the $step global route's capacity reduction wrapped round (GRT-0113, GRT-0114) on\
+            [regexp -all {GRT-011[34]} $messages] edges"
+    }
     set overflowed 0
     if {[file exists $::congestion]} {
         set report [open $::congestion]
@@ -128,7 +137,9 @@ if {$resume ne "grt"} {
     # edges, 0.318 um at the east column's east edges and 0.438 um at its west edges. The route stage's markers stood
     # at the first three edges and none at the fourth: V6 pads and M6 stubs up to 0.2 um inside a lane
     # (runs/2026-12-26-top-edge-columns.rst). So the final route gets no M7 in those columns, and turns to M6 in
-    # columns wholly outside a lane. The grid is the one that the first route set.
+    # columns wholly outside a lane. The grid is the one that the first route set. Where a reduction meets a gcell with
+    # no room left, the router wraps it round to the largest capacity (GRT-0113, GRT-0114, seen on the lane), so every
+    # full route stops on those warnings.
     set block [ord::get_db_block]
     set grid [$block getGCellGrid]
     if {$grid eq "NULL"} {
