@@ -57,8 +57,14 @@ Change
   placement. The blockages stay in the database, so every later legalization
   keeps the corners free.
 - ``flow/lane/route.tcl``: M2, M3 and M4 lose half their global-route capacity
-  at the same corners, from 0.5 um below the macro's top edge, so that the
-  global route spreads the turns.
+  at the same corners, from 10 nm above the macro's top edge, so that the
+  global route spreads the turns. The router adjusts only the gcells strictly
+  inside such a box (runs/2026-12-26-top-edge-columns.rst), here about five
+  columns by four rows at each corner. A box that reached 0.5 um down over the
+  macro made the router wrap the capacity of 147 edges round to its largest
+  value (GRT-0113, GRT-0114); the stage now stops on those warnings. A scratch
+  global route of the third run's lane with the final boxes printed neither
+  warning and left no overflow (M2 capacity 239,580 against 241,619 without).
 
 The first form of the blockages (20aa8ec) started at the macro's top edge and
 reached into the channels' placement regions. The fourth clean run stopped on

@@ -50,6 +50,34 @@ Change
 gcell column that holds each lane's east or west edge gets an adjustment of
 1.0 on M7 over the lane's height (16 columns), so that the final route turns
 nets from M7 to M6 only in columns wholly outside a lane. The lanes' views and
-every stage before the route are unchanged. A scratch script printed the 16
-regions from the second run's database. The effect is judged by the next clean
-run.
+every stage before the route are unchanged.
+
+The router's region adjustment
+------------------------------
+
+A first form gave each column a region 10 nm inside its edges. A scratch
+global route of the second run's repaired database (``TOP_ROUTE_RESUME=
+repaired``, two threads) printed the same M7 capacity as that run's final
+route, 1,647,318. Four global routes of the lane from the third run's tree
+database, with one adjustment of 1.0 on M5 in the column from 57.00 to 57.57
+um, show how the router reads a region:
+
+.. code-block:: text
+
+   region x (um)      M5 capacity after adjustments
+   none               209,534
+   57.01 - 57.56      209,534
+   57.00 - 57.58      209,534
+   56.99 - 57.58      209,054
+   56.715 - 57.855    209,054
+
+It adjusts only the gcells strictly between the two that hold the region's
+corners. Each column's region therefore reaches half a column into both
+neighbours, and the stage stops when the final route's M7 capacity is not
+below the first route's.
+
+On the lane, an adjustment box that reached 0.5 um down over a macro, where
+M2 and M4 have no capacity left, made the router wrap the reduced capacity
+round to its largest value (GRT-0113 and GRT-0114, 147 edges, with M2's
+derated capacity printed as 3,450,904 against 293,641). Both route stages now
+stop on those warnings.

@@ -67,6 +67,9 @@ proc route_all {step {critical 0}} {
         error "the $step global route's capacity reduction wrapped round (GRT-0113, GRT-0114) on\
             [regexp -all {GRT-011[34]} $messages] edges"
     }
+    if {![regexp {\nM7\s+Vertical\s+\d+\s+(\d+)} $messages -> ::m7_capacity($step)]} {
+        error "the $step global route printed no M7 capacity"
+    }
     set overflowed 0
     if {[file exists $::congestion]} {
         set report [open $::congestion]
@@ -158,9 +161,12 @@ if {$resume ne "grt"} {
             }
             set right [lindex $columns [expr {[lsearch -exact $columns $left] + 1}]]
             if {$left == $edge || $right eq ""} continue
-            # The region stays 10 nm inside the column, so that it covers no neighbour
-            set_global_routing_region_adjustment [list [ord::dbu_to_microns [expr {$left + 10}]] \
-                [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [expr {$right - 10}]] \
+            # The router adjusts only the gcells strictly between those that hold the region's corners: a region
+            # inside one column changed nothing in a test on the lane. So the region reaches half a column into each
+            # neighbour.
+            set half [expr {($right - $left) / 2}]
+            set_global_routing_region_adjustment [list [ord::dbu_to_microns [expr {$left - $half}]] \
+                [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [expr {$right + $half}]] \
                 [ord::dbu_to_microns [$box yMax]]] -layer M7 -adjustment 1.0
             incr edge_columns
         }
@@ -176,6 +182,14 @@ if {$resume ne "grt"} {
     # first (-critical_nets_percentage 10) left -78.6 ps, and giving the strip x 370 to 400 um every layer's full
     # capacity only slowed the router. The final route routes critical nets first.
     route_all final 10
+    if {[info exists ::m7_capacity(first)]} {
+        puts "M7 capacity of the global route: $::m7_capacity(first) in the first route, $::m7_capacity(final) in the final"
+        if {$::m7_capacity(final) >= $::m7_capacity(first)} {
+            error "the final global route has as much M7 as the first, so the lanes' edge columns were not closed"
+        }
+    } else {
+        puts "M7 capacity of the final global route: $::m7_capacity(final); no first route in this session to compare"
+    }
 
     # Repairs on the final route
     # Each repair is routed incrementally, which keeps every other net on its route. The first build of this stage made
