@@ -56,15 +56,8 @@ Change
   macro's halo (1 um) to 2.6 um above the macro's top edge, before global
   placement. The blockages stay in the database, so every later legalization
   keeps the corners free.
-- ``flow/lane/route.tcl``: M2, M3 and M4 lose half their global-route capacity
-  at the same corners, from 10 nm above the macro's top edge, so that the
-  global route spreads the turns. The router adjusts only the gcells strictly
-  inside such a box (runs/2026-12-26-top-edge-columns.rst), here about five
-  columns by four rows at each corner. A box that reached 0.5 um down over the
-  macro made the router wrap the capacity of 147 edges round to its largest
-  value (GRT-0113, GRT-0114); the stage now stops on those warnings. A scratch
-  global route of the third run's lane with the final boxes printed neither
-  warning and left no overflow (M2 capacity 239,580 against 241,619 without).
+- A cut of half the global-route capacity of M2 to M4 at the same corners was
+  tried with them and taken out again (below).
 
 The first form of the blockages (20aa8ec) started at the macro's top edge and
 reached into the channels' placement regions. The fourth clean run stopped on
@@ -77,3 +70,24 @@ is left out: 11 placed, 1 left out at u_bank0's west corner on the die's edge.
 A scratch run of the placement and its repair at 13 threads from the third
 run's grid database then passed its placement check (worst setup slack 25.7
 ps after placement, 35.7 ps in the third run).
+
+The capacity cut
+----------------
+
+``flow/lane/route.tcl`` at dd4b3b2 also took half of M2, M3 and M4 off the
+global route within 2 um of each north corner, from 10 nm above the macro to
+2.6 um above it. The router adjusts only the gcells strictly inside such a box
+(runs/2026-12-26-top-edge-columns.rst). A box that reached 0.5 um down over the
+macro, in the first form, made the router wrap the capacity of 147 edges round
+to its largest value (GRT-0113, GRT-0114). With the final boxes a scratch
+global route of the third run's lane printed neither warning and left no
+overflow. In the fourth clean run, though, the incremental global route after
+the route stage's timing repair ended with overflow of 1 in four gcells at
+x 129.96 to 132.81 um, y 43.89 to 44.46 um, inside the cut at u_row1's
+north-east corner, and the stage stopped there (GRT-0116, 23:27 UTC). The cut
+is taken out; the blockages stay.
+
+The same run's route stage read hold +0.1 ps in every mode after its repairs,
+against +11.9 ps in the third run: its hold pass met +12.0 ps, and the setup
+pass after it swapped 34 cells to faster thresholds. ``flow/lane/repair.tcl``
+now runs the hold pass once more after the last setup pass.

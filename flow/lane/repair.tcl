@@ -91,6 +91,14 @@ proc repair_timing_modes {hold_margin {setup_margin 0}} {
         repair_timing -hold -hold_margin $hold_margin -verbose
     }
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+
+    # Hold once more
+    # The last setup pass swaps cells to faster thresholds on paths that the hold pass had just met: in the fourth
+    # clean run's route stage hold fell from +12.0 to +0.1 ps in every mode.
+    foreach mode {shift bist flow} {
+        read_mode $mode
+        repair_timing -hold -hold_margin $hold_margin -verbose
+    }
     report_modes
 }
 

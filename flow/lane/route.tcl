@@ -19,28 +19,6 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.20
 
-# The macros' north corners
-# The global route counted room for the nets that turn at a macro's north corner, and the detailed route could not fit
-# them there: its last markers stood at u_row1's two north corners (runs/2026-12-26-lane-corners.rst). Half of M2 to
-# M4 is taken off within 2 um of each corner, up to 2.6 um above the macro, where the placement keeps cells out, so
-# that the global route spreads those turns. The boxes start 10 nm above the macro: on gcells over the macro, whose
-# M2 and M4 have no room left, the router's reduction wraps round to the largest capacity (GRT-0113 and GRT-0114),
-# so the global route below stops on either warning.
-set die [$block getDieArea]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach x [list [$box xMin] [$box xMax]] {
-        set region [list [ord::dbu_to_microns [expr {max($x - [ord::microns_to_dbu 2.0], [$die xMin])}]] \
-            [ord::dbu_to_microns [expr {[$box yMax] + [ord::microns_to_dbu 0.01]}]] \
-            [ord::dbu_to_microns [expr {min($x + [ord::microns_to_dbu 2.0], [$die xMax])}]] \
-            [ord::dbu_to_microns [expr {[$box yMax] + [ord::microns_to_dbu 2.6]}]]]
-        foreach layer {M2 M3 M4} {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
-        }
-    }
-}
-
 # Blockages at the macro edges
 # The M2 track 3 nm above the macros' top edge overlaps their obstruction, an M4 track touches it,
 # and a via on the last M3 track beside a side edge leaves its M2 and M4 line ends 13 nm from the
@@ -78,17 +56,8 @@ foreach group [$block getGroups] {
 
 # Global route
 pin_access
-utl::teeStringBegin
 global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $lane_build/reports/5_route_congestion.rpt
-set messages [utl::teeStringEnd]
-if {![regexp {GRT-0053} $messages]} {
-    error "the global route's messages were not captured, so its capacity warnings cannot be counted"
-}
-if {[regexp -all {GRT-011[34]} $messages]} {
-    error "the global route's capacity reduction wrapped round (GRT-0113, GRT-0114) on\
-        [regexp -all {GRT-011[34]} $messages] edges"
-}
 
 # Repair on global-route parasitics
 # Slew first, then timing, each followed by legal placement and a reroute of the nets it touched,
