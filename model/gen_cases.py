@@ -879,6 +879,7 @@ def config_case():
     case.serial(blocks(first, 2, 100, 600, OTHER_MARKER))
     case.serial([load_frame(third, 1, active=True)] + blocks(third, 2, 100, 600, OTHER_MARKER))
     held_slot_rounds(case)
+    landing_behind_config(case)
     return case
 
 
@@ -908,6 +909,41 @@ def held_slot_rounds(case):
             second = block_frame([schema.record(rng) for _ in range(25)], marker)
             empty = [block_frame([], marker) for _ in range(7)]
             case.serial([first] + empty + [second], tids=[4, 5])
+
+
+# One field of one byte in rows of 64 slots, so that a lane parses a record in a cycle and
+# drains its row in 64
+def drain_bound_schema():
+    return Schema([Field(INT, 0, source=int_source(1))], 64, defaults=random_defaults(random.Random(65), 64))
+
+
+# A one-beat block for bank 1 of a lane lands behind a configuration beat that holds the
+# lane's other landing slot. The lane has parsed its block in bank 0 and still drains its
+# rows, so it is idle with bank 0 busy, and the block must not start before its beat is
+# written, although no bank write is in progress. A round sends a short block to a lane,
+# seven empty blocks to the others and a loading frame of slot 2, with the one-beat block
+# after one of its program beats. That block lands in the slot that the program beat ahead
+# of it has just freed, so its slot follows the count of beats that the lane has landed.
+# Empty blocks between the rounds, one to eight, move the lanes' counts and the next lane.
+def landing_behind_config(case):
+    rng = case.rng
+    marker = case.decoder.marker
+    schema = drain_bound_schema()
+    loaded = small_schema()
+    case.serial([load_frame(schema, 0, active=True)])
+    for _ in range(48):
+        first = block_frame([schema.record(rng) for _ in range(2)], marker)
+        first.gaps[0] = 300
+        empty = [block_frame([], marker) for _ in range(7)]
+        case.serial([first] + empty, tids=[4, 5])
+        load = load_frame(loaded, 2)
+        late = block_frame([schema.record(rng) for _ in range(2)], marker)
+        after = rng.randint(3, 8)
+        for index in range(len(load.chunks)):
+            case.send(load, index, 6)
+            if index == after:
+                case.send(late, 0, 7)
+        case.serial([block_frame([], marker) for _ in range(rng.randint(1, 8))], tids=[4, 5])
 
 
 def small_case():
