@@ -489,9 +489,12 @@ number wins.
 A BIST run clears the slot valid bits, because it overwrites every macro.
 
 With both MODE bits set, every macro read returns the macro's test-mode bypass
-register, which does not change while the functional logic is held in reset. A
-BIST run then reports a failure at address 0 in every lane that it starts, and
-the failing macro is not defined.
+register, which does not change while the functional logic is held in reset. The
+register holds the macro's functional inputs folded into one word: the write
+data, with the address XORed into bits 9:2, the chip enable into bit 1 and the
+write enable into bit 0. A BIST run then reports a failure at address 0 in every
+lane that it starts. The failing macro is the lowest whose bypass register is
+not zero, or macro 0 where all of them are zero.
 
 Lane ports
 ----------

@@ -1333,6 +1333,42 @@ def post_case():
     return case
 
 
+# A loading frame of slot 3 after a pause, so that it comes when every lane is idle with
+# both banks free, and whose last beat holds four zero defaults
+def zero_tail_load(schema):
+    frame = load_frame(schema, 3)
+    frame.gaps[0] = 300
+    return frame
+
+
+# Known inputs at every macro for the bypass registers, which the bench then reads with BIST
+# in test_mode. Each lane takes one block of one record on slot 0 and, once that is out, an
+# empty block in bank 0, and the last beat that it takes is a zero one in bank 0. A lane
+# held in reset then shows zero data, addresses and enables at all six macros.
+def bypass_zero_case():
+    case = Case("bypass_zero", 113)
+    rng = case.rng
+    schema = small_schema()
+    case.serial([load_frame(schema, 0, active=True, marker=MARKER)])
+    case.serial([block_frame([schema.record(rng)]) for _ in range(8)], tids=list(range(8)))
+    empty = [block_frame([]) for _ in range(8)]
+    empty[0].gaps[0] = 300
+    case.serial(empty, tids=list(range(8)))
+    case.serial([zero_tail_load(schema)])
+    return case
+
+
+# The same after a BIST run, with slot 1 active, so that the program store's address
+# carries the slot
+def bypass_slot_case():
+    case = Case("bypass_slot", 114)
+    schema = small_schema()
+    case.serial([load_frame(schema, 1, active=True, marker=MARKER)])
+    case.serial([block_frame([]) for _ in range(8)], tids=list(range(8)))
+    case.serial([zero_tail_load(schema)])
+    return case
+
+
 # A lone block, then eight more back to back once it is out
 def burst_case():
     case = Case("burst", 111)
@@ -1347,7 +1383,8 @@ def burst_case():
 
 def main():
     for make in (workload_case, random_sizes_case, single_case, config_case, small_case, limits_case, errors_case,
-                 rows_case, random_case, reset_pre_case, post_case, burst_case):
+                 rows_case, random_case, reset_pre_case, post_case, burst_case, bypass_zero_case,
+                 bypass_slot_case):
         make().write()
 
 

@@ -115,13 +115,9 @@ task automatic enter_bist(input logic [1:0] previous);
   bist_quiet = 1'b1;
 endtask
 
-// BIST with test_mode also set. Every read returns the macro's bypass register, which holds
-// still while the functional logic is in reset, so the reads of address 0 in the second and
-// third March elements expect opposite values and every lane fails at address 0.
-task automatic bypass_bist();
-  logic [127:0] status;
-  logic [15:0] field;
-
+// BIST with test_mode also set, on every lane. Every read returns the macro's bypass register,
+// which holds still while the functional logic is in reset.
+task automatic bypass_run(output logic [127:0] status);
   write_mode(2'b11, 2'b00);
   stream_exempt = 1'b1;
   check_mode = CHECK_OFF;
@@ -131,16 +127,44 @@ task automatic bypass_bist();
   driver_stop = 1'b1;
   bist_quiet = 1'b1;
   timed_bist(8'hFF, status);
-  for (int lane = 0; lane < LANES; lane++) begin
-    field = status[16*lane +: 16];
-    if (field[1:0] != 2'b11 || field[12:5] != 8'd0)
-      fail($sformatf("BIST with test_mode: lane %0d status %04h, expected a failure at address 0", lane, field));
-  end
   write_mode(2'b00, 2'b11);
   bist_quiet = 1'b0;
   wait (!driver_busy);
   clear_frames();
   stream_exempt = 1'b0;
+endtask
+
+// The reads of address 0 in the second and third March elements expect opposite values, so
+// every lane fails at address 0, whatever its bypass registers hold
+task automatic bypass_bist();
+  logic [127:0] status;
+  logic [15:0] field;
+
+  bypass_run(status);
+  for (int lane = 0; lane < LANES; lane++) begin
+    field = status[16*lane +: 16];
+    if (field[1:0] != 2'b11 || field[12:5] != 8'd0)
+      fail($sformatf("BIST with test_mode: lane %0d status %04h, expected a failure at address 0", lane, field));
+  end
+endtask
+
+// Bypass registers on macro inputs that the last traffic has set. A lane held in reset drives
+// its macros with the enables low, the data of the last beat that it took, the bank address
+// at its fetch position and the program address at the first field of its last block's
+// schema. Each register holds its macro's inputs folded into one word, so the first failing
+// read is at address 0 in the lowest macro whose register is not zero, or in macro 0 in the
+// next March element where all of them are zero.
+task automatic bypass_capture(input logic [15:0] expected, input string what);
+  logic [127:0] status;
+  logic [15:0] field;
+
+  bypass_run(status);
+  for (int lane = 0; lane < LANES; lane++) begin
+    field = status[16*lane +: 16];
+    if (field != expected)
+      fail($sformatf("bypass registers %s: lane %0d status %04h (macro %0d address %0d), expected %04h", what,
+                     lane, field, field[4:2], field[12:5], expected));
+  end
 endtask
 
 task automatic leave_bist();

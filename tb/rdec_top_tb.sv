@@ -241,6 +241,17 @@ task automatic run_bist_test();
   load_case("post");
   start_stream(1'b0, CHECK_FULL);
   finish_stream();
+
+  // Bypass registers on known macro inputs. All of them hold zero after bypass_zero. After
+  // bypass_slot the program store's holds slot 1 in its address bits, and the banks' still
+  // hold zero.
+  core_reset("", CHECK_OFF);
+  run_replay("bypass_zero");
+  bypass_capture(16'h0003, "at zero");
+  wait_ready("BIST with test_mode");
+  run_replay("bypass_slot");
+  bypass_capture(16'h000B, "on slot 1");
+  wait_ready("BIST with test_mode");
 endtask
 
 // BIST on macro models with stuck cells (+faults=N), where the bench is built with them
