@@ -476,3 +476,21 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 2026-12-26-mutant-tests
+     - lane
+     - RTL bench, mutants (30 of 30, 20 of 20), coverage, gate-level simulation on the second clean run's netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 2026-12-26-mutant-tests
+     - top
+     - RTL bench, mutants (30 of 30, 20 of 20), coverage, gate-level simulation of the current build's netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

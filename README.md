@@ -101,6 +101,9 @@ The commits after the `v1.0` tag change the flow and are not in the release:
   first balance round. On the tree stage's estimates this took the top from
   605.5 to 564.6 ps of insertion and from 116.4 to 41.7 ps of skew. None of
   it has been routed yet.
+- The bench catches every mutant of both draws: the `config` run lands
+  one-beat blocks behind configuration beats, and the `bist` run checks the
+  macros' bypass registers on known inputs (runs/2026-12-26-mutant-tests.rst).
 
 The table below still gives the release's figures. A second clean
 `make signoff`, of b458ae3, has built the lane with the first three changes;
