@@ -40,6 +40,92 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# Tree buffers across a macro
+# The builder keeps its buffers off the macros and the corner blockages. In the fourth clean run it left
+# clkbuf_2_2__f_clk_regs in the row channel, west of u_row1, with all 13 of its leaf buffers east of the macro, and
+# the routed net went round the macro's north corner: 99 ps of wire and 300 ps of slew at SS, the latest register
+# 43 ps later than this stage's estimate, and the port registers 63 ps from their mean
+# (runs/2026-12-27-signoff-run4.rst). So a tree buffer whose every load lies across one macro from it goes to the
+# centre of its loads, or 2 um beyond the nearest edge of a macro that the centre falls on, and the legalization
+# below places it.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc crosses {box from to} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    for {set step 1} {$step < 64} {incr step} {
+        set x [expr {$x1 + ($x2 - $x1) * $step / 64.0}]
+        set y [expr {$y1 + ($y2 - $y1) * $step / 64.0}]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set clearance [ord::microns_to_dbu 2.0]
+set moved_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads [centre_of [$iterm getInst]]
+        }
+    }
+    if {![llength $loads]} continue
+    set from [centre_of $inst]
+    set across 0
+    foreach box $macro_boxes {
+        set all 1
+        foreach load $loads {
+            if {![crosses $box $from $load]} {
+                set all 0
+                break
+            }
+        }
+        if {$all} {
+            set across 1
+            break
+        }
+    }
+    if {!$across} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+    foreach box $macro_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            set sides [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+            set side [lindex [lsort -stride 2 -integer -index 0 $sides] 1]
+            switch $side {
+                west {set x [expr {[$box xMin] - $clearance}]}
+                east {set x [expr {[$box xMax] + $clearance}]}
+                south {set y [expr {[$box yMin] - $clearance}]}
+                north {set y [expr {[$box yMax] + $clearance}]}
+            }
+        }
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend moved_buffers [format "%s from (%.1f, %.1f) to (%.1f, %.1f)" [$inst getName] \
+        [ord::dbu_to_microns [lindex $from 0]] [ord::dbu_to_microns [lindex $from 1]] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts "tree buffers moved across a macro to their loads: [llength $moved_buffers]"
+foreach line $moved_buffers {
+    puts "  $line"
+}
+
 # Land input branch
 # Most of the registers at the ports are land's input registers, behind its input clock gate, and
 # the mean over all of them follows that branch. Port registers may spread by 50 ps about the

@@ -4,6 +4,13 @@ set lane_input 5_vt
 source flow/lane/setup.tcl
 set block [ord::get_db_block]
 
+# Corner blockages off
+# The filler leaves a placement blockage empty, and the rows that end at two of them had no tap of their own: the
+# fourth clean run's lane failed its well check at 9 places above the macros' corners. Nothing is placed after this.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Fill
 # Plain fillers only, no decaps: a decap's M1 beside a routed pin can break spacing. Each
 # threshold voltage needs its own, since a gap takes the implant of the cells around it.
