@@ -494,3 +494,21 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - n/a
      - n/a
      - n/a
+   * - 2026-12-27-signoff-run4
+     - lane
+     - clean ``make signoff`` of c03d35c: corner blockages; route with 0 markers; sign-off FAIL on wells, port skew and slew (SS +2.9 ps, FF hold +6.6 ps)
+     - +2.9
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 2987.3
+   * - 2026-12-27-signoff-run4
+     - top
+     - same run: tree stage estimates 632.0 ps insertion, 116.3 ps skew; route gate with M7 closed in the lanes' edge columns
+     - -18.8 (global route)
+     - -49.4 (global route)
+     - +13.7 (global route)
+     - 0
+     - running
+     - n/a

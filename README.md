@@ -119,16 +119,36 @@ gate. That run was stopped during the ECO stage's reroute, so its top has no
 sign-off. Two ways of keeping the top's vias off the lanes' edges did not
 remove the markers (runs/2026-12-26-top-edge-vias.rst).
 
-A third clean `make signoff`, of 05a53d8 with all the changes above, started
-at 20:18 UTC on 2026-12-26 (runs/2026-12-26-signoff-run3.rst, partial; clone
-/var/cache/rel3, build /var/cache/rel3_build, log /var/cache/rel3_make.log). It had not ended when this was written. Its
-lane tree stage reproduced the study's tree (latest sink 240.9 ps at SS, skew
-58.3 ps), but its lane route ended after 30 iterations with 18 router markers,
-all at the north corners of `u_row1` (x 114.8 and 131.6 um, y 42.4 to 43.2
-um), against none in the second run. So that lane will not pass its routing,
-LVS and DRC as it stands. Its top tree stage, on the new trees, estimated
-583.4 ps of insertion and 65.2 ps of skew over all partitions (605.5 and 116.4
-ps in the second run), with setup +1.3 ps and hold +9.9 ps after its repairs.
+A third clean `make signoff`, of 05a53d8 with all the changes above
+(runs/2026-12-26-signoff-run3.rst, partial), reproduced the study's lane tree
+(latest sink 240.9 ps at SS, skew 58.3 ps), but its lane route ended with 18
+router markers at the north corners of `u_row1`. Its top tree stage estimated
+583.4 ps of insertion and 65.2 ps of skew. That run ended with the session,
+during the top's route.
+
+Later changes, each with its record:
+
+- The lane keeps cells out of the first rows above each macro's north corners
+  by placement blockages, and removes them before the fill
+  (runs/2026-12-26-lane-corners.rst).
+- The lane's timing repair runs its hold pass once more after its last setup
+  pass.
+- The top's final global route has no M7 in the gcell columns that hold the
+  lanes' east and west edges, where its router markers stood
+  (runs/2026-12-26-top-edge-columns.rst).
+- The lane's tree stage moves a tree buffer whose every load lies across a
+  macro to the centre of its loads.
+
+A fourth clean `make signoff`, of c03d35c (runs/2026-12-27-signoff-run4.rst,
+partial), routed the lane with no marker. The lane's sign-off failed on
+three checks: 9 n-wells without a tap between the corner blockages, port
+register skew of 62.9 to 71.1 ps against 50, and 7 pins over the slew limit.
+Setup was +2.9 ps at SS and hold +6.6 ps at FF. Both causes are fixed in the
+flow since, as the last two items above; a scratch run of each passed
+(LVS on the refilled lane; latest sink 264.4 ps against 336.6 ps on
+global-route parasitics), but no full run has used them yet. The top of that
+run reached its detailed route with setup -18.8 ps at SS on global-route
+parasitics, and was still running when this was written.
 
 ## Targets against results
 
