@@ -38,7 +38,8 @@ Wall times
    rdec_lane.6_final, views, GDS     01:28:56  01:29:49     0.9 min
    rdec_top.4_cts                    01:29:44  01:37:58     8.2 min
    signoff.rdec_lane (2 cores)       01:32:33  02:01:50    29.3 min
-   rdec_top.5_route                  01:37:58  running
+   rdec_top.5_route                  01:37:58  02:51:33    73.6 min
+   rdec_top.5_eco                    02:51:33  running
 
 Lane
 ----
@@ -112,5 +113,21 @@ Top
   hold +13.7 ps at FF and 12 pins over the slew limit; the gate let the
   detailed route start.
 
-The detailed route, ECO, final stage and the top's sign-off were still to run
-when this was written.
+- Detailed route (73.6 min, to 02:51:33): markers by iteration 36,667, 8,678,
+  7,246, 360, 89, 18, 18, then 2 from the eighth iteration to the thirtieth
+  (second clean run: 13 at the end, release 1.0: 8). **None stands at an east
+  edge.** Both are at u_lane1's west edge, the column with only 0.036 um
+  outside the lane:
+
+  .. code-block:: text
+
+     Metal Spacing  net _11074_ against u_lane1, M2, (23.963, 157.860) - (23.976, 157.878)
+     Short          net _11103_ against u_lane1, M6, (23.976, 155.072) - (23.979, 155.104)
+
+  They come in on M2 and M6, horizontal layers, which the change leaves open
+  in that column. The west edges carry no pins, so those layers can be closed
+  there too, or the lanes moved 36 nm west so that the west column's west edge
+  falls on a gcell boundary. Neither is tried yet.
+
+The ECO stage, final stage and the top's sign-off were still to run when this
+was written.

@@ -505,10 +505,10 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 2987.3
    * - 2026-12-27-signoff-run4
      - top
-     - same run: tree stage estimates 632.0 ps insertion, 116.3 ps skew; route gate with M7 closed in the lanes' edge columns
+     - same run: tree stage estimates 632.0 ps insertion, 116.3 ps skew; route with M7 closed in the lanes' edge columns, 2 router markers at u_lane1's west edge
      - -18.8 (global route)
      - -49.4 (global route)
      - +13.7 (global route)
      - 0
-     - running
+     - 2 router markers
      - n/a

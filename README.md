@@ -148,7 +148,9 @@ flow since, as the last two items above; a scratch run of each passed
 (LVS on the refilled lane; latest sink 264.4 ps against 336.6 ps on
 global-route parasitics), but no full run has used them yet. The top of that
 run reached its detailed route with setup -18.8 ps at SS on global-route
-parasitics, and was still running when this was written.
+parasitics. Its detailed route ended with 2 router markers, both at the west
+edge of `u_lane1`, against 13 in the second run; the ECO, final stage and
+sign-off were still running when this was written.
 
 ## Targets against results
 
