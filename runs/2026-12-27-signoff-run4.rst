@@ -39,7 +39,7 @@ Wall times
    rdec_top.4_cts                    01:29:44  01:37:58     8.2 min
    signoff.rdec_lane (2 cores)       01:32:33  02:01:50    29.3 min
    rdec_top.5_route                  01:37:58  02:51:33    73.6 min
-   rdec_top.5_eco                    02:51:33  running
+   rdec_top.5_eco                    02:51:33  running (full reroute after DRT-1231)
 
 Lane
 ----
@@ -129,5 +129,14 @@ Top
   there too, or the lanes moved 36 nm west so that the west column's west edge
   falls on a gcell boundary. Neither is tried yet.
 
-The ECO stage, final stage and the top's sign-off were still to run when this
-was written.
+- ECO stage (from 02:51:33): on extracted parasitics setup -35.9 ps at SS and
+  hold -2.4 ps at FF; after its repairs (11 new cells, 3 moved or resized, 2
+  threshold swaps, 31 nets changed) setup -0.4 ps at SS and hold +8.9 ps at FF
+  on its estimates. Its detailed route then met a pin without an access point
+  (DRT-1231) and took the wires off all 50,782 signal nets to route the top
+  again on its guides, as in the second run. That reroute was running at
+  03:30 UTC.
+
+The final stage and the top's sign-off were still to run when this was
+written; at the second run's pace the reroute ends about 04:40 UTC and the
+sign-off about 05:40 UTC.

@@ -149,8 +149,10 @@ flow since, as the last two items above; a scratch run of each passed
 global-route parasitics), but no full run has used them yet. The top of that
 run reached its detailed route with setup -18.8 ps at SS on global-route
 parasitics. Its detailed route ended with 2 router markers, both at the west
-edge of `u_lane1`, against 13 in the second run; the ECO, final stage and
-sign-off were still running when this was written.
+edge of `u_lane1`, against 13 in the second run. Its ECO stage took setup at SS from -35.9
+to -0.4 ps and hold at FF from -2.4 to +8.9 ps on its estimates, and then had
+to route the whole top again (DRT-1231); that reroute, the final stage and the
+top's sign-off were still running when this was written.
 
 ## Targets against results
 
