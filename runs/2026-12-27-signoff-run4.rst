@@ -39,7 +39,8 @@ Wall times
    rdec_top.4_cts                    01:29:44  01:37:58     8.2 min
    signoff.rdec_lane (2 cores)       01:32:33  02:01:50    29.3 min
    rdec_top.5_route                  01:37:58  02:51:33    73.6 min
-   rdec_top.5_eco                    02:51:33  running (full reroute after DRT-1231)
+   rdec_top.5_eco                    02:51:33  03:42:59    51.4 min (full reroute after DRT-1231)
+   rdec_top.6_final                  03:42:59  running
 
 Lane
 ----
@@ -134,9 +135,14 @@ Top
   threshold swaps, 31 nets changed) setup -0.4 ps at SS and hold +8.9 ps at FF
   on its estimates. Its detailed route then met a pin without an access point
   (DRT-1231) and took the wires off all 50,782 signal nets to route the top
-  again on its guides, as in the second run. That reroute was running at
-  03:30 UTC.
+  again on its guides, as in the second run. The stage ended at 03:42:59
+  (51.4 min) with **33 markers**: 1 of the route stage's (u_lane1's west edge,
+  M6), 4 more against u_lane1's west edge (M2 and M6 shorts and spacing), and
+  28 between signal nets of the top, among them 6 M2 shorts of net20973 with
+  ``in_data[155]`` and net12757 at y 168.3 um in a row channel, 5 M2 shorts of
+  net16879 with net12038 and 4 M5 shorts of net13624 with net12444. A full
+  reroute on the route stage's guides therefore ends worse than the route
+  stage itself (2).
 
-The final stage and the top's sign-off were still to run when this was
-written; at the second run's pace the reroute ends about 04:40 UTC and the
-sign-off about 05:40 UTC.
+The final stage started at 03:43 UTC; the top's sign-off was still to run when
+this was written.

@@ -505,7 +505,7 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 2987.3
    * - 2026-12-27-signoff-run4
      - top
-     - same run: tree stage estimates 632.0 ps insertion, 116.3 ps skew; route with M7 closed in the lanes' edge columns, 2 router markers at u_lane1's west edge
+     - same run: tree stage estimates 632.0 ps insertion, 116.3 ps skew; route with M7 closed in the lanes' edge columns, 2 router markers at u_lane1's west edge; ECO full reroute after DRT-1231, 33 markers
      - -18.8 (global route)
      - -49.4 (global route)
      - +13.7 (global route)

@@ -151,8 +151,10 @@ run reached its detailed route with setup -18.8 ps at SS on global-route
 parasitics. Its detailed route ended with 2 router markers, both at the west
 edge of `u_lane1`, against 13 in the second run. Its ECO stage took setup at SS from -35.9
 to -0.4 ps and hold at FF from -2.4 to +8.9 ps on its estimates, and then had
-to route the whole top again (DRT-1231); that reroute, the final stage and the
-top's sign-off were still running when this was written.
+to route the whole top again (DRT-1231). That reroute ended with 33 markers,
+28 of them between the top's own nets, so the top will not pass its routing
+check on this build; its final stage and sign-off were still running when
+this was written.
 
 ## Targets against results
 
