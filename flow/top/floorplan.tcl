@@ -72,6 +72,17 @@ set rows [expr {([llength $lanes] + 1) / 2}]
 set row_height [$site getHeight]
 set margin $row_height
 set west_strip [expr {$west_width / $grid_x * $grid_x}]
+# The global router's gcells are 0.57 um wide (15 M2 pitches) from the die's origin, and the lanes obstruct M1 to M6.
+# At 23.976 um the west column's west edge lay 0.036 um east of a gcell boundary, so that column was almost all lane,
+# and the router still gave it tracks on M2 to M6; the fourth clean run's route left its only two markers there, on
+# M2 and M6 against u_lane1's edge (runs/2026-12-27-signoff-run4.rst). An edge less than half a gcell east of a
+# boundary therefore moves west onto the site grid at or below that boundary, where the column west of it is almost
+# all free and the one east of it all lane. The route stage checks the router's grid against this width.
+set gcell_width [expr {round(0.57 * $dbu)}]
+set sliver [expr {$west_strip % $gcell_width}]
+if {$sliver > 0 && $sliver < $gcell_width / 2} {
+    set west_strip [expr {($west_strip - $sliver) / $grid_x * $grid_x}]
+}
 set south_ring [expr {$channel / $grid_y * $grid_y}]
 set row_pitch [expr {($lane_height + $channel) / $grid_y * $grid_y}]
 set east_column [expr {($west_strip + $lane_width + $channel) / $grid_x * $grid_x}]
@@ -160,6 +171,12 @@ puts [format "die %.3f x %.3f um" [microns $die_width] [microns $die_height]]
 puts [format "west strip %.3f um, spine %.3f um, east strip %.3f um, south ring %.3f um" \
     [microns [[dict get $lane_boxes 0 0] xMin]] [microns [expr {$east_left - $lane_right}]] \
     [microns [expr {$die_width - $east_right}]] [microns [[dict get $lane_boxes 0 0] yMin]]]
+foreach column {0 1} {
+    set box [dict get $lane_boxes $column 0]
+    puts [format "lane column %d: %.3f um of the gcell at its west edge and %.3f um at its east edge lie outside it" \
+        $column [microns [expr {[$box xMin] % $gcell_width}]] \
+        [microns [expr {($gcell_width - [$box xMax] % $gcell_width) % $gcell_width}]]]
+}
 for {set row 1} {$row < $rows} {incr row} {
     set below [dict get $lane_boxes 0 [expr {$row - 1}]]
     set above [dict get $lane_boxes 0 $row]
