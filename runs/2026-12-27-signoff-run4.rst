@@ -144,5 +144,6 @@ Top
   reroute on the route stage's guides therefore ends worse than the route
   stage itself (2).
 
-The final stage started at 03:43 UTC; the top's sign-off was still to run when
-this was written.
+The final stage started at 03:43 UTC. The machine that held the run was then
+replaced, and its build folder went with it, so the top of this run has no
+final database and no sign-off figures.

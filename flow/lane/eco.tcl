@@ -5,6 +5,7 @@ set lane_input 5_route
 set lane_corners {ss tt ff}
 source flow/lane/setup.tcl
 source flow/lane/repair.tcl
+source flow/common/eco_route.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc flow/sdc/rdec_lane_flow.sdc
@@ -192,138 +193,13 @@ proc strengthen_slew_drivers {} {
     puts "slew drivers: $sized strengthened, $buffered buffered halfway"
 }
 
-# Wires of the named signal nets removed; returns their count
-proc strip_wires {names} {
-    set block [ord::get_db_block]
-    set unwired 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unwired
-        }
-    }
-    return $unwired
-}
-
 # Detailed route of the changed nets
-# Every other net keeps its wires. A pin of an untouched net can still come out without an
-# access point in the route (DRT-1231); that net loses its wires too and the route starts again.
-# The error names the pin only among the router's messages, which are captured here, since the
-# stage's log file is written in blocks. While more markers stand at the end than the route stage
-# left, their nets lose their wires for one more route, twice at most.
-proc marker_nets {report} {
-    set nets {}
-    set count 0
-    set lines [open $report]
-    foreach line [split [read $lines] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-        foreach word [regexp -all -inline {net:\S+} $line] {
-            dict set nets [string range $word 4 end] 1
-        }
-    }
-    close $lines
-    return [list $count [dict keys $nets]]
-}
-
-proc preferred_access {} {
-    set points {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} continue
-            set point {}
-            foreach access [$iterm getPrefAccessPoints] {
-                lappend point [$access getPoint] [[$access getLayer] getName]
-            }
-            dict set points $iterm [list [$net getName] $point]
-        }
-    }
-    return $points
-}
-
+# Every other net keeps its wires (flow/common/eco_route.tcl). While more markers stand at the end
+# than the route stage left, their nets lose their wires for one more route, twice at most.
 proc route_changed_nets {} {
     global lane_build route_markers
-    set block [ord::get_db_block]
-    set drc_report $lane_build/reports/5_eco_drc.rpt
     set_thread_count $::env(LANE_ROUTE_THREADS)
-
-    # Access points
-    # New cells change the access patterns of their rows, and a routed net whose wire still ends
-    # at a pin's old access point loses its wires before the route, as does one with a cell pin
-    # left without any. Macro pins keep their access points elsewhere.
-    set access_before [preferred_access]
-    pin_access
-    set moved {}
-    dict for {iterm state} $access_before {
-        lassign $state name point
-        set now [$iterm getPrefAccessPoints]
-        set point_now {}
-        foreach access $now {
-            lappend point_now [$access getPoint] [[$access getLayer] getName]
-        }
-        if {$point_now ne $point} {
-            dict set moved $name 1
-        }
-    }
-    puts "routed nets with a pin whose access point moved: [dict size $moved] [lrange [dict keys $moved] 0 9]"
-    strip_wires [dict keys $moved]
-
-    # Clock nets under a spacing rule
-    # Read back from the database, the routed clock nets break their rule's double spacing at
-    # their own pin vias, beside the M1 and M2 rails and inside the clock gates, which the router
-    # had placed as access vias and then cannot mend (170 of the 670 markers after the second
-    # iteration, 154 of them on the nets' routed wires; the 25 on M1 stood through every later
-    # iteration). Taking the rule off the nets left them as they were. These nets lose their
-    # wires before every route and are routed again under their rule.
-    set ruled {}
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            lappend ruled [$net getName]
-        }
-    }
-
-    for {set pass 1} {1} {incr pass} {
-        for {set attempt 1} {1} {incr attempt} {
-            puts "clock nets under a spacing rule routed again: [strip_wires $ruled]"
-            utl::teeStringBegin
-            set failed [catch {detailed_route -droute_end_iter 30 -verbose 1 -output_drc $drc_report \
-                -drc_report_iter_step 5} message]
-            set messages [utl::teeStringEnd]
-            if {!$failed} break
-            set pin_name ""
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin_name
-            if {$attempt >= 4 || $pin_name eq ""} {
-                error $message
-            }
-            # The database keeps the netlist's escaped brackets in instance names, as the error does
-            set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$inst eq "NULL"} {
-                error "$message (pin $pin_name not found)"
-            }
-            set iterm [$inst findITerm [file tail $pin_name]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "$message (pin $pin_name has no net)"
-            }
-            puts "detailed route, attempt $attempt: $pin_name has no access point, its net is routed again"
-            strip_wires [list [[$iterm getNet] getName]]
-        }
-        lassign [marker_nets $drc_report] markers nets
-        puts "detailed route, pass $pass: $markers markers on [llength $nets] nets"
-        if {$markers <= $route_markers || $pass >= 3} {
-            break
-        }
-        strip_wires $nets
-    }
-    return $markers
+    return [route_unwired $lane_build/reports/5_eco_drc.rpt $route_markers 3]
 }
 
 # One round of repair and routing

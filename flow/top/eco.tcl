@@ -4,6 +4,7 @@
 set top_corners {ss ff tt}
 source flow/top/corners.tcl
 source flow/top/repair.tcl
+source flow/common/eco_route.tcl
 load_top $::env(TOP_BUILD)/5_route.odb ""
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -170,16 +171,7 @@ dict for {name state} $cells_after {
         }
     }
 }
-set unwired 0
-foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
-    }
-}
+set unwired [strip_wires [dict keys $changed]]
 set removed [expr {[dict size $cells_before] - ([dict size $cells_after] - $new_cells)}]
 puts $report [format "cells: %d new, %d moved or resized, %d of another threshold voltage only, %d removed" \
     $new_cells $moved_cells $swapped_cells $removed]
@@ -195,36 +187,48 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Detailed route
-# In a new session the router can find no access point for a pin (DRT-1231) and stop, on nets that the ECO did not
-# touch. Stripping the wires of the named cells and their neighbours passed those pins, but the router then stopped at
-# another pin, and after a second strip it stalled at 4,561 markers (runs/2026-12-26-top-build.rst). So the first
-# DRT-1231 takes the wires off every signal net, and the router routes the whole top again on the global route's
-# guides, as the route stage did; a second failure stops the stage. The router's messages are captured, since the
-# stage's log file is written in blocks.
+# The ECO's route keeps every wire that it does not take off (flow/common/eco_route.tcl): after pin access for the new
+# cells, a routed net whose wire ends at a pin's old access point loses its wires, and so do the clock nets under the
+# tree's spacing rule before every route. In the second and fourth clean runs, whose stage had neither step, the router
+# stopped on a pin without an access point (DRT-1231) and the stage routed the whole top again on its guides, which in
+# the fourth ended with 33 markers against the route stage's 2 (runs/2026-12-27-signoff-run4.rst). Now a DRT-1231
+# takes the wires off the named pin's net and the route starts again, three times at most; a fourth takes the wires
+# off every signal net and routes the whole top again on its guides, and a failure after that stops the stage. The
+# router's messages are captured, since the stage's log file is written in blocks.
 set_routing_layers -signal M2-M7 -clock M4-M7
 file delete $::env(TOP_BUILD)/reports/5_eco_drc.rpt
+set ruled [ruled_nets]
 set full_reroute 0
 proc route_detail {} {
-    global block full_reroute report
+    global block full_reroute report ruled
+    puts $report "pin access: [llength [strip_moved_access]] routed nets with a pin whose access point moved lost\
+        their wires"
     for {set attempt 1} {1} {incr attempt} {
+        puts "clock nets under a spacing rule routed again: [strip_wires $ruled]"
         utl::teeStringBegin
         set failed [catch {detailed_route -droute_end_iter 30 -verbose 1 \
             -output_drc $::env(TOP_BUILD)/reports/5_eco_drc.rpt} message]
         set messages [utl::teeStringEnd]
         if {!$failed} return
-        set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $messages]
-        if {$attempt >= 2 || ![llength $pins]} {
+        set failed_net [access_error_net $messages]
+        if {$failed_net eq "" || $full_reroute} {
             error $message
         }
-        set unwired 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr unwired
+        if {$attempt <= 3} {
+            strip_wires [list $failed_net]
+            puts $report "detailed route, attempt $attempt: a pin of $failed_net has no access point; the net lost its\
+                wires"
+        } else {
+            set unwired 0
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+                incr unwired
+            }
+            set full_reroute 1
+            puts $report "detailed route, attempt $attempt: a pin of $failed_net has no access point; the wires of all\
+                $unwired routed signal nets taken off and the top routed again on its guides"
         }
-        set full_reroute 1
-        puts $report "detailed route, attempt $attempt: [llength $pins] pins without an access point; the wires of\
-            all $unwired routed signal nets taken off and the top routed again on its guides"
         flush $report
     }
 }
@@ -234,16 +238,17 @@ route_detail
 if {[repair_antennas]} {
     route_detail
 }
-check_antennas
 
 # Router markers and nets without wires
 # The route stage leaves markers of its own: wires against a lane's own obstruction, M6 stubs under M7 vias in the
 # gcell column that holds a lane's edge, where the global route turns those nets. This route keeps them. On the first
 # trial all six stayed through 30 iterations on their old guides, and routed again with M6 closed to the global
 # router around each, they came back as seven. So a marker of the same kind, on the same layer and nets as one of the
-# route stage's, is counted apart. A net without wires stops the stage. Markers are counted in the report and left to
-# the sign-off's routing check, as the route stage's are: after a full route they cannot be matched to the route
-# stage's, and a stage that stopped on one would leave the build without a final database to sign off.
+# route stage's, is counted apart. While markers of the ECO's own stand, their nets lose their wires for one more
+# route, twice at most, unless the whole top was routed again. A net without wires stops the stage. Markers left are
+# counted in the report and left to the sign-off's routing check, as the route stage's are: after a full route they
+# cannot be matched to the route stage's, and a stage that stopped on one would leave the build without a final
+# database to sign off.
 proc read_markers {file} {
     set markers {}
     set drc [open $file]
@@ -260,9 +265,24 @@ proc read_markers {file} {
     return $markers
 }
 set inherited [read_markers $::env(TOP_BUILD)/reports/5_route_drc.rpt]
-set markers [read_markers $::env(TOP_BUILD)/reports/5_eco_drc.rpt]
-set count [llength $markers]
-set new_markers [lmap marker $markers {expr {$marker in $inherited ? [continue] : $marker}}]
+for {set pass 1} {1} {incr pass} {
+    set markers [read_markers $::env(TOP_BUILD)/reports/5_eco_drc.rpt]
+    set count [llength $markers]
+    set new_markers [lmap marker $markers {expr {$marker in $inherited ? [continue] : $marker}}]
+    puts $report "detailed route, pass $pass: $count markers, [llength $new_markers] of the ECO's own"
+    flush $report
+    if {![llength $new_markers] || $full_reroute || $pass > 2} break
+    set marked {}
+    foreach marker $new_markers {
+        foreach name [lindex $marker 2] {
+            dict set marked $name 1
+        }
+    }
+    puts $report "detailed route, pass $pass: [strip_wires [dict keys $marked]] nets of the ECO's markers lost their\
+        wires"
+    route_detail
+}
+check_antennas
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
