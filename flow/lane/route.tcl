@@ -54,21 +54,6 @@ foreach group [$block getGroups] {
     }
 }
 
-# Clock nets' spacing rule
-# The tree stage gives its nets double spacing on M1 to M5 (a non-default rule). With it, the
-# sixth clean run's incremental global route after the timing repair stopped on one of them
-# (GRT-0183, heap underflow in the maze route of clknet_0_u_row0.bypass_clk,
-# runs/2026-12-27-signoff-run6.rst). The rule comes off every net before the first global route,
-# so the clock is routed at the default spacing.
-set ruled 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ruled
-    }
-}
-puts "clock nets whose spacing rule came off: $ruled"
-
 # Global route
 pin_access
 global_route -congestion_iterations 30 -verbose \
