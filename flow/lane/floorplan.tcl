@@ -69,7 +69,10 @@ foreach unit {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
 # markers stood at u_bank1's west edge (0.012 um). The top's lanes showed the same at their edges
 # (runs/2026-12-27-signoff-run5.rst). So a macro moves east by the grid step until each of its
 # edges named free (those that face a channel or open core) lies on a gcell boundary or leaves at
-# least 0.2 um of the column outside.
+# least 0.15 um of the column outside. At 0.2 um u_row1 moved three steps, its channel widened from
+# 16.5 to 17.4 um, and the row buffers' cells piled into its south end, where the sixth run's route
+# stood at 1,242 markers after ten iterations (runs/2026-12-27-signoff-run6.rst); at 0.15 um every
+# macro moves one step and every channel keeps its width.
 set gcell 0.57
 proc outside_part {edge side} {
     set rest [expr {fmod($edge + 1e-6, $::gcell)}]
@@ -86,7 +89,7 @@ proc place_on_grid {inst x orientation free} {
         set slivers 0
         foreach side $free {
             set part [outside_part [expr {$side eq "west" ? $x : $x + $width}] $side]
-            if {$part > 1e-6 && $part < 0.2} {
+            if {$part > 1e-6 && $part < 0.15} {
                 incr slivers
             }
         }
