@@ -1,0 +1,44 @@
+Sixth clean make signoff
+========================
+
+``make signoff`` from a fresh clone of ff65e0d in /var/cache/rel6, build
+/var/cache/rel6_build (empty at the start), standard thread counts, from 11:20
+UTC. It carries the changes that the fifth run decided
+(runs/2026-12-27-signoff-run5.rst): the top's west lane column one site west,
+the top ECO's routing procedures, and the lane's macros moved off gcell slivers.
+
+First attempt: lane floorplan with a 0.2 um sliver floor (ff65e0d)
+-------------------------------------------------------------------
+
+Macros at 1.296, 28.944, 45.792, 65.232, 82.080 and 116.208 um: every macro one
+grid step (0.432 um) east of the fifth run's, and u_row1 three, so that its
+east edge left 0.452 um of its gcell outside. The row channel widened from
+16.544 to 17.408 um.
+
+- The lane's route stage stopped in the incremental global route after its
+  timing repair: ``[ERROR GRT-0183] Net clknet_0_u_row0.bypass_clk: heap
+  underflow during 3D maze routing``.
+- With the tree's spacing rule taken off every net before the first global
+  route (3b4bef6, 55 nets), the route stage passed that point (setup +9.7 ps,
+  hold +10.5 ps on its estimates after the repairs), but its detailed route
+  stood at 4,509, 2,445, 2,027 markers after iterations 0 to 2 and 1,458 after
+  iteration 10, against 231 at iteration 5 in the fifth run. Of the 1,242 in
+  the report after iteration 10, 830 lay in the row channel's south end
+  (x 100 to 120 um, y 0 to 10 um), 203 at the port edge's north end (x 160 to
+  180 um, y 60 to 70 um) and 180 at u_row1's north-west corner. The tree
+  stage's placement showed the row buffers' cells piled in a wedge against
+  u_row1's west edge in the channel's south 9 um, where the fifth run had them
+  spread up the channel's east wall. The route was stopped at 12:42.
+
+Both changes were taken back (56a9c39 reverts the spacing rule's removal), and
+the sliver floor lowered to 0.15 um (df6ef14): every macro then moves exactly
+one grid step from the fifth run's, every channel keeps its width, and
+u_row1's east edge leaves 0.176 um of its gcell outside (0.038 um in the fifth
+run).
+
+Second attempt (df6ef14)
+------------------------
+
+``make signoff`` again in the same clone from 12:45, which redoes the lane from
+its floorplan and the top from its synthesis (the top's early stages read the
+lane's tree-stage views).

@@ -152,9 +152,37 @@ parasitics. Its detailed route ended with 2 router markers, both at the west
 edge of `u_lane1`, against 13 in the second run. Its ECO stage took setup at SS from -35.9
 to -0.4 ps and hold at FF from -2.4 to +8.9 ps on its estimates, and then had
 to route the whole top again (DRT-1231). That reroute ended with 33 markers,
-28 of them between the top's own nets, so the top will not pass its routing
-check on this build; its final stage and sign-off were still running when
-this was written.
+28 of them between the top's own nets, so the top would not have passed its routing
+check. The machine that held the run was replaced during the top's final
+stage, and the run's build with it, so that top has no sign-off.
+
+Changes since the fourth run, each with its record:
+
+- The top's west lane column moves one site west (23.922 um), so that no lane
+  edge leaves a sliver of a gcell column outside the lane; the route stage
+  checks the global router's 0.57 um grid that this assumes
+  (runs/2026-12-27-signoff-run5.rst).
+- The top's ECO stage gives its new cells pin access before its detailed
+  route, reroutes a net whose wire ends at a pin's moved access point, takes
+  the wires off only the net of a pin that DRT-1231 names (the whole top is
+  routed again only after three such errors), and routes the nets of its own
+  markers again, twice at most. These procedures, shared with the lane's ECO
+  stage, are in `flow/common/eco_route.tcl`. Not yet run on a routed top.
+- The lane's macros move east by whole 0.432 um steps until every edge that
+  faces a channel or open core lies on a gcell boundary or leaves at least
+  0.15 um of its gcell column outside (runs/2026-12-27-signoff-run5.rst,
+  runs/2026-12-27-signoff-run6.rst).
+
+A fifth clean `make signoff` (runs/2026-12-27-signoff-run5.rst, stopped at the
+top's route) routed the lane with 4 markers, all against `u_row1`'s east edge,
+which left only 0.038 um of its gcell column outside the macro. On that lane
+the top's tree stage estimated **571.2 ps of insertion and 59.9 ps of skew**
+(limits 600 and 100 ps). A route clean-up stage that routed the marked nets
+again in a session of its own stalled near 513 markers and was taken out. A
+sixth run (runs/2026-12-27-signoff-run6.rst) first moved `u_row1` three steps,
+which widened its channel and piled the row buffers' cells into its south end
+(1,458 markers after ten iterations); it was stopped and started again with
+every macro one step east of the fifth run's.
 
 ## Targets against results
 
