@@ -512,3 +512,30 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 2 router markers
      - n/a
+   * - 2026-12-27-signoff-run5
+     - lane
+     - clean ``make signoff`` of 81c3d76, stopped at the top's route: lane route with 4 markers at u_row1's east edge (a 0.038 um gcell sliver); threshold-voltage stage, no swap
+     - +4.2 (extracted)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 4 router markers
+     - n/a
+   * - 2026-12-27-signoff-run5
+     - top
+     - same run: tree stage estimates 571.2 ps insertion, 59.9 ps skew; stopped during the final global route
+     - +2.6 (tree stage)
+     - 0
+     - +10.1 (tree stage)
+     - 0 (first global route)
+     - n/a
+     - n/a
+   * - 2026-12-27-signoff-run6
+     - lane
+     - first attempt, macros at a 0.2 um sliver floor: GRT-0183 with the tree's spacing rule; without it 1,458 markers after 10 iterations, stopped
+     - +9.7 (global route)
+     - 0
+     - +10.5 (global route)
+     - 0
+     - 1,458 markers at iteration 10
+     - n/a
