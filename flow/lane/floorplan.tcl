@@ -62,43 +62,9 @@ foreach unit {u_bank0 u_bank1 u_program u_default u_row0 u_row1} {
 # back edges of neighbouring pairs abut, which leaves no rows between them.
 # Each macro's corner is on a 0.432 um grid in x (site, M3 and M5 pitch), and in y on the first
 # multiple of the M4 pitch in the core, so its pins sit on M4 tracks.
-# The global router's gcells are 0.57 um wide from the die's origin. A macro's side edge that
-# leaves only a sliver of its gcell column outside the macro gets tracks there all the same, and
-# the detailed router then has to put wires against the macro: the fifth clean run's lane route
-# ended with its 4 markers against u_row1's east edge, 0.038 um inside such a column, and its early
-# markers stood at u_bank1's west edge (0.012 um). The top's lanes showed the same at their edges
-# (runs/2026-12-27-signoff-run5.rst). So a macro moves east by the grid step until each of its
-# edges named free (those that face a channel or open core) lies on a gcell boundary or leaves at
-# least 0.15 um of the column outside. At 0.2 um u_row1 moved three steps, its channel widened from
-# 16.5 to 17.4 um, and the row buffers' cells piled into its south end, where the sixth run's route
-# stood at 1,242 markers after ten iterations (runs/2026-12-27-signoff-run6.rst); at 0.15 um every
-# macro moves one step and every channel keeps its width.
-set gcell 0.57
-proc outside_part {edge side} {
-    set rest [expr {fmod($edge + 1e-6, $::gcell)}]
-    if {$rest < 2e-6} {
-        return 0.0
-    }
-    return [expr {$side eq "west" ? $rest : $::gcell - $rest}]
-}
-proc place_on_grid {inst x orientation free} {
+proc place_on_grid {inst x orientation} {
     set x [expr {ceil($x / 0.432 - 1e-6) * 0.432}]
     set y [expr {ceil($::margin_y / 0.048 - 1e-6) * 0.048}]
-    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-    for {set step 0} {$step < 8} {incr step} {
-        set slivers 0
-        foreach side $free {
-            set part [outside_part [expr {$side eq "west" ? $x : $x + $width}] $side]
-            if {$part > 1e-6 && $part < 0.15} {
-                incr slivers
-            }
-        }
-        if {!$slivers} break
-        set x [expr {$x + 0.432}]
-    }
-    if {$slivers} {
-        error "no place for [$inst getName] near $x um without a sliver of a gcell at a free edge"
-    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     return [ord::dbu_to_microns [[$inst getBBox] xMax]]
 }
@@ -108,13 +74,11 @@ proc place_on_grid {inst x orientation free} {
 # row link runs to the ports; at 10.8 um the detailed route of the frozen RTL's lane kept
 # nearly all its markers there through 30 iterations (3 h 30 min,
 # runs/2026-12-26-lane-build.rst). u_row1 had 47 um of free
-# core to its east, so the die does not change. The pairs' back edges face each other, and
-# u_row1's east edge faces the open core.
+# core to its east, so the die does not change.
 set x $margin_x
 foreach {west east channel} {u_bank0 u_bank1 10.8 u_program u_default 10.8 u_row0 u_row1 16.2} {
-    set x [place_on_grid [dict get $macros $west] $x MY {east}]
-    set x [place_on_grid [dict get $macros $east] [expr {$x + $channel}] R0 \
-        [expr {$east eq "u_row1" ? {west east} : {west}}]]
+    set x [place_on_grid [dict get $macros $west] $x MY]
+    set x [place_on_grid [dict get $macros $east] [expr {$x + $channel}] R0]
 }
 
 # Every macro pin must sit on an M4 track
@@ -133,10 +97,9 @@ foreach unit [dict keys $macros] {
             incr off_track
         }
     }
-    puts $report [format "%-10s %-16s %-3s at %8.3f %7.3f  pins off the M4 grid %d, gcell outside west %.3f east %.3f" \
-        $unit [[$inst getMaster] getName] [$inst getOrient] \
-        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $off_track \
-        [outside_part [ord::dbu_to_microns [$box xMin]] west] [outside_part [ord::dbu_to_microns [$box xMax]] east]]
+    puts $report [format "%-10s %-16s %-3s at %8.3f %7.3f  pins off the M4 grid %d" $unit \
+        [[$inst getMaster] getName] [$inst getOrient] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $off_track]
 }
 
 # Rows and taps
