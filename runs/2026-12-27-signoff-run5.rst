@@ -109,7 +109,10 @@ run's synthesized netlist, alone:
    u_row0     MY  at   82.080  gcell outside west 0.000 east 0.380
    u_row1     R0  at  116.208  gcell outside west 0.498 east 0.452
 
-u_row1's channel widens from 16.2 to 17.4 um; the outline is unchanged.
+u_row1's channel widens from 16.2 to 17.4 um; the outline is unchanged. This
+change, and a floor of 0.15 um after it, piled the row buffers' registers into
+the row channel's south end and was taken back
+(runs/2026-12-27-signoff-run6.rst).
 
 Top
 ---

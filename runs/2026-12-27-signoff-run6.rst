@@ -42,3 +42,40 @@ Second attempt (df6ef14)
 ``make signoff`` again in the same clone from 12:45, which redoes the lane from
 its floorplan and the top from its synthesis (the top's early stages read the
 lane's tree-stage views).
+
+The lane's route stood at 12,098 markers after iteration 0 and 4,339 after
+iteration 1, against 11,079 and 2,488 in the fifth run. The tree stage's
+placement again showed the row buffers' registers piled in the row channel's
+south end. The run was stopped at 13:16.
+
+Placement trials
+----------------
+
+The lane's floorplan and placement stages alone (two threads, from this run's
+synthesized netlist; ``make build/rdec_lane/3_place.odb`` in scratch clones),
+counting the row buffers' bypass registers (``u_row*.bypass_q``, 128 in all)
+in the 10 um of the row channel west of u_row1 and the south 9 um:
+
+.. code-block:: text
+
+   floorplan                                            registers there
+   fifth run's (81c3d76), this placement at 2 threads              10
+   fifth run's, its own placement at 13 threads                    10
+   only u_row1 one step east (115.344 um)                           67
+   every macro one step east (df6ef14, u_row1 at 115.344 um)        76
+
+The placement does not depend on the thread count here, and any move of
+u_row1 off 114.912 um piles the registers up, whether or not the channel's
+width changes. The cause in the placement stage is not found. The lane's
+floorplan is back to the fifth run's (00a9cdd), which leaves the 0.038 um
+sliver at u_row1's east edge and the fifth run's 4 markers there open.
+
+Top on the fifth run's lane
+---------------------------
+
+Since the lane's stages are again those of 81c3d76, the fifth run's build
+(lane through its views, top through its tree stage) matches the current
+files. A copy of it (/var/cache/rel7_build, sign-off folder emptied) in a
+clone of 00a9cdd runs ``make signoff`` from 13:17, which starts at the top's
+route; the lane's views and reports were written again, since the clone's
+files are newer than the copied build.

@@ -168,10 +168,6 @@ Changes since the fourth run, each with its record:
   routed again only after three such errors), and routes the nets of its own
   markers again, twice at most. These procedures, shared with the lane's ECO
   stage, are in `flow/common/eco_route.tcl`. Not yet run on a routed top.
-- The lane's macros move east by whole 0.432 um steps until every edge that
-  faces a channel or open core lies on a gcell boundary or leaves at least
-  0.15 um of its gcell column outside (runs/2026-12-27-signoff-run5.rst,
-  runs/2026-12-27-signoff-run6.rst).
 
 A fifth clean `make signoff` (runs/2026-12-27-signoff-run5.rst, stopped at the
 top's route) routed the lane with 4 markers, all against `u_row1`'s east edge,
@@ -179,10 +175,12 @@ which left only 0.038 um of its gcell column outside the macro. On that lane
 the top's tree stage estimated **571.2 ps of insertion and 59.9 ps of skew**
 (limits 600 and 100 ps). A route clean-up stage that routed the marked nets
 again in a session of its own stalled near 513 markers and was taken out. A
-sixth run (runs/2026-12-27-signoff-run6.rst) first moved `u_row1` three steps,
-which widened its channel and piled the row buffers' cells into its south end
-(1,458 markers after ten iterations); it was stopped and started again with
-every macro one step east of the fifth run's.
+sixth run (runs/2026-12-27-signoff-run6.rst) moved the lane's macros off such
+slivers; with `u_row1` moved at all, the row buffers' registers piled into the
+south end of its channel at placement, and the lane's route stood at 1,458
+markers after ten iterations in one attempt and at 4,339 after one in the
+next. The lane's floorplan is back to the fifth run's, whose 4 markers stay
+open (pending row `rdec_lane:routing:*`).
 
 ## Targets against results
 
