@@ -79,3 +79,25 @@ files. A copy of it (/var/cache/rel7_build, sign-off folder emptied) in a
 clone of 00a9cdd runs ``make signoff`` from 13:17, which starts at the top's
 route; the lane's views and reports were written again, since the clone's
 files are newer than the copied build.
+
+Lane sign-off (the fifth run's lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rdec_lane.toml -j 2`` from ``make signoff`` in the copy,
+13:17 to about 13:50: **SIGNOFF FAIL**.
+
+- routing: the 4 router markers at u_row1's east edge (pending row).
+- electrical: 8 pins over the 320 ps slew limit at SS in every mode, worst
+  ``_26490_/A2`` 437.5 ps and ``_26484_/Y`` 411.4 ps, an AO21x1 in the row
+  channel driving a load east of u_row1 round the macro (pending row).
+- record: cell area 2,887.7 against 3,020.4 um2 and wire 193,445 against
+  200,870 um recorded from the second run (pending rows).
+- lvs and clocks failed only because nothing failed under their pending rows
+  any more: the n-well taps (the final stage's removal of the corner
+  blockages before the fill) and the port registers' skew (the tree stage's
+  buffer moves) are fixed, and both rows are removed.
+
+Figures: setup +4.16 ps at SS and hold +7.0 ps at FF (shift), clock latency
+222.7 ps, skew 60.0 ps, port skew 41.9 ps (limit 50), clock slew 27.0 ps, IR
+drop 0.388%, power 26.04 mW, DRC clean, mutants 100% and 100%, line and
+branch coverage 99.1% and 99.2%.
