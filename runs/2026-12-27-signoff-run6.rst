@@ -101,3 +101,15 @@ Figures: setup +4.16 ps at SS and hold +7.0 ps at FF (shift), clock latency
 222.7 ps, skew 60.0 ps, port skew 41.9 ps (limit 50), clock slew 27.0 ps, IR
 drop 0.388%, power 26.04 mW, DRC clean, mutants 100% and 100%, line and
 branch coverage 99.1% and 99.2%.
+
+Top route
+~~~~~~~~~
+
+``rdec_top.5_route`` 13:17:25 to 14:15:06 (57.7 min). Final global route: M7
+capacity 1,635,223 against 1,645,981 in the first (the lanes' edge columns
+closed), no overflow. Repairs on it left setup **+1.7 ps at SS** and 17 pins
+over the slew limit through three rounds (the gate passed with that miss;
+the fourth run had -18.8 ps there). The detailed route's markers by
+iteration: 35,271, 8,374, 7,081, 358, 32, 5, 5, then **0** at the eighth
+(fourth run: 2 at u_lane1's west edge after 30; second run: 13). With the west
+lane column one site west, no lane edge leaves a sliver of a gcell outside.
