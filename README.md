@@ -182,6 +182,15 @@ markers after ten iterations in one attempt and at 4,339 after one in the
 next. The lane's floorplan is back to the fifth run's, whose 4 markers stay
 open (pending row `rdec_lane:routing:*`).
 
+On a copy of the fifth run's build, whose stages match the current files, the
+lane's sign-off fails on routing (those 4 markers), slew (8 pins at SS, worst
+437.5 ps, on a net round `u_row1`) and its figures of record (cell area and
+wire length moved since they were recorded); its wells and port skew now
+pass, setup is +4.2 ps at SS, hold +7.0 ps at FF and IR drop 0.388%. The
+top's route on that lane ends with **no router marker** after 8 iterations,
+with setup +1.7 ps at SS on global-route parasitics
+(runs/2026-12-27-signoff-run6.rst).
+
 ## Targets against results
 
 | Target | Limit | Result | Run |
