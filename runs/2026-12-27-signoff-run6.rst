@@ -113,3 +113,29 @@ the fourth run had -18.8 ps there). The detailed route's markers by
 iteration: 35,271, 8,374, 7,081, 358, 32, 5, 5, then **0** at the eighth
 (fourth run: 2 at u_lane1's west edge after 30; second run: 13). With the west
 lane column one site west, no lane edge leaves a sliver of a gcell outside.
+
+Top ECO
+~~~~~~~
+
+``rdec_top.5_eco`` 14:15:06 to 15:13:53 (58.8 min), the first run of the
+stage's new routing procedures (flow/common/eco_route.tcl):
+
+.. code-block:: text
+
+   flow mode, extracted: setup -16.3 ps at SS, hold -3.2 ps at FF (shift at SS -6.7 ps)
+   flow mode, after the repairs: setup 20.2 ps at SS, hold 8.1 ps at FF (estimates)
+   cells: 20 new, 1 moved or resized, 4 of another threshold voltage only, 0 removed
+   nets: 44 changed, 22 of them lost their wires
+   pin access: 0 routed nets with a pin whose access point moved lost their wires
+   attempt 1: DRT-1231 at u_merge.g_lane[4].g_column[1].g_entry[2].entry_q[63]/D; its net lost its wires
+   attempt 2: 1,991, 755, 655, then 606 markers from iteration 3 to 30, all in the merge strip
+   pass 2: the 285 nets of those markers lost their wires; 3 markers
+   pass 3: the 1 net of those lost its wires again; 3 markers
+
+No full reroute was needed, against the fourth run's 33 markers after one.
+The 3 markers left are shorts on M4, M5 and M6 of ``net20306`` against
+u_lane1's obstruction at (197.27 to 197.35, 148.46 to 148.52) um: the net of
+a new wire buffer (``wire20308``, BUFx16f) reaches ``u_lane1/in_data[143]``,
+whose M4 pin runs from 197.346 to 197.586 um, and the router stacked its vias
+at the pin's inner end, so that their pads reach 0.08 um past the pin into the
+lane's keep-out. The route stage reaches the same pins without markers.
