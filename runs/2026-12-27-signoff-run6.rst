@@ -139,3 +139,7 @@ a new wire buffer (``wire20308``, BUFx16f) reaches ``u_lane1/in_data[143]``,
 whose M4 pin runs from 197.346 to 197.586 um, and the router stacked its vias
 at the pin's inner end, so that their pads reach 0.08 um past the pin into the
 lane's keep-out. The route stage reaches the same pins without markers.
+
+Final stage 15:13:53 to 15:25:10, GDS by 15:25:35. Layout picture of the
+top's final database (the stage's own picture, reduced to 32 colours):
+runs/img/top_final_run6.png.
