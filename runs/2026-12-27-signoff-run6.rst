@@ -143,3 +143,35 @@ lane's keep-out. The route stage reaches the same pins without markers.
 Final stage 15:13:53 to 15:25:10, GDS by 15:25:35. Layout picture of the
 top's final database (the stage's own picture, reduced to 32 colours):
 runs/img/top_final_run6.png.
+
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/rdec_top.toml -j 11`` from ``make signoff``, 15:26 to
+16:09: **SIGNOFF FAIL**, 24 checks passed.
+
+.. code-block:: text
+
+   FAIL  clocks       port_skew/func/SS/clk and bist: 54.9 ps (at most 50), scan_lockup_30_0/CLK at 559.1, mean 504.2; 5 of 1244 port registers over
+   FAIL  electrical   slew at SS in every mode: 8 pins over; worst clock_spine_zone_n1/A 351.6 ps, clock_spine_zone_4_delay_1_0/A 326.1 ps (at most 320)
+   OPEN  routing      the ECO's 3 shorts of net20306 against u_lane1 (pending row)
+   FAIL  levels       the lane's report says FAIL
+   FAIL  record       cell area 9852.3 um2, recorded as 10178
+
+Passed among others: slack (63 of 63; setup +4.8 ps, hold +4.3 ps), drc,
+lvs, ir (1.377%), power (245.1 mW), grid, corners, parasitics, sdc,
+constrained, exceptions, crossings, equivalence, gate-level simulation,
+mutants and coverage. Clock latency 504.2 ps and skew 85.1 ps in the
+sign-off's figures.
+
+The project's own checks in the same ``make signoff``: every floorplan, scan
+chain, threshold-voltage, scan simulation, BIST and reset check passed. The
+flat timing passed in every mode and corner (func at SS: setup +4.8 ps, hold
++29.7 ps; at FF hold +6.4 ps; shift at FF hold +4.3 ps), but its clock check
+in func at SS stopped with an error: with the clock gates' enables
+disconnected, report_clock_skew named ``u_lane1/u_row0.bypass_q[1]`` as the
+hold skew's target, a register whose clock is stopped in that mode and which
+the check leaves out of its sinks. Before that it read an insertion of
+556.1 ps (limit 600), a spread of 88.7 ps over 37,975 sinks (limit 100) and a
+setup skew of 85.7 ps. This is a fault of the check, listed under
+``top-clock-skew`` in signoff/pending and not yet mended.

@@ -539,3 +539,21 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 1,458 markers at iteration 10
      - n/a
+   * - 2026-12-27-signoff-run6
+     - lane
+     - fifth run's lane signed off on a copy of its build: FAIL on routing (4 markers), slew (8 pins), record; wells and port skew pass
+     - +4.2
+     - 0
+     - +7.0
+     - 0
+     - 4 router markers
+     - 2887.7
+   * - 2026-12-27-signoff-run6
+     - top
+     - top on that lane: route 0 markers, ECO 3 (lane pin via stack); sign-off FAIL on port skew 54.9 ps, 8 clock slew pins, levels, record; flat 556.1 ps insertion, 88.7 ps spread
+     - +4.8
+     - 0
+     - +4.3
+     - 0
+     - 3 router markers
+     - 9852.3
