@@ -189,7 +189,16 @@ wire length moved since they were recorded); its wells and port skew now
 pass, setup is +4.2 ps at SS, hold +7.0 ps at FF and IR drop 0.388%. The
 top's route on that lane ends with **no router marker** after 8 iterations,
 with setup +1.7 ps at SS on global-route parasitics
-(runs/2026-12-27-signoff-run6.rst).
+(runs/2026-12-27-signoff-run6.rst). Its ECO stage, the first with the new
+routing procedures, needed no full reroute and left 3 markers, where a new
+net's vias stand at the inner end of a lane pin. The top's sign-off on that
+build: **SIGNOFF FAIL**, 24 checks passed, among them slack (setup +4.8 ps,
+hold +4.3 ps), DRC, LVS and IR (1.377%); failed on port register skew
+(54.9 ps against 50), 8 clock spine pins over the slew limit (worst
+351.6 ps), the lane's level and its figures of record, with routing open on
+those 3 markers. The flat timing passed in every mode and corner and read an
+insertion of 556.1 ps and a spread of 88.7 ps, but its clock check stopped on
+an error of its own (pending row `top-clock-skew`).
 
 ## Targets against results
 
