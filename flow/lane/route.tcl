@@ -42,6 +42,49 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $side}] [$box yMax]
 }
 
+# Side edges without pins, out to the gcell boundary
+# The global router's gcells are 0.57 um wide from the origin (checked after the first route). Where a side edge that
+# has no pins leaves less than 0.2 um of its gcell column outside the macro, the router still counts that column's M2
+# and M4 tracks, and the detailed router must then end wires and put vias in the sliver, against the macro. The fifth
+# clean run's lane route ended with 4 markers, all on M4 at u_row1's east edge, which leaves 0.038 um
+# (runs/2026-12-27-signoff-run5.rst). Blocking M2 and M4 from the edge to the gcell boundary leaves the column no
+# horizontal track. A pin edge keeps its tracks, since its pins are reached on M4 from outside.
+set gcell [expr {round(0.57 * $dbu)}]
+set sliver_floor [expr {round(0.2 * $dbu)}]
+set side_strips {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set west_pins 0
+    set east_pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] - [$box xMin] < $dbu} {
+            set west_pins 1
+        }
+        if {[$box xMax] - [$pin xMax] < $dbu} {
+            set east_pins 1
+        }
+    }
+    set west_outside [expr {[$box xMin] % $gcell}]
+    set east_outside [expr {(-[$box xMax]) % $gcell}]
+    foreach layer {M2 M4} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {!$west_pins && $west_outside > 0 && $west_outside < $sliver_floor} {
+            odb::dbObstruction_create $block $tech_layer [expr {[$box xMin] - $west_outside}] [$box yMin] \
+                [$box xMin] [$box yMax]
+            lappend side_strips "[$inst getName] west $layer [ord::dbu_to_microns $west_outside]"
+        }
+        if {!$east_pins && $east_outside > 0 && $east_outside < $sliver_floor} {
+            odb::dbObstruction_create $block $tech_layer [$box xMax] [$box yMin] \
+                [expr {[$box xMax] + $east_outside}] [$box yMax]
+            lappend side_strips "[$inst getName] east $layer [ord::dbu_to_microns $east_outside]"
+        }
+    }
+}
+puts "side edges blocked on M2 and M4 out to the gcell boundary: [join $side_strips {, }]"
+
 # Channel groups
 # The resizer legalizes its own buffers at global route, before they can join a group, and a
 # buffer that it leaves in a macro channel outside the channel's group finds no legal site within
@@ -58,6 +101,10 @@ foreach group [$block getGroups] {
 pin_access
 global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $lane_build/reports/5_route_congestion.rpt
+set columns [[$block getGCellGrid] getGridX]
+if {[lindex $columns 0] != 0 || [lindex $columns 1] != $gcell} {
+    error "the global router's gcells do not start at 0 with 0.57 um, as the side edges' blockages assume"
+}
 
 # Repair on global-route parasitics
 # Slew first, then timing, each followed by legal placement and a reroute of the nets it touched,
@@ -82,6 +129,24 @@ repair_timing_modes 12 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $lane_build/reports/5_route_congestion_timing.rpt
+
+# Slew once more, then hold
+# The timing repair's placement and reroute lengthen some nets: on the fifth clean run's routed lane a new global route
+# found 16 slew violations and 68 wires over 80 um, among them the 8 pins that its sign-off read over the limit, up to
+# 392 ps on global-route parasitics (runs/2026-12-27-lane-slew.rst). The hold pass after the new buffers keeps the margin.
+estimate_parasitics -global_routing
+repair_design_modes 30 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $lane_build/reports/5_route_congestion_slew.rpt
+estimate_parasitics -global_routing
+foreach mode {shift bist flow} {
+    read_mode $mode
+    repair_timing -hold -hold_margin 12 -verbose
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $lane_build/reports/5_route_congestion_hold.rpt
 
 estimate_parasitics -global_routing
 report_modes
