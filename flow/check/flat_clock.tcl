@@ -146,9 +146,33 @@ puts [format "NOTE flat.%s.clock_spread %.1f ps over %d sinks, %.1f ps (%s) to %
 # off their nets here, once the slack has been read, which leaves only register, latch and SRAM clock pins.
 # report_clock_skew -clocks stops on an unset variable in this OpenSTA, so every clock is reported and the core
 # clock's section is read.
+# A gate whose output the mode stops (the SRAM bypass gates outside test, whose enables the case analysis holds at 0)
+# would pass the clock once its enables are off their nets: in the run on a copy of the fifth clean run's build, the
+# hold skew then named u_lane1/u_row0.bypass_q[1], a register that the mode stops, and the check could not judge it
+# (runs/2026-12-27-signoff-run6.rst). So such a gate's clock pin comes off its net as well.
+proc has_arrival {pin} {
+    sta::redirect_string_begin
+    report_arrival $pin
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[regexp {^\((\S+) (\^|v)\) r \S+:(\S+) f \S+:(\S+)} $line -> clock source rise_max fall_max]
+            && ([string is double -strict $rise_max] || [string is double -strict $fall_max])} {
+            return 1
+        }
+    }
+    return 0
+}
 set gates 0
+set stopped_gates 0
 foreach cell [get_cells -hierarchical *] {
     if {![string match ICG* [get_property $cell ref_name]]} continue
+    if {![has_arrival [get_pins [get_full_name $cell]/GCLK]]} {
+        set pin [get_pins [get_full_name $cell]/CLK]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+            disconnect_pin $net $pin
+        }
+        incr stopped_gates
+    }
     foreach enable {ENA SE} {
         set pin [get_pins [get_full_name $cell]/$enable]
         set net [get_nets -quiet -of_objects $pin]
@@ -161,7 +185,7 @@ foreach cell [get_cells -hierarchical *] {
 if {!$gates} {
     error "no clock gate in the design"
 }
-puts "  $gates clock gates taken out of the skew"
+puts "  $gates clock gates taken out of the skew, $stopped_gates of them stopped in this mode and cut from the clock"
 set skews {}
 foreach side {setup hold} {
     sta::redirect_string_begin
