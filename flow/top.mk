@@ -132,7 +132,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 
 # Routing: global route, repair on its parasitics, antennas, detailed route
 # route.tcl stops before the detailed route when global routing overflows or timing misses.
-$(eval $(call stamp,$(TOP_BUILD)/5_route.stamp,$(TOP_BUILD)/4_cts.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/route.tcl $(TOP_SDC),))
+$(eval $(call stamp,$(TOP_BUILD)/5_route.stamp,$(TOP_BUILD)/4_cts.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/route.tcl flow/top/edge_columns.tcl $(TOP_SDC),))
 $(TOP_BUILD)/5_route.stamp: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
@@ -146,7 +146,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 # The stage runs at the top's thread count, like the route stage, since its detailed route may have to route the whole
 # top again.
 TOP_ECO_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
-$(eval $(call stamp,$(TOP_BUILD)/5_eco.stamp,$(TOP_BUILD)/5_route.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/eco.tcl flow/common/eco_route.tcl flow/top/extract.tcl $(TOP_SDC),))
+$(eval $(call stamp,$(TOP_BUILD)/5_eco.stamp,$(TOP_BUILD)/5_route.odb $(TOP_CORNER_VIEWS) $(TOP_STAGE_TCL) flow/top/eco.tcl flow/common/eco_route.tcl flow/top/edge_columns.tcl flow/top/extract.tcl $(TOP_SDC),))
 $(TOP_BUILD)/5_eco.stamp: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_eco.stamp

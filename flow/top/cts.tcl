@@ -678,8 +678,12 @@ for {set round 0} {$round < 10} {incr round} {
                     lappend loads $iterm
                 }
             }
+            # A group's common delay drives every zone root of its group, along the spine and out to the zones in the
+            # row channels: 398 um of wire on the spine in the fifth clean run's top, where a BUFx4f gave 351.6 ps of
+            # slew at SS at its far end once extracted, and its zones' registers came up to 55 ps after the port
+            # registers' mean (runs/2026-12-27-signoff-run6.rst). So it is a root buffer, like the lanes' delay.
             for {set index 0} {$index < $common} {incr index} {
-                add_delay clock_${group}_delay_${round}_$index $centre_net $loads
+                add_delay clock_${group}_delay_${round}_$index $centre_net $loads $root_master
                 set loads [list [[$block findInst clock_${group}_delay_${round}_$index] findITerm A]]
             }
             foreach zone [dict keys $gaps] {

@@ -5,6 +5,7 @@ set top_corners {ss ff tt}
 source flow/top/corners.tcl
 source flow/top/repair.tcl
 source flow/common/eco_route.tcl
+source flow/top/edge_columns.tcl
 load_top $::env(TOP_BUILD)/5_route.odb ""
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -64,6 +65,8 @@ set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 set_global_routing_layer_adjustment M8 1.0
+# The route stage's final route left M7 out of the gcell columns that hold the lanes' edges, and so does this one.
+close_lane_edge_columns
 global_route -start_incremental
 
 # Nets that the resizer changes get placement estimates; every other net keeps its extracted parasitics.
