@@ -3,18 +3,18 @@ rdec_lane,bench_cycles,9035
 rdec_lane,bench_input_bytes_per_cycle,32
 rdec_lane,bench_input_bytes_per_cycle_random,31.772
 rdec_lane,bench_single_frame_bytes_per_cycle,7.952
-rdec_lane,cell_area_um2,3020.36
+rdec_lane,cell_area_um2,2893.65
 rdec_lane,core_area_um2,11884.2
 rdec_lane,die_area_um2,12191.2
 rdec_lane,excepted_endpoints,0
 rdec_lane,exceptions,5
-rdec_lane,hold_slack_ns,0.006015
+rdec_lane,hold_slack_ns,0.007628
 rdec_lane,period_ns,1
-rdec_lane,power_mw,26.124
-rdec_lane,setup_slack_ns,0.006115
+rdec_lane,power_mw,26.0392
+rdec_lane,setup_slack_ns,0.007186
 rdec_lane,synth_cells,17980
-rdec_lane,timed_endpoints,22143
-rdec_lane,wire_length_um,200870
+rdec_lane,timed_endpoints,22353
+rdec_lane,wire_length_um,192960
 rdec_top,bench_cycles,9035
 rdec_top,bench_input_bytes_per_cycle,32
 rdec_top,bench_input_bytes_per_cycle_random,31.772

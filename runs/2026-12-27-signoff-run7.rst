@@ -1,0 +1,69 @@
+Seventh run: make signoff on a copy of the sixth run's build
+============================================================
+
+``make signoff`` from a fresh clone of 5fee9de in /var/cache/rel8, on a copy
+of the build of the run on the fifth run's lane (/var/cache/rel7_build, whose
+stages match the files of 5fcca4f), standard thread counts (lane 13, top 13,
+top early stages 2, sign-off 2 and 11 cores), from 16:49 UTC. The stamps hash
+their inputs' content, so make ran again only the stages whose inputs changed:
+the lane from its route stage on, and the top from its tree stage on. The
+top's stages up to scan stitching were kept; the lane's early views were
+written again, since the clone's files are newer than the copied views, and
+came out the same, so the top's early stamps held.
+
+Changes taken in (the first from the start, the others pulled into the clone
+at 17:25, before make reached the top's tree stage):
+
+- 5fee9de, lane route: M2 and M4 blocked from pinless macro side edges to the
+  gcell boundary where less than 0.2 um of the column lies outside the macro,
+  and slew repaired once more after the timing repair, then hold
+  (runs/2026-12-27-lane-slew.rst).
+- a087acd, flat clock check: clock gates that a mode stops are cut from the
+  clock before the skew report.
+- 861334d, top tree: a group's common delay is a root buffer; top ECO: its
+  incremental global route closes M7 in the lanes' edge columns.
+
+.. code-block:: text
+
+   rdec_lane.5_route                 16:49:46  17:57:37    67.9 min
+   rdec_lane.5_vt                    17:57:37  17:59:34     2.0 min
+   rdec_lane.6_final, views, GDS     17:59:34  18:00:25     0.9 min
+
+Lane
+----
+
+- Route stage: the side-edge blockages went on u_row1's east edge (0.038 um)
+  and u_row0's west edge (0.138 um), on M2 and M4. After the timing repair,
+  setup +13.4 ps and hold +12.0 ps on its estimates; the second slew pass
+  found 8 slew violations and 33 wires over 80 um and inserted 45 buffers in
+  39 nets, then 2 more, and the hold pass after it 2 hold buffers (setup
+  +13.5 ps, hold +12.0 ps). The detailed route ended with **0 markers** after
+  22 iterations: 10,951 after iteration 0, 84 at iterations 10 and 11, 8 at
+  14 and 15, then 2, 1 and 0. From iteration 10 on the markers stood at
+  u_row1's north-west corner (x 113.9 to 115.1 um, y 42.6 to 43.9 um, shorts
+  on M2 to M4 between nets), none at its east edge.
+- Threshold-voltage stage: setup +7.19 ps at SS, hold +7.63 ps at FF, on
+  extracted parasitics; no cell swapped.
+- Lane sign-off in the run (``signoff run signoff/rdec_lane.toml -j 2``,
+  18:00 to 18:37): **SIGNOFF FAIL**, 25 checks passed. Every check of the
+  design passed; routing and electrical failed only because nothing failed
+  under their pending rows (``rdec_lane:routing:*``,
+  ``rdec_lane:electrical:slew/*``), and record was open on its pending rows
+  (cell area 2,893.6 against 3,020.4 um2, wire length 192,960 against 200,870
+  um). Those rows were removed (d737f51).
+- The same sign-off with ``--record`` on the same build (18:37 to 19:08, two
+  cores, beside the top's route): **SIGNOFF PASS**, 27 checks passed; lock was
+  not applicable there, since the clone has no locked limits beside it, and
+  ``signoff run signoff/rdec_lane.toml --only lock,design`` in the repository
+  passed both. Its figures, now in runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS rdec_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_input_bytes_per_cycle=32 bench_cycles=9035 bench_input_bytes_per_cycle_random=31.772
+   bench_single_frame_bytes_per_cycle=7.952 synth_cells=17980 die_area_um2=12191 core_area_um2=11884
+   cell_area_um2=2893.6 wire_length_um=1.9296e+05 power_mw=26.039 period_ns=1 setup_slack_ns=0.007186
+   hold_slack_ns=0.007628 timed_endpoints=22353 exceptions=5 excepted_endpoints=0
+
+The layout picture runs/img/lane_final.png is this lane's GDS
+(``flow/common/gds_image.py`` at 900 pixels).
