@@ -76,27 +76,33 @@ proc ruled_nets {} {
     return $names
 }
 
-# The net of the pin that a DRT-1231 error names among the router's captured messages; "" where there is none. The
-# database keeps the netlist's escaped brackets in instance names, as the error does. A pin that cannot be found, or
-# that has no net, is an error.
-proc access_error_net {messages} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin_name]} {
-        return ""
-    }
+# The nets of the pins that DRT-1231 errors name among the router's captured messages, in order and without repeats;
+# an empty list where there is none. One route can report several such pins: in the seventh run's top ECO the third
+# attempt named two, and only the first net was routed again, so the fourth attempt stopped on the second
+# (runs/2026-12-27-signoff-run7.rst). The database keeps the netlist's escaped brackets in instance names, as the
+# error does. A pin that cannot be found, or that has no net, is an error.
+proc access_error_nets {messages} {
     set block [ord::get_db_block]
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    set nets {}
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names pin $pin_name, which is not in the database"
+        }
+        set iterm [$inst findITerm [file tail $pin_name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "DRT-1231 names pin $pin_name, which has no net"
+        }
+        set name [[$iterm getNet] getName]
+        if {$name ni $nets} {
+            lappend nets $name
+        }
     }
-    if {$inst eq "NULL"} {
-        error "DRT-1231 names pin $pin_name, which is not in the database"
-    }
-    set iterm [$inst findITerm [file tail $pin_name]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 names pin $pin_name, which has no net"
-    }
-    return [[$iterm getNet] getName]
+    return $nets
 }
 
 # Marker count and the names of the marked nets in a router's marker report
@@ -133,12 +139,13 @@ proc route_unwired {drc_report limit passes} {
                 -drc_report_iter_step 5} message]
             set messages [utl::teeStringEnd]
             if {!$failed} break
-            set net [access_error_net $messages]
-            if {$attempt >= 4 || $net eq ""} {
+            set nets [access_error_nets $messages]
+            if {$attempt >= 4 || ![llength $nets]} {
                 error $message
             }
-            puts "detailed route, attempt $attempt: a pin of $net has no access point, the net is routed again"
-            strip_wires [list $net]
+            puts "detailed route, attempt $attempt: pins of [join $nets {, }] have no access point, the nets are routed\
+                again"
+            strip_wires $nets
         }
         lassign [marker_nets $drc_report] markers nets
         puts "detailed route, pass $pass: $markers markers on [llength $nets] nets"

@@ -195,13 +195,17 @@ global_connect
 # tree's spacing rule before every route. In the second and fourth clean runs, whose stage had neither step, the router
 # stopped on a pin without an access point (DRT-1231) and the stage routed the whole top again on its guides, which in
 # the fourth ended with 33 markers against the route stage's 2 (runs/2026-12-27-signoff-run4.rst). Now a DRT-1231
-# takes the wires off the named pin's net and the route starts again, three times at most; a fourth takes the wires
-# off every signal net and routes the whole top again on its guides, and a failure after that stops the stage. The
-# router's messages are captured, since the stage's log file is written in blocks.
+# takes the wires off the nets of every pin that the route names and the route starts again, up to access_attempts
+# times; one more takes the wires off every signal net and routes the whole top again on its guides, and a failure
+# after that stops the stage. In the seventh run's ECO, on untouched scan-enable and data pins of the merge's entry
+# registers, four routes named five pins, each stopped about two minutes into its first iteration, and the whole top
+# was then routed again (runs/2026-12-27-signoff-run7.rst). The router's messages are captured, since the stage's log
+# file is written in blocks.
 set_routing_layers -signal M2-M7 -clock M4-M7
 file delete $::env(TOP_BUILD)/reports/5_eco_drc.rpt
 set ruled [ruled_nets]
 set full_reroute 0
+set access_attempts 10
 proc route_detail {} {
     global block full_reroute report ruled
     puts $report "pin access: [llength [strip_moved_access]] routed nets with a pin whose access point moved lost\
@@ -213,14 +217,14 @@ proc route_detail {} {
             -output_drc $::env(TOP_BUILD)/reports/5_eco_drc.rpt} message]
         set messages [utl::teeStringEnd]
         if {!$failed} return
-        set failed_net [access_error_net $messages]
-        if {$failed_net eq "" || $full_reroute} {
+        set failed_nets [access_error_nets $messages]
+        if {![llength $failed_nets] || $full_reroute} {
             error $message
         }
-        if {$attempt <= 3} {
-            strip_wires [list $failed_net]
-            puts $report "detailed route, attempt $attempt: a pin of $failed_net has no access point; the net lost its\
-                wires"
+        if {$attempt <= $::access_attempts} {
+            strip_wires $failed_nets
+            puts $report "detailed route, attempt $attempt: pins of [join $failed_nets {, }] have no access point; those\
+                nets lost their wires"
         } else {
             set unwired 0
             foreach net [$block getNets] {
@@ -229,8 +233,8 @@ proc route_detail {} {
                 incr unwired
             }
             set full_reroute 1
-            puts $report "detailed route, attempt $attempt: a pin of $failed_net has no access point; the wires of all\
-                $unwired routed signal nets taken off and the top routed again on its guides"
+            puts $report "detailed route, attempt $attempt: pins of [join $failed_nets {, }] have no access point; the\
+                wires of all $unwired routed signal nets taken off and the top routed again on its guides"
         }
         flush $report
     }
