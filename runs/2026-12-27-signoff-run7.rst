@@ -67,3 +67,64 @@ Lane
 
 The layout picture runs/img/lane_final.png is this lane's GDS
 (``flow/common/gds_image.py`` at 900 pixels).
+
+Top
+---
+
+.. code-block:: text
+
+   rdec_top.4_cts                    18:00:20  18:08:23     8.1 min
+   rdec_top.5_route                  18:08:23  18:56:49    48.4 min
+   rdec_top.5_eco (first, stopped)   18:56:49  about 19:35
+   rdec_top.5_eco (second)           19:43:09  20:32:54    49.7 min
+   rdec_top.6_final, GDS             20:32:54  20:44:12    11.3 min
+
+- Tree stage: lane clock pins at 374.1 ps, the lane's registers 147.1 to
+  198.2 ps inside; over all partitions **insertion 572.4 ps and skew 51.5 ps**
+  on the stage's estimates (571.2 and 59.9 on the sixth run's lane). The
+  spine group's common delay is now a BUFx16f. Port registers 528.5 to
+  568.0 ps around a mean of 541.1 ps, 3 moved. Setup +2.8 ps at SS, hold
+  +10.1 ps at FF after 1,563 hold buffers. A scratch global route of the same
+  tree stage on the sixth run's lane views (two threads, outside the
+  repository) read 192.9 ps of slew at ``clock_spine_zone_n1/A``, where the
+  sixth run's route stage had read 385.1 ps, and no clock pin over the limit.
+- Route stage: the first, repaired and final global routes left no overflow;
+  setup +2.0 ps at SS after the first repair on the final route, **no pin
+  over the slew limit** (17, all on the spine's common delay net, in the sixth
+  run), and the stage met its closure targets. The detailed route ended with
+  **0 markers** after 9 iterations (34,666 after iteration 0, 10 at
+  iterations 6 and 7). The stage's log was lost: a later ``make top-final``
+  (below) started the stage again before it was stopped, and its ``-log``
+  emptied the file; the figures here were read from it before.
+- First ECO (eco.tcl of 861334d): on extracted parasitics setup -7.5 ps at SS
+  and hold +0.4 ps at FF (shift) before its repairs, +12.3 and +10.5 ps on
+  its estimates after them (13 new cells, 2 moved or resized, 3 threshold
+  voltage swaps). Its detailed route stopped four times on DRT-1231, on
+  untouched pins of the merge's entry registers (``SE`` of
+  ``g_lane[0].g_column[1].g_entry[2].entry_q[1]``, ``g_lane[6].g_column[5]
+  .g_entry[1].entry_q[26]`` and ``g_lane[7].g_column[6].g_entry[0]
+  .entry_q[62]``, ``D`` of ``g_lane[4].g_column[2].g_entry[0].entry_q[60]``),
+  each about 1.5 min into its first iteration. The third route named two pins
+  and only the first net lost its wires, so the fourth stopped on the second,
+  and the stage then took the wires off all 50,406 routed signal nets to route
+  the whole top again. ``make signoff`` was stopped there.
+- Change (2fe6744): every net that a route's DRT-1231 errors name loses its
+  wires, and the top's ECO tries up to 10 such routes before a whole reroute.
+  ``make top-final TOP_THREADS=13`` ran the ECO and final stages again. The
+  route stage's stamp had been written by the older makefile, without
+  flow/top/edge_columns.tcl in its list, so make started the route stage
+  again; it was stopped, the stamp was written by the new makefile's list and
+  ``5_route.odb`` touched, since route.tcl and edge_columns.tcl were the same
+  as when the stage ran (no change to them since 861334d).
+- Second ECO: the same repairs; three routes stopped on DRT-1231 (the third
+  named two pins, whose nets both lost their wires), and the fourth ran
+  through: 1,332 markers from its fourth iteration to its thirtieth, all the
+  ECO's own, in the merge strip (x 380 to 420 um), on 319 nets. Their 317
+  signal nets lost their wires, and the next route ended with **0 markers**
+  (4,421 after iteration 0, then 290, 174, 3, 2, 2 and 0). No net was left
+  without wires.
+- Final stage: the flow's own drop analysis read 1.45% on VDD and 0.93% on VSS
+  at SS.
+
+The layout picture runs/img/top_final.png is this top's GDS
+(``flow/common/gds_image.py`` at 900 pixels).
