@@ -128,3 +128,54 @@ Top
 
 The layout picture runs/img/top_final.png is this top's GDS
 (``flow/common/gds_image.py`` at 900 pixels).
+
+Top sign-off
+------------
+
+``signoff run signoff/rdec_top.toml --record -j 11 --out build/signoff/rdec_top``
+on the build, after flow/top/bump_sources.py passed its bump check, from 20:46
+to 21:29 UTC (2,518 s for its longest check, routing), with the top's pending
+rows taken out beforehand (abbb87c) on the ECO's and the route stage's
+figures: **SIGNOFF FAIL**, 26 checks passed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rdec_top (not signed off): 26 passed; failed: ir, clocks; not applicable: lock, frozen,
+   antenna, rebuilt, faults, record
+   clocks port_skew/func/SS/clk fail 0.059466 ns (at most 0.05), scan_lockup_30_0/CLK at 0.573,
+   mean 0.5135; 18 of 1244 port registers over            (bist the same)
+   ir drop/VDD fail 1.8084 % (at most 1.8), 12.7 mV at place11526 (198.45, 153.9)
+   ir drop/VSS pass 1.0791 % (at most 1.8), 7.55 mV at u_lane3 (110.754, 291.885)
+   electrical slew/func/SS: 0 pins over; worst clock_spine_zone_0_delay_3_0/A 0.299 ns (at most 0.32)
+   routing rules: 0 violations; opens: 0 of 50448 signal nets open
+   levels: rdec_lane report.json says PASS
+   figures: synth_cells=38828 die_area_um2=1.4062e+05 core_area_um2=1.4021e+05 cell_area_um2=9873.2
+   wire_length_um=1.026e+06 power_mw=245.21 period_ns=1 setup_slack_ns=0.001902 hold_slack_ns=0.010674
+   timed_endpoints=1.1533e+05 exceptions=11 excepted_endpoints=950 max_delays_ns=1 multicycles=19
+
+- The spine's common delay fixed the slew (8 pins over in the sixth run, now
+  none; worst clock pin 299 ps) but not the port skew, which grew from 54.9 to
+  59.5 ps: the port registers' mean came to 513.5 ps against 541.1 ps on the
+  tree stage's estimates, while ``scan_lockup_30_0`` came to 573.0 ps (568.0
+  estimated at most). The cause is not yet traced further.
+- ``place11526`` (BUFx3, at (198.288, 153.63) um) stands in the row of
+  ``clock_spine_delay_0_0``, now a BUFx16f at (199.8, 153.63) um, among the
+  spine's broadcast buffers; the sixth run read 1.377% of VDD drop with a
+  BUFx4f in that place.
+- The figures were written to runs/signoff.csv. Pending rows
+  ``rdec_top:clocks:port_skew/*`` and ``rdec_top:ir:drop/VDD`` hold the two
+  misses.
+
+Own checks
+----------
+
+``make -j 2 signoff-own-run signoff-scan-run`` in the clone, beside the top's
+sign-off. Flat timing, each lane with its own SPEF, passed in every mode and
+corner: func setup +1.9 ps and hold +38.7 ps at SS, hold +7.6 ps at FF; shift
+hold +38.7 and +7.6 ps; clock skew **74.3 ps** and insertion **556.1 ps** at SS
+(at ``u_merge.g_lane[5].g_column[1].g_entry[1].entry_q[39]``), a spread of
+81.5 ps over 37,975 sinks; the flat clock check no longer stops on a stopped
+register. SLVT shares 13.85% (lane) and 10.27% (top), chain lengths 806 to
+828 flops (2.73%), the floorplan checks, the lane scan simulation (4 chains,
+3,224 flops), the BIST run with a stuck bit (lane 5 reports macro 3, address
+167) and the four-state reset run passed: 83 PASS lines and no FAIL.

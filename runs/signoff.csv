@@ -19,17 +19,17 @@ rdec_top,bench_cycles,9035
 rdec_top,bench_input_bytes_per_cycle,32
 rdec_top,bench_input_bytes_per_cycle_random,31.772
 rdec_top,bench_single_frame_bytes_per_cycle,7.952
-rdec_top,cell_area_um2,10178.1
-rdec_top,core_area_um2,139821
-rdec_top,die_area_um2,140229
+rdec_top,cell_area_um2,9873.23
+rdec_top,core_area_um2,140212
+rdec_top,die_area_um2,140620
 rdec_top,excepted_endpoints,950
 rdec_top,exceptions,11
-rdec_top,hold_slack_ns,0.004519
+rdec_top,hold_slack_ns,0.010674
 rdec_top,max_delays_ns,1
 rdec_top,multicycles,19
 rdec_top,period_ns,1
-rdec_top,power_mw,246.514
-rdec_top,setup_slack_ns,0.004775
+rdec_top,power_mw,245.205
+rdec_top,setup_slack_ns,0.001902
 rdec_top,synth_cells,38828
-rdec_top,timed_endpoints,113182
-rdec_top,wire_length_um,1.03763e+06
+rdec_top,timed_endpoints,115330
+rdec_top,wire_length_um,1.02595e+06

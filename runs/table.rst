@@ -557,3 +557,21 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 3 router markers
      - 9852.3
+   * - 2026-12-27-signoff-run7
+     - lane
+     - route 0 markers after 22 iterations; sign-off with --record: SIGNOFF PASS, 27 passed
+     - +7.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 2893.6
+   * - 2026-12-27-signoff-run7
+     - top
+     - route 0 markers, ECO 0 after its marker pass; sign-off with --record: FAIL on port skew 59.5 ps and VDD drop 1.808%, 26 passed; flat 556.1 ps insertion, 74.3 ps skew
+     - +1.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 9873.2

@@ -200,6 +200,46 @@ those 3 markers. The flat timing passed in every mode and corner and read an
 insertion of 556.1 ps and a spread of 88.7 ps, but its clock check stopped on
 an error of its own (pending row `top-clock-skew`).
 
+Changes since the sixth run, each with its record:
+
+- The lane's route stage blocks M2 and M4 from a macro's side edge without
+  pins to the gcell boundary where less than 0.2 um of the column lies outside
+  the macro (`u_row1`'s east edge left 0.038 um), and repairs slew once more
+  after its timing repair, then hold (runs/2026-12-27-lane-slew.rst).
+- The top's tree drives each group's common delay with a root buffer: on the
+  spine a BUFx4f had driven 398 um of wire to every zone root, which gave the
+  sixth run's 8 clock slew pins and its late spine registers.
+- The top's ECO stage closes M7 in the lanes' edge columns in its incremental
+  global route, as the route stage's final route does
+  (`flow/top/edge_columns.tcl`), and routes again every net that a DRT-1231
+  names, up to 10 routes, before it routes the whole top again.
+- The flat clock check cuts a clock gate that the mode stops from the clock
+  before its skew report, so that its registers stay out of it.
+
+A seventh `make signoff` ran on a copy of the sixth run's build
+(runs/2026-12-27-signoff-run7.rst). Make reran only the stages whose inputs
+had changed: the lane from its route stage on and the top from its tree stage
+on. It is not a clean run. The lane's detailed route ended with **no marker**
+after 22 iterations; setup is +7.2 ps at SS and hold +7.6 ps at FF on
+extracted parasitics, and no pin is over the slew limit. **The lane is signed
+off: SIGNOFF PASS**, 27 checks passed, in a run with `--record` on that
+build; the run before it failed only on the pending rows that had nothing left
+under them. The top's tree stage estimated 572.4 ps of insertion and 51.5 ps
+of skew. Its route ended with no marker and no slew pin. Its ECO stage then
+stopped on DRT-1231 in three routes. The fourth route ran through, and its
+1,332 markers of its own were cleared by routing their 317 nets again: **0
+markers**. The flat timing passes in every mode and corner: setup +1.9 ps at
+SS, hold +7.6 ps at FF, clock skew 74.3 ps and insertion 556.1 ps at SS.
+The top's sign-off on that build, run with `--record` after its ECO:
+**SIGNOFF FAIL**, 26 checks passed, among them slack (63 of 63; setup +1.9
+ps at SS, hold +10.7 ps), routing (no violation), electrical (no slew pin),
+DRC, LVS and levels (the lane's report is PASS). It failed on two checks:
+port register skew of 59.5 ps against 50 at SS (`scan_lockup_30_0` on the
+spine's branch, 18 of 1,244 registers over), and VDD drop of 1.808% against
+1.8%, in the spine beside the new BUFx16f of the spine's common delay. Both
+stand in `signoff/pending`. Our own checks all passed on that build; the top's
+scan simulation and the scaled drop check are in the run's record.
+
 ## Targets against results
 
 | Target | Limit | Result | Run |
