@@ -179,8 +179,8 @@ sixth run (runs/2026-12-27-signoff-run6.rst) moved the lane's macros off such
 slivers; with `u_row1` moved at all, the row buffers' registers piled into the
 south end of its channel at placement, and the lane's route stood at 1,458
 markers after ten iterations in one attempt and at 4,339 after one in the
-next. The lane's floorplan is back to the fifth run's, whose 4 markers stay
-open (pending row `rdec_lane:routing:*`).
+next. The lane's floorplan is back to the fifth run's; the seventh run cleared
+its 4 markers with blockages in the route stage (below).
 
 On a copy of the fifth run's build, whose stages match the current files, the
 lane's sign-off fails on routing (those 4 markers), slew (8 pins at SS, worst
@@ -198,7 +198,7 @@ hold +4.3 ps), DRC, LVS and IR (1.377%); failed on port register skew
 351.6 ps), the lane's level and its figures of record, with routing open on
 those 3 markers. The flat timing passed in every mode and corner and read an
 insertion of 556.1 ps and a spread of 88.7 ps, but its clock check stopped on
-an error of its own (pending row `top-clock-skew`).
+an error of its own, fixed since (below).
 
 Changes since the sixth run, each with its record:
 
