@@ -179,3 +179,10 @@ register. SLVT shares 13.85% (lane) and 10.27% (top), chain lengths 806 to
 828 flops (2.73%), the floorplan checks, the lane scan simulation (4 chains,
 3,224 flops), the BIST run with a stuck bit (lane 5 reports macro 3, address
 167) and the four-state reset run passed: 83 PASS lines and no FAIL.
+
+The top scan simulation on the final netlists (``top-scan-sim``, started
+20:46, ended by 21:48) passed: 50 chains, 40,685 flops, shift, capture and
+unload. The scaled drop check (``make ir-scaled``, after both sign-offs)
+passed the lane at 0.480% (0.384% scaled by 1.25) and **failed the top at
+2.261%** against 2.25% (1.808% at 245.2 mW, scaled by 1.25), which follows
+the sign-off's VDD drop miss; it stands as pending row ``ir-scaled-top``.

@@ -237,8 +237,9 @@ DRC, LVS and levels (the lane's report is PASS). It failed on two checks:
 port register skew of 59.5 ps against 50 at SS (`scan_lockup_30_0` on the
 spine's branch, 18 of 1,244 registers over), and VDD drop of 1.808% against
 1.8%, in the spine beside the new BUFx16f of the spine's common delay. Both
-stand in `signoff/pending`. Our own checks all passed on that build; the top's
-scan simulation and the scaled drop check are in the run's record.
+stand in `signoff/pending`. Our own checks passed on that build, the top's scan
+simulation (50 chains, 40,685 flops) among them, except the scaled drop check:
+the top's 1.808% scaled by 1.25 reads 2.261% against 2.25% (the lane 0.480%).
 
 ## Targets against results
 
