@@ -155,6 +155,16 @@ proc sink_weight {iterm} {
     return [expr {$net eq "NULL" ? 1 : max(1, [llength [$net getITerms]] - 1)}]
 }
 
+# Sinks that take the clock's falling edge
+# The lane chains' lockup latches (DLL, open while the clock is low) drive the scan outputs, so they are port registers,
+# and port budgets count a register's clock at its active edge. Through the tree's 25 or so buffers the falling edge
+# comes about 55 ps after the rising one at SS: in the seventh run's top the lockups stood 59.5 ps from the port
+# registers' mean at their falling edge, while their rising edge was balanced to the rest (runs/2026-12-27-signoff-run7.rst).
+# They are kept apart from the rising-edge registers in zones of their own, and balanced at their falling edge.
+proc falling_sink {master} {
+    return [regexp {^(DLL|DFFL)} [$master getName]]
+}
+
 # Zones of at most zone_height and zone_registers, halved at the median register by height
 # The spine group takes sinks from the row channels too, which run across the lanes. A zone is first halved by width
 # while its sinks spread wider than zone_height: one zone held scan_lockup_22_0 beside the spine and core_rst_n_q 183 um
@@ -251,7 +261,15 @@ foreach group {west spine east} {
     # A wide gate is a zone alone, so that the delay that balances a zone's own registers stays off its zones.
     set gates [lmap inst $wide_gates {expr {[clock_branch $inst $columns] eq $group ? [$inst findITerm CLK] : [continue]}}]
     set others [lmap iterm $iterms {expr {$iterm in $gates ? [continue] : $iterm}}]
-    set group_zones [expr {[llength $others] ? [zones $others] : {}}]
+
+    # Registers that take the falling edge get zones of their own (see falling_sink).
+    set group_zones {}
+    foreach edge {0 1} {
+        set part [lmap iterm $others {expr {[falling_sink [[$iterm getInst] getMaster]] == $edge ? $iterm : [continue]}}]
+        if {[llength $part]} {
+            lappend group_zones {*}[zones $part]
+        }
+    }
     lappend group_zones {*}[lmap iterm $gates {list $iterm}]
     foreach root [feed_zones clock_${group}_zone $x $centre_y $group_zones $net] zone $group_zones {
         dict set zone_nets [[[$root getFirstOutput] getInst] getName] [list $group [llength $zone]]
@@ -547,8 +565,18 @@ foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"]
     }
 }
 
+# Late arrival of each pin at its active edge: the falling one for a falling_sink, counted from the clock's falling
+# edge, the rising one otherwise
+proc active_arrival {pin} {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [falling_sink [$inst getMaster]]} {
+        return [expr {[get_property $pin arrival_max_fall] - [sta::time_sta_ui [[sta::find_clock clk] time fall]]}]
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
 proc late_arrival {pins} {
-    return [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [lmap pin $pins {active_arrival $pin}]
 }
 
 # The lanes' register latency from their clock pins, from the lane view's clock-tree arcs
@@ -629,7 +657,10 @@ foreach item [lsort -real -index 0 $weighted] {
         break
     }
 }
-set top_latest [tcl::mathfunc::max {*}[concat {*}[lmap pins [dict values $members] {late_arrival $pins}]]]
+# The top's last register is a rising-edge one: a lockup's falling edge, late before the balance, is not a latency to keep.
+set top_latest [tcl::mathfunc::max {*}[concat {*}[lmap pins [dict values $members] {
+    lmap pin $pins {expr {[falling_sink [[[sta::sta_to_db_pin $pin] getInst] getMaster]] ? [continue] : [get_property $pin arrival_max_rise]}}
+}]]]
 set lane_latest [expr {[tcl::mathfunc::max {*}[late_arrival $lane_clock_pins]] + $lane_max}]
 set lane_delays [expr {max(0, int(ceil(-$median_gap / $step)), int(ceil(($top_latest - $lane_latest) / $step)))}]
 set loads [lmap iterm [$centre_net getITerms] {
@@ -637,7 +668,18 @@ set loads [lmap iterm [$centre_net getITerms] {
 }]
 # The lanes' delay drives both halves of the H-tree, about 80 um of wire each way along the spine. A BUFx4f there took
 # 50.9 ps at SS once extracted, and its 111 ps of slew slowed the first H-tree buffer by another 18 ps, so it is a
-# root buffer.
+# root buffer. Its count assumes a buffer of about 30 ps; with BUFx4f behind the first one, the lanes came 19 ps
+# earlier, and the east strip's late zones stood 43 ps after the rest.
+# A group's delay chain drives one buffer beside it, but for the buffer in front of the zone roots. As root buffers,
+# the spine group's ten stood in one row in the seventh run's top, among the broadcast buffers at the middle of the
+# spine, and that row read 1.808% of VDD drop against 1.8% (1.377% in the sixth run, with BUFx4f there;
+# runs/2026-12-27-signoff-run7.rst). They are BUFx4f.
+proc chain_master {loads} {
+    if {[llength $loads] == 1 && [string match clock_*_delay_* [[[lindex $loads 0] getInst] getName]]} {
+        return BUFx4f_ASAP7_75t_SL
+    }
+    return $::root_master
+}
 set lane_start $target
 for {set index 0} {$index < $lane_delays} {incr index} {
     add_delay clock_tree_delay_$index $centre_net $loads $root_master
@@ -653,16 +695,19 @@ for {set round 0} {$round < 10} {incr round} {
     # Lanes after the first round
     # The first round's group delays take the branches off the centre net, and the H-tree then comes 20 to 40 ps
     # earlier, which undid most of the lanes' delay. Delayed lanes get it back once, and the zones follow the new target.
+    # The count is rounded up, like the first one: rounded to the nearest, it gave one buffer for 20.3 ps at 14 ps a
+    # buffer, the target came 16 ps before the seventh run's, and the east strip's undelayed zones stood up to 45 ps
+    # after the port registers' mean in the tree's estimate.
     if {$round == 1 && $lane_delays > 0 && $lane_target - $target > $lane_step / 2} {
-        set extra [expr {int(round(($lane_target - $target) / $lane_step))}]
+        set extra [expr {int(ceil(($lane_target - $target) / $lane_step))}]
         for {set index $lane_delays} {$index < $lane_delays + $extra} {incr index} {
             add_delay clock_tree_delay_$index $centre_net $lane_loads $root_master
             set lane_loads [list [[$block findInst clock_tree_delay_$index] findITerm A]]
         }
         set before_lanes $target
         lassign [gaps] target gaps
-        puts [format "lanes delayed by %d more buffers: target %.1f ps after the first round, now %.1f ps" $extra \
-            $before_lanes $target]
+        puts [format "lanes delayed by %d more buffers of %.1f ps: target %.1f ps after the first round, now %.1f ps" \
+            $extra $lane_step $before_lanes $target]
         set lane_delays [expr {$lane_delays + $extra}]
     }
     set places {}
@@ -681,9 +726,10 @@ for {set round 0} {$round < 10} {incr round} {
             # A group's common delay drives every zone root of its group, along the spine and out to the zones in the
             # row channels: 398 um of wire on the spine in the fifth clean run's top, where a BUFx4f gave 351.6 ps of
             # slew at SS at its far end once extracted, and its zones' registers came up to 55 ps after the port
-            # registers' mean (runs/2026-12-27-signoff-run6.rst). So it is a root buffer, like the lanes' delay.
+            # registers' mean (runs/2026-12-27-signoff-run6.rst). So it is a root buffer, like the lanes' delay, and
+            # the rest of its chain is not.
             for {set index 0} {$index < $common} {incr index} {
-                add_delay clock_${group}_delay_${round}_$index $centre_net $loads $root_master
+                add_delay clock_${group}_delay_${round}_$index $centre_net $loads [chain_master $loads]
                 set loads [list [[$block findInst clock_${group}_delay_${round}_$index] findITerm A]]
             }
             foreach zone [dict keys $gaps] {
@@ -761,7 +807,7 @@ proc register_arrivals {} {
     estimate_parasitics -placement
     set arrivals {}
     foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
-        dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [get_property $pin arrival_max_rise]
+        dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [active_arrival $pin]
     }
     return $arrivals
 }
