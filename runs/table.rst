@@ -575,3 +575,39 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 0
      - 9873.2
+   * - 2026-12-27-top-lockup-edge
+     - top
+     - tree stage only, four scratch runs: lockups balanced at their falling edge, port registers 529.5 to 569.5 ps around 541.9 ps, skew 51.5 ps (estimates)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 2026-12-27-signoff-run8
+     - lane
+     - clean run: route 6 markers after 30 iterations at u_row1's north-west corner; sign-off FAIL on routing and LVS (2 shorts), the rest passes
+     - +6.8
+     - 0
+     - +8.0
+     - 0
+     - 6 router markers
+     - 2893.6
+   * - 2026-12-27-signoff-run8
+     - top
+     - clean run: route 0 markers, ECO 0; sign-off not ended when recorded (setup +14.8, hold +6.3, VDD drop 1.355% from its output files); flat skew 76.2 ps, insertion 557.4 ps
+     - +14.8
+     - 0
+     - +6.3
+     - 0
+     - 0 router markers
+     - n/a
+   * - 2026-12-28-lane-top-edge
+     - lane
+     - scratch route with M2 and M4 blocked over the macros' top-edge slivers: 11 markers at iteration 27, stopped; not taken
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 11 router markers
+     - n/a

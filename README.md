@@ -241,6 +241,28 @@ stand in `signoff/pending`. Our own checks passed on that build, the top's scan
 simulation (50 chains, 40,685 flops) among them, except the scaled drop check:
 the top's 1.808% scaled by 1.25 reads 2.261% against 2.25% (the lane 0.480%).
 
+The top's tree now balances the lanes' lockup latches at their falling edge,
+which port budgets count, in zones of their own, and keeps the spine's delay
+chain to one BUFx16f with BUFx4f behind it
+(runs/2026-12-27-top-lockup-edge.rst). An eighth `make signoff`, clean, of
+e423078 (runs/2026-12-27-signoff-run8.rst) then took both levels to GDS in
+4 h 2 min. **The lane is not signed off on that run**: its detailed route,
+on a tree stage identical byte for byte to the seventh run's, ended with 6
+router markers at `u_row1`'s north-west corner, and its sign-off fails on
+routing and LVS (2 shorts there); setup +6.8 ps, hold +8.0 ps and IR drop
+0.384% pass. The detailed router does not repeat itself on this lane, and a
+blockage over the macros' top-edge sliver made it worse
+(runs/2026-12-28-lane-top-edge.rst). The top routed with no marker, and its
+ECO ended with none. Its sign-off had not ended when the record was written;
+its output files by then read setup +14.8 ps at SS, hold +6.3 ps at FF and
+1.355% of VDD drop, and the port registers within 38 ps of their mean by our
+own count. Its levels check cannot pass while the lane fails. Our own checks
+passed on that build: flat setup +10.5 ps and hold +6.3 ps, flat clock skew
+76.2 ps and insertion 557.4 ps at SS, SLVT shares 13.85% and 10.19%, and the
+floorplan, chain, lane scan, BIST and reset checks; the top's scan simulation
+and the scaled drop check had not ended. The open items stand in
+`signoff/pending`.
+
 ## Targets against results
 
 | Target | Limit | Result | Run |
