@@ -27,7 +27,8 @@ shared the machine: 19 threads on 15 cores for most of that time.
    rdec_top.5_eco                    01:24:59  02:34:25    69.4 min
    rdec_top.6_final, GDS             02:34:25  02:53:11    18.8 min
    signoff.own                       02:53:11  03:30:44    37.5 min (all pass)
-   signoff.rdec_top, top scan        02:53     still running at 03:40
+   signoff.rdec_top                  02:53:11  03:45:19    52.1 min
+   top scan simulation               02:53     still running at 03:50
 
 Lane
 ----
@@ -78,25 +79,28 @@ Top
 Top sign-off
 ------------
 
-``signoff run signoff/rdec_top.toml -j 11`` started at 02:53 and was still in
-its DRC at 03:40, when this record was written; its report is not part of
-this record. What its folders held by then, read from its own output files
-(not from its report):
+``signoff run signoff/rdec_top.toml -j 11 --out build/signoff/rdec_top`` in
+the run, after flow/top/bump_sources.py passed its bump check, from 02:53:11
+to 03:45:19 UTC (52.1 min; routing its longest check at 3,118 s, DRC 2,775 s):
+**SIGNOFF FAIL**, 28 checks passed, failed only on levels, since the lane's
+report is FAIL (pending row ``rdec_top:levels:rdec_lane``, added after the
+run).
 
-- Slack (``timing/MODE/CORNER/sta.tsv``): setup **+14.8 ps** at SS (func and
-  bist, ``u_dispatch.block_output_q[3]``), hold **+6.3 ps** at FF
-  (``lane_rst_n_q``/SI) in every mode.
-- VDD drop (``ir/VDD.voltage.csv``): worst **1.355%** at
-  ``clock_spine_delay_0_0`` (199.2, 133.9) um, against 1.8% (the seventh run
-  read 1.808%). VSS was still running.
-- Port registers (the ``sink`` arrivals of ``timing/func/SS/sta.tsv``, over
-  the 630 registers at the ends of its input and output paths, the way
-  runs/2026-12-27-top-lockup-edge.rst counts them): 479.6 to 531.5 ps around
-  493.8 ps, so none beyond 50 ps; the 32 lanes' lockups at 504.2 to 523.4 ps.
-  This is not the sign-off's own figure, which counts 1,244 registers.
+.. code-block:: text
 
-The top cannot be signed off on this run in any case: its levels check reads
-the lane's report, which is FAIL (pending row ``rdec_top:levels:rdec_lane``).
+   slack     setup +14.8 ps at SS (func and bist, u_dispatch.block_output_q[3]), hold +6.3 ps at FF
+   clocks    port_skew/func/SS/clk pass 0.028393 ns (at most 0.05), u_merge.out_beat_q[463]$_DFF_P_/CLK
+             at 0.4796, mean 0.508; 0 of 1244 port registers over
+   ir        drop/VDD pass 1.3549 % (at most 1.8), 9.48 mV at clock_spine_delay_0_2 (199.368, 133.92)
+             drop/VSS pass 1.079 % (at most 1.8), 7.55 mV at u_lane3 (110.754, 291.885)
+   routing   rules: 0 violations; opens: 0 of 50372 signal nets open
+   electrical slew/func/SS: 0 pins over; worst clock_spine_zone_0_delay_3_0/A 0.3154 ns (at most 0.32)
+   figures   cell_area_um2=9855.4 power_mw=244.6 port_skew_ns=0.0367 clock_skew_ns=0.0659
+
+DRC, LVS, the grid, power, sdc and the figures of record passed too. The
+worst clock slew, 315.4 ps against 320 at ``clock_spine_zone_0_delay_3_0/A``,
+has 4.6 ps to spare. This run was not made with ``--record``; the top's
+figures in runs/signoff.csv are still the seventh run's.
 
 Own checks
 ----------
@@ -114,13 +118,14 @@ Own checks
 - The lane scan, BIST and four-state reset simulations, the SLVT shares,
   chain lengths and floorplan checks.
 
-The top's scan simulation and the scaled drop check had not ended when this
-record was written.
+The top's scan simulation and the scaled drop check, which follows the top's
+sign-off, had not ended when this record was written.
 
 Next
 ----
 
 - The lane's route: the north-west corner of ``u_row1`` (see
   runs/2026-12-28-lane-top-edge.rst for what was tried).
-- The top's tree change holds: port registers and VDD drop pass on this
-  run's build.
+- The top's tree change holds: on this run's build the top's sign-off
+  passes every check but levels, port skew (28.4 ps) and VDD drop (1.355%)
+  among them.

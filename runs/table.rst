@@ -595,13 +595,13 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 2893.6
    * - 2026-12-27-signoff-run8
      - top
-     - clean run: route 0 markers, ECO 0; sign-off not ended when recorded (setup +14.8, hold +6.3, VDD drop 1.355% from its output files); flat skew 76.2 ps, insertion 557.4 ps
+     - clean run: route 0 markers, ECO 0; sign-off FAIL on levels alone (the lane), 28 passed, port skew 28.4 ps, VDD drop 1.355%; flat skew 76.2 ps, insertion 557.4 ps
      - +14.8
      - 0
      - +6.3
      - 0
      - 0 router markers
-     - n/a
+     - 9855.4
    * - 2026-12-28-lane-top-edge
      - lane
      - scratch route with M2 and M4 blocked over the macros' top-edge slivers: 11 markers at iteration 27, stopped; not taken

@@ -253,10 +253,10 @@ routing and LVS (2 shorts there); setup +6.8 ps, hold +8.0 ps and IR drop
 0.384% pass. The detailed router does not repeat itself on this lane, and a
 blockage over the macros' top-edge sliver made it worse
 (runs/2026-12-28-lane-top-edge.rst). The top routed with no marker, and its
-ECO ended with none. Its sign-off had not ended when the record was written;
-its output files by then read setup +14.8 ps at SS, hold +6.3 ps at FF and
-1.355% of VDD drop, and the port registers within 38 ps of their mean by our
-own count. Its levels check cannot pass while the lane fails. Our own checks
+ECO ended with none. Its sign-off: **SIGNOFF FAIL on levels alone**, since
+the lane's report is FAIL; 28 checks passed, among them slack (setup +14.8 ps
+at SS, hold +6.3 ps at FF), port register skew (28.4 ps against 50), IR drop
+(1.355% on VDD, 1.079% on VSS), routing, electrical, DRC and LVS. Our own checks
 passed on that build: flat setup +10.5 ps and hold +6.3 ps, flat clock skew
 76.2 ps and insertion 557.4 ps at SS, SLVT shares 13.85% and 10.19%, and the
 floorplan, chain, lane scan, BIST and reset checks; the top's scan simulation
