@@ -6,6 +6,10 @@
 // its own field and takes no credit. A take from the ingress
 // arrives late, so it only selects the next binding, and the busy banks and counts take it a
 // cycle later.
+// Sequence numbers come back after 65,536 blocks, while an older block with the same number can
+// still be in flight (its frame left open, or its rows still going out). Each block in flight
+// keeps its number and the lanes that held that number when it was taken, and the merge holds its
+// output until those lanes' blocks of that number are out.
 module rdec_dispatch #(
     parameter LANES = 8
 ) (
@@ -18,6 +22,7 @@ module rdec_dispatch #(
     output reg             next_bank,
     input                  take_next,
     input      [1:0]       bind_slot,
+    input      [15:0]      bind_sequence,
     output reg [3:0]       slot_held,
 
     output     [LANES-1:0] has_credit,
@@ -45,7 +50,8 @@ module rdec_dispatch #(
 
     output     [LANES-1:0] end_sent,
     output     [15:0]      end_sequence,
-    input      [LANES-1:0] block_output
+    input      [LANES-1:0] block_output,
+    output reg [2*LANES-1:0] output_hold
 );
 
     localparam [1:0] KIND_CONFIG = 2'd3;
@@ -90,6 +96,7 @@ module rdec_dispatch #(
     reg  [3:0]         pick_now;
     reg  [3:0]         pick_bound;
     reg  [2:0]         pending_lane;
+    reg  [LANES-1:0]   near_q;
     wire [LANES-1:0]   spend;
     wire               data_clk;
     wire               end_clk;
@@ -168,11 +175,11 @@ module rdec_dispatch #(
 
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             pending_lane = pending_q[3*lane +: 3] + {2'b00, take_q & (take_lane_q == lane[2:0])};
-            free_now[lane] = ~(busy_seen[2*lane] & busy_seen[2*lane+1]) & (pending_lane != PENDING_LIMIT);
+            free_now[lane] = ~(busy_seen[2*lane] & busy_seen[2*lane+1]) & (pending_lane != PENDING_LIMIT) & ~near_q[lane];
             prefer_now[lane] = busy_seen[2*lane];
             if (next_lane == lane[2:0]) begin
                 free_bound[lane] = ~(busy_seen[2*lane] | bound[2*lane]) | ~(busy_seen[2*lane+1] | bound[2*lane+1]);
-                free_bound[lane] = free_bound[lane] & (pending_lane < PENDING_LIMIT - 3'd1);
+                free_bound[lane] = free_bound[lane] & (pending_lane < PENDING_LIMIT - 3'd1) & ~near_q[lane];
                 prefer_bound[lane] = busy_seen[2*lane] | bound[2*lane];
             end
             else begin
@@ -229,6 +236,111 @@ module rdec_dispatch #(
             if (taken[bank]) begin
                 bank_slot_q[2*bank +: 2] <= take_slot_q;
             end
+        end
+    end
+
+    // Sequence numbers in flight
+    // Each lane has two entries, one for each block between its take and its last beat out of the
+    // merge. The merge keeps its tags in block end order, which can differ from the take order when
+    // two frames are open in one lane, so the entries are listed in that order too, and the hold
+    // for each tag position goes to the merge. A lane that holds one of the next four numbers is
+    // not bound: a block that ended there first would have to wait behind an older one with its
+    // number, which could never leave. The window covers the two numbers that the next take can
+    // get, and this registered copy is a cycle old.
+    reg  [2*LANES-1:0]  entry_valid_q;
+    reg  [32*LANES-1:0] entry_sequence_q;
+    reg  [16*LANES-1:0] entry_wait_q;
+    reg  [2*LANES-1:0]  bank_entry_q;
+    reg  [2*LANES-1:0]  order_entry_q;
+    reg  [LANES-1:0]    order_write_q;
+    reg  [LANES-1:0]    order_read_q;
+    reg  [15:0]         take_sequence_q;
+    reg  [15:0]         output_sequence;
+    reg  [LANES-1:0]    take_matches;
+    reg  [2*LANES-1:0]  output_matches;
+    reg  [2*LANES-1:0]  entry_near;
+    reg  [2*LANES-1:0]  freeing;
+    reg  [LANES-1:0]    take_lanes;
+    reg  [LANES-1:0]    take_wait;
+    reg                 take_entry;
+    reg  [15:0]         distance;
+    integer             entry;
+    integer             index;
+    integer             position;
+
+    always @(*) begin
+        output_sequence = 16'd0;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            if (block_output_q[lane]) begin
+                output_sequence = entry_sequence_q[16*(2*lane + order_entry_q[2*lane + order_read_q[lane]]) +: 16];
+            end
+        end
+
+        take_matches = {LANES{1'b0}};
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            take_lanes[lane] = take_q & (take_lane_q == lane[2:0]);
+            for (entry = 0; entry < 2; entry = entry + 1) begin
+                index = 2 * lane + entry;
+                distance = entry_sequence_q[16*index +: 16] - bind_sequence;
+                entry_near[index] = entry_valid_q[index] & (distance < 16'd4);
+                output_matches[index] = entry_valid_q[index] & (entry_sequence_q[16*index +: 16] == output_sequence);
+                freeing[index] = block_output_q[lane] & (order_entry_q[2*lane + order_read_q[lane]] == entry[0]);
+                if (entry_valid_q[index] && entry_sequence_q[16*index +: 16] == take_sequence_q) begin
+                    take_matches[lane] = 1'b1;
+                end
+            end
+        end
+
+        // A block whose older namesake leaves in this cycle does not wait for it
+        take_wait = take_matches & ~take_lanes & ~((output_sequence == take_sequence_q) ? block_output_q : {LANES{1'b0}});
+        take_entry = entry_valid_q[2*take_lane_q] & ~freeing[2*take_lane_q];
+    end
+
+    always @(posedge clk) begin
+        take_sequence_q <= bind_sequence;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entry_valid_q <= {2*LANES{1'b0}};
+            order_write_q <= {LANES{1'b0}};
+            order_read_q <= {LANES{1'b0}};
+            near_q <= {LANES{1'b0}};
+            output_hold <= {2*LANES{1'b0}};
+        end
+        else begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                near_q[lane] <= entry_near[2*lane] | entry_near[2*lane+1];
+                if (end_send && end_lanes[lane]) begin
+                    order_write_q[lane] <= ~order_write_q[lane];
+                end
+                if (block_output_q[lane]) begin
+                    order_read_q[lane] <= ~order_read_q[lane];
+                end
+                for (position = 0; position < 2; position = position + 1) begin
+                    index = 2 * lane + order_entry_q[2*lane + position];
+                    output_hold[2*lane + position] <= entry_valid_q[index] & (|entry_wait_q[8*index +: 8]);
+                end
+            end
+            entry_valid_q <= (entry_valid_q & ~freeing) | ({{2*LANES-1{1'b0}}, take_q} << (2*take_lane_q + take_entry));
+        end
+    end
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            if (end_send && end_lanes[lane]) begin
+                order_entry_q[2*lane + order_write_q[lane]] <= bank_entry_q[2*lane + end_bank];
+            end
+        end
+        for (index = 0; index < 2 * LANES; index = index + 1) begin
+            if (output_matches[index]) begin
+                entry_wait_q[8*index +: 8] <= entry_wait_q[8*index +: 8] & ~block_output_q;
+            end
+        end
+        if (take_q) begin
+            bank_entry_q[2*take_lane_q + take_bank_q] <= take_entry;
+            entry_sequence_q[16*(2*take_lane_q + take_entry) +: 16] <= take_sequence_q;
+            entry_wait_q[8*(2*take_lane_q + take_entry) +: 8] <= take_wait;
         end
     end
 
@@ -368,6 +480,20 @@ module rdec_dispatch #(
         if (rst_n && checks_armed) begin
             for (lane = 0; lane < LANES; lane = lane + 1) begin
                 assert (!(away_first_q[lane] && timed_first_q[lane] && age_first_q[4*lane +: 4] >= 4'd7 && !credit_return_q[lane]));
+            end
+
+            // Entries in flight: a take finds a free entry and no block of its number in its lane,
+            // a block leaving the merge has its entry, and one block leaves at a time
+            if (take_q) begin
+                assert (!(entry_valid_q[2*take_lane_q] && entry_valid_q[2*take_lane_q+1] && !freeing[2*take_lane_q] && !freeing[2*take_lane_q+1]));
+                assert ((take_matches & take_lanes) == {LANES{1'b0}});
+            end
+            assert ($onehot0(block_output_q));
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                if (block_output_q[lane]) begin
+                    assert (entry_valid_q[2*lane + order_entry_q[2*lane + order_read_q[lane]]]);
+                end
+                assert ({2'b00, entry_valid_q[2*lane]} + {2'b00, entry_valid_q[2*lane+1]} == pending_q[3*lane +: 3]);
             end
         end
     end

@@ -26,6 +26,7 @@ module rdec_ingress #(
     input                  next_bank,
     output                 take_next,
     output     [1:0]       bind_slot,
+    output     [15:0]      bind_sequence,
     input      [3:0]       slot_held,
 
     input      [LANES-1:0] has_credit,
@@ -302,6 +303,7 @@ module rdec_ingress #(
     assign hold = (needs_binding & ~next_valid) | (loading_header & slot_held[header_slot]) | (marker_write & (issue_valid_q | compare_valid_q));
     assign frame_advance = in_valid_q & ~hold & issue_free;
     assign take_next = frame_advance & needs_binding;
+    assign bind_sequence = sequence_q;
     assign bind_slot = active_q;
 
     // Beats that go to the lanes

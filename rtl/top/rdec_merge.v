@@ -9,6 +9,8 @@
 // The merge spans the whole height of the east strip, so each lane keeps its own copy of the
 // granted beat's registers, and each beat carries the count of its row starts. Apart from the
 // grant's request to the arbiter and its answer, no path crosses the strip twice in a cycle.
+// A block is not granted while dispatch holds its tag position, which it does until every older
+// block with the same sequence number has had its last beat read.
 module rdec_merge #(
     parameter LANES = 8
 ) (
@@ -27,6 +29,7 @@ module rdec_merge #(
     input  [LANES-1:0]    end_sent,
     input  [15:0]         end_sequence,
     output [LANES-1:0]    block_output,
+    input  [2*LANES-1:0]  output_hold,
 
     output                m_valid,
     input                 m_ready,
@@ -132,6 +135,19 @@ module rdec_merge #(
         link_data_q <= lane_data;
         link_null_q <= lane_null;
         link_row_start_q <= lane_row_start;
+    end
+
+    // Output holds, by lane and tag position
+    // They cross the die from dispatch, so they are registered here like the row links.
+    reg [2*LANES-1:0] hold_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            hold_q <= {2*LANES{1'b0}};
+        end
+        else begin
+            hold_q <= output_hold;
+        end
     end
 
     // Lane slot columns and beat queues
@@ -347,7 +363,7 @@ module rdec_merge #(
             assign ready = (beat_count_q != 2'd0) | beat_write;
             assign head_beat = (beat_count_q != 2'd0) ? beats[BEAT_INFO*beat_read_q +: BEAT_INFO] : beat_info;
             // The lane being read out is not granted again until its queue has moved on
-            assign eligible[lane_index] = ready & ~granted_q;
+            assign eligible[lane_index] = ready & ~granted_q & ~hold_q[2*lane_index + tag_read_q];
 
             always @(*) begin
                 for (mask_slot = 0; mask_slot < 8; mask_slot = mask_slot + 1) begin
@@ -421,6 +437,24 @@ module rdec_merge #(
                     if (pop && beat_last_q) begin
                         tag_read_q <= ~tag_read_q;
                     end
+                end
+            end
+
+            // Hold in time
+            // A tag position's hold reaches hold_q two cycles after its end word, and the block
+            // is not granted before then.
+            reg fresh_q;
+            reg fresh_position_q;
+
+            always @(posedge clk) begin
+                fresh_q <= end_sent[lane_index];
+                fresh_position_q <= tag_write_q;
+            end
+
+            always @(posedge clk) begin
+                if (rst_n && checks_armed) begin
+                    assert (!(grant_lanes[lane_index] && end_sent[lane_index] && tag_write_q == tag_read_q));
+                    assert (!(grant_lanes[lane_index] && fresh_q && fresh_position_q == tag_read_q));
                 end
             end
 

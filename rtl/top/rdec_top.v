@@ -58,6 +58,7 @@ module rdec_top #(
     wire               next_bank;
     wire               take_next;
     wire [1:0]         bind_slot;
+    wire [15:0]        bind_sequence;
     wire [3:0]         slot_held;
     wire [LANES-1:0]   has_credit;
     wire               send;
@@ -90,6 +91,7 @@ module rdec_top #(
     wire [LANES-1:0]   end_sent;
     wire [15:0]        end_sequence;
     wire [LANES-1:0]   block_output;
+    wire [2*LANES-1:0] output_hold;
     wire               merge_valid;
 
     wire [4*LANES-1:0] lane_scan_out;
@@ -102,6 +104,8 @@ module rdec_top #(
     reg lane_rst_n_q;
     reg unit_rst_n_q;
     reg merge_rst_n_q;
+    wire input_enable;
+    wire output_enable;
 
     rdec_reset_sync u_reset_sync (
         .clk        (clk),
@@ -123,9 +127,13 @@ module rdec_top #(
         merge_rst_n_q <= lane_rst_n_q & ~bist_mode;
     end
 
-    // Both stream handshakes close from the asynchronous edge of the reset
-    assign s_axis_tready = ingress_ready & rst_n_sync;
-    assign m_axis_tvalid = merge_valid & rst_n_sync;
+    // Both stream handshakes close from the asynchronous edge of the reset, and from the cycle after the
+    // synchronized bist_mode rises, a cycle ahead of the units' reset registers. Otherwise a beat taken at the edge
+    // that resets the unit behind the port would be lost.
+    assign input_enable = rst_n_sync & unit_rst_n_q & ~bist_mode;
+    assign output_enable = rst_n_sync & merge_rst_n_q & ~bist_mode;
+    assign s_axis_tready = ingress_ready & input_enable;
+    assign m_axis_tvalid = merge_valid & output_enable;
 
     // The top's own chains are stitched in the layout
     assign scan_out = {{TOP_CHAINS{1'b0}}, lane_scan_out};
@@ -176,7 +184,7 @@ module rdec_top #(
         .clk           (clk),
         .rst_n         (unit_rst_n_q),
         .scan_en       (scan_en),
-        .port_enable   (rst_n_sync),
+        .port_enable   (input_enable),
         .bist_run      (|bist_start),
         .s_valid       (s_axis_tvalid),
         .s_ready       (ingress_ready),
@@ -190,6 +198,7 @@ module rdec_top #(
         .next_bank     (next_bank),
         .take_next     (take_next),
         .bind_slot     (bind_slot),
+        .bind_sequence (bind_sequence),
         .slot_held     (slot_held),
         .has_credit    (has_credit),
         .send          (send),
@@ -215,6 +224,7 @@ module rdec_top #(
         .next_bank     (next_bank),
         .take_next     (take_next),
         .bind_slot     (bind_slot),
+        .bind_sequence (bind_sequence),
         .slot_held     (slot_held),
         .has_credit    (has_credit),
         .send          (send),
@@ -239,7 +249,8 @@ module rdec_top #(
         .out_done_bank (out_done_bank),
         .end_sent      (end_sent),
         .end_sequence  (end_sequence),
-        .block_output  (block_output)
+        .block_output  (block_output),
+        .output_hold   (output_hold)
     );
 
     rdec_merge #(
@@ -248,7 +259,7 @@ module rdec_top #(
         .clk            (clk),
         .rst_n          (merge_rst_n_q),
         .scan_en        (scan_en),
-        .port_enable    (rst_n_sync),
+        .port_enable    (output_enable),
         .lane_valid     (row_valid),
         .lane_end       (row_end),
         .lane_data      (row_data),
@@ -258,6 +269,7 @@ module rdec_top #(
         .end_sent       (end_sent),
         .end_sequence   (end_sequence),
         .block_output   (block_output),
+        .output_hold    (output_hold),
         .m_valid        (merge_valid),
         .m_ready        (m_axis_tready),
         .m_data         (m_axis_tdata),
