@@ -37,6 +37,19 @@ the header figures and the check result, and only then does the lane parse.
 Any framing or header error travels in that word, so the lane emits one output
 beat with the error flag and no rows.
 
+Sequence numbers wrap after 65,536 blocks, and a block can still be in flight
+when its number comes round again, because its frame was left open or because a
+long block is still draining at one slot a cycle. The dispatch therefore keeps
+the number of each block from its binding until its last beat leaves the merge,
+two entries a lane. A new block records the lanes that hold its number, and the
+merge grants none of its beats until those blocks are out, so the older block
+always ends first on the output. The input is never held for this, since the
+older block's own frame may still be waiting behind the new one. Two blocks
+with one number never share a lane: a lane that holds one of the next four
+numbers is not bound, because the lane's merge order is its block end order,
+and a younger block that ended first there would wait behind the older one for
+good.
+
 A lane resolves one field per cycle. For each record it walks the writer fields
 in order: zigzag varints, floats and doubles, booleans, nullable unions (the
 branch index and the value in the same cycle), and strings and bytes, which are
@@ -149,7 +162,8 @@ Units
    * - top
      - ``rdec_dispatch``
      - Round-robin binding of blocks to lanes with a free bank; bank busy bits;
-       credits; the broadcast link registers, in the west strip beside the ingress
+       credits; sequence numbers in flight and the merge's output holds; the
+       broadcast link registers, in the west strip beside the ingress
    * - top
      - ``rdec_merge``
      - Row-link input registers and FIFOs, block tags, packing of slots into
@@ -243,8 +257,11 @@ releases synchronously. The core uses synchronous reset behind that
 synchronizer, because ASAP7 scan flops have no asynchronous reset, and a
 registered reset tree carries it to the top units and the lanes. Both stream
 handshakes are gated by the synchronizer's output directly, so they close at the
-reset edge. The minimum reset length of 8 cycles covers the synchronizer (2),
-the reset tree (2) and the lane's input register, with margin. ``trst_n``
+reset edge. They are also gated by the reset register of the unit behind the
+port and by the synchronized ``bist_mode``, so that no transfer completes in a
+cycle in which that unit is in reset or is about to enter it. The minimum
+reset length of 8 cycles covers the synchronizer (2), the reset tree (2) and
+the lane's input register, with margin. ``trst_n``
 resets the TAP asynchronously and needs one ``tck`` period.
 
 While ``bist_mode`` is set the functional logic of the top and the lanes is held
@@ -262,7 +279,7 @@ Test modes
      - Held by case analysis
      - Clocks
    * - ``func``
-     - ``scan_en`` = 0, ``test_mode`` = 0, ``bist_mode`` = 0
+     - ``scan_en`` = 0, ``test_mode`` = 0
      - ``clk`` 1.0 ns, ``tck`` 20 ns
    * - ``shift``
      - ``test_mode`` = 1, ``bist_mode`` = 0
@@ -275,6 +292,17 @@ In ``shift`` the scan enable is left free, so one mode times the shift paths,
 the capture cycle (``test_mode`` high and ``scan_en`` low, where the macro bypass
 registers feed the logic) and the ``scan_en`` net itself, all at 10 ns and for
 hold.
+
+In ``func`` ``bist_mode`` is left free. A MODE write can raise or drop it in any
+cycle, and a write followed at once by ``trst_n`` can give a pulse of a single
+``clk`` cycle, which the units and every lane must take on the same edge. With
+the case analysis lifted, ``func`` times in one cycle, for setup and hold, the
+paths from the top's ``bist_mode`` synchronizer to ``unit_rst_n_q``,
+``merge_rst_n_q``, the stream handshakes and each lane's ``bist_mode`` pin, and
+in each lane from ``u_static_bist_mode`` through ``functional_rst_n`` to every
+functional flop and to the memories' controls. It then also times the BIST
+paths at 1 ns, which ``bist`` times on their own. The layout flow's mode leaves
+``bist_mode`` free as well, so placement and repair see these paths.
 
 Full scan uses ``SDFHx1`` flops, which have only a QN output, so chains invert
 at every stage. Each lane has four chains stitched in placement order, of 806

@@ -63,9 +63,16 @@ from = ["u_tap.bist_start_toggle"]
 reason = "a BIST start toggles a bit in tck; two stages in clk and an edge detector make a one-cycle start pulse"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mode_q"]
+to = ["u_test_sync.u_sync_bist_mode.stage1_q"]
+modes = ["func"]
+reason = "bist_mode, bit 1 of the TAP's mode register, can rise or fall in any cycle; two stages in clk, whose output the functional mode times in one cycle to the units' resets, the stream handshakes and every lane"
+
+[[crossing]]
 scheme = "static"
 from = ["u_tap.mode_q"]
-reason = "test_mode and bist_mode, one bit each of the TAP's mode register, set before a mode starts and held through it; each crosses through its own two stages in clk, which every mode's constraints hold constant, so the structure cannot be traced there"
+reason = "test_mode and bist_mode, one bit each of the TAP's mode register, each through its own two stages in clk; test_mode is set before a mode starts and held through it, and bist_mode through the BIST and shift modes, whose constraints hold the synchronizers constant, so the structure cannot be traced there"
 
 [[crossing]]
 scheme = "qualified"

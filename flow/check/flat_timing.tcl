@@ -116,14 +116,17 @@ set status [catch {
 
     # Lane test controls
     # Each lane passes test_mode and bist_mode through a static register at its boundary, which case analysis does
-    # not cross. The register's output (QN, inverted) is held as the lane's own constraints hold it.
+    # not cross. The register's output (QN, inverted) is held as the lane's own constraints hold it, and left free
+    # where the mode leaves the control free.
     foreach {control pattern} {test_mode u_static_test* bist_mode u_static_bist*} {
         set value [set ::$control]
         set pins [get_pins -quiet [lmap instance $instances {format %s/%s/QN $instance $pattern}]]
         if {[llength $pins] != $lanes} {
             error "[llength $pins] static $control registers found in $lanes lanes"
         }
-        set_case_analysis [expr {!$value}] $pins
+        if {$value ne "free"} {
+            set_case_analysis [expr {!$value}] $pins
+        }
     }
 
     # Annotation: every net with a load, in both levels, must carry parasitics

@@ -117,7 +117,9 @@ set status [catch {
             if {[llength $pins] != $lanes} {
                 error "[llength $pins] static $control registers found in $lanes lanes"
             }
-            set_case_analysis [expr {![set ::$control]}] $pins
+            if {[set ::$control] ne "free"} {
+                set_case_analysis [expr {![set ::$control]}] $pins
+            }
         }
     }
 

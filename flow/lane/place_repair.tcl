@@ -70,12 +70,13 @@ estimate_parasitics -placement
 repair_design
 
 # Setup repair in the BIST mode
-# The flow mode holds bist_mode low, so the BIST controller's at-speed compare, from the SRAM read
-# data to its miss flags, is timed only here. The BIST mode holds scan_en low, and reading the flow
-# mode again does not undo that, so it is undone first.
+# The flow mode leaves bist_mode free and so times the BIST controller's at-speed compare too, but
+# with the scan enable free. The BIST mode holds scan_en low and bist_mode high, and reading the
+# flow mode again does not undo that, so it is undone first.
 read_sdc flow/sdc/rdec_lane_bist.sdc
 repair_timing -setup -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en bist_mode}]
+unset_case_analysis [get_pins u_static_bist*/QN]
 read_sdc flow/sdc/rdec_lane_flow.sdc
 
 foreach inst [$block getInsts] {

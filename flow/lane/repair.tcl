@@ -42,15 +42,16 @@ proc join_channel_groups {} {
 }
 
 # Mode switch
-# The SDC is read again for each mode. A mode that leaves scan_en free does not undo another
-# mode's case analysis on it, so that goes first. The clock keeps its name, so each port keeps its
+# The SDC is read again for each mode. A mode that leaves scan_en or bist_mode free does not undo
+# another mode's case analysis on it, so that goes first. The clock keeps its name, so each port keeps its
 # reference pin, and the flow mode's multicycle paths from scan_en stay in force in the other
 # modes, where they leave hold as it is.
 # In shift, test_mode holds the macro bypass gates' ENA at 1, and OpenSTA passes no clock edge
 # through a gate whose enable is held at 1, which would leave the bypass registers' chain paths
 # untimed. So test_mode is left free in shift.
 proc read_mode {mode} {
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en bist_mode}]
+    unset_case_analysis [get_pins u_static_bist*/QN]
     read_sdc flow/sdc/rdec_lane_$mode.sdc
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports test_mode]

@@ -8,12 +8,18 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Test controls of the mode
-# test_mode and bist_mode are static. Each passes a static register at the lane boundary, which
-# case analysis does not cross, so the register's output (QN, inverted) is held as well.
+# test_mode is static. It passes a static register at the lane boundary, which case analysis does
+# not cross, so the register's output (QN, inverted) is held as well.
 set_case_analysis $test_mode [get_ports test_mode]
 set_case_analysis [expr {!$test_mode}] [get_pins u_static_test*/QN]
-set_case_analysis $bist_mode [get_ports bist_mode]
-set_case_analysis [expr {!$bist_mode}] [get_pins u_static_bist*/QN]
+if {$bist_mode ne "free"} {
+    # bist_mode is held in BIST and shift. The functional mode leaves it free, because the top can
+    # raise or drop it in any cycle, for as little as one, and the lane must enter and leave the
+    # reset on the edge that the top's units do: its register's paths to every functional flop's
+    # reset and to the memories' controls are then timed in one cycle.
+    set_case_analysis $bist_mode [get_ports bist_mode]
+    set_case_analysis [expr {!$bist_mode}] [get_pins u_static_bist*/QN]
+}
 if {$scan_en ne "free"} {
     # scan_en is held only where the mode fixes it; shift leaves it free so that shift, capture
     # and the enable net are all timed
@@ -47,7 +53,7 @@ set_load 10 [all_outputs]
 # from pin to register (1000 less 500 and 30 of uncertainty). The minimum is the top register's
 # clock to output at FF over the shortest route.
 set outside [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n in_valid in_kind[*] in_bank in_data[*] in_end_valid in_end_bank in_end_data[*] in_credit bist_start}]
+set core_inputs [get_ports {rst_n bist_mode in_valid in_kind[*] in_bank in_data[*] in_end_valid in_end_bank in_end_data[*] in_credit bist_start}]
 set core_outputs [get_ports {out_credit out_valid out_end out_data[*] out_null out_row_start out_done out_done_bank bist_done bist_fail bist_macro[*] bist_addr[*]}]
 set_input_delay {*}$outside -max 500 $core_inputs
 set_input_delay {*}$outside -min 20 $core_inputs

@@ -23,10 +23,16 @@ if {[llength $typical_only]} {
 
 # Test controls
 # test_mode and bist_mode are not ports here: u_test_sync makes them from the TAP's MODE register through off-scan
-# synchronizers, so each mode holds them at the synchronizer's flops. Both flops of a synchronizer are held (the
+# synchronizers, so a mode that holds them does so at the synchronizer's flops. Both flops of a synchronizer are held (the
 # first feeds only the second), and their only output, QN, carries the inverse.
 set_case_analysis [expr {!$test_mode}] [get_pins u_test_sync.u_sync_test_mode.*/QN]
-set_case_analysis [expr {!$bist_mode}] [get_pins u_test_sync.u_sync_bist_mode.*/QN]
+if {$bist_mode ne "free"} {
+    # bist_mode is held in BIST and shift. The functional mode leaves it free, because a MODE write can raise or drop it
+    # in any cycle, for as little as one, and the units and every lane must take it on the same edge: the
+    # synchronizer's paths to unit_rst_n_q, merge_rst_n_q, the stream handshakes and the lanes' bist_mode pins are
+    # then timed in one cycle.
+    set_case_analysis [expr {!$bist_mode}] [get_pins u_test_sync.u_sync_bist_mode.*/QN]
+}
 
 if {$scan_en ne "free"} {
     # scan_en is held only where the mode fixes it; shift leaves it free so that shift, capture and the enable

@@ -3,7 +3,7 @@
 # paths get hold repair; the sign-off modes then hold scan_en by case analysis.
 set clk_period 1000
 set test_mode 0
-set bist_mode 0
+set bist_mode free
 set scan_en free
 source flow/sdc/rdec_top.sdc
 

@@ -1,6 +1,6 @@
 # Engine top, functional mode
 set clk_period 1000
 set test_mode 0
-set bist_mode 0
+set bist_mode free
 set scan_en 0
 source flow/sdc/rdec_top.sdc

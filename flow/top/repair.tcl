@@ -2,12 +2,14 @@
 
 # A mode's constraints
 # Reading a mode's SDC over another's keeps the earlier one's exceptions and holds, so those that differ between
-# modes (the reset's bound, the ten cycles on scan_out and from scan_en, the hold on scan_en) are lifted first. The
+# modes (the reset's bound, the ten cycles on scan_out and from scan_en, the holds on scan_en and bist_mode) are
+# lifted first. The
 # clock keeps its name, so each port keeps its reference pin.
 proc read_mode {mode} {
     unset_path_exceptions -from [get_ports {rst_n scan_en}]
     unset_path_exceptions -to [get_ports scan_out[*]]
     unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_pins u_test_sync.u_sync_bist_mode.*/QN]
     read_sdc flow/sdc/rdec_top_$mode.sdc
 }
 
@@ -25,8 +27,8 @@ set cap_margin 20
 # Every mode has the same hold endpoints here, so shift gets a pass of its own only at endpoints that the flow mode
 # meets. The layout flow's mode (functional, scan_en free) comes last, and its setup repair keeps every hold buffer.
 proc repair_modes {hold_margin setup_margin} {
-    # Every mode holds test_mode and bist_mode, which reach all the lanes, so their nets are repaired with the holds
-    # lifted.
+    # test_mode and bist_mode reach all the lanes and are held in some modes, so their nets are repaired with the
+    # holds lifted.
     foreach mode {shift bist flow} {
         read_mode $mode
         unset_case_analysis [get_pins {u_test_sync.u_sync_test_mode.*/QN u_test_sync.u_sync_bist_mode.*/QN}]

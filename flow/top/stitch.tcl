@@ -337,7 +337,7 @@ foreach port [$block getBTerms] {
 puts "port buffers: $port_buffers"
 
 # Electrical repair and legal placement
-# Every mode holds test_mode and bist_mode, which reach all the lanes, so their nets are repaired with the holds
+# test_mode and bist_mode reach all the lanes and are held in some modes, so their nets are repaired with the holds
 # lifted. The scan nets are repaired at 10 ns in shift, then in the layout flow's mode at 1 ns.
 detailed_placement
 set mode_pins [get_pins {u_test_sync.u_sync_test_mode.*/QN u_test_sync.u_sync_bist_mode.*/QN}]
