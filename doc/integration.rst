@@ -254,8 +254,9 @@ Resets
    * - ``rst_n``, low, asynchronous assertion
      - 8 ``clk`` cycles with ``clk`` running
      - open frames, the lanes' banks and rows, the block sequence counter, the
-       slot valid bits, the active slot and the sync marker
-     - the TAP and its registers
+       slot valid bits, the active slot, the sync marker and each lane's BIST
+       status
+     - the TAP, MODE and BIST_CTRL
    * - ``trst_n``, low, asynchronous
      - one ``tck`` period
      - the TAP (Test-Logic-Reset), MODE, BIST_CTRL and the BIST status
@@ -355,8 +356,9 @@ Each lane's controller runs March C- on its six macros in parallel, one access
 a cycle, 2,560 accesses a macro, so a run lasts about 2.6 us at 1 GHz. A run on
 every lane loads the grid with all 48 macros at once, the BIST load above.
 
-1. Write MODE with ``bist_mode`` set (``10``). The streams are idle from the
-   eighth ``clk`` edge after Update-DR, and a frame open then is lost.
+1. Write MODE with ``bist_mode`` set (``10``). No transfer completes at or
+   after the fourth ``clk`` edge after Update-DR, and a frame open then is
+   lost.
 2. Write BIST_CTRL with the lane mask and bit 8 set. The selected lanes start
    four to five ``clk`` cycles after Update-DR. A start without ``bist_mode``
    is ignored.
@@ -382,9 +384,9 @@ every lane loads the grid with all 48 macros at once, the BIST load above.
      - first failing address
 
 The first failing read is reported, and where macros fail in the same cycle the
-lowest number wins. The field keeps its value until the next start, ``rst_n``
-or ``trst_n``. On the final netlists a stuck bit in lane 5, macro 3, address
-167 was reported as such, and the other lanes passed (run
+lowest number wins. The field keeps its value until the next start of that lane,
+``rst_n`` or ``trst_n``. On the final netlists a stuck bit in lane 5, macro 3,
+address 167 was reported as such, and the other lanes passed (run
 2026-12-26-signoff-run).
 
 Open items

@@ -170,8 +170,9 @@ interleave freely. A frame opens with its first beat and closes with its
 eight frames can be open at once. ``s_axis_tuser`` is read on the first beat of
 a frame only: high opens a configuration frame, low a block frame.
 ``s_axis_tkeep`` is read on the ``tlast`` beat only, where it gives the number of
-valid bytes (its ones must be contiguous from byte 0). Every other beat carries
-32 bytes.
+valid bytes (its ones must be contiguous from byte 0). The ``tlast`` beat of a
+configuration frame has every ``tkeep`` bit set. Every other beat carries 32
+bytes.
 
 Block frames
 ~~~~~~~~~~~~
@@ -188,7 +189,12 @@ and the byte size ``S``. The header and the records must fit one bank
 (``H + S <= 2048``), ``C`` must lie in 0 to 65535, and the frame must hold exactly
 ``H + S + 16`` bytes. Each block frame gets the next block sequence number
 (16 bits, from 0 after reset, wrapping) when its first beat is accepted, and is
-bound then to the active schema slot.
+bound then to the active schema slot. No beat is output under a block sequence
+number until the last beat of every earlier block with the same number has been
+output. The host closes every block frame before 98,304 later block frames have
+opened, and every frame but one of those open at any time before 32,768 have,
+because a frame left open across a wrap of the number holds back the output of
+its namesakes, and longer or more such frames can stop both streams for good.
 
 The ingress checks the frame and gives at most one error flag, chosen in this
 order of priority:
@@ -254,11 +260,13 @@ bits ``32*(i%8)+31 : 32*(i%8)``), and beats 9 to 24 carry default words 0 to
 ``64*(j%4)+63 : 64*(j%4)``).
 
 Each slot has a valid bit in the top, clear after reset and after a BIST run.
-A loading frame clears the valid bit of ``s`` when its header is accepted, and
-sets it when the frame ends with exactly 25 beats and with ``F`` and ``R`` in
-range. Otherwise the slot stays invalid until a correct loading frame. A frame
-of one beat changes no valid bit. Bits 25 and 26 take effect at the end of a
-well-formed frame (one beat, or 25 beats with ``F`` and ``R`` in range).
+A loading frame (bit 24 set and more than one beat) clears the valid bit of
+``s`` when its header is accepted, and sets it when the frame ends with exactly
+25 beats and with ``F`` and ``R`` in range. Otherwise the slot stays invalid
+until a correct loading frame. A frame of one beat loads nothing and changes no
+valid bit, whatever its bit 24; its ``F``, ``R`` and null mask are not read.
+Bits 25 and 26 take effect at the end of a well-formed frame (one beat, or a
+loading frame of 25 beats with ``F`` and ``R`` in range).
 
 A loading frame for slot ``s`` waits at its header beat (``s_axis_tready`` low)
 until no lane holds a block bound to slot ``s``. This wait ends on its own,
@@ -268,8 +276,10 @@ block bound to ``s`` has all its beats in a lane already.
 A configuration frame that opens while any other frame is open is dropped. It
 is treated as a block frame with an error: it takes a sequence number, writes
 nothing, and its output is one beat with no valid slot, ``tlast`` high and flag
-bit 6 (frame dropped) set. A block frame that opens while a loading frame for
-the active slot is open finds that slot invalid and ends with flag 5.
+bit 6 (frame dropped) set and no other flag. A block frame that opens while a
+loading frame for the active slot is open finds that slot invalid and ends with
+flag 5. The host opens no block frame while a configuration frame that sets the
+marker is open; such a block may end with flag 3 whichever marker it carries.
 
 Program words
 ~~~~~~~~~~~~~
@@ -348,10 +358,11 @@ A field that is not skipped writes one 64-bit value into its reader slot:
    * - string or bytes to string or bytes
      - the length in bits 63:32 and the byte offset of the first data byte, counted from the first byte of the frame, in bits 31:0
 
-Any other pair of types is passed as the writer type gives it.
-Slots that no field of the record writes take the default word of that slot
-for the block's schema, with the null bit from the default null mask. A later
-field that writes the same slot as an earlier one replaces its value.
+Any other pair of types is passed as the writer type gives it. Slots that no
+field of the record writes take the default word of that slot for the block's
+schema, with the null bit from the default null mask and zero data where that
+bit is set. A later field that writes the same slot as an earlier one replaces
+its value.
 
 Parse errors
 ~~~~~~~~~~~~
@@ -390,7 +401,8 @@ beat holds slots of one block only. The beat that holds a block's last slot has
 ``m_axis_tlast`` high, and a block with no slots (no records, or an error
 before the first complete row) has one beat with no valid slot. Beats of one
 block keep their order, and beats of different blocks may interleave in any
-order.
+order. At most eight blocks, one from each lane, are in progress on the output
+at once.
 
 ``m_axis_tuser``:
 
@@ -420,12 +432,13 @@ Resets
 ``rst_n`` asserts asynchronously and must be held low for at least 8 cycles of
 ``clk`` while ``clk`` runs. From its falling edge, ``s_axis_tready`` and
 ``m_axis_tvalid`` are low, and they stay low until the reset has been released
-and has passed through the reset synchronizer and the reset tree. The reset
-clears every open frame, every lane's banks, row buffers in flight, the block
-sequence counter, the slot valid bits, the active slot (0) and the sync marker
-(all zero). A frame that was open is lost without output. The TAP and its
-registers are not affected. The first beat accepted after reset opens a new
-frame.
+and has passed through the reset synchronizer and the reset tree.
+``s_axis_tready`` rises at the fifth or sixth ``clk`` edge after ``rst_n``
+rises. The reset clears every open frame, every lane's banks, row buffers in
+flight, the block sequence counter, the slot valid bits, the active slot (0) and
+the sync marker (all zero). A frame that was open is lost without output. The
+TAP, MODE and BIST_CTRL are not affected. The first beat accepted after reset
+opens a new frame.
 
 ``trst_n`` asserts asynchronously and must be held low for at least one
 ``tck`` period. It puts the TAP in Test-Logic-Reset and clears MODE, BIST_CTRL
@@ -434,15 +447,18 @@ core fall within three ``clk`` cycles. A BIST run in progress is then
 stopped, and the functional logic leaves reset once ``bist_mode`` has fallen.
 The core's frames and outputs are not affected unless ``bist_mode`` was set.
 
-While ``bist_mode`` is set, the functional logic of the top and the lanes is held
-in reset, so both streams are idle (``s_axis_tready`` and ``m_axis_tvalid``
-low). They are idle from the eighth ``clk`` edge after the Update-DR that sets
-``bist_mode`` at the latest (synchronizer, reset tree and port register), and a
-frame open at that moment is lost as in a reset. The top's units and the lanes
-enter and leave this reset on the same ``clk`` edge, however short the
-``bist_mode`` seen in ``clk`` is. A MODE write followed at once by ``trst_n`` can
-give a ``bist_mode`` of a single ``clk`` cycle, which then acts as a one-cycle
-reset of all the functional logic.
+While ``bist_mode`` is set, the functional logic of the top and the lanes is
+held in reset, so both streams are idle (``s_axis_tready`` and ``m_axis_tvalid``
+low). No transfer completes at or after the fourth ``clk`` edge after the
+Update-DR that sets ``bist_mode``, and a frame open then is lost as in a reset.
+The top's units and the lanes enter and leave this reset on the same ``clk``
+edge, however short the ``bist_mode`` seen in ``clk`` is. A MODE write followed
+at once by ``trst_n`` gives either no ``bist_mode`` in ``clk`` or one of a
+single ``clk`` cycle, depending on where ``trst_n`` falls; a single cycle acts
+as a one-cycle reset of all the functional logic.
+
+While ``test_mode`` is set the streams carry no meaning, and the core is reset
+with ``rst_n`` before functional use.
 
 Test access port
 ----------------
@@ -472,19 +488,18 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
      - 1111
      - 1 bit
 
-Update-DR of BIST_CTRL with start set begins a BIST run in every lane whose
-mask bit is set, if ``bist_mode`` is set; otherwise the start is ignored. A
-lane's status field holds bit 0 done, bit 1 fail, bits 4:2 failing macro and
-bits 12:5 failing address. The field reads zero until that lane's done has
-passed the synchronizer into the ``tck`` domain, and keeps its value until the
-next start, ``rst_n`` or ``trst_n``. After ``trst_n`` a lane's field reads zero
-until a new run on that lane is done. A TMS reset (five ``tck`` with ``tms``
-high) selects IDCODE but leaves MODE and BIST_CTRL as they were. Instruction,
-MODE and BIST_CTRL update on the falling edge of ``tck`` in Update-IR and
-Update-DR. Macros are numbered 0 bank 0, 1 bank 1,
-2 program store, 3 default table, 4 row buffer 0, 5 row buffer 1. The first
-failing read is reported; where macros fail in the same cycle, the lowest
-number wins.
+Update-DR of BIST_CTRL with start set begins a BIST run in every lane whose mask
+bit is set, if ``bist_mode`` is set; otherwise the start is ignored. A lane's
+status field holds bit 0 done, bit 1 fail, bits 4:2 failing macro and bits 12:5
+failing address. The field reads zero until that lane's done has passed the
+synchronizer into the ``tck`` domain, and keeps its value until the next start
+of that lane, ``rst_n`` or ``trst_n``. After ``trst_n`` a lane's field reads
+zero until a new run on that lane is done. A TMS reset (five ``tck`` with
+``tms`` high) selects IDCODE but leaves MODE and BIST_CTRL as they were.
+Instruction, MODE and BIST_CTRL update on the falling edge of ``tck`` in
+Update-IR and Update-DR. Macros are numbered 0 bank 0, 1 bank 1, 2 program
+store, 3 default table, 4 row buffer 0, 5 row buffer 1. The first failing read
+is reported; where macros fail in the same cycle, the lowest number wins.
 
 A BIST run clears the slot valid bits, because it overwrites every macro.
 
@@ -679,7 +694,8 @@ Ordering where requests meet
    * - Loading frame for a slot that lanes still parse
      - Its header beat waits until those blocks are done.
    * - Order of output blocks
-     - Free between blocks; fixed within a block.
+     - Fixed within a block, and otherwise free within the limits given in
+       `Block frames`_ and `Output beats`_.
    * - ``rst_n`` against a transfer
      - A beat is transferred only in a cycle where the port is ready outside
        reset; frames open at the reset are lost without output.
