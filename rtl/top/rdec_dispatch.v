@@ -97,6 +97,7 @@ module rdec_dispatch #(
     reg  [3:0]         pick_bound;
     reg  [2:0]         pending_lane;
     reg  [LANES-1:0]   near_q;
+    integer            leaving;
     wire [LANES-1:0]   spend;
     wire               data_clk;
     wire               end_clk;
@@ -247,102 +248,129 @@ module rdec_dispatch #(
     // not bound: a block that ended there first would have to wait behind an older one with its
     // number, which could never leave. The window covers the two numbers that the next take can
     // get, and this registered copy is a cycle old.
+    reg  [15:0]         take_sequence_q;
     reg  [2*LANES-1:0]  entry_valid_q;
-    reg  [32*LANES-1:0] entry_sequence_q;
-    reg  [16*LANES-1:0] entry_wait_q;
     reg  [2*LANES-1:0]  bank_entry_q;
     reg  [2*LANES-1:0]  order_entry_q;
     reg  [LANES-1:0]    order_write_q;
     reg  [LANES-1:0]    order_read_q;
-    reg  [15:0]         take_sequence_q;
+    wire [LANES-1:0]    head_entry;
+    wire [LANES-1:0]    take_entry;
+    wire [LANES-1:0]    take_lanes;
+    wire [LANES-1:0]    take_matches;
+    wire [2*LANES-1:0]  take_here;
+    wire [2*LANES-1:0]  freeing;
+    wire [2*LANES-1:0]  take_match;
+    wire [2*LANES-1:0]  output_match;
+    wire [2*LANES-1:0]  entry_near;
+    wire [2*LANES-1:0]  entry_hold;
+    wire [32*LANES-1:0] leaving_sequence;
+    wire [LANES-1:0]    take_wait;
     reg  [15:0]         output_sequence;
-    reg  [LANES-1:0]    take_matches;
-    reg  [2*LANES-1:0]  output_matches;
-    reg  [2*LANES-1:0]  entry_near;
-    reg  [2*LANES-1:0]  freeing;
-    reg  [LANES-1:0]    take_lanes;
-    reg  [LANES-1:0]    take_wait;
-    reg                 take_entry;
-    reg  [15:0]         distance;
-    integer             entry;
-    integer             index;
-    integer             position;
-
-    always @(*) begin
-        output_sequence = 16'd0;
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            if (block_output_q[lane]) begin
-                output_sequence = entry_sequence_q[16*(2*lane + order_entry_q[2*lane + order_read_q[lane]]) +: 16];
-            end
-        end
-
-        take_matches = {LANES{1'b0}};
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            take_lanes[lane] = take_q & (take_lane_q == lane[2:0]);
-            for (entry = 0; entry < 2; entry = entry + 1) begin
-                index = 2 * lane + entry;
-                distance = entry_sequence_q[16*index +: 16] - bind_sequence;
-                entry_near[index] = entry_valid_q[index] & (distance < 16'd4);
-                output_matches[index] = entry_valid_q[index] & (entry_sequence_q[16*index +: 16] == output_sequence);
-                freeing[index] = block_output_q[lane] & (order_entry_q[2*lane + order_read_q[lane]] == entry[0]);
-                if (entry_valid_q[index] && entry_sequence_q[16*index +: 16] == take_sequence_q) begin
-                    take_matches[lane] = 1'b1;
-                end
-            end
-        end
-
-        // A block whose older namesake leaves in this cycle does not wait for it
-        take_wait = take_matches & ~take_lanes & ~((output_sequence == take_sequence_q) ? block_output_q : {LANES{1'b0}});
-        take_entry = entry_valid_q[2*take_lane_q] & ~freeing[2*take_lane_q];
-    end
 
     always @(posedge clk) begin
         take_sequence_q <= bind_sequence;
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            entry_valid_q <= {2*LANES{1'b0}};
-            order_write_q <= {LANES{1'b0}};
-            order_read_q <= {LANES{1'b0}};
-            near_q <= {LANES{1'b0}};
-            output_hold <= {2*LANES{1'b0}};
-        end
-        else begin
-            for (lane = 0; lane < LANES; lane = lane + 1) begin
-                near_q[lane] <= entry_near[2*lane] | entry_near[2*lane+1];
-                if (end_send && end_lanes[lane]) begin
-                    order_write_q[lane] <= ~order_write_q[lane];
+    genvar entry_lane;
+    genvar entry_index;
+    generate
+        for (entry_lane = 0; entry_lane < LANES; entry_lane = entry_lane + 1) begin : g_entry_lane
+            wire end_here = end_send & end_lanes[entry_lane];
+
+            assign take_lanes[entry_lane] = take_q & (take_lane_q == entry_lane);
+            assign head_entry[entry_lane] = order_entry_q[2*entry_lane + 1] & order_read_q[entry_lane] |
+                order_entry_q[2*entry_lane] & ~order_read_q[entry_lane];
+            assign take_entry[entry_lane] = entry_valid_q[2*entry_lane] & ~freeing[2*entry_lane];
+            assign take_matches[entry_lane] = take_match[2*entry_lane] | take_match[2*entry_lane + 1];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    order_write_q[entry_lane] <= 1'b0;
+                    order_read_q[entry_lane] <= 1'b0;
+                    near_q[entry_lane] <= 1'b0;
                 end
-                if (block_output_q[lane]) begin
-                    order_read_q[lane] <= ~order_read_q[lane];
-                end
-                for (position = 0; position < 2; position = position + 1) begin
-                    index = 2 * lane + order_entry_q[2*lane + position];
-                    output_hold[2*lane + position] <= entry_valid_q[index] & (|entry_wait_q[8*index +: 8]);
+                else begin
+                    order_write_q[entry_lane] <= order_write_q[entry_lane] ^ end_here;
+                    order_read_q[entry_lane] <= order_read_q[entry_lane] ^ block_output_q[entry_lane];
+                    near_q[entry_lane] <= entry_near[2*entry_lane] | entry_near[2*entry_lane + 1];
                 end
             end
-            entry_valid_q <= (entry_valid_q & ~freeing) | ({{2*LANES-1{1'b0}}, take_q} << (2*take_lane_q + take_entry));
+
+            // Entries in block end order, and each bank's entry
+            always @(posedge clk) begin
+                if (end_here && !order_write_q[entry_lane]) begin
+                    order_entry_q[2*entry_lane] <= end_bank ? bank_entry_q[2*entry_lane + 1] : bank_entry_q[2*entry_lane];
+                end
+                if (end_here && order_write_q[entry_lane]) begin
+                    order_entry_q[2*entry_lane + 1] <= end_bank ? bank_entry_q[2*entry_lane + 1] : bank_entry_q[2*entry_lane];
+                end
+                if (take_lanes[entry_lane] && !take_bank_q) begin
+                    bank_entry_q[2*entry_lane] <= take_entry[entry_lane];
+                end
+                if (take_lanes[entry_lane] && take_bank_q) begin
+                    bank_entry_q[2*entry_lane + 1] <= take_entry[entry_lane];
+                end
+            end
+
+            // Hold of each tag position
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    output_hold[2*entry_lane +: 2] <= 2'b00;
+                end
+                else begin
+                    output_hold[2*entry_lane] <= order_entry_q[2*entry_lane] ? entry_hold[2*entry_lane + 1] : entry_hold[2*entry_lane];
+                    output_hold[2*entry_lane + 1] <= order_entry_q[2*entry_lane + 1] ? entry_hold[2*entry_lane + 1] : entry_hold[2*entry_lane];
+                end
+            end
+
+            for (entry_index = 0; entry_index < 2; entry_index = entry_index + 1) begin : g_entry
+                localparam integer INDEX = 2 * entry_lane + entry_index;
+
+                reg  [15:0]      sequence_q;
+                reg  [LANES-1:0] wait_q;
+                wire [15:0]      distance = sequence_q - bind_sequence;
+
+                assign take_here[INDEX] = take_lanes[entry_lane] & (take_entry[entry_lane] == entry_index);
+                assign freeing[INDEX] = block_output_q[entry_lane] & (head_entry[entry_lane] == entry_index);
+                assign take_match[INDEX] = entry_valid_q[INDEX] & (sequence_q == take_sequence_q);
+                assign output_match[INDEX] = entry_valid_q[INDEX] & (sequence_q == output_sequence);
+                assign entry_near[INDEX] = entry_valid_q[INDEX] & (distance < 16'd4);
+                assign entry_hold[INDEX] = entry_valid_q[INDEX] & (|wait_q);
+                assign leaving_sequence[16*INDEX +: 16] = freeing[INDEX] ? sequence_q : 16'd0;
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        entry_valid_q[INDEX] <= 1'b0;
+                    end
+                    else begin
+                        entry_valid_q[INDEX] <= (entry_valid_q[INDEX] & ~freeing[INDEX]) | take_here[INDEX];
+                    end
+                end
+
+                // A new block waits for the lanes that hold its number, and no longer for one whose
+                // block of that number leaves in the same cycle
+                always @(posedge clk) begin
+                    if (take_here[INDEX]) begin
+                        sequence_q <= take_sequence_q;
+                        wait_q <= take_wait;
+                    end
+                    else if (output_match[INDEX]) begin
+                        wait_q <= wait_q & ~block_output_q;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    always @(*) begin
+        output_sequence = 16'd0;
+        for (leaving = 0; leaving < 2 * LANES; leaving = leaving + 1) begin
+            output_sequence = output_sequence | leaving_sequence[16*leaving +: 16];
         end
     end
 
-    always @(posedge clk) begin
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            if (end_send && end_lanes[lane]) begin
-                order_entry_q[2*lane + order_write_q[lane]] <= bank_entry_q[2*lane + end_bank];
-            end
-        end
-        for (index = 0; index < 2 * LANES; index = index + 1) begin
-            if (output_matches[index]) begin
-                entry_wait_q[8*index +: 8] <= entry_wait_q[8*index +: 8] & ~block_output_q;
-            end
-        end
-        if (take_q) begin
-            bank_entry_q[2*take_lane_q + take_bank_q] <= take_entry;
-            entry_sequence_q[16*(2*take_lane_q + take_entry) +: 16] <= take_sequence_q;
-            entry_wait_q[8*(2*take_lane_q + take_entry) +: 8] <= take_wait;
-        end
-    end
+    assign take_wait = take_matches & ~take_lanes & ~((output_sequence == take_sequence_q) ? block_output_q : {LANES{1'b0}});
 
     // Slots that a loading frame must wait for
     always @(*) begin
@@ -491,7 +519,7 @@ module rdec_dispatch #(
             assert ($onehot0(block_output_q));
             for (lane = 0; lane < LANES; lane = lane + 1) begin
                 if (block_output_q[lane]) begin
-                    assert (entry_valid_q[2*lane + order_entry_q[2*lane + order_read_q[lane]]]);
+                    assert (entry_valid_q[2*lane + head_entry[lane]]);
                 end
                 assert ({2'b00, entry_valid_q[2*lane]} + {2'b00, entry_valid_q[2*lane+1]} == pending_q[3*lane +: 3]);
             end
