@@ -41,8 +41,8 @@ Sequence numbers wrap after 65,536 blocks, and a block can still be in flight
 when its number comes round again, because its frame was left open or because a
 long block is still draining at one slot a cycle. The dispatch therefore keeps
 the number of each block from its binding until its last beat leaves the merge,
-two entries a lane. A new block records the lanes that hold its number, and the
-merge grants none of its beats until those blocks are out, so the older block
+two entries a lane. A new block records the entries that hold its number, and
+the merge grants none of its beats until those blocks are out, so the older block
 always ends first on the output. The input is never held for this, since the
 older block's own frame may still be waiting behind the new one. Two blocks
 with one number never share a lane: a lane that holds one of the next four

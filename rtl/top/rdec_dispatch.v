@@ -8,8 +8,8 @@
 // cycle later.
 // Sequence numbers come back after 65,536 blocks, while an older block with the same number can
 // still be in flight (its frame left open, or its rows still going out). Each block in flight
-// keeps its number and the lanes that held that number when it was taken, and the merge holds its
-// output until those lanes' blocks of that number are out.
+// keeps its number and the entries of the blocks that held that number when it was taken, and the
+// merge holds its output until those blocks are out.
 module rdec_dispatch #(
     parameter LANES = 8
 ) (
@@ -96,8 +96,8 @@ module rdec_dispatch #(
     reg  [3:0]         pick_now;
     reg  [3:0]         pick_bound;
     reg  [2:0]         pending_lane;
-    reg  [LANES-1:0]   near_q;
-    integer            leaving;
+    wire [LANES-1:0]   holds_now;
+    wire [LANES-1:0]   holds_next;
     wire [LANES-1:0]   spend;
     wire               data_clk;
     wire               end_clk;
@@ -176,17 +176,21 @@ module rdec_dispatch #(
 
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             pending_lane = pending_q[3*lane +: 3] + {2'b00, take_q & (take_lane_q == lane[2:0])};
-            free_now[lane] = ~(busy_seen[2*lane] & busy_seen[2*lane+1]) & (pending_lane != PENDING_LIMIT) & ~near_q[lane];
+            free_now[lane] = ~(busy_seen[2*lane] & busy_seen[2*lane+1]) & (pending_lane != PENDING_LIMIT);
             prefer_now[lane] = busy_seen[2*lane];
             if (next_lane == lane[2:0]) begin
                 free_bound[lane] = ~(busy_seen[2*lane] | bound[2*lane]) | ~(busy_seen[2*lane+1] | bound[2*lane+1]);
-                free_bound[lane] = free_bound[lane] & (pending_lane < PENDING_LIMIT - 3'd1) & ~near_q[lane];
+                free_bound[lane] = free_bound[lane] & (pending_lane < PENDING_LIMIT - 3'd1);
                 prefer_bound[lane] = busy_seen[2*lane] | bound[2*lane];
             end
             else begin
                 free_bound[lane] = free_now[lane];
                 prefer_bound[lane] = prefer_now[lane];
             end
+            // The next take gets the number the ingress holds now, or the one after it if this
+            // cycle takes too
+            free_now[lane] = free_now[lane] & ~holds_now[lane];
+            free_bound[lane] = free_bound[lane] & ~holds_next[lane];
         end
 
         pick_now = pick(free_now, pointer_seen);
@@ -244,10 +248,9 @@ module rdec_dispatch #(
     // Each lane has two entries, one for each block between its take and its last beat out of the
     // merge. The merge keeps its tags in block end order, which can differ from the take order when
     // two frames are open in one lane, so the entries are listed in that order too, and the hold
-    // for each tag position goes to the merge. A lane that holds one of the next four numbers is
+    // for each tag position goes to the merge. A lane that holds the number of the next take is
     // not bound: a block that ended there first would have to wait behind an older one with its
-    // number, which could never leave. The window covers the two numbers that the next take can
-    // get, and this registered copy is a cycle old.
+    // number, which could never leave.
     reg  [15:0]         take_sequence_q;
     reg  [2*LANES-1:0]  entry_valid_q;
     reg  [2*LANES-1:0]  bank_entry_q;
@@ -261,15 +264,16 @@ module rdec_dispatch #(
     wire [2*LANES-1:0]  take_here;
     wire [2*LANES-1:0]  freeing;
     wire [2*LANES-1:0]  take_match;
-    wire [2*LANES-1:0]  output_match;
-    wire [2*LANES-1:0]  entry_near;
+    wire [2*LANES-1:0]  entry_now;
+    wire [2*LANES-1:0]  entry_next;
+    reg  [2*LANES-1:0]  entry_now_q;
+    wire [15:0]         next_sequence = bind_sequence + 16'd1;
     wire [2*LANES-1:0]  entry_hold;
-    wire [32*LANES-1:0] leaving_sequence;
-    wire [LANES-1:0]    take_wait;
-    reg  [15:0]         output_sequence;
+    wire [2*LANES-1:0]  take_wait;
 
     always @(posedge clk) begin
         take_sequence_q <= bind_sequence;
+        entry_now_q <= entry_now;
     end
 
     genvar entry_lane;
@@ -283,17 +287,17 @@ module rdec_dispatch #(
                 order_entry_q[2*entry_lane] & ~order_read_q[entry_lane];
             assign take_entry[entry_lane] = entry_valid_q[2*entry_lane] & ~freeing[2*entry_lane];
             assign take_matches[entry_lane] = take_match[2*entry_lane] | take_match[2*entry_lane + 1];
+            assign holds_now[entry_lane] = entry_now[2*entry_lane] | entry_now[2*entry_lane + 1];
+            assign holds_next[entry_lane] = entry_next[2*entry_lane] | entry_next[2*entry_lane + 1];
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     order_write_q[entry_lane] <= 1'b0;
                     order_read_q[entry_lane] <= 1'b0;
-                    near_q[entry_lane] <= 1'b0;
                 end
                 else begin
                     order_write_q[entry_lane] <= order_write_q[entry_lane] ^ end_here;
                     order_read_q[entry_lane] <= order_read_q[entry_lane] ^ block_output_q[entry_lane];
-                    near_q[entry_lane] <= entry_near[2*entry_lane] | entry_near[2*entry_lane + 1];
                 end
             end
 
@@ -327,17 +331,16 @@ module rdec_dispatch #(
             for (entry_index = 0; entry_index < 2; entry_index = entry_index + 1) begin : g_entry
                 localparam integer INDEX = 2 * entry_lane + entry_index;
 
-                reg  [15:0]      sequence_q;
-                reg  [LANES-1:0] wait_q;
-                wire [15:0]      distance = sequence_q - bind_sequence;
+                reg  [15:0]        sequence_q;
+                reg  [2*LANES-1:0] wait_q;
 
                 assign take_here[INDEX] = take_lanes[entry_lane] & (take_entry[entry_lane] == entry_index);
                 assign freeing[INDEX] = block_output_q[entry_lane] & (head_entry[entry_lane] == entry_index);
-                assign take_match[INDEX] = entry_valid_q[INDEX] & (sequence_q == take_sequence_q);
-                assign output_match[INDEX] = entry_valid_q[INDEX] & (sequence_q == output_sequence);
-                assign entry_near[INDEX] = entry_valid_q[INDEX] & (distance < 16'd4);
+                // The taken block's number is the one the ingress held a cycle ago
+                assign take_match[INDEX] = entry_valid_q[INDEX] & entry_now_q[INDEX];
+                assign entry_now[INDEX] = entry_valid_q[INDEX] & (sequence_q == bind_sequence);
+                assign entry_next[INDEX] = entry_valid_q[INDEX] & (sequence_q == next_sequence);
                 assign entry_hold[INDEX] = entry_valid_q[INDEX] & (|wait_q);
-                assign leaving_sequence[16*INDEX +: 16] = freeing[INDEX] ? sequence_q : 16'd0;
 
                 always @(posedge clk) begin
                     if (!rst_n) begin
@@ -348,29 +351,22 @@ module rdec_dispatch #(
                     end
                 end
 
-                // A new block waits for the lanes that hold its number, and no longer for one whose
-                // block of that number leaves in the same cycle
+                // A new block waits for the entries that hold its number, and each wait ends when
+                // that entry's block leaves the merge
                 always @(posedge clk) begin
                     if (take_here[INDEX]) begin
                         sequence_q <= take_sequence_q;
                         wait_q <= take_wait;
                     end
-                    else if (output_match[INDEX]) begin
-                        wait_q <= wait_q & ~block_output_q;
+                    else begin
+                        wait_q <= wait_q & ~freeing;
                     end
                 end
             end
         end
     endgenerate
 
-    always @(*) begin
-        output_sequence = 16'd0;
-        for (leaving = 0; leaving < 2 * LANES; leaving = leaving + 1) begin
-            output_sequence = output_sequence | leaving_sequence[16*leaving +: 16];
-        end
-    end
-
-    assign take_wait = take_matches & ~take_lanes & ~((output_sequence == take_sequence_q) ? block_output_q : {LANES{1'b0}});
+    assign take_wait = take_match & ~freeing;
 
     // Slots that a loading frame must wait for
     always @(*) begin
