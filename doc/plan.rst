@@ -45,10 +45,14 @@ two entries a lane. A new block records the entries that hold its number, and
 the merge grants none of its beats until those blocks are out, so the older block
 always ends first on the output. The input is never held for this, since the
 older block's own frame may still be waiting behind the new one. Two blocks
-with one number never share a lane: a lane that holds one of the next four
-numbers is not bound, because the lane's merge order is its block end order,
+with one number never share a lane: a lane that holds the number of the next
+take is not bound, because the lane's merge order is its block end order,
 and a younger block that ended first there would wait behind the older one for
-good.
+good. Waits can still close a loop through two lanes when a block that waits
+ends ahead of an open frame in that frame's lane, and the older block it waits
+for is held up behind a block that waits on that frame. Each such loop needs a
+frame left open while tens of thousands of later frames pass, which the limits
+of *Record decoder engine: interface*, Block frames, exclude.
 
 A lane resolves one field per cycle. For each record it walks the writer fields
 in order: zigzag varints, floats and doubles, booleans, nullable unions (the
