@@ -5,9 +5,16 @@ localparam int BUILT_RECORDS = 30;
 localparam logic [63:0] BUILT_DEFAULT = 64'h0123456789ABCDEF;
 localparam int WINDOW_RECORDS = 60;
 localparam int WINDOW_GAP_CYCLES = 3000;
+localparam int TYPE_BOOLEAN = 1;
 localparam int TYPE_LONG = 3;
 localparam int TYPE_STRING = 6;
 localparam int TYPE_BYTES = 7;
+localparam int REUSE_RECORDS = 2040;
+localparam int REUSE_SLOTS = 64;
+localparam int REUSE_OPEN_RECORDS = 40;
+localparam int REUSE_SHORT_BLOCKS = 65600;
+localparam int REUSE_TAIL_BLOCKS = 16;
+localparam logic [63:0] REUSE_NULL_MASK = 64'h8000_0F00_0000_00F0;
 
 typedef byte unsigned byte_queue_t [$];
 
@@ -87,9 +94,9 @@ function automatic void push_rows(input logic [63:0] values [$], input logic nul
   built_sequence++;
 endfunction
 
-// Loading frame for one schema slot, made active, with the marker
-function automatic void push_schema(input logic [1:0] slot, input logic [31:0] words [$], input int slots,
-                                    input logic [63:0] defaults [$], input logic [63:0] null_mask);
+// Loading frame for one schema slot; an active one also sets the marker
+function automatic void push_load(input logic [1:0] slot, input logic [31:0] words [$], input int slots,
+                                  input logic [63:0] defaults [$], input logic [63:0] null_mask, input logic active);
   byte_queue_t bytes;
   logic [255:0] header;
 
@@ -98,8 +105,8 @@ function automatic void push_schema(input logic [1:0] slot, input logic [31:0] w
   header[14:8] = 7'(words.size());
   header[22:16] = 7'(slots);
   header[24] = 1'b1;
-  header[25] = 1'b1;
-  header[26] = 1'b1;
+  header[25] = active;
+  header[26] = active;
   header[127:64] = null_mask;
   header[255:128] = BUILT_MARKER;
   for (int i = 0; i < 32; i++)
@@ -111,6 +118,24 @@ function automatic void push_schema(input logic [1:0] slot, input logic [31:0] w
     for (int k = 0; k < 8; k++)
       bytes.push_back(i < defaults.size() ? defaults[i][8*k +: 8] : 8'h00);
   push_frame(bytes, 3'd0, 1'b1);
+endfunction
+
+function automatic void push_schema(input logic [1:0] slot, input logic [31:0] words [$], input int slots,
+                                    input logic [63:0] defaults [$], input logic [63:0] null_mask);
+  push_load(slot, words, slots, defaults, null_mask, 1'b1);
+endfunction
+
+// Block frame of the given records with a short header, 32 bytes a beat
+function automatic void push_block(input byte_queue_t records, input int count, input logic [2:0] id);
+  byte_queue_t block;
+
+  push_varint(block, count, 0);
+  push_varint(block, records.size(), 0);
+  foreach (records[i])
+    block.push_back(records[i]);
+  for (int k = 0; k < 16; k++)
+    block.push_back(BUILT_MARKER[8*k +: 8]);
+  push_frame(block, id, 1'b0);
 endfunction
 
 function automatic logic [31:0] program_word(input int writer, input logic nullable, input logic null_index,
@@ -186,7 +211,7 @@ task automatic build_lengths();
       values[i][31:0] += 32'(header_length);
   push_rows(values, nulls, 4);
   built_end();
-  index_case("lengths");
+  index_case("lengths", 1'b0);
 endtask
 
 // Two blocks of records whose short strings all start at one place in the 32-byte window,
@@ -246,7 +271,7 @@ task automatic build_window();
   push_window_block(2, WINDOW_RECORDS);
   push_window_block(3, WINDOW_RECORDS);
   built_end();
-  index_case("window");
+  index_case("window", 1'b0);
 endtask
 
 task automatic check_window_times();
@@ -258,3 +283,93 @@ task automatic check_window_times();
   if (8 * took[0] > 9 * took[1] || 8 * took[1] > 9 * took[0])
     fail($sformatf("strings at byte 2 of the window took %0d cycles, at byte 3 %0d", took[0], took[1]));
 endtask
+
+// Sequence numbers taken again while their first blocks are in flight. Block 0 has 2040 rows
+// of 64 slots (16,320 beats), which its lane sends at one slot a cycle at most. Block 1 stays
+// open on tid 7 while the short blocks (C = 0) pass on tids 0 to 6, so that block 65536 takes
+// number 0 while block 0 is still being sent and block 65537 takes number 1 before block 1 has
+// ended. Neither may show a beat before the tlast beat of the earlier block with its number,
+// and the streams must keep moving, since block 1 ends only after all the short blocks.
+task automatic build_reuse();
+  logic [31:0] words [$];
+  logic [63:0] defaults [$];
+  byte_queue_t records;
+  byte_queue_t control;
+  byte_queue_t short_block;
+  logic [63:0] values [$];
+  logic nulls [$];
+  logic [63:0] no_values [$];
+  logic no_nulls [$];
+  logic [311:0] open_end;
+  byte unsigned value;
+  int reuse_beat;
+
+  built_begin();
+  words = '{program_word(TYPE_BOOLEAN, 1'b0, 1'b0, 0, TYPE_BOOLEAN)};
+  for (int slot = 0; slot < REUSE_SLOTS; slot++)
+    defaults.push_back({32'(slot), 32'hD0C4_0000 + 32'(slot * 977)});
+  push_load(2'd0, words, REUSE_SLOTS, defaults, REUSE_NULL_MASK, 1'b1);
+  push_load(2'd1, words, 1, defaults, 64'd0, 1'b0);
+
+  // Block 0 on slot 0
+  for (int record = 0; record < REUSE_RECORDS; record++) begin
+    value = byte'(record * 37 + 11);
+    records.push_back(value);
+    values.push_back(64'(value[0]));
+    nulls.push_back(1'b0);
+    for (int slot = 1; slot < REUSE_SLOTS; slot++) begin
+      values.push_back(defaults[slot]);
+      nulls.push_back(REUSE_NULL_MASK[slot]);
+    end
+  end
+  push_block(records, REUSE_RECORDS, 3'd0);
+  push_rows(values, nulls, REUSE_SLOTS);
+
+  // Slot 1 made active by a header alone
+  for (int i = 0; i < 32; i++)
+    control.push_back(i == 3 ? 8'h02 : i == 0 ? 8'h01 : 8'h00);
+  push_frame(control, 3'd0, 1'b1);
+
+  // Block 1 on slot 1, its last beat held back
+  records.delete();
+  values.delete();
+  nulls.delete();
+  for (int record = 0; record < REUSE_OPEN_RECORDS; record++) begin
+    value = byte'(record * 53 + 6);
+    records.push_back(value);
+    values.push_back(64'(value[0]));
+    nulls.push_back(1'b0);
+  end
+  push_block(records, REUSE_OPEN_RECORDS, 3'd7);
+  built_in--;
+  open_end = in_beats[built_in];
+  push_rows(values, nulls, 1);
+
+  short_block = '{8'h00, 8'h00};
+  for (int k = 0; k < 16; k++)
+    short_block.push_back(BUILT_MARKER[8*k +: 8]);
+  for (int number = 0; number < REUSE_SHORT_BLOCKS + REUSE_TAIL_BLOCKS; number++) begin
+    if (number == REUSE_SHORT_BLOCKS) begin
+      in_beats[built_in] = open_end;
+      built_in++;
+    end
+    if (built_sequence == SEQUENCES)
+      reuse_beat = built_in;
+    push_frame(short_block, 3'(number % 7), 1'b0);
+    push_rows(no_values, no_nulls, 1);
+  end
+  built_end();
+  index_case("reuse", 1'b1);
+  watch_beat = reuse_beat;
+endtask
+
+// Block 65536 must have been offered while block 0 was still being sent, or the case tested nothing
+function automatic void check_reuse_times();
+  $display("reuse: block 0 out by cycle %0d; block %0d offered at cycle %0d, taken at %0d, out at %0d", closed_at[0],
+           SEQUENCES, watch_offered, opened_at[SEQUENCES], closed_at[SEQUENCES]);
+  $display("reuse: block 1 out by cycle %0d; block %0d taken at cycle %0d, out at %0d", closed_at[1], SEQUENCES + 1,
+           opened_at[SEQUENCES + 1], closed_at[SEQUENCES + 1]);
+  if (watch_offered == 0 || watch_offered >= closed_at[0])
+    fail($sformatf("case reuse: block %0d was offered at cycle %0d, when block 0 was out (cycle %0d)", SEQUENCES,
+                   watch_offered, closed_at[0]));
+endfunction

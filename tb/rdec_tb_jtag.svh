@@ -103,14 +103,47 @@ task automatic write_mode(input logic [1:0] value, input logic [1:0] previous);
   tap_check(IR_MODE, 2, 128'(value), 128'(previous), "MODE");
 endtask
 
+// Both streams at the first eight clk edges after an Update-DR that sets bist_mode
+logic [7:0] entry_offered;
+logic [7:0] entry_busy;
+logic [7:0] entry_taken;
+logic [7:0] entry_sent;
+int unsigned entry_first_cycle;
+
+task automatic watch_entry();
+  for (int edge_number = 0; edge_number < 8; edge_number++) begin
+    @(posedge clk);
+    if (edge_number == 0)
+      entry_first_cycle = cycle;
+    entry_offered[edge_number] = s_axis_tvalid;
+    entry_busy[edge_number] = m_axis_tvalid;
+    entry_taken[edge_number] = s_axis_tvalid && s_axis_tready;
+    entry_sent[edge_number] = m_axis_tvalid && m_axis_tready;
+  end
+endtask
+
+// No transfer from the fourth edge on, for as many edges as bist_mode lasts in clk
+function automatic void check_closed(input string what, input int closed_edges);
+  for (int edge_number = 3; edge_number < 3 + closed_edges && edge_number < 8; edge_number++) begin
+    if (entry_taken[edge_number] || entry_sent[edge_number])
+      fail($sformatf("%s: input beat taken %b, output beat sent %b at clk edge %0d after the Update-DR that sets bist_mode (cycle %0d)",
+                     what, entry_taken[edge_number], entry_sent[edge_number], edge_number + 1,
+                     entry_first_cycle + edge_number));
+  end
+endfunction
+
 // Enter BIST mode and expect both streams idle once bist_mode has crossed into clk
 task automatic enter_bist(input logic [1:0] previous);
   write_mode(2'b10, previous);
   stream_exempt = 1'b1;
   check_mode = CHECK_OFF;
+  fork
+    watch_entry();
+  join_none
   repeat (SYNC_CYCLES)
     @(posedge clk);
   #(period_ns / 10.0);
+  check_closed("bist_mode entry", SYNC_CYCLES - 3);
   driver_stop = 1'b1;
   bist_quiet = 1'b1;
 endtask

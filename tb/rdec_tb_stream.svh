@@ -2,9 +2,10 @@
 
 typedef enum {CHECK_OFF, CHECK_PREFIX, CHECK_FULL} check_mode_e;
 
-localparam int IN_DEPTH = 32768;
-localparam int EXP_DEPTH = 32768;
+localparam int IN_DEPTH = 131072;
+localparam int EXP_DEPTH = 131072;
 localparam int SEQUENCES = 65536;
+localparam int BLOCKS = 2 * SEQUENCES;
 localparam int STALL_LIMIT = 20000;
 
 // Case files
@@ -17,10 +18,10 @@ int           block_frames;
 int           partial_ends;
 int           exp_count;
 int           exp_left;
-int           exp_first [SEQUENCES];
-int           exp_next [SEQUENCES];
-int           exp_stop [SEQUENCES];
-int           exp_sequences [$];
+int           exp_first [BLOCKS];
+int           exp_next [BLOCKS];
+int           exp_stop [BLOCKS];
+int           exp_blocks [$];
 
 // Checker and driver state
 check_mode_e  check_mode = CHECK_OFF;
@@ -36,6 +37,7 @@ int           stall_max = 1;
 int           long_stall_percent = 0;
 int           long_stall_cycles = 1;
 int           stall_left = 0;
+logic         output_hold = 1'b0;
 int unsigned  last_progress = 0;
 
 // Input measurements
@@ -52,13 +54,22 @@ int unsigned  first_accept = 0;
 int unsigned  last_accept = 0;
 logic         any_accept = 1'b0;
 
-// Block timing by sequence number: first input beat accepted and tlast beat out
-int           next_sequence = 0;
-int unsigned  opened_at [SEQUENCES];
-int unsigned  closed_at [SEQUENCES];
+// Blocks are counted from reset in the order in which they take their numbers, so block k
+// carries sequence number k % SEQUENCES. A number that comes back belongs to the oldest block
+// with that number whose tlast beat is not out yet.
+int           next_block = 0;
+int           frame_block_number [8];
+logic         block_ended [BLOCKS];
+int           output_round [SEQUENCES] = '{default: 0};
+int           watch_beat = -1;
+int unsigned  watch_offered = 0;
+
+// Block timing: first input beat accepted and tlast beat out
+int unsigned  opened_at [BLOCKS];
+int unsigned  closed_at [BLOCKS];
 
 function automatic void fail(input string text);
-  $display("BENCH FAIL %s: %s", test_name, text);
+  $display("BENCH FAIL %s: %s (cycle %0d)", test_name, text, cycle);
   failures++;
   $finish;
 endfunction
@@ -83,13 +94,15 @@ task automatic load_case(input string name);
     fail($sformatf("case %s has no in.hex or exp.hex", name));
   $readmemh(in_file, in_beats);
   $readmemh(exp_file, exp_beats);
-  index_case(name);
+  index_case(name, 1'b0);
 endtask
 
-// Count the input frames and find each block's expected beats
-task automatic index_case(input string name);
+// Count the input frames and find each block's expected beats. The model's files hold fewer than
+// SEQUENCES blocks in rising order of their numbers; frames built in the bench may take a number again.
+task automatic index_case(input string name, input logic numbers_return);
   int sequence_number;
-  int previous;
+  int previous_sequence;
+  int exp_block;
   logic open [8];
   logic block [8];
   logic [2:0] id;
@@ -124,29 +137,38 @@ task automatic index_case(input string name);
   if (in_count < 0)
     fail($sformatf("case %s: in.hex has no end line within %0d beats", name, IN_DEPTH));
 
-  for (int i = 0; i < SEQUENCES; i++) begin
+  for (int i = 0; i < BLOCKS; i++) begin
     exp_first[i] = 0;
     exp_next[i] = 0;
     exp_stop[i] = 0;
   end
-  exp_sequences.delete();
+  exp_blocks.delete();
+  watch_beat = -1;
+  watch_offered = 0;
   exp_count = -1;
-  previous = -1;
+  previous_sequence = -1;
+  exp_block = -1;
   for (int i = 0; i < EXP_DEPTH; i++) begin
     if (&exp_beats[i]) begin
       exp_count = i;
       break;
     end
     sequence_number = int'(exp_beats[i][591:576]);
-    if (sequence_number != previous) begin
-      if (exp_stop[sequence_number] != 0)
-        fail($sformatf("case %s: exp.hex has sequence %0d in two places", name, sequence_number));
-      exp_first[sequence_number] = i;
-      exp_next[sequence_number] = i;
-      exp_sequences.push_back(sequence_number);
-      previous = sequence_number;
+    if (sequence_number != previous_sequence) begin
+      if (!numbers_return && sequence_number < previous_sequence)
+        fail($sformatf("case %s: exp.hex has sequence %0d after %0d", name, sequence_number, previous_sequence));
+      if (numbers_return)
+        exp_block += 1 + ((sequence_number - exp_block - 1) % SEQUENCES + SEQUENCES) % SEQUENCES;
+      else
+        exp_block = sequence_number;
+      if (exp_block >= BLOCKS)
+        fail($sformatf("case %s: more than %0d blocks", name, BLOCKS));
+      exp_first[exp_block] = i;
+      exp_next[exp_block] = i;
+      exp_blocks.push_back(exp_block);
+      previous_sequence = sequence_number;
     end
-    exp_stop[sequence_number] = i + 1;
+    exp_stop[exp_block] = i + 1;
   end
   if (exp_count < 0)
     fail($sformatf("case %s: exp.hex has no end line within %0d beats", name, EXP_DEPTH));
@@ -154,14 +176,16 @@ task automatic index_case(input string name);
   if (name == "post" && (exp_stop[0] == 0 || !exp_beats[exp_stop[0] - 1][629]))
     fail("case post: its first block does not end with flag 5 (invalid schema slot)");
   $display("case %s: %0d input beats, %0d block frames (%0d ending in a partial beat), %0d output beats in %0d blocks",
-           name, in_count, block_frames, partial_ends, exp_count, exp_sequences.size());
+           name, in_count, block_frames, partial_ends, exp_count, exp_blocks.size());
 endtask
 
 // Frames open at a reset are lost, and numbering starts again from 0
 function automatic void clear_frames();
   for (int id = 0; id < 8; id++)
     frame_open[id] = 1'b0;
-  next_sequence = 0;
+  next_block = 0;
+  for (int number = 0; number < SEQUENCES; number++)
+    output_round[number] = 0;
 endfunction
 
 function automatic int random_below(input int limit);
@@ -206,6 +230,8 @@ task automatic drive_case(input logic present_now);
     s_axis_tuser = beat[292];
     s_axis_tvalid = 1'b1;
     driver_beat = i;
+    if (i == watch_beat)
+      watch_offered = cycle;
     do
       @(posedge clk);
     while (!s_axis_tready && !driver_stop);
@@ -226,21 +252,21 @@ task automatic start_stream(input logic present_now, input check_mode_e mode);
 endtask
 
 function automatic void report_missing();
-  int missing_sequence;
+  int missing_block;
   int missing_beat;
 
-  missing_sequence = -1;
+  missing_block = -1;
   missing_beat = -1;
-  foreach (exp_sequences[i]) begin
-    if (exp_next[exp_sequences[i]] < exp_stop[exp_sequences[i]]) begin
-      missing_sequence = exp_sequences[i];
-      missing_beat = exp_next[missing_sequence] - exp_first[missing_sequence];
+  foreach (exp_blocks[i]) begin
+    if (exp_next[exp_blocks[i]] < exp_stop[exp_blocks[i]]) begin
+      missing_block = exp_blocks[i];
+      missing_beat = exp_next[missing_block] - exp_first[missing_block];
       break;
     end
   end
-  fail($sformatf("case %s: no progress for %0d cycles, %0d of %0d input beats accepted, %0d output beats missing (first: seq %0d beat %0d)",
+  fail($sformatf("case %s: no progress for %0d cycles, %0d of %0d input beats accepted, %0d output beats missing (first: block %0d, seq %0d, beat %0d)",
                  case_name, STALL_LIMIT, driver_busy ? driver_beat : in_count, in_count, exp_left,
-                 missing_sequence, missing_beat));
+                 missing_block, missing_block % SEQUENCES, missing_beat));
 endfunction
 
 // Wait until the case has gone in and every expected beat has come out
@@ -256,7 +282,9 @@ endtask
 // Output ready, with random stalls where a run asks for them. Long stalls let the merge fill
 // up with complete beats.
 always @(posedge clk) begin
-  if (stall_left > 0) begin
+  if (output_hold) begin
+    m_axis_tready <= 1'b0;
+  end else if (stall_left > 0) begin
     m_axis_tready <= 1'b0;
     stall_left <= stall_left - 1;
   end else if (long_stall_percent > 0 && random_below(100) < long_stall_percent) begin
@@ -324,9 +352,14 @@ function automatic void input_accepted();
 
   // A configuration frame that opens beside another frame is dropped, and numbered like a block
   if (!frame_open[id]) begin
+    frame_block_number[id] = -1;
     if (!s_axis_tuser || frame_open.or()) begin
-      opened_at[next_sequence] = cycle;
-      next_sequence = (next_sequence + 1) % SEQUENCES;
+      if (next_block >= BLOCKS)
+        fail($sformatf("more than %0d numbered frames since reset", BLOCKS));
+      frame_block_number[id] = next_block;
+      opened_at[next_block] = cycle;
+      block_ended[next_block] = 1'b0;
+      next_block++;
     end
     frame_open[id] = 1'b1;
     frame_block[id] = !s_axis_tuser;
@@ -349,8 +382,11 @@ function automatic void input_accepted();
       window_beats++;
     end
   end
-  if (s_axis_tlast)
+  if (s_axis_tlast) begin
     frame_open[id] = 1'b0;
+    if (frame_block_number[id] >= 0)
+      block_ended[frame_block_number[id]] = 1'b1;
+  end
 endfunction
 
 // Output checker
@@ -359,26 +395,13 @@ always @(posedge clk) begin
     check_output_beat();
 end
 
-function automatic void check_output_beat();
-  int sequence_number;
-  int beat;
-  logic [639:0] expected;
+// Differences between the output beat and an expected one, empty where they agree
+function automatic string beat_differences(input logic [639:0] expected);
   logic [63:0] got_slot;
   logic [63:0] expected_slot;
   logic [63:0] keep;
-  string place;
   string problems [$];
-
-  sequence_number = int'(m_axis_tuser[15:0]);
-  last_progress = cycle;
-  if (exp_stop[sequence_number] == 0 || exp_next[sequence_number] == exp_stop[sequence_number]) begin
-    fail($sformatf("case %s: unexpected beat of seq %0d (tlast %b, record %0d, flags %02h)", case_name,
-                   sequence_number, m_axis_tlast, m_axis_tuser[31:16], m_axis_tuser[55:48]));
-    return;
-  end
-  expected = exp_beats[exp_next[sequence_number]];
-  beat = exp_next[sequence_number] - exp_first[sequence_number];
-  place = $sformatf("case %s seq %0d beat %0d", case_name, sequence_number, beat);
+  string text;
 
   keep = expected[575:512];
   for (int slot = 0; slot < 8; slot++) begin
@@ -406,13 +429,66 @@ function automatic void check_output_beat();
   if (m_axis_tuser[55:48] != expected[631:624])
     problems.push_back($sformatf("error flags %08b, expected %08b", m_axis_tuser[55:48], expected[631:624]));
 
-  if (problems.size() > 0) begin
-    foreach (problems[i])
-      place = {place, i == 0 ? ": " : "; ", problems[i]};
-    fail(place);
+  text = "";
+  foreach (problems[i])
+    text = {text, i == 0 ? "" : "; ", problems[i]};
+  return text;
+endfunction
+
+// A beat under sequence n belongs to the oldest block n whose tlast beat is not out. A block's
+// output can start only once its frame has ended, since its end word starts the parse, and a
+// later block n may not show before the earlier one's tlast beat.
+function automatic void check_output_beat();
+  int sequence_number;
+  int block;
+  int later;
+  int beat;
+  int left;
+  string place;
+  string problems;
+
+  sequence_number = int'(m_axis_tuser[15:0]);
+  block = sequence_number + SEQUENCES * output_round[sequence_number];
+  later = block + SEQUENCES;
+  last_progress = cycle;
+  if (block >= next_block) begin
+    fail($sformatf("case %s: beat of seq %0d (tlast %b, record %0d, flags %02h), but no block %0d has opened",
+                   case_name, sequence_number, m_axis_tlast, m_axis_tuser[31:16], m_axis_tuser[55:48], block));
+    return;
   end
-  if (m_axis_tlast)
-    closed_at[sequence_number] = cycle;
-  exp_next[sequence_number]++;
+  if (!block_ended[block]) begin
+    fail($sformatf("case %s: beat of seq %0d (tlast %b, record %0d, flags %02h) while the frame of block %0d is still open%s",
+                   case_name, sequence_number, m_axis_tlast, m_axis_tuser[31:16], m_axis_tuser[55:48], block,
+                   later < next_block ? $sformatf(", and block %0d has taken the same number", later) : ""));
+    return;
+  end
+  if (exp_stop[block] == 0 || exp_next[block] == exp_stop[block]) begin
+    fail($sformatf("case %s: unexpected beat of seq %0d (block %0d, tlast %b, record %0d, flags %02h)", case_name,
+                   sequence_number, block, m_axis_tlast, m_axis_tuser[31:16], m_axis_tuser[55:48]));
+    return;
+  end
+  beat = exp_next[block] - exp_first[block];
+  place = $sformatf("case %s seq %0d beat %0d", case_name, sequence_number, beat);
+  if (block >= SEQUENCES)
+    place = $sformatf("%s (block %0d)", place, block);
+
+  problems = beat_differences(exp_beats[exp_next[block]]);
+  if (problems != "") begin
+    left = exp_stop[block] - exp_next[block];
+    if (later < next_block && exp_next[later] < exp_stop[later] && beat_differences(exp_beats[exp_next[later]]) == "")
+      fail($sformatf("case %s: beat %0d of block %0d came out under seq %0d while block %0d, which has that number too, has %0d of its %0d beats left",
+                     case_name, exp_next[later] - exp_first[later], later, sequence_number, block, left,
+                     exp_stop[block] - exp_first[block]));
+    else if (later < next_block)
+      fail($sformatf("%s: %s; block %0d has taken the same number", place, problems, later));
+    else
+      fail({place, ": ", problems});
+    return;
+  end
+  if (m_axis_tlast) begin
+    closed_at[block] = cycle;
+    output_round[sequence_number]++;
+  end
+  exp_next[block]++;
   exp_left--;
 endfunction

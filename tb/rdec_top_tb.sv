@@ -77,6 +77,28 @@ rdec_top dut (
 `include "tb/rdec_tb_jtag.svh"
 `include "tb/rdec_tb_built.svh"
 
+`ifdef RDEC_TB_WHITE_BOX
+// Transfers against the reset of the unit behind each port, and bist_mode as the core sees it.
+// These names exist only in the RTL, so the sign-off runs, which also simulate the netlists,
+// leave this out.
+logic        bist_mode_before = 1'b0;
+int unsigned bist_mode_rose = 0;
+
+always @(posedge clk) begin
+  if (monitors_on && s_axis_tvalid && s_axis_tready && !dut.unit_rst_n_q)
+    fail("input beat taken while the ingress is in reset (unit_rst_n_q low)");
+  if (monitors_on && m_axis_tvalid && m_axis_tready && !dut.merge_rst_n_q)
+    fail($sformatf("output beat of seq %0d taken while the merge is in reset (merge_rst_n_q low)", m_axis_tuser[15:0]));
+  if (dut.bist_mode && !bist_mode_before) begin
+    bist_mode_rose = cycle - 1;
+    $display("bist_mode rose at the clk edge of cycle %0d", bist_mode_rose);
+  end
+  if (!dut.bist_mode && bist_mode_before)
+    $display("bist_mode fell at the clk edge of cycle %0d, %0d cycles after it rose", cycle - 1, cycle - 1 - bist_mode_rose);
+  bist_mode_before = dut.bist_mode;
+end
+`endif
+
 // Clocks
 initial begin
   void'($value$plusargs("period_ns=%f", period_ns));
@@ -172,12 +194,16 @@ task automatic run_built(input string name);
   core_reset("", CHECK_OFF);
   if (name == "lengths")
     build_lengths();
+  else if (name == "reuse")
+    build_reuse();
   else
     build_window();
   start_stream(1'b0, CHECK_FULL);
   finish_stream();
   if (name == "window")
     check_window_times();
+  if (name == "reuse")
+    check_reuse_times();
 endtask
 
 // Burst into idle lanes. Blocks are bound round-robin, so every block of the burst gets a lane
@@ -339,6 +365,8 @@ task automatic run_reset_tap();
     core_reset("post", CHECK_FULL);
     finish_stream();
   end
+  busy_bist_entry();
+  busy_mode_pulses();
   mode_pulses();
 endtask
 
@@ -352,6 +380,9 @@ task automatic mode_pulse(input int edges);
   tap_data(2, 128'(2'b10), captured);
   stream_exempt = 1'b1;
   driver_stop = 1'b1;
+  fork
+    watch_entry();
+  join_none
   if (captured[1:0] != 2'b00)
     fail($sformatf("MODE captured %02b, expected 00", captured[1:0]));
   repeat (edges)
@@ -359,6 +390,7 @@ task automatic mode_pulse(input int edges);
   #(period_ns / 4.0);
   $display("trst_n after %0d clk edges of bist_mode at cycle %0d", edges, cycle);
   tap_reset_pulse();
+  check_closed($sformatf("pulse of %0d clk edges", edges), edges);
   wait (!driver_busy);
   clear_frames();
   stream_exempt = 1'b0;
@@ -375,6 +407,81 @@ task automatic mode_pulses();
     mode_pulse(edges);
     load_case("post");
     start_stream(1'b0, CHECK_FULL);
+    finish_stream();
+  end
+endtask
+
+// bist_mode set in full traffic: the driver offers a beat in every cycle, and output beats wait
+// at the Update-DR, since m_axis_tready is held low over the last two TCK periods of the scan and
+// rises with it
+task automatic busy_bist_mode(input string what);
+  logic [127:0] captured;
+
+  tap_reset();
+  core_reset("workload", CHECK_PREFIX);
+  tap_instruction(IR_MODE);
+  repeat (1500 + random_below(1000))
+    @(posedge clk);
+  fork
+    begin
+      repeat (5)
+        @(negedge tck);
+      output_hold = 1'b1;
+    end
+  join_none
+  tap_data(2, 128'(2'b10), captured);
+  output_hold = 1'b0;
+  stream_exempt = 1'b1;
+  check_mode = CHECK_OFF;
+  if (captured[1:0] != 2'b00)
+    fail($sformatf("MODE captured %02b, expected 00", captured[1:0]));
+  $display("%s: bist_mode written at cycle %0d", what, cycle);
+  fork
+    watch_entry();
+  join_none
+endtask
+
+// The case is void unless both streams were busy when bist_mode came
+task automatic check_busy_entry(input string what, input int closed_edges);
+  if (entry_offered[3:0] != 4'b1111 || entry_busy[1:0] != 2'b11)
+    fail($sformatf("%s: s_axis_tvalid %04b and m_axis_tvalid %02b at the first clk edges after the Update-DR, expected all ones",
+                   what, entry_offered[3:0], entry_busy[1:0]));
+  check_closed(what, closed_edges);
+endtask
+
+task automatic busy_bist_entry();
+  busy_bist_mode("entry in full traffic");
+  repeat (SYNC_CYCLES)
+    @(posedge clk);
+  #(period_ns / 10.0);
+  check_busy_entry("entry in full traffic", SYNC_CYCLES - 3);
+  driver_stop = 1'b1;
+  bist_quiet = 1'b1;
+  repeat (100)
+    @(posedge clk);
+  leave_bist();
+  load_case("post");
+  start_stream(1'b0, CHECK_FULL);
+  finish_stream();
+endtask
+
+// The driver keeps going through the pulse, so the frames that it leaves behind are cut off
+// by a core reset before the next case
+task automatic busy_mode_pulses();
+  for (int edges = MODE_PULSE_FIRST; edges <= MODE_PULSE_LAST; edges++) begin
+    busy_bist_mode($sformatf("pulse of %0d clk edges in full traffic", edges));
+    repeat (edges)
+      @(posedge clk);
+    #(period_ns / 4.0);
+    tap_reset_pulse();
+    repeat (SYNC_CYCLES)
+      @(posedge clk);
+    check_busy_entry($sformatf("pulse of %0d clk edges in full traffic", edges), edges);
+    driver_stop = 1'b1;
+    wait (!driver_busy);
+    stream_exempt = 1'b0;
+    wait_ready("a bist_mode pulse in full traffic");
+    core_reset("post", CHECK_FULL);
     finish_stream();
   end
 endtask
@@ -453,6 +560,7 @@ initial begin
       run_replay("limits");
       run_built("lengths");
       run_built("window");
+      run_built("reuse");
     end
     "single": begin
       run_replay("single");
