@@ -448,31 +448,47 @@ factor is 1.25. The sign-off solves the drop at the typical corner,
    * - One lane
      - 37.3 mA
      - 46.6 mA
-   * - One VDD bump, die average (63 bumps)
-     - 5.6 mA
-     - 7.0 mA
-   * - One VSS bump, die average (48 bumps)
-     - 7.4 mA
-     - 9.2 mA
-   * - One bump over a lane (2,500 um2 at 2.14 W/mm2)
-     - 7.7 mA
-     - 9.6 mA
+   * - One VDD bump, die average (32 bumps)
+     - 11.1 mA
+     - 13.9 mA
+   * - One VSS bump, die average (31 bumps)
+     - 11.4 mA
+     - 14.3 mA
+   * - One bump of a rail over a lane (5,000 um2 at 2.14 W/mm2)
+     - 15.3 mA
+     - 19.1 mA
 
 The top's share of 1.8% is 12.6 mV at the measured load.
 
 Bumps
 ~~~~~
 
-Each rail has a bump every 50 um both ways, and the VSS array is offset from
-the VDD array by half a pitch in both directions. Centred on the 428.2 x
-327.5 um die, VDD gets 9 columns and 7 rows (63 bumps) and VSS 8 columns and 6
-rows (48), with its outer rows and columns 39 um from the die edge where VDD's
-are 14 um. The specification gives no pad size. We take a pad of 16 um that
-lands on M9 straps of its own rail only, and the sign-off is fed at the nine
-crossings of those straps with M8 straps of the same rail under the pad.
-``flow/top/pdn.tcl`` finds these crossings on the built grid and writes them to
-``bumps.csv``, and the configuration's ``[power]`` sources are generated from
-that file.
+The package's bump array has a 50 um pitch, and both rails share it, so no
+two bumps of either rail stand closer than 50 um. Centred on the 427.2 x
+329.1 um die and at least 12.5 um inside its edges, the array has 9 columns
+(x 13.6 to 413.6 um) and 7 rows (y 14.6 to 314.6 um), 63 sites. The rails
+alternate in a checkerboard: VDD takes the sites whose column and row numbers
+add up to an even number, with the four corners (32 bumps), and VSS the other
+31. Each rail's bumps then stand 70.7 um apart on the diagonal, and every
+column and every row carries both rails.
+
+The checkerboard was chosen because the lanes draw their current on their
+centre lines (Sizes, below), and M8 is the only layer that carries it east and
+west. In a checkerboard every column has bumps of both rails, so each rail
+reaches a column 2.9 um from the west lanes' line and 17.2 um from the east
+lanes'. With whole columns of one rail, the other rail's columns would stand
+100 um apart and up to 50 um from a lane's line. Alternating rows put only VDD
+on the north and south edges and give 36 and 27 bumps. The first VDD bump is at
+about (14, 15) um and the first VSS bump at about (14, 65) um.
+
+The specification gives no pad size. We take a pad of 16 um that lands on M9
+straps of its own rail only, and the sign-off is fed at the crossings of those
+straps with M8 straps of the same rail under the pad, 15 for most bumps and 10
+for the four VSS bumps of the south row (925 in all). ``flow/top/pdn.tcl``
+finds these crossings on the built grid, stops if a pad covers an M9 strap of
+the other rail or has no crossing of its own, and writes them to
+``bumps.csv``. The configuration's ``[power]`` sources are generated from that
+file.
 
 Path resistances
 ~~~~~~~~~~~~~~~~
@@ -490,9 +506,12 @@ square, so the figures below are on the safe side for those two layers.
    * - Element
      - Size
      - Resistance
-   * - M9 bundle under a bump column
-     - 5 straps of 1.8 um, 4.2 um apart
-     - 0.044 ohm/um along the column
+   * - M9 under a bump
+     - 7 straps of 1.8 um, 2.8 um apart, 47.6 um long
+     - 0.032 ohm/um along the column
+   * - M9 in a gap between bump columns, one rail
+     - 5 straps of 1.8 um, 5.6 um apart
+     - 0.045 ohm/um
    * - M8 mesh of one rail
      - 1.8 um straps every 5.6 um
      - 0.22 ohm/um a strap, 1.24 ohm a square across the die
@@ -522,7 +541,7 @@ shows it: in ``u_lane6`` the current of every VDD pin converges on x 297.1 um.
 This sets the grid.
 
 * Pins. A VSS and a VDD strap on M7 stand 0.31 um either side of each lane
-  column's centre line (x 111.0 and 297.1 um). A pin's current then crosses
+  column's centre line (x 110.8 and 296.4 um). A pin's current then crosses
   0.41 ohm of pin and 0.29 ohm of via, 2.0 mV. The stock straps stood 1.2 to
   4.2 um from that line, up to 5.9 ohm and 17 mV a pin where one strap fed it.
 * M7. Every M7 strap meets an M8 strap of its own rail every 5.6 um, so no pin
@@ -530,23 +549,42 @@ This sets the grid.
   each rail, 1.5 to 3.9 um away, share the load. Pin, vias and M7 together take
   about 3 mV.
 * M8. A lane's current reaches its centre line sideways on M8 alone, since M7
-  and M9 run north to south. The nearest bump columns of the worse rail stand
-  22 and 28 um from the west lanes' centre line (VSS) and 17 and 33 um from the
-  east lanes' (VDD). M8 carries only power, so it is filled: 1.8 um straps
-  1 um apart, VDD and VSS in turn, 32% of the layer a rail, below the layer's
-  limit of 2 um. Over a row of lanes (81.8 um) the two nearest columns then
-  give 0.19 ohm in parallel, 7 mV at a lane's 37.3 mA.
-* M9. Each bump column gets a bundle of five 1.8 um straps of its rail,
-  18.6 um wide, which a 16 um pad covers without reaching the other rail's
-  bundle 6.4 um away. pdngen drops every second strap of a bundle whose straps
-  are 1 to 2 um apart, so they stand 2.4 um apart.
+  and M9 run north to south. M8 carries only power, so it is filled: 1.8 um
+  straps 1 um apart, VDD and VSS in turn, 32% of the layer a rail, below the
+  layer's limit of 2 um. The nearest bump columns stand 2.9 and 47.1 um from
+  the west lanes' centre line and 17.2 and 32.8 um from the east lanes', for
+  both rails. Over a row of lanes (82.2 um) the two nearest columns of the east
+  lanes give 0.17 ohm in parallel, 6.4 mV at a lane's 37.3 mA, and those of
+  the west lanes 0.04 ohm, 1.5 mV. The mesh is phased so that a VDD strap runs
+  through the first bump row, and it starts a whole pitch below that row, so
+  the pads of the south row have M8 straps of their rail on both sides.
+* M9 under the bumps. A column holds bumps of both rails, so no strap can run
+  its whole length. Each bump has seven 1.8 um straps of its own rail, 18.6 um
+  wide and 47.6 um long, which end 2.4 um short of the next bump's straps and
+  carry V8 arrays onto every M8 strap of their rail. A 16 um pad covers five
+  of them and no strap of the other rail. pdngen cannot cut a strap by net, so
+  ``flow/top/pdn.tcl`` draws these straps itself, with pdngen's own V8 array,
+  and extends the M8 straps to reach the outer ones at the die's east and west
+  edges.
+* M9 between the columns. Each 50 um gap holds ten 1.8 um straps, VDD and VSS
+  in turn, 2.2 um clear of the straps under the bumps, so that both rails run
+  north and south past the bumps of the other rail. pdngen drops a strap that
+  stands 1 to 2 um from a strap of another call, so each gap is one call.
 
-These estimates add up to about 10 mV (1.4%), on the safe side, since they
-take no current from the farther columns. Every M7 strap is 0.544 um wide, the
-widest in the layer's width table. M7 keeps a strap every 5.4 um, VDD and VSS
-in turn, as the stock grid had, and the regular straps take the phase that
-stands farthest from the two pairs. V6 and V8 keep the cut pitches that the
-deck needs (0.078 and 0.114 um).
+For the separate arrays of the last layout (each rail with its own 50 um array,
+VSS offset by half a pitch) this model gave 6.9 mV of M8 for the west lanes'
+VSS, and that layout measured 7.55 mV there, so pins, vias, M7 and M9 took
+about 0.6 mV. In the shared map a rail's bumps in one column stand 100 um
+apart, and a lane row of 70 um holds one or two of them, so its current also
+runs north and south over M9 to the nearest bump. That part is spread over the
+mesh and is not estimated by hand. It is taken from the drop analysis of the
+built grid (Shared array, below), which gives 2 to 2.5 mV more than the M8 term
+in the east lanes.
+
+Every M7 strap is 0.544 um wide, the widest in the layer's width table. M7
+keeps a strap every 5.4 um, VDD and VSS in turn, as the stock grid had, and the
+regular straps take the phase that stands farthest from the two pairs. V6 and
+V8 keep the cut pitches that the deck needs (0.078 and 0.114 um).
 
 A lane's real current is spread over its area, and the lane's own analysis
 takes it from ideal M6 pins. Between two top straps of a rail 10.8 um apart a
@@ -566,10 +604,10 @@ would do, at the cost of 0.3% of drop (below).
 Measured
 ~~~~~~~~
 
-The grid was built on a copy of the routed final top, its old grid removed,
-and only the sign-off's drop check was run (run records, top power grid sized
-for the drop share). The top's signal wires were kept, so some overlap the new
-straps; that does not change the drop analysis.
+The grid of separate arrays was built on a copy of the routed final top, its
+old grid removed, and only the sign-off's drop check was run (run records, top
+power grid sized for the drop share). The top's signal wires were kept, so some
+overlap the new straps; that does not change the drop analysis.
 
 .. list-table::
    :header-rows: 1
@@ -583,20 +621,83 @@ straps; that does not change the drop analysis.
    * - Stock grid, one point a bump
      - 5.60% (39.2 mV, ``u_lane6``)
      - 6.66% (46.6 mV, ``u_lane3``)
-   * - This grid, 16 um pads
+   * - Separate arrays, 16 um pads
      - 1.02% (7.15 mV, ``u_lane7``)
      - 1.07% (7.50 mV, ``u_lane0``)
-   * - This grid, one point a bump
+   * - Separate arrays, one point a bump
      - 1.64% (11.5 mV, ``u_lane7``)
      - 1.77% (12.4 mV, ``u_lane3``)
-   * - M7 every 10.8 um, 16 um pads
+   * - Separate arrays, M7 every 10.8 um, 16 um pads
      - 1.18% (8.25 mV, west strip)
      - 1.37% (9.61 mV, west strip)
 
 Fed at one point a bump, as if the pad had no size, the same grid still meets
-the share, but with no margin on VSS. At 1.25 times the higher load the top's
-1.07% becomes 1.34% against its 2.25%. With the lane's own sign-off figures
-(0.51% on VDD, 0.42% on VSS) the two levels take 1.53% and 1.49% of the 2.4%.
+the share, but with no margin on VSS. The last full layout with separate arrays
+(run records, eighth clean run) measured 1.355% on VDD (9.48 mV at the spine's
+clock cell ``clock_spine_delay_0_2``, x 199.4, y 133.9 um) and 1.079% on VSS
+(7.55 mV at ``u_lane3``). Those figures rest on 111 bumps, about 1.8 times what
+the package's array holds over this die.
+
+Shared array
+~~~~~~~~~~~~
+
+The shared array has not been through a full layout yet. Its figures below are
+estimates from the analysis of the sign-off (the same solver, resistances and
+pad feed points) run on the grid stage's database. Each lane draws its own
+run's 26.04 mW, and the placed top's cells draw the top's 36.3 mW of the last
+layout, shared in proportion to cell area. On the old map the same analysis
+gives 7.10 mV on VDD and 7.55 mV on VSS in the lanes, the last layout's figures
+to within 0.05 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map (grid stage, estimate)
+     - VDD
+     - VSS
+   * - Separate arrays, 63 and 48 bumps
+     - 1.01% (7.10 mV, ``u_lane4``)
+     - 1.08% (7.55 mV, ``u_lane3``)
+   * - Shared checkerboard, 32 and 31 bumps
+     - 1.18% (8.25 mV, ``u_lane7``)
+     - 1.26% (8.85 mV, ``u_lane6``)
+   * - Checkerboard with VSS on the even sites
+     - 1.20% (8.41 mV, ``u_lane6``)
+     - 1.10% (7.73 mV, ``u_lane4``)
+   * - Alternate columns, 35 and 28 bumps
+     - 1.21% (8.44 mV, ``u_lane4``)
+     - 1.99% (13.9 mV, ``u_lane0``)
+
+Alternate columns miss the share on VSS, as the M8 model predicts. VDD takes
+the even sites because its worst cells are the spine's clock cells, and the
+even sites put a VDD bump 24 um from them (x 213.6, y 114.6 um). With VSS on
+the even sites the spine's worst VDD cell in the analysis reads 0.4 mV more.
+The clock cells' own drop is local and stays as measured: a 1 mW cell at
+``clock_spine_delay_0_2``'s place reads the same drop on both maps to within
+0.03 mV, and the mesh there rises by 0.1 mV (the spine's worst cell in the
+analysis, 1.10 to 1.20 mV). The expected figures of the next full layout are
+therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Expected at the measured load
+     - At 1.25 times the higher load
+     - Limit there
+   * - VDD
+     - about 1.37% (9.6 mV at the spine's clock cells, 8.25 mV in the lanes)
+     - 1.71%
+     - 2.25%
+   * - VSS
+     - about 1.26% (8.85 mV in ``u_lane6``)
+     - 1.58%
+     - 2.25%
+
+A spine cell where the seventh run peaked (x 198.45, y 153.9 um) sees 0.4 ohm
+more to the bumps than on the old map, so a cell there drawing 1.4 mA would
+read 0.6 mV more. The figures are measured by the sign-off of the next full
+layout and scaled by ``flow/check/ir_scaled.py``.
 
 Clock tree
 ----------

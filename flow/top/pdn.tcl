@@ -1,4 +1,4 @@
-# Top power grid: rails and straps in the channels, M7 down to the lanes, M8 mesh and M9 bundles under the bumps
+# Top power grid: rails and straps in the channels, M7 down to the lanes, M8 mesh, M9 under one bump array of both rails
 
 source flow/top/load.tcl
 load_top $::env(TOP_BUILD)/2_scan.odb
@@ -18,15 +18,30 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps
-# Each rail has a bump every 50 um both ways, and the VSS array is offset from the VDD array by half a pitch. The
-# arrays are centred on the die.
+# Both rails share one array at the package's 50 um pitch, centred on the die and at least a quarter pitch inside its
+# edges. VDD takes the sites whose column and row numbers add up to an even number and VSS the others. Every bump
+# column then holds bumps of both rails, so M8 never carries a lane's current past the next column. With whole
+# columns of one rail, that rail's columns would stand 100 um apart.
 set bump_pitch 50.0
-proc first_bump {length pitch} {
-    set count [expr {int($length / ($pitch / 2))}]
-    return [expr {($length - ($count - 1) * $pitch / 2) / 2}]
+set bump_edge [expr {$bump_pitch / 4}]
+proc bump_sites {length pitch edge} {
+    set count [expr {int(($length - 2 * $edge) / $pitch) + 1}]
+    set first [expr {($length - ($count - 1) * $pitch) / 2}]
+    set sites {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend sites [expr {$first + $index * $pitch}]
+    }
+    return $sites
 }
-set bump_x [first_bump $die_width $bump_pitch]
-set bump_y [first_bump $die_height $bump_pitch]
+set bump_columns [bump_sites $die_width $bump_pitch $bump_edge]
+set bump_rows [bump_sites $die_height $bump_pitch $bump_edge]
+set bumps {}
+for {set column 0} {$column < [llength $bump_columns]} {incr column} {
+    for {set row 0} {$row < [llength $bump_rows]} {incr row} {
+        lappend bumps [expr {($column + $row) % 2 ? "VSS" : "VDD"}] \
+            [lindex $bump_columns $column] [lindex $bump_rows $row]
+    }
+}
 
 # Lane columns
 # The drop analysis draws each lane's supply current at the middle of its M6 supply pins, so every lane column gets a
@@ -80,21 +95,23 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$step - $m7_
 
 # M8 mesh
 # M8 alone carries current across the lanes, so it is filled: 1.8 um straps 1 um apart, VDD and VSS in turn, below
-# the layer's limit of 2 um.
+# the layer's limit of 2 um. A VDD strap runs through the first bump row, and the mesh starts a whole pitch below it
+# where the core allows, so the pads of that row have straps of their rail on both sides of their centre.
 set mesh_width 1.8
 set mesh_gap 1.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_gap -pitch [expr {2 * ($mesh_width + $mesh_gap)}] \
-    -offset [expr {$bump_y - $core_y}] -starts_with POWER
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_gap)}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
+    -offset [expr {fmod([lindex $bump_rows 0] - $core_y, $mesh_pitch)}] -starts_with POWER
 
-# M9 bundles
-# Five straps under each bump column, all of the bump's rail, so that a bump pad lands on its own rail only. pdngen
-# drops every second strap of a bundle whose straps are 1 to 2 um apart, so they keep 2.4 um.
-set bundle_straps 5
-set bundle_gap 2.4
-for {set strap 0} {$strap < $bundle_straps} {incr strap} {
-    set centre [expr {$bump_x + ($strap - ($bundle_straps - 1) / 2.0) * ($mesh_width + $bundle_gap)}]
-    add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
-        -pitch $bump_pitch -offset [expr {$centre - $core_x}] -starts_with POWER
+# M9 between the bump columns
+# Ten straps in each gap between two bump columns, VDD and VSS in turn, carry both rails north and south past the
+# bumps of the other rail, and keep 2.2 um from the straps under the pads. Each gap is one call: pdngen drops a strap
+# that stands 1 to 2 um from a strap of an earlier call.
+set gap_pairs 5
+foreach x [lrange $bump_columns 0 end-1] {
+    set first [expr {$x + $bump_pitch / 2 - ($gap_pairs - 0.5) * $mesh_pitch / 2}]
+    add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
+        -offset [expr {$first - $core_x}] -number_of_straps $gap_pairs -starts_with POWER
 }
 
 # Vias
@@ -113,51 +130,144 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-# Bump feed points
-# A bump pad of 16 um lands on the M9 straps of its own rail beneath it. Each crossing of such a strap with an M8
-# strap of the same rail under the pad is one feed point of the drop analysis.
+# M9 under the bumps
+# A bump column holds bumps of both rails, so no strap can run its whole length. Each bump gets seven straps of its own
+# rail instead, 18.6 um wide and 2.4 um short of its neighbours' at either end, with V8 arrays onto every M8 strap of
+# that rail which they cover. pdngen cannot cut a strap by net, so these are drawn here, with the via that pdngen
+# made for the same crossing in the gaps, and added to the rail's M9 pin.
 set pad 16.0
-proc strap_centres {net layer vertical} {
-    set centres {}
+set piece_offsets {-8.4 -5.6 -2.8 0.0 2.8 5.6 8.4}
+set piece_reach [expr {$bump_pitch / 2 - 1.2}]
+set m9 [[ord::get_db_tech] findLayer M9]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+proc units {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc rail_shapes {net layer} {
+    set boxes {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# pdngen ends each M8 strap at its last via, which can fall short of the outer straps under the edge bumps, so the
+# M8 straps are drawn out to cover them.
+set piece_half [expr {[lindex $piece_offsets end] + $mesh_width / 2}]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set xs [lmap {rail x y} $bumps {expr {$rail eq $name ? $x : [continue]}}]
+    set reach_left [units [expr {[tcl::mathfunc::min {*}$xs] - $piece_half}]]
+    set reach_right [units [expr {[tcl::mathfunc::max {*}$xs] + $piece_half}]]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
                 continue
             }
-            set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
-            lappend centres [expr {$centre / 1000.0}]
-        }
-    }
-    return [lsort -real -unique $centres]
-}
-set bumps [open $::env(TOP_BUILD)/bumps.csv w]
-puts $bumps "bump,net,layer,x_um,y_um"
-foreach {name offset} {VDD 0.0 VSS 0.5} {
-    set net [$block findNet $name]
-    set columns [strap_centres $net M9 1]
-    set rows [strap_centres $net M8 0]
-    for {set x [expr {$bump_x + $offset * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-        for {set y [expr {$bump_y + $offset * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-            set bump [format "%s_%.0f_%.0f" $name $x $y]
-            set feeds 0
-            foreach column $columns {
-                if {abs($column - $x) > $pad / 2} {
-                    continue
-                }
-                foreach row $rows {
-                    if {abs($row - $y) <= $pad / 2} {
-                        puts $bumps [format "%s,%s,M9,%.3f,%.3f" $bump $name $column $row]
-                        incr feeds
-                    }
-                }
-            }
-            if {$feeds == 0} {
-                error "bump $bump has no $name strap crossing under its pad"
+            if {[$box xMin] > $reach_left || [$box xMax] < $reach_right} {
+                set layer [$box getTechLayer]
+                set strap [list [expr {min([$box xMin], $reach_left)}] [$box yMin] [expr {max([$box xMax], $reach_right)}] [$box yMax]]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $layer {*}$strap STRIPE
             }
         }
     }
+
+    set template ""
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set via [$box getBlockVia]
+            if {[$box isVia] && $via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"
+                    && [$box getDX] == [units $mesh_width] && [$box getDY] == [units $mesh_width]} {
+                set template $via
+                break
+            }
+        }
+        if {$template ne ""} {
+            break
+        }
+    }
+    if {$template eq ""} {
+        error "no V8 array of a full M8 and M9 crossing on $name to copy under the bumps"
+    }
+    dict set rails $name [dict create via $template swire [odb::dbSWire_create $net ROUTED] \
+        pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0] \
+        rows [lmap box [rail_shapes $net M8] {lmap value $box {units $value}}]]
 }
-close $bumps
+
+foreach {name x y} $bumps {
+    set rail [dict get $rails $name]
+    set bottom [expr {max($y - $piece_reach, $core_y)}]
+    set top [expr {min($y + $piece_reach, $core_top)}]
+    foreach offset $piece_offsets {
+        set centre [expr {$x + $offset}]
+        set box [list [units [expr {$centre - $mesh_width / 2}]] [units $bottom] \
+            [units [expr {$centre + $mesh_width / 2}]] [units $top]]
+        lassign $box strap_left strap_bottom strap_right strap_top
+        odb::dbSBox_create [dict get $rail swire] $m9 {*}$box STRIPE
+        odb::dbBox_create [dict get $rail pin] $m9 {*}$box
+        foreach row [dict get $rail rows] {
+            lassign $row left low right high
+            if {$low >= $strap_bottom && $high <= $strap_top && $left <= $strap_left && $right >= $strap_right} {
+                odb::dbSBox_create [dict get $rail swire] [dict get $rail via] [units $centre] \
+                    [expr {($low + $high) / 2}] STRIPE
+            }
+        }
+    }
+}
+
+# Bump feed points
+# A 16 um pad lands on the M9 straps beneath it, which must all be of its own rail. Each crossing of such a strap
+# with an M8 strap of the same rail under the pad is one feed point of the drop analysis.
+proc inside {x y box} {
+    lassign $box left bottom right top
+    return [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top}]
+}
+foreach name {VDD VSS} {
+    dict set straps $name M9 [rail_shapes [$block findNet $name] M9]
+    dict set straps $name M8 [rail_shapes [$block findNet $name] M8]
+}
+set csv [open $::env(TOP_BUILD)/bumps.csv w]
+puts $csv "bump,net,layer,x_um,y_um"
+foreach {name x y} $bumps {
+    set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
+    set bump [format "%s_%.0f_%.0f" $name $x $y]
+    set pad_box [list [expr {$x - $pad / 2}] [expr {$y - $pad / 2}] [expr {$x + $pad / 2}] [expr {$y + $pad / 2}]]
+    foreach box [dict get $straps $other M9] {
+        lassign $box left bottom right top
+        if {$left < [lindex $pad_box 2] && $right > [lindex $pad_box 0] && $bottom < [lindex $pad_box 3] && $top > [lindex $pad_box 1]} {
+            error "bump $bump lands on an M9 strap of $other at x [format %.3f $left] to [format %.3f $right]"
+        }
+    }
+    set feeds {}
+    foreach column [dict get $straps $name M9] {
+        set strap_x [expr {([lindex $column 0] + [lindex $column 2]) / 2}]
+        if {abs([units $strap_x] - [units $x]) > [units [expr {$pad / 2}]]} {
+            continue
+        }
+        foreach row [dict get $straps $name M8] {
+            set strap_y [expr {([lindex $row 1] + [lindex $row 3]) / 2}]
+            if {abs([units $strap_y] - [units $y]) <= [units [expr {$pad / 2}]]
+                    && [inside $strap_x $strap_y $column] && [inside $strap_x $strap_y $row]} {
+                lappend feeds [format "%s,%s,M9,%.3f,%.3f" $bump $name $strap_x $strap_y]
+            }
+        }
+    }
+    if {![llength $feeds]} {
+        error "bump $bump has no $name strap crossing under its pad"
+    }
+    puts $csv [join [lsort -unique $feeds] \n]
+}
+close $csv
 
 check_power_grid -net VDD
 check_power_grid -net VSS
