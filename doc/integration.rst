@@ -65,23 +65,31 @@ final top of run 2026-12-26-signoff-run).
    * - Top face
      - ``VDD``, ``VSS``
      - M9
-     - a bundle of five 1.8 um straps under each bump column, one column of
-       each rail every 50 um
+     - seven 1.8 um straps of the bump's own rail under each bump, on one
+       50 um array shared by both rails, and ten straps of the two rails in
+       turn in each gap between bump columns
 
 The west edge faces the host DMA and the east edge the row engine, as the
 stream budgets below assume. Two engines therefore stack north and south, both
 in R0. The bump arrays of both then stay on one 50 um grid when their origins
-differ by a multiple of 50 um, for example 350 um, which leaves 22.5 um between
-the dies. An MX copy would move the clock, JTAG and scan pins to its north
+differ by a multiple of 50 um. Each engine alternates its rails in a
+checkerboard, so the two engines' rails fall on one checkerboard of the package
+only when their origins differ by an even number of pitches, for example
+400 um, which leaves 70.9 um between the dies. At 350 um (20.9 um between the
+dies) the second engine has VSS on the package sites where the first has VDD,
+and the package's bump assignment must follow that. An MX copy would move the clock, JTAG and scan pins to its north
 edge.
 
 Supplies and power
 ------------------
 
 The engine has one supply pair, ``VDD`` and ``VSS``, at 0.63 V (SS, 100 C),
-0.70 V (TT) or 0.77 V (FF). Bumps on M9 sit where the rail's M8 and M9 straps
-cross, and ``rdec_top_bumps.csv`` lists each bump's feed points, the crossings
-of its rail's M8 and M9 straps under a 16 um pad, in engine coordinates.
+0.70 V (TT) or 0.77 V (FF). Both rails share one array of bumps at the
+package's 50 um pitch, so no two bumps stand closer than 50 um. The array has
+9 columns and 7 rows, and the rails alternate in a checkerboard. Each 16 um pad
+lands on M9 straps of its own rail only, and ``rdec_top_bumps.csv`` lists each
+bump's feed points, the crossings of its rail's M8 and M9 straps under the pad,
+in engine coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -91,20 +99,25 @@ of its rail's M8 and M9 straps under a 16 um pad, in engine coordinates.
      - First bump (um)
      - Array
    * - ``VDD``
-     - 63
+     - 32
      - about 14, 15
-     - 9 columns by 7 rows, 50 um pitch both ways
+     - sites whose column and row numbers add up to an even number, the four
+       corners among them
    * - ``VSS``
-     - 48
-     - about 39, 40
-     - 8 columns by 6 rows, offset by half a pitch
+     - 31
+     - about 14, 65
+     - the other sites, 50 um from the nearest VDD bump
 
 The specification allows 3% of static drop on each rail at 1.25 times the
 higher of two loads, full-rate decode on all lanes or BIST on all 48 macros at
 once (*Record decoder engine: plan*, Power grid and IR drop). At the measured
 load that is 2.4%, shared as 0.6% in the lane and 1.8% in the top, since the
-drops of the two levels add. The figures are from the sign-off reports of run
-2026-12-26-signoff-run and its scaled IR check (``flow/check/ir_scaled.py``).
+drops of the two levels add. The lane's figures are from the sign-off reports
+of run 2026-12-26-signoff-run and its scaled IR check
+(``flow/check/ir_scaled.py``). The top's figures are estimates for the shared
+bump array from the drop analysis of the grid stage (*Record decoder engine:
+plan*, Power grid and IR drop), since no full layout has been built on that
+array yet.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +151,8 @@ drops of the two levels add. The figures are from the sign-off reports of run
      - 0.75% (open)
    * - Top
      - 1.8%
-     - 1.02% on ``VDD``, 1.08% on ``VSS``
-     - 1.355%
+     - about 1.37% on ``VDD``, 1.26% on ``VSS`` (estimates)
+     - 1.71%
      - 2.25%
 
 The engine's drop counts from its own bumps, so the drop in the package and
