@@ -55,7 +55,7 @@ final top of run 2026-12-26-signoff-run).
      - x 5.96 to 9.80
    * - South
      - ``scan_en``, then ``scan_in`` and ``scan_out`` of the top's own chains
-       (bits 49:32), in pairs
+       (bits 50:32), in pairs
      - M5
      - x 27.9, then 37.5 to 397.5, spread under the lanes
    * - South
@@ -346,12 +346,12 @@ then returns its bypass register, and a BIST run reports a failure at address
    * - Lane ``k``, its chains 0 to 3 (32 chains)
      - ``4k+3`` to ``4k``
      - 806
-   * - The top's own (18 chains)
-     - 49 to 32
-     - 827 or 828
+   * - The top's own (19 chains)
+     - 50 to 32
+     - about 818
 
-The 50 chains hold 40,685 flops and their lengths lie within 2.73% of each
-other (run 2026-12-26-signoff-run). The scan flops (``SDFHx1``) have only an
+The top's own flops number 15,533 in the placed top of the current RTL, 19
+chains of 817 or 818, within 1.5% of the lanes' 806. The scan flops (``SDFHx1``) have only an
 inverted output, so the data inverts at every stage. A lockup latch
 (``DLLx1``, transparent while ``clk`` is low) sits where a chain leaves a lane
 and where it steps between clock branches, 34 in all (``scan_lockup_*``). The

@@ -130,8 +130,8 @@ Top-level ports
 
 The top has two parameters: ``LANES`` (8, the only legal value, since the top
 places its eight lanes by name) and
-``TOP_CHAINS`` (default 18), the number of the top's own scan chains.
-``SCAN_CHAINS`` is ``4*LANES + TOP_CHAINS``, 50 at the defaults.
+``TOP_CHAINS`` (default 19), the number of the top's own scan chains.
+``SCAN_CHAINS`` is ``4*LANES + TOP_CHAINS``, 51 at the defaults.
 
 Scan chains
 ~~~~~~~~~~~
@@ -145,7 +145,7 @@ Each lane's four chains come first, then the top's own chains.
      - Chains
    * - ``4k+3:4k``, for lane ``k`` from 0 to ``LANES-1``
      - Lane ``k``, its chains 0 to 3 on its own ``scan_in`` and ``scan_out`` bits 0 to 3
-   * - ``4*LANES+TOP_CHAINS-1:4*LANES`` (49:32 at the defaults)
+   * - ``4*LANES+TOP_CHAINS-1:4*LANES`` (50:32 at the defaults)
      - The top's own chains
 
 A lane chain runs from its ``scan_in`` bit straight to the lane and from the

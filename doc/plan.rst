@@ -310,8 +310,9 @@ paths at 1 ns, which ``bist`` times on their own. The layout flow's mode leaves
 
 Full scan uses ``SDFHx1`` flops, which have only a QN output, so chains invert
 at every stage. Each lane has four chains stitched in placement order, of 806
-flops in the placed lane. The top's own flops, about 14,500, make 18 chains of
-about 807. With 17 or 19 chains the lengths would differ by more than 3%. Lockup latches
+flops in the placed lane. The top's own flops, 15,533 in the placed top with
+the sequence-number entries, make 19 chains of 817 or 818. With 18 or 20 chains
+the lengths would differ by more than 3%. Lockup latches
 (``DLLx1``) sit where a chain leaves a lane and where it crosses between clock
 branches. The registers that hold ``test_mode`` and ``bist_mode`` (the
 synchronizers in the top and the static registers at each lane's boundary),

@@ -2,7 +2,7 @@
 // lanes, the TAP with its clock crossings, and the core reset tree.
 module rdec_top #(
     parameter LANES = 8,
-    parameter TOP_CHAINS = 18
+    parameter TOP_CHAINS = 19
 ) (
     input                              clk,
     input                              rst_n,
