@@ -16,7 +16,7 @@ LANE_IMAGE = IMAGE_DB=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/common/image.tcl >$(LANE_BUILD)/image.log 2>&1 \
 	&& convert $(2) -colors 32 PNG8:$(2)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-vt lane-final lane-views lane-views-early lane-image
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-edge lane-eco lane-vt lane-final lane-views lane-views-early lane-image
 
 # Synthesis
 # The platform sets DONT_USE_CELLS itself, so our list goes on make's command line. DFFHQx4 is
@@ -113,6 +113,17 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.stamp
 
 lane-route: $(LANE_BUILD)/5_route.odb
 
+# M5 tracks beside the macros' west edges closed, and the nets that used them routed again (flow/lane/edge.tcl)
+$(eval $(call stamp,$(LANE_BUILD)/5_edge.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/edge.tcl flow/common/eco_route.tcl,))
+
+$(LANE_BUILD)/5_edge.odb: $(LANE_BUILD)/5_edge.stamp
+	$(call stage_begin,rdec_lane.5_edge)
+	$(call LANE_OPENROAD,flow/lane/edge.tcl,$(LANE_BUILD)/5_edge.log,$(LANE_ROUTE_THREADS))
+	cat $(LANE_BUILD)/reports/5_edge.rpt
+	$(call stage_end,rdec_lane.5_edge)
+
+lane-edge: $(LANE_BUILD)/5_edge.odb
+
 # ECO on the routed database: slew, setup and hold on extracted parasitics, and only the changed
 # nets routed again. The detailed router's threads are set apart, since they take most of the
 # memory (9 to 10 GB at four threads). Out of the chain to the final stage while its detailed
@@ -129,7 +140,7 @@ lane-eco: $(LANE_BUILD)/5_eco.odb
 
 # Threshold-voltage ECO on the routed database: cells on setup paths under the margin at SS take the fastest threshold
 # voltage of their footprint, on extracted parasitics; no cell moves and no wire changes
-$(eval $(call stamp,$(LANE_BUILD)/5_vt.stamp,$(LANE_BUILD)/5_route.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/vt.tcl flow/lane/extract.tcl $(LANE_SDC),))
+$(eval $(call stamp,$(LANE_BUILD)/5_vt.stamp,$(LANE_BUILD)/5_edge.odb $(LANE_SETUP) flow/lane/repair.tcl flow/lane/vt.tcl flow/lane/extract.tcl $(LANE_SDC),))
 
 $(LANE_BUILD)/5_vt.odb: $(LANE_BUILD)/5_vt.stamp
 	$(call stage_begin,rdec_lane.5_vt)

@@ -4,7 +4,7 @@
 # only the final stage's fill, extraction and GDS. A swap that brings a hold path at any corner under the hold floor is
 # undone and not tried again.
 
-set lane_input 5_route
+set lane_input 5_edge
 set lane_corners {ss tt ff}
 source flow/lane/setup.tcl
 source flow/lane/repair.tcl
