@@ -37,9 +37,10 @@ synchronizer to the units' resets, the handshakes and the lanes, and inside
 each lane to every functional flop, are timed in one cycle (*Record decoder
 engine: plan*, Test modes). The top's bumps are one 50 um array shared by both
 rails, 32 VDD and 31 VSS bumps in a checkerboard (plan, Power grid and IR
-drop). The lane's route is followed by a marker pass (`flow/lane/clean.tcl`),
-which routes the nets of the route's last markers again with the pin-edge gap
-beside each marker closed.
+drop). The lane's detailed route stands with the markers that it ends with;
+the lane's ECO stage (`flow/lane/eco.tcl`) routes the marked nets again only
+when it runs a repair round, which it does when slew, capacitance, setup or
+hold (under 4 ps) miss on the extracted route.
 
 The RTL is frozen at da985b4 (`git log da985b4..HEAD -- rtl/` is empty). The
 bench on it passes (16 of 16 items, run with `make bench`), with the cases that fail on
@@ -118,7 +119,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | `signoff/` | Sign-off configurations and the locked limits |
 | `doc/` | Plan, interface, design review and integration notes |
 | `runs/` | Run table and records |
-| `study/` | Scripts of the scratch tree-stage runs that runs/2026-12-26-top-tree-lane-depth.rst records |
+| `study/` | Scripts of the scratch tree-stage runs that runs/2026-12-26-top-tree-lane-depth.rst records; they patch the tree stage of commit f1915f4 and read the second clean run's build, and neither make nor CI runs them |
 
 ## Building
 
