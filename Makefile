@@ -48,10 +48,14 @@ OWN_CHECKS := flat-timing vt-mix scan-chain-lengths lane-check top-check lane-sc
 
 .PHONY: signoff-lane-run signoff-top-run signoff-own-run signoff-scan-run
 
+# Arguments for both levels' sign-off runs: SIGNOFF_ARGS=--record renews runs/signoff.csv from a layout whose figures
+# moved, for the record check of later runs (CI never records)
+SIGNOFF_ARGS ?=
+
 signoff-lane-run: lane-views lane-final
 	$(call stage_begin,signoff.rdec_lane)
 	@mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/rdec_lane.toml -j $(SIGNOFF_LANE_CORES) --out build/signoff/rdec_lane; \
+	signoff run signoff/rdec_lane.toml -j $(SIGNOFF_LANE_CORES) --out build/signoff/rdec_lane $(SIGNOFF_ARGS); \
 		echo $$? >$(SIGNOFF_STATUS)/lane
 	$(call stage_end,signoff.rdec_lane)
 
@@ -62,7 +66,7 @@ signoff-top-run: top-final lane-views lane-final signoff-lane-run
 	$(call stage_begin,signoff.rdec_top)
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(PYTHON) flow/top/bump_sources.py build/rdec_top/bumps.csv --check signoff/rdec_top.toml \
-		&& signoff run signoff/rdec_top.toml -j $(SIGNOFF_TOP_CORES) --out build/signoff/rdec_top; \
+		&& signoff run signoff/rdec_top.toml -j $(SIGNOFF_TOP_CORES) --out build/signoff/rdec_top $(SIGNOFF_ARGS); \
 		echo $$? >$(SIGNOFF_STATUS)/top
 	$(call stage_end,signoff.rdec_top)
 

@@ -172,6 +172,30 @@ set status [catch {
     report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 >> $report
     report_checks -path_delay min -fields {fanout capacitance slew} -digits 1 >> $report
 
+    # bist_mode's paths, where the mode leaves it free: from the top's synchronizer to the units' resets, the
+    # handshakes and the lanes' pins, and inside each lane from its static register to the functional flops. The slack
+    # results above cover them; this names their own worst setup and hold.
+    if {$::bist_mode eq "free"} {
+        set bist_from [get_cells -quiet {u_test_sync.u_sync_bist_mode.q*}]
+        set lane_bist [get_cells -quiet [lmap instance $instances {format %s/u_static_bist* $instance}]]
+        if {[llength $bist_from] != 1 || [llength $lane_bist] != $lanes} {
+            error "bist_mode registers: [llength $bist_from] synchronizer outputs and [llength $lane_bist] lane\
+                registers found"
+        }
+        foreach {delay label} {max setup min hold} {
+            foreach {from name} [list $bist_from synchronizer $lane_bist lanes] {
+                set paths [find_timing_paths -from $from -path_delay $delay -group_path_count 1]
+                if {![llength $paths]} {
+                    error "no timed $label path from the bist_mode $name registers"
+                }
+                puts [format "  bist_mode paths from the %s: worst %s slack %.1f ps" $name $label \
+                    [get_property [lindex $paths 0] slack]]
+            }
+        }
+        report_checks -from [concat $bist_from $lane_bist] -path_delay max -digits 1 >> $report
+        report_checks -from [concat $bist_from $lane_bist] -path_delay min -digits 1 >> $report
+    }
+
     # Clock tree, in the same session
     if {$mode eq "func"} {
         source flow/check/flat_clock.tcl
