@@ -112,12 +112,9 @@ The specification allows 3% of static drop on each rail at 1.25 times the
 higher of two loads, full-rate decode on all lanes or BIST on all 48 macros at
 once (*Record decoder engine: plan*, Power grid and IR drop). At the measured
 load that is 2.4%, shared as 0.6% in the lane and 1.8% in the top, since the
-drops of the two levels add. The lane's figures are from the sign-off reports
-of run 2026-12-26-signoff-run and its scaled IR check
-(``flow/check/ir_scaled.py``). The top's figures are estimates for the shared
-bump array from the drop analysis of the grid stage (*Record decoder engine:
-plan*, Power grid and IR drop), since no full layout has been built on that
-array yet.
+drops of the two levels add. The figures are from the sign-off reports of the
+tenth layout (runs/2026-12-29-layout-run10.rst), the first built on the shared
+bump array, and its scaled IR check (``flow/check/ir_scaled.py``).
 
 .. list-table::
    :header-rows: 1
@@ -126,14 +123,14 @@ array yet.
      - Engine power
      - How it is found
    * - Full-rate decode
-     - 246.5 mW (8 lanes of 26.1 mW, 17.0 mW of it in each lane's macros)
+     - 245.2 mW (8 lanes of 26.1 mW, 17.0 mW of it in each lane's macros)
      - sign-off power on the workload run's activity
    * - BIST on all 48 macros
      - 246.4 mW
      - 40 macros of 256x64 at 3 mW and 8 of 256x32 at 2 mW, with the decode
        run's logic power as the bound for the logic
    * - Design load
-     - 308.1 mW
+     - 308.0 mW
      - 1.25 times the higher load
 
 .. list-table::
@@ -146,13 +143,13 @@ array yet.
      - Limit there
    * - Lane
      - 0.6%
-     - 0.509% on ``VDD``, 0.635% on ``VSS``
-     - 0.794%
-     - 0.75% (open)
+     - 0.367% (the worse rail)
+     - 0.458%
+     - 0.75%
    * - Top
      - 1.8%
-     - about 1.37% on ``VDD``, 1.26% on ``VSS`` (estimates)
-     - 1.71%
+     - 1.563% on ``VDD``, 1.272% on ``VSS``
+     - 1.954%
      - 2.25%
 
 The engine's drop counts from its own bumps, so the drop in the package and
@@ -412,29 +409,19 @@ Open items
      - Figure
      - Run
    * - Sign-off of both levels
-     - lane SIGNOFF OPEN; top SIGNOFF FAIL on its record of figures (since
-       recorded), open on routing and levels
-     - 2026-12-26-signoff-run
-   * - Lane timing and layout
-     - setup -34.9 ps at SS (7 endpoints, SRAM write data), 5 pins over the
-       slew limit (worst 515.7 ps), 104 router markers, 17 LVS shorts and 5
-       DRC errors at the bank channel's mouth
-     - 2026-12-26-signoff-run
-   * - Lane static drop
-     - 0.635% on ``VSS`` against 0.6%, 0.794% at 1.25 times the load
-     - 2026-12-26-signoff-run
-   * - Top routing
-     - 9 router markers where the top's wires meet the lanes' edges
-     - 2026-12-26-signoff-run
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on setup (-1.08 ps at SS, 2
+       endpoints into lanes 3 and 7) and clock slew (3 pins, worst 618.9 ps)
+     - 2026-12-29-layout-run10
    * - Clock tree across the partitions
-     - insertion 613.9 ps against 600, flat skew 117.5 ps against 100, both in
-       the merge strip
-     - 2026-12-26-signoff-run
+     - flat skew 144.9 ps against 100 and insertion 620.6 ps against 600, both
+       at registers of the top's reset and test synchronizers that stand in
+       the west strip; flat setup -63.1 ps at SS into lane 3
+     - 2026-12-29-layout-run10
    * - Lane timing model
-     - optimistic by up to 70.6 ps of setup at SS on the link inputs
-       (``in_end_data[0]`` of lane 7) and by up to 36.8 ps of hold on its
-       outputs; its pins carry no slew limit
-     - 2026-12-26-handoff
+     - optimistic by up to 71.8 ps of setup at SS on the link inputs
+       (``in_data[209]`` of lane 2) and by up to 37.5 ps of hold
+       (``out_credit`` of lane 2); its pins carry no slew limit
+     - 2026-12-29-layout-run10 (its hand-off's ``lane_model.txt``)
    * - SRAMs
      - typical-only timing, so every figure that rests on them is an
        estimate; the kit has no layout for them, so they are empty cells in

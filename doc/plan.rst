@@ -375,6 +375,15 @@ their nets' centres they had filled the bank channel's mouth to 75 to 90%, and
 the detailed route kept 94 markers there; under the cap a scratch route of the
 same lane ended with none (runs/2026-12-26-lane-mouth.rst).
 
+The macros stand at x = 864 nm + k * 48 nm and the M5 tracks at
+12 nm + k * 48 nm, so each macro's west edge has an M5 track 36 nm outside it.
+A via from M4 to M5 on that track ends its M4 13 nm from the macro's M4
+obstruction, which the spacing and end-of-line rules forbid, and the detailed
+router left one such via in each of the ninth and tenth layouts. A stage after
+the route (``flow/lane/edge.tcl``) closes that track beside every side edge
+and routes the nets that used it again; in the tenth layout that was one net,
+routed clean (runs/2026-12-29-layout-run10.rst).
+
 Top
 ~~~
 
@@ -815,9 +824,9 @@ from synthesis with ``TOP_EARLY_VIEWS=build/rdec_lane/views``.
      - lane stage (13)
      - 13
      - 25 min
-   * - Lane route
-     - lane route (13); early lane view (1), then the top's synthesis to scan
-       stitching (2)
+   * - Lane route and edge stage
+     - lane route, then its edge stage (13 each); early lane view (1), then the
+       top's synthesis to scan stitching (2)
      - 15
      - 2 h
    * - Lane final stage and views

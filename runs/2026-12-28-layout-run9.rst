@@ -88,3 +88,11 @@ Top
   flow mode (the gate is -50 ps); the trial global route at placement ended
   with congestion reported. 51 chains of 806 to 818 flops, 1.49% apart. With
   18 top chains the first attempt stopped at 7.07%.
+
+End
+---
+
+The session ended while the top's tree and route stages and the lane's
+sign-off were running, and the machine was replaced before the next, so
+nothing more of this layout was kept. The tenth layout
+(runs/2026-12-29-layout-run10.rst) was made from an empty build instead.

@@ -611,3 +611,30 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 11 router markers
      - n/a
+   * - 2026-12-28-layout-run9
+     - lane
+     - stage by stage: route 1 marker (M4 line end 13 nm from u_row1's west edge); extracted setup +0.50 ps, hold +6.20 ps; the top's tree and route stages and both sign-offs were still running when the session ended, with no result kept
+     - +0.5
+     - 0
+     - +6.2
+     - 0
+     - 1 router marker
+     - n/a
+   * - 2026-12-29-layout-run10
+     - lane
+     - make signoff, then the new edge stage by hand: route 1 marker (the same kind), edge stage 0; SIGNOFF PASS, 29 checks passed, IR 0.367%
+     - +5.0
+     - 0
+     - +5.1
+     - 0
+     - 0 router markers
+     - 2915.0
+   * - 2026-12-29-layout-run10
+     - top
+     - make signoff to the ECO, then by hand: route 7 violations, ECO 0; sign-off FAIL on setup (2 endpoints) and clock slew (3 pins); flat setup -63.1 ps, skew 144.9 ps, insertion 620.6 ps
+     - -1.1
+     - -1.5
+     - +8.2
+     - 0
+     - 0 router markers
+     - 10015.1

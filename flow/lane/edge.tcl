@@ -125,11 +125,10 @@ lassign [marker_nets $lane_build/reports/5_route_drc.rpt] route_markers marked
 puts "nets on the closed tracks: [llength $on_tracks] [lrange $on_tracks 0 19]"
 puts "route stage: $route_markers markers on the nets [join $marked {, }]"
 
-# New guides for the nets that are routed again
-# Their old guides lead along the closed track: the tenth layout's net, from a driver north-east of u_row1 to loads
-# west of it, ran down the track past the macro's north-west corner, where the M5 tracks beside it are taken. The
-# global router routes a net again when one of its pins is connected anew, and the detailed router then follows its new
-# guides.
+# Guides for the nets that are routed again
+# Each net's pin is connected anew inside an incremental global route, so that the global router may route the net
+# again around the closed tracks. On the tenth layout the one such net's guides came out as they were, past u_row1's
+# north-west corner, and the detailed router found a way within them.
 global_route -start_incremental
 foreach strip $strips {
     lassign $strip name side x0 x1 y0 y1

@@ -15,10 +15,10 @@ engine has full scan, a JTAG TAP and a March C- BIST controller per lane.
 
 ## Status
 
-**The engine is not signed off.** The last layout that reached GDS at both
-levels is that of the eighth clean `make signoff`, of commit e423078
-(runs/2026-12-27-signoff-run8.rst). The RTL has changed since then, so no
-finished layout is of the current RTL:
+**The engine is not signed off.** The tenth layout
+(runs/2026-12-29-layout-run10.rst) is the first finished layout of the current
+tree. Its RTL is frozen at da985b4 (`git log da985b4..HEAD -- rtl/` is empty),
+which holds these mends:
 
 - A block sequence number that comes back after 65,536 blocks is no longer
   output while the older block with that number is still in flight
@@ -28,83 +28,104 @@ finished layout is of the current RTL:
 - The stream handshakes close from the cycle after the synchronized
   `bist_mode` rises, so no beat is taken at the edge that resets the ingress
   and none leaves a merge in reset (rtl/top/rdec_top.v).
-- The top has 19 scan chains of its own, 51 in all, since the new registers
-  would have made 18 chains 7% longer than the lanes'.
+- The functional mode and the layout flow's mode leave `bist_mode` free at
+  both levels, so its paths from the synchronizer to the units' resets, the
+  handshakes and the lanes, and inside each lane to every functional flop, are
+  timed in one cycle (*Record decoder engine: plan*, Test modes).
+- The top's bumps are one 50 um array shared by both rails, 32 VDD and 31 VSS
+  bumps in a checkerboard (plan, Power grid and IR drop).
 
-The constraints and the grid have changed too. The functional mode and the
-layout flow's mode leave `bist_mode` free at both levels, so the paths from its
-synchronizer to the units' resets, the handshakes and the lanes, and inside
-each lane to every functional flop, are timed in one cycle (*Record decoder
-engine: plan*, Test modes). The top's bumps are one 50 um array shared by both
-rails, 32 VDD and 31 VSS bumps in a checkerboard (plan, Power grid and IR
-drop). The lane's detailed route stands with the markers that it ends with;
-the lane's ECO stage (`flow/lane/eco.tcl`) routes the marked nets again only
-when it runs a repair round, which it does when slew, capacitance, setup or
-hold (under 4 ps) miss on the extracted route.
+The bench on that RTL passes (16 of 16 items, `make bench`, and in both
+levels' sign-off runs of the tenth layout), with the cases that fail on the RTL
+of e423078 (the limits and reset_tap runs).
 
-The RTL is frozen at da985b4 (`git log da985b4..HEAD -- rtl/` is empty). The
-bench on it passes (16 of 16 items, run with `make bench`), with the cases that fail on
-the RTL of e423078 (the limits and reset_tap runs).
+The tenth layout was made by `make signoff` from an empty build up to the
+top's ECO stage, and stage by stage from the lane's new edge stage on (the
+record says what ran where):
 
-A ninth layout, of the current tree but made stage by stage rather than by one
-clean `make signoff` (runs/2026-12-28-layout-run9.rst), has taken the lane to
-GDS and the top through placement and scan stitching. Its lane ends its
-detailed route with one router marker (an M4 line end 13 nm from `u_row1`'s
-west edge) and reads setup +0.50 ps at SS and hold +6.2 ps at FF on extracted
-parasitics. The top's tree and route stages were still running when this was
-written, so no layout of the current tree has finished.
+- `rdec_lane`: **SIGNOFF PASS**, 29 checks passed: setup +4.99 ps at SS, hold
+  +5.13 ps at FF, IR drop 0.367%, 0 router violations, DRC and LVS clean.
+  The lane's detailed route is now followed by an edge stage
+  (`flow/lane/edge.tcl`), which closes the M5 track 36 nm outside each macro's
+  west edge and routes the nets that used it again. The route had ended with
+  one M4 line end 13 nm from `u_row1`'s edge, as the ninth layout's had.
+- `rdec_top`: **SIGNOFF FAIL**, 27 checks passed, failed slack and electrical. Setup misses by 1.08 ps at SS in func and
+  bist (2 endpoints, `u_dispatch.in_data[71]` into lanes 3 and 7), and three
+  clock pins exceed the 320 ps slew limit in every mode and corner
+  (`clkbuf_0_tck/A` 618.9 ps, the spine's zone 0 and 1 delay buffers 457.1 and
+  429.0 ps at SS). Hold +8.2 ps, port register skew
+  29.9 ps in func at SS (42.9 ps at FF) against 50, static drop on the shared
+  bump array 1.563% on VDD and 1.272% on VSS against 1.8% (1.954% scaled
+  against 2.25%), routing, DRC, LVS, crossings and the mutant runs (90% of
+  the draw and 95% of control mutants) pass. Both misses stand in `signoff/pending`.
+- Our own checks: flat timing misses setup by 63.1 ps at SS in func and bist
+  (the same path) and the clock targets, skew 144.9 ps against 100 and
+  insertion 620.6 ps against 600 at `core_rst_n_q`; flat hold passes (+6.4 ps
+  at FF, +37.1 ps at SS). In flat timing `bist_mode`'s paths meet one cycle
+  with room: from the synchronizer setup +124.0 ps at SS and hold +52.6 ps at
+  FF, from the lanes' static registers +241.2 ps and +57.5 ps. The SLVT
+  shares (14.20% lane, 10.49% top), the floorplan and chain checks (51 chains
+  of 806 to 818 flops, 1.49% apart), the lane's scan simulation, the BIST run
+  with a stuck bit and the four-state reset run pass on the final netlists.
+  The top's scan simulation on the final netlists had not ended when this
+  was written.
 
-On the eighth run's layout, of e423078:
+The top's misses come from its clock tree stage and one long path, and no
+stage of this layout mends them: the tree makes two spine zones of three
+registers (`core_rst_n_q` among them) that placement put in the west strip,
+160 um from the spine, and places each zone's root and delay buffers at its
+loads, so the spine's delay net runs about 477 um and those registers are
+clocked last (620.6 ps at SS in flat timing, against 593.5 ps for the latest
+lane register); the tck root's input net runs about
+360 um from a repair buffer. The setup path crosses the top from the dispatch
+over three wire buffers into a lane register clocked early. The record gives
+the figures.
 
-- `rdec_lane`: SIGNOFF FAIL on routing (6 router markers at `u_row1`'s
-  north-west corner and one M4 spacing at its west edge) and LVS (2 shorts
-  there). Setup +6.8 ps at SS, hold +8.0 ps at FF and IR drop 0.384% passed.
-- `rdec_top`: SIGNOFF FAIL on levels alone, since the lane's report is FAIL,
-  with 28 checks passed, among them setup +14.8 ps at SS, hold +6.3 ps at FF,
-  port register skew 28.4 ps, IR drop 1.355% on VDD and 1.079% on VSS (on the
-  earlier bump map), routing, DRC and LVS.
-- Our own checks passed: flat setup +10.5 ps and hold +6.3 ps, flat clock
-  skew 76.2 ps and insertion 557.4 ps at SS, SLVT shares 13.85% (lane) and
-  10.19% (top), and the floorplan, chain, lane scan, BIST and reset checks.
-  The top's scan simulation and the scaled drop check had not ended.
+The lane's ECO stage (`flow/lane/eco.tcl`, `make lane-eco`) is out of the
+chain to the final stage and runs on the current tree's `5_route.odb`; the
+tenth layout did not use it.
 
-Release 1.0 (commit 29f5738, the clean `make signoff` of 52f0bc8,
-runs/2026-12-26-signoff-run.rst) keeps its own README and records. The
-records of every later run are under runs/, and runs/table.rst lists them.
+The last layout before this one that reached GDS at both levels is the
+eighth clean `make signoff`, of e423078 (runs/2026-12-27-signoff-run8.rst),
+whose netlists do not hold the mends above. Release 1.0 (commit 29f5738, the
+clean `make signoff` of 52f0bc8, runs/2026-12-26-signoff-run.rst) keeps its own
+README and records. The records of every later run are under runs/, and
+runs/table.rst lists them.
 
 ## Targets against results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | +6.8 ps at sign-off | runs/2026-12-27-signoff-run8.rst |
-| Hold at every corner (lane) | at least 0 | +8.0 ps at FF at sign-off | runs/2026-12-27-signoff-run8.rst |
-| Lane sign-off | SIGNOFF PASS | FAIL: routing (7 router violations at 6 markers) and LVS (2 shorts), at their pending rows | runs/2026-12-27-signoff-run8.rst |
-| Lane IR drop | 0.6% (lane share) | 0.384% at sign-off | runs/2026-12-27-signoff-run8.rst |
-| Lane SLVT share | under 25% | 13.85% | runs/2026-12-27-signoff-run8.rst |
+| Core clock, setup at SS after routing (lane) | 1.0 GHz, slack at least 0 | +4.99 ps at sign-off | runs/2026-12-29-layout-run10.rst |
+| Hold at every corner (lane) | at least 0 | +5.13 ps at sign-off | runs/2026-12-29-layout-run10.rst |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | runs/2026-12-29-layout-run10.rst |
+| Lane IR drop | 0.6% (lane share) | 0.367% at sign-off | runs/2026-12-29-layout-run10.rst |
+| Lane SLVT share | under 25% | 14.20% | runs/2026-12-29-layout-run10.rst |
 | Core clock, setup at SS after placement (lane) | slack at least -50 ps at placement | func +35.8 ps | runs/2026-12-26-signoff-run.rst |
-| Lane cells | about 24,000 | 17,980 synthesized, 20,387 placed with the tree and repair buffers | runs/2026-12-26-signoff-run.rst |
-| Lane utilization at the floorplan | 52% | 51.9% (57.1% in the sign-off's placement figure) | runs/2026-12-26-signoff-run.rst |
+| Lane cells | about 24,000 | 17,980 synthesized, 20,665 placed with the tree and repair buffers | runs/2026-12-29-layout-run10.rst |
+| Lane utilization at the floorplan | 52% | 51.9% (57.5% in the sign-off's placement figure) | runs/2026-12-26-signoff-run.rst; 57.5%: runs/2026-12-29-layout-run10.rst |
 | Lane outline | about 2.5:1 | core 171.936 x 69.120 um (2.49:1), die 173.664 x 70.200 um | runs/2026-12-26-signoff-run.rst |
-| Input throughput, workload run | 32.0 bytes a cycle | 32.0 (whole-beat frames); 31.77 on random block sizes, whose partial last beats cap it at 31.77; the same on the current RTL (`make bench`) | runs/2026-12-26-signoff-run.rst |
-| Bench on the RTL | all runs pass | 16 of 16 items on the current RTL (`make bench`); 15 of 15 at both levels on the release RTL | runs/2026-12-26-signoff-run.rst |
-| Mutants caught | 85% and 70% | release RTL: lane 93.3% of its draw, 95.0% of control mutants; top 93.3% and 100%; not run by a recorded run on the current RTL | runs/2026-12-26-signoff-run.rst |
-| Coverage | 90% lines and branches | release RTL: lane 98.8% and 98.9%; top 99.5% and 97.6%; not run by a recorded run on the current RTL | runs/2026-12-26-signoff-run.rst |
-| Scan chains (lane) | within 3% | 4 chains of 806 flops; shift, capture and unload pass on the final netlist | runs/2026-12-27-signoff-run8.rst |
-| Top route | no overflow, no router marker | no overflow; 0 router markers after the route and after the ECO | runs/2026-12-27-signoff-run8.rst |
-| Clock skew and insertion over all partitions (flat, extracted) | skew under 100 ps, insertion under 600 ps | func at SS: skew 76.2 ps, insertion 557.4 ps | runs/2026-12-27-signoff-run8.rst |
-| Top setup and hold after routing | at least 0 | sign-off: setup +14.8 ps at SS, hold +6.3 ps at FF; flat: setup +10.5 ps, hold +6.3 ps | runs/2026-12-27-signoff-run8.rst |
-| Port register skew (top) | within 50 ps of the mean | 28.4 ps, 0 of 1,244 registers over | runs/2026-12-27-signoff-run8.rst |
-| SLVT share (top) | under 25% | 10.19% | runs/2026-12-27-signoff-run8.rst |
-| Scan chains (all) | within 3% | 50 chains of 806 to 828 flops (2.73%) in the release; the current RTL's 19 top chains come to 817 or 818 flops at placement | runs/2026-12-26-signoff-run.rst |
-| Top sign-off | SIGNOFF PASS | FAIL on levels alone (the lane's report is FAIL); 28 checks passed | runs/2026-12-27-signoff-run8.rst |
-| Top IR drop | 1.8% (top share) | 1.355% VDD, 1.079% VSS at sign-off, on separate bump arrays of 63 VDD and 48 VSS bumps that the current grid replaces | runs/2026-12-27-signoff-run8.rst |
-| Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit and four-state reset pass; the top's scan simulation had not ended | runs/2026-12-27-signoff-run8.rst |
+| Input throughput, workload run | 32.0 bytes a cycle | 32.0 (whole-beat frames); 31.77 on random block sizes, whose partial last beats cap it at 31.77 | runs/2026-12-29-layout-run10.rst |
+| Bench on the RTL | all runs pass | 16 of 16 items at both levels | runs/2026-12-29-layout-run10.rst |
+| Mutants caught | 85% and 70% | lane 100% of its draw and of control mutants; top 90% of its draw (27 of 30) and 95% of control mutants (19 of 20); the 4 survivors are under Open items | runs/2026-12-29-layout-run10.rst |
+| Coverage | 90% lines and branches | lane 99.1% and 99.2%; top 99.5% and 97.7% | runs/2026-12-29-layout-run10.rst |
+| Scan chains (lane) | within 3% | 4 chains of 806 flops; shift, capture and unload pass on the final netlist | runs/2026-12-29-layout-run10.rst |
+| Top route | no overflow, no router marker | no overflow; 7 router violations after the route, 0 after the ECO's route passes | runs/2026-12-29-layout-run10.rst |
+| Clock skew and insertion over all partitions (flat, extracted) | skew under 100 ps, insertion under 600 ps | **missed**: func at SS skew 144.9 ps, insertion 620.6 ps | runs/2026-12-29-layout-run10.rst |
+| Top setup and hold after routing | at least 0 | **setup missed**: sign-off -1.08 ps at SS, hold +8.2 ps; flat: setup -63.1 ps, hold +6.4 ps | runs/2026-12-29-layout-run10.rst |
+| Port register skew (top) | within 50 ps of the mean | 29.9 ps in func at SS (at most 42.9 ps, at FF), 0 of 1,248 registers over | runs/2026-12-29-layout-run10.rst |
+| SLVT share (top) | under 25% | 10.49% | runs/2026-12-29-layout-run10.rst |
+| Scan chains (all) | within 3% | 51 chains of 806 to 818 flops (1.49%) | runs/2026-12-29-layout-run10.rst |
+| Top sign-off | SIGNOFF PASS | FAIL: setup (-1.08 ps, 2 endpoints) and clock slew (3 pins), now in `signoff/pending`; 27 checks passed | runs/2026-12-29-layout-run10.rst |
+| Top IR drop | 1.8% (top share) | 1.563% VDD, 1.272% VSS at sign-off on the shared bump array; scaled check 1.954% against 2.25% | runs/2026-12-29-layout-run10.rst |
+| Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit and four-state reset pass; the top's scan simulation had not ended when this was written | runs/2026-12-29-layout-run10.rst |
 | Top channels between lanes | at most 12 um | spine 11.988 um, row channels 11.976 um, south ring 11.904 um; west strip 23.976 um, east strip 44.010 um | runs/2026-12-26-signoff-run.rst |
-| Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 38,828 in the release; 42,341 on the current RTL (synthesis in this session's layout run) | runs/2026-12-26-signoff-run.rst |
+| Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 42,341 | runs/2026-12-29-layout-run10.rst |
 | Die area | lane at most 12,300 um2, top at most 141,500 um2 | lane 173.664 x 70.200 um (12,191 um2), top 427.302 x 329.130 um (140,638 um2) | runs/2026-12-26-signoff-run.rst |
 
-Each row names the run that gave its figure. The eighth run's figures are of
-the layout of e423078, before the RTL, constraint and grid changes above.
+Each row names the run that gave its figure. The rows of release 1.0's run
+give figures that the tenth layout's record does not restate: the lane's
+placement slack and the floorplans, which have not changed since.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 ## Layout of the repository
@@ -164,6 +185,11 @@ stage: it repairs slew, setup and hold on the routed top's extracted
 parasitics, legalizes only the cells it adds or resizes and routes again only
 the nets whose pins changed. The final stage starts from its `5_eco.odb`.
 
+The lane's route stage is followed by its edge stage (`make lane-edge`,
+`flow/lane/edge.tcl`), which closes the M5 track just outside each macro's
+west edge and routes the nets that used it, and the route's marked nets, again
+among the kept wires; the threshold-voltage stage reads its `5_edge.odb`.
+
 The test command that CI runs is `bash .ci/run`.
 
 ## Hand-off
@@ -192,4 +218,20 @@ slot, on the clean run's build).
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures: the top's setup
+and clock slew rows of its sign-off, and our own flat timing, clock skew and
+insertion rows. Also open, from the tenth layout's runs:
+
+- Four mutants survive the top's sign-off draw: three in the dispatch's
+  sequence-number logic (`rdec_dispatch.v` lines 182, 287 and 290: an entry's
+  busy-or-bound term, the head entry's order bit and an entry's number match
+  stuck at 1)
+  and one in the lane (`rdec_resolve.v` line 238, `shift_valid_q`'s reset
+  stuck off). No test for them has been written yet.
+- The lane's timing model reads the top's paths into the lanes' link inputs
+  more optimistically than flat timing, by up to 71.8 ps of setup at SS
+  (`lane_model.txt` of the tenth layout's hand-off): the sign-off's worst
+  setup is -1.08 ps, flat timing's -63.1 ps on the same path (*Record decoder
+  engine: integration*, Open items).
+- The tenth layout was finished stage by stage, not by one clean
+  `make signoff` (its record says what ran where).
