@@ -211,3 +211,7 @@ Hand-off
 hand from 03:10: the views of both levels from the final databases and
 ``lane_model.txt`` (link setup up to +71.8 ps optimistic at SS, hold up to
 +37.5 ps).
+
+The README's pictures, ``runs/img/lane_final.png`` and
+``runs/img/top_final.png``, are this layout's GDS files drawn by
+``flow/common/gds_image.py`` at 900 pixels.
