@@ -67,8 +67,8 @@ record says what ran where):
   shares (14.20% lane, 10.49% top), the floorplan and chain checks (51 chains
   of 806 to 818 flops, 1.49% apart), the lane's scan simulation, the BIST run
   with a stuck bit and the four-state reset run pass on the final netlists.
-  The top's scan simulation on the final netlists had not ended when this
-  was written.
+  The top's scan simulation on the final netlists passes: 51 chains, 41,325
+  flops, shift, capture and unload.
 
 The top's misses come from its clock tree stage and one long path, and no
 stage of this layout mends them: the tree makes two spine zones of three
@@ -118,7 +118,7 @@ runs/table.rst lists them.
 | Scan chains (all) | within 3% | 51 chains of 806 to 818 flops (1.49%) | runs/2026-12-29-layout-run10.rst |
 | Top sign-off | SIGNOFF PASS | FAIL: setup (-1.08 ps, 2 endpoints) and clock slew (3 pins), now in `signoff/pending`; 27 checks passed | runs/2026-12-29-layout-run10.rst |
 | Top IR drop | 1.8% (top share) | 1.563% VDD, 1.272% VSS at sign-off on the shared bump array; scaled check 1.954% against 2.25% | runs/2026-12-29-layout-run10.rst |
-| Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit and four-state reset pass; the top's scan simulation had not ended when this was written | runs/2026-12-29-layout-run10.rst |
+| Scan and BIST on the final netlists | pass | lane scan, BIST with a stuck bit, four-state reset and the top's scan (51 chains, 41,325 flops) pass | runs/2026-12-29-layout-run10.rst |
 | Top channels between lanes | at most 12 um | spine 11.988 um, row channels 11.976 um, south ring 11.904 um; west strip 23.976 um, east strip 44.010 um | runs/2026-12-26-signoff-run.rst |
 | Top cells of its own (synthesized) | about 15,000 (size check: at most 45,000) | 42,341 | runs/2026-12-29-layout-run10.rst |
 | Die area | lane at most 12,300 um2, top at most 141,500 um2 | lane 173.664 x 70.200 um (12,191 um2), top 427.302 x 329.130 um (140,638 um2) | runs/2026-12-26-signoff-run.rst |
