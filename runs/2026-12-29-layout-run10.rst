@@ -202,7 +202,7 @@ The flat setup path is the sign-off's: the dispatch register launches at
 wire) and is captured in lane 3 at 510.7 ps. The hand-off's lane model check
 reads the lane's model up to 71.8 ps more optimistic than flat timing on the
 link inputs at SS, which is the gap between -1.1 and -63.1 ps. The top's scan
-simulation (by hand, 02:36 to 03:34):
+simulation (by hand, 02:36 to 03:33):
 
 .. code-block:: text
 
@@ -212,7 +212,7 @@ Hand-off
 --------
 
 ``make handoff`` with ``-o`` on the top's tree, route and ECO databases, by
-hand from 03:10: the views of both levels from the final databases and
+hand, 03:09 to 03:29: the views of both levels from the final databases and
 ``lane_model.txt`` (link setup up to +71.8 ps optimistic at SS, hold up to
 +37.5 ps).
 
